@@ -1,0 +1,17 @@
+# ==============================================================================
+# tools.mk    Command lines of synthesis, layout and check tools
+# ==============================================================================
+
+# Synthesis reads its own script; layout runs a stage script and exits
+SYNTHESIZE := gatesyn tools/synth.tcl
+LAYOUT     := laypnr -exit
+HOOKS      := tools/hooks
+
+# Simulator and equivalence checker
+SIMULATE   := poppy sim
+PROVE      := eqcheck --config
+
+# Open tools: floorplan check, sign-off, pictures and the GDS merge
+OPEN_LAYOUT := openroad -no_init -exit
+SIGNOFF     := signoff
+STREAM      := klayout -zz
