@@ -85,8 +85,8 @@ package txg_pkg;
   // Prefetcher and used writer groups, written through ports B and C only; each owner packs its own record
   localparam int PREFETCH_STATE_BITS = 128;
   localparam logic [PREFETCH_STATE_BITS-1:0] PREFETCH_STATE_RESET = '0;
-  localparam int USED_STATE_BITS = 64;
-  localparam logic [USED_STATE_BITS-1:0] USED_STATE_RESET = '0;
+  localparam int USED_STATE_BITS = 73;
+  localparam logic [USED_STATE_BITS-1:0] USED_STATE_RESET = {15'd0, 1'b1, 57'd0};
 
   // ---------------------------------------------------------------------------
   // Payload path records
