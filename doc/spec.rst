@@ -1,0 +1,811 @@
+.. =============================================================================
+.. spec.rst    Specification of the txg transmit gather engine
+.. =============================================================================
+
+=================
+txg Specification
+=================
+
+1. Design
+=========
+
+txg is the transmit gather engine of a packed-ring virtio-net device. It is one flat hardened block in the
+host-emulation tile of the DPU, and the chip holds two copies, one for each PCIe x16 host port. A doorbell wakes one
+of 64 transmit queues. The block reads the queue's descriptors ahead from host memory, gathers the payload fragments
+of each packet into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The 12-byte
+virtio-net header is moved to sideband metadata on the first beat. Used elements go back to the host ring in order,
+one per batch.
+
+The block is closed on ASAP7 at 1.45 GHz (a 689 ps period) at the SS corner, 0.63 V and 100 C with 5% OCV, and hold is
+also checked at FF. The memory release withdraws the 256x128 single-port SRAM, so every array uses ``fakeram_256x64``
+at the same depth and read latency. The set-up script of the flow drops the withdrawn shape from the macro list, and
+the build fails if an instance of it is present.
+
+The planned size is about 85,000 placed instances and 20 macros. The queue count ``QUEUES`` in ``txg_pkg`` is the
+sizing parameter. It is 64 by default, is accepted from 8 to 64, and is set after the first synthesis to come nearest
+the planned size.
+
+No synthesis, layout or testbench run had been made when this issue was written. The area, power and timing figures
+below is a budget or an estimate, and is marked as such where it could be taken for a measurement.
+
+1.1 Main sizes
+--------------
+
+The sizes that the rest of the document builds on are listed below.
+
++---------------------+---------------------------------------------------------------------------+
+| Item                | Value                                                                     |
++=====================+===========================================================================+
+| Queues (``QUEUES``) | 64                                                                        |
++---------------------+---------------------------------------------------------------------------+
+| Descriptor window   | 8 descriptors per queue                                                   |
++---------------------+---------------------------------------------------------------------------+
+| Payload buffer      | 2,048 slots of 16 bytes (32 KB) in 8 columns                              |
++---------------------+---------------------------------------------------------------------------+
+| Payload read tags   | 192                                                                       |
++---------------------+---------------------------------------------------------------------------+
+| Descriptor read IDs | 64, one per queue                                                         |
++---------------------+---------------------------------------------------------------------------+
+| AXI read ID         | 8 bits                                                                    |
++---------------------+---------------------------------------------------------------------------+
+| Output FIFO         | 8 beats                                                                   |
++---------------------+---------------------------------------------------------------------------+
+| Macros              | 20 ``fakeram_256x64``, 16 in the payload buffer and 4 in the window store |
++---------------------+---------------------------------------------------------------------------+
+
+The ports, registers and the behaviour seen at them are given in *txg Interface*.
+
+2. Units and data flow
+======================
+
+The block is flat, with one level, one synthesis and one layout. A partition would add a boundary inside the payload
+read cycle, which has no margin for one. Each unit is a module in a file named after it, and is instantiated once in
+``txg``.
+
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Unit          | Module                 | Instance         | Function                                                 |
++===============+========================+==================+==========================================================+
+| Doorbell      | ``txg_doorbell``       | ``u_doorbell``   | Registers each doorbell, checks its queue number, and    |
+| intake        |                        |                  | keeps the published offset, wrap bit and wake bit of     |
+|               |                        |                  | every queue                                              |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Context file  | ``txg_ctx_file``       | ``u_ctx_file``   | Three-ported flop file, one row per queue                |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Prefetcher    | ``txg_prefetch``       | ``u_prefetch``   | Chooses a queue, reads its descriptors ahead, checks     |
+|               |                        |                  | AVAIL and USED, follows chains and indirect tables       |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Window store  | ``txg_window``         | ``u_window``     | Eight descriptors per queue in four macros, head and     |
+|               |                        |                  | count per queue in flops                                 |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Read master   | ``txg_rd_master``      | ``u_rd_master``  | Arbitrates descriptor and payload reads onto the AR      |
+|               |                        |                  | channel, and routes R beats by ID through an R register  |
+|               |                        |                  | and a skid buffer of two beats                           |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Fragment      | ``txg_frag_sched``     | ``u_frag_sched`` | Takes descriptors in chain order, cuts fragments into    |
+| scheduler     |                        |                  | pieces, allocates tags and buffer slots, issues payload  |
+|               |                        |                  | reads and buffer read commands                           |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Payload       | ``txg_pbuf``           | ``u_pbuf``       | 32 KB in sixteen macros, rotated writes, per-column read |
+| buffer        |                        |                  | addressing, column select, port arbitration              |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Aligner       | ``txg_aligner``        | ``u_aligner``    | Rotate and merge, header strip, beat forming and output  |
+|               |                        |                  | FIFO                                                     |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Used writer   | ``txg_used``           | ``u_used``       | Batches completed packets per queue and writes one used  |
+|               |                        |                  | element per batch                                        |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| AHB-Lite      | ``txg_ahb``            | ``u_ahb``        | Address decode and responses in the fabric domain,       |
+| slave         |                        |                  | identification and core reset status                     |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Configuration | ``txg_cfg_cdc``        | ``u_cfg_cdc``    | Four-phase request and acknowledge between ``hclk`` and  |
+| crossing      |                        |                  | ``clk``                                                  |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Configuration | ``txg_cfg_regs``       | ``u_cfg_regs``   | Global core registers, queue states and the drain, port  |
+| registers     |                        |                  | A of the context file                                    |
++---------------+------------------------+------------------+----------------------------------------------------------+
+| Wrappers      | ``txg_sram_256x64``,   |                  | SRAM macro, ASAP7 ICG cell and two-flop synchroniser     |
+|               | ``txg_clock_gate``,    |                  |                                                          |
+|               | ``txg_sync``           |                  |                                                          |
++---------------+------------------------+------------------+----------------------------------------------------------+
+
+A doorbell updates the published position of its queue in the doorbell intake. The prefetcher compares that position
+with the queue's fetch position, reads descriptors through the read master and writes them into the queue's window.
+The fragment scheduler takes one descriptor at a time, issues a payload read for each piece of the fragment and, once
+bytes have landed in the payload buffer, issues buffer read commands. The payload buffer and the aligner turn each
+command into bytes of the header or of an output beat, and the output FIFO drives the stream. When the last payload
+beat of a packet has landed, the scheduler hands the packet to the used writer, which writes one used element per
+batch.
+
+2.1 Context file
+----------------
+
+The context file holds one row of flops per queue, in three groups. Each group is written through one port only, so
+two writes cannot meet on a field. A port performs one read and one write per cycle. A row is read at the start of an
+operation and written back at its end, and a unit has at most one operation in flight per queue. The published offsets
+and wake bits stay in the doorbell intake, so a doorbell does not wait for a context port.
+
+The groups of a row are listed below. The widths of the prefetcher and used-writer groups are those of the package as
+it stands and are fixed by the two units.
+
++-----------------+------+-----------------------------+---------------------------------------------------------------+
+| Group           | Bits | Written through             | Contents                                                      |
++=================+======+=============================+===============================================================+
+| Configuration   | 77   | Port A, configuration       | ENABLE, ring size, ring base bits 63:4                        |
+|                 |      | registers                   |                                                               |
++-----------------+------+-----------------------------+---------------------------------------------------------------+
+| Prefetcher      | 128  | Port B, prefetcher          | Fetch position and wrap counter, chain and table state,       |
+| state           |      |                             | epoch, back-off                                               |
++-----------------+------+-----------------------------+---------------------------------------------------------------+
+| Used-writer     | 64   | Port C, used writer         | Used position and wrap counter, batch state                   |
+| state           |      |                             |                                                               |
++-----------------+------+-----------------------------+---------------------------------------------------------------+
+
+At 64 queues the file holds 64 rows of 269 bits (17,216 flops). Ports B and C also read the row's configuration group.
+A stop of a queue resets the row's prefetcher and used-writer groups to their reset values (position 0, wrap 1), and a
+stop wins over a port write to the same row in the same cycle.
+
+3. Memories
+===========
+
+Every macro is a ``fakeram_256x64`` of 16.72 um by 42.0 um, with all pins on one 42 um edge on M4. It performs one
+read or one write per cycle, gives read data in the cycle after the access and only then, and has no write mask. Its
+Liberty view is typical only, so its delays take a 10% derate at both corners, twice that of the cells. Macros are
+instantiated only through ``txg_sram_256x64``, whose macro instance is ``u_macro``.
+
+The map from each logical array to its macros is given below.
+
++---------+----------------+----------------------------------------------+--------------------------------------------+
+| Array   | Size           | Organisation                                 | Macro instances                            |
++=========+================+==============================================+============================================+
+| Payload | 2,048 slots of | 8 columns of 256 rows. Column c holds two    | ``u_pbuf.g_column[c].u_sram_low.u_macro``  |
+| buffer  | 16 bytes (32   | macros side by side, the low 8 bytes and the | and                                        |
+|         | KB)            | high 8 bytes of each slot, with one address  | ``u_pbuf.g_column[c].u_sram_high.u_macro`` |
+|         |                | and chip enable per column.                  | for c = 0 to 7 (16)                        |
++---------+----------------+----------------------------------------------+--------------------------------------------+
+| Window  | QUEUES x 8     | 2 banks by slot parity. Each bank holds two  | ``u_window.g_bank[b].u_sram_low.u_macro``  |
+| store   | entries of 128 | macros side by side (entry bits 63:0 and     | and                                        |
+|         | bits (8 KB at  | 127:64). Row = {queue, slot bits 2:1}.       | ``u_window.g_bank[b].u_sram_high.u_macro`` |
+|         | 64 queues)     |                                              | for b = 0 and 1 (4)                        |
++---------+----------------+----------------------------------------------+--------------------------------------------+
+
+3.1 Payload buffer
+------------------
+
+A payload slot holds 16 bytes. Slot s lies in column s mod 8 and row (s / 8) mod 256, so the 2,048 slots form a ring.
+A fragment starts in a new slot at byte (host address mod 16), and its bytes follow without gaps. Any eight
+consecutive slots lie in eight different columns.
+
+A write carries one host beat, or two consecutive beats of one read tag together (up to eight slots). Host beats are
+rotated onto the columns where their slots fall. A column's chip enable is set only for a slot inside the piece's own
+allocation, so the first and last writes of a piece touch fewer columns and leave the neighbouring slots alone. The
+bytes of a slot outside the piece are written with whatever the host beat holds and are not read.
+
+A read covers five adjacent slots (80 bytes, 640 bits from ten macros), from which the aligner takes up to 64 bytes at
+any byte offset. A write touches up to eight columns and a read five, so in any cycle the buffer performs either one
+write or one read. Reads have priority. A waiting write holds the R skid buffer, which lowers ``m_axi_rd_rready`` when
+full.
+
+3.2 Window store
+----------------
+
+A window entry is the record ``window_entry_t`` of 116 bits (kind, last, write, ID, length and address), padded to 128
+bits. Its kind is RING (a ring descriptor), INDIRECT (a ring descriptor whose table follows), TABLE (an entry of an
+indirect table, carrying the ring entry's ID) or ERROR (the end of the open packet by a guest error). Head and count
+of each queue are kept in flops.
+
+The store has one write port and one pop port. A pop and a write on the same bank in one cycle give the pop priority,
+and the write waits a cycle. A write and a pop on different banks proceed together. Pop data comes out of the macros
+in the next cycle.
+
+4. Payload read pipeline
+========================
+
+A payload read runs from issue to stream output in five cycles, the specification's limit, so no stage can be added.
+The stages are listed below.
+
++-------+-------------+------------------------------------------------------------------------------------------------+
+| Cycle | Stage       | Work                                                                                           |
++=======+=============+================================================================================================+
+| 0     | Issue       | Row and chip enable of the five columns are registered at the macro pins                       |
++-------+-------------+------------------------------------------------------------------------------------------------+
+| 1     | Access      | Macro access, wire to the channel, column select (slot k takes column (c0 + k) mod 8), 640     |
+|       |             | bits registered in the channels                                                                |
++-------+-------------+------------------------------------------------------------------------------------------------+
+| 2     | Rotate and  | The 80-byte window is rotated by the read offset less the lane, and the selected bytes are     |
+|       | merge       | merged into the header register or the beat register                                           |
++-------+-------------+------------------------------------------------------------------------------------------------+
+| 3     | Strip and   | On an emitting command, tkeep, tlast and tuser are formed and the beat register is cleared     |
+|       | pack        |                                                                                                |
++-------+-------------+------------------------------------------------------------------------------------------------+
+| 4     | Output      | The output FIFO register drives the stream ports                                               |
++-------+-------------+------------------------------------------------------------------------------------------------+
+
+The access cycle is the critical one. Its budget at the SS corner, 0.63 V and 100 C is derived below.
+
++------------------------------------------------------------------------+------+
+| Item                                                                   | ps   |
++========================================================================+======+
+| Period                                                                 | 689  |
++------------------------------------------------------------------------+------+
+| Setup uncertainty                                                      | -21  |
++------------------------------------------------------------------------+------+
+| Macro clock to data, 218 ps with the 10% derate of a typical-only view | -240 |
++------------------------------------------------------------------------+------+
+| Clock skew and OCV between macro and capture flop                      | -20  |
++------------------------------------------------------------------------+------+
+| Capture flop setup                                                     | -35  |
++------------------------------------------------------------------------+------+
+| Left for wire and column select                                        | 373  |
++------------------------------------------------------------------------+------+
+
+The 373 ps are shared as follows. The wire from the farthest macro pin to its column-select cell must stay under 80 um
+(about 40 ps). Column select is an 8:1 choice per bit and must fit in 250 ps. That leaves 83 ps for the wire from the
+select cell to its capture flop in the same channel. Section 10.2 gives the macro arrangement that keeps the wire
+under 80 um.
+
+The stream ready does not reach the read path. A macro's output is valid for one cycle only, so a read is issued only
+against a credit in the output FIFO. Each emitting command takes one credit, and the credit returns when its beat
+leaves on the stream. The FIFO holds 8 beats, more than the five reads that the pipeline can hold.
+
+The latency of this pipeline is measured at the ports as ``read_latency_cycles``, defined in section 13.3.
+
+5. Descriptor path
+==================
+
+5.1 Queue choice
+----------------
+
+A queue is eligible for a ring read while all of the following hold:
+
+* it is enabled, or it is draining under the rule of *txg Interface*, section 9
+* its window has room for the read (section 5.2)
+* it has no descriptor read in flight
+* it is not held in back-off
+* its fetch position and wrap counter differ from its published offset and wrap bit
+
+A queue inside an indirect table is eligible for a table read under the first four conditions. The wake bit only
+orders the arbiter: woken queues come first, in round robin. A take clears the wake bit, and a doorbell in the same
+cycle as the take keeps it set. Because eligibility compares positions, a doorbell that publishes more than one read
+can take is served by further reads without another doorbell.
+
+5.2 Ring reads
+--------------
+
+The fetch address a is the ring base plus 16 times the fetch position. A ring read covers n descriptors from a, where
+n is the least of:
+
+* the free entries of the queue's window
+* the entries from the fetch position up to the published offset, counted around the ring
+* the entries up to the ring end
+* 8 - ((a / 16) mod 4), so that a read is at most two beats
+* the entries up to the next 4 KB boundary
+
+A ring read is issued only when the window has room for the least of the last four terms, so each read of a busy queue
+brings as many descriptors as it can. The read has ARID = queue, ARADDR = a and the length below.
+
+   ARLEN = ceil((((a / 16) mod 4) + n) / 4) - 1
+
+The queue's wrap counter, position and epoch travel with the read, so the response does not read the context file to
+check flags.
+
+5.3 Flag check and response pipeline
+------------------------------------
+
+A ring descriptor is available when its AVAIL flag equals the queue's wrap counter and its USED flag does not. The
+descriptors of a read are taken in order up to the first unavailable one, and the later ones are discarded. The fetch
+position advances by the descriptors taken, and the wrap counter toggles at the ring end.
+
+An unavailable descriptor that would start a chain holds the queue in back-off for 64 clocks, after which it is
+retried. This is the normal case of a driver whose flag write has not yet reached memory. An unavailable descriptor
+inside a chain is a guest error (section 5.6).
+
+The response pipeline has four stages: input register, flag check of the four descriptors of a beat, position update
+with ring wrap, and the window and context write. The window takes one entry per cycle.
+
+5.4 Chains
+----------
+
+A chain is a run of consecutive ring entries linked by NEXT. Its buffer ID is the ID of its last ring entry, and the
+used position advances by its number of ring entries. The fragment scheduler takes descriptors one at a time, so a
+chain longer than the window drains it while the prefetcher refills it.
+
+5.5 Indirect descriptors
+------------------------
+
+A descriptor with INDIRECT ends the ring read. The later descriptors of that read are discarded, and the fetch
+position is set just after the indirect descriptor. It takes one window entry of kind INDIRECT, carrying its ID, and
+counts as one ring entry for the used position.
+
+Its table holds len / 16 entries at address t, and is read before any further ring entry of the queue. The table is
+read in pieces of at most the least of the free window entries, the table entries left, 8 - ((t / 16) mod 4) and the
+entries up to the next 4 KB boundary. Inside the table only WRITE is read. NEXT, ID, AVAIL and USED of table entries
+are ignored, and each table entry enters the window as kind TABLE with the ring entry's ID. The packet's ID is the
+ring entry's.
+
+5.6 Guest errors
+----------------
+
+The guest errors are listed below with the unit that finds them.
+
++---------------------------------------------------------------------------------+--------------------+
+| Case                                                                            | Found by           |
++=================================================================================+====================+
+| An unavailable descriptor after one with NEXT                                   | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| NEXT on the last descriptor before the published offset                         | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| INDIRECT together with NEXT, or an INDIRECT descriptor inside a chain           | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| WRITE on a ring or table entry of this transmit queue                           | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| Table length 0 or not a multiple of 16, or a table address not a multiple of 16 | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| An error response on a ring or table read (ERROR.AXI_READ is also set)          | Prefetcher         |
++---------------------------------------------------------------------------------+--------------------+
+| A packet shorter than 12 bytes                                                  | Fragment scheduler |
++---------------------------------------------------------------------------------+--------------------+
+
+A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue
+is fetched. When the scheduler reaches that entry, it ends the open packet with the error flag, or sends an empty
+packet with the error flag if none is open, and releases the queue. The queue's GUEST_ERROR and ERROR.GUEST are set,
+its ENABLE is cleared through port A, and it drains. No used element is written for the packet that ends with a guest
+error, because its chain has no valid last entry. Packets completed before it are returned by the drain as usual.
+Other queues are not affected.
+
+6. Packets and batches
+======================
+
+6.1 Fragment scheduler
+----------------------
+
+The scheduler keeps one open packet and stays on its queue until the packet's last descriptor, so the beats of a
+packet are contiguous on the stream. Between packets it picks the next queue with window entries in round robin.
+
+Each fragment (a RING or TABLE entry with a length above 0) is read in pieces of at most 4 KB that do not cross a 4 KB
+boundary. Each piece takes one of 192 tags (ARID = 64 + tag) and ceil(((address mod 16) + length) / 16) slots from the
+ring allocator, in packet order. The read has ARADDR = piece address and the length below.
+
+   ARLEN = ceil(((address mod 64) + length) / 64) - 1
+
+A tag is held from its AR until its last beat has landed, and a slot until its bytes have been read out. Zero-length
+descriptors are allowed and take no tag, slot or read.
+
+Buffer read commands are cut so that none crosses the end of the header, the end of an output beat, the end of a piece
+or bytes that have not landed. A full beat is emitted only when the scheduler knows whether another byte of the packet
+follows, so that tlast falls on the right beat. A packet larger than the buffer passes through in cut-through order,
+since slots are freed as their bytes leave.
+
+6.2 Completion and payload errors
+---------------------------------
+
+A packet is complete when its last payload beat has landed in the buffer. Completed packets are handed to the used
+writer in packet order. An error response on a payload read sets ERROR.AXI_READ and the packet's error flag, and the
+packet is still sent. An error found after a packet's first beat has left is flagged on its last beat.
+
+6.3 Batches
+-----------
+
+The completed packets of a queue form a batch. A batch ends when any of the following occurs:
+
+* it holds BATCH.COUNT packets
+* the queue has nothing more available (window empty, no descriptor read in flight, not inside a table, and fetch
+  position equal to the published position) and the scheduler has no open packet of the queue
+* BATCH.TIMEOUT clocks have passed since its first packet completed
+* the queue drains
+
+The time-out ends a batch no earlier than TIMEOUT clocks and no later than TIMEOUT + 2 x QUEUES clocks after its first
+packet completed. One used element is then written at the ring position of the batch's first descriptor, with the ID
+of the batch's last packet. The used position then advances by the batch's ring entries, and the used wrap counter
+toggles at the ring end. The element's format is given in *txg Interface*, section 6.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The design has two clocks and two timed modes, as listed below.
+
++-------------+---------------------------------------------------+--------+-----------+
+| Name        | Kind                                              | func   | shift     |
++=============+===================================================+========+===========+
+| ``clk``     | Core clock                                        | 689 ps | 5.0 ns    |
++-------------+---------------------------------------------------+--------+-----------+
+| ``hclk``    | Fabric clock, asynchronous to ``clk``             | 2.5 ns | 5.0 ns    |
++-------------+---------------------------------------------------+--------+-----------+
+| ``rst_n``   | Core reset, active low, synchronous to ``clk``    |        | held high |
++-------------+---------------------------------------------------+--------+-----------+
+| ``hresetn`` | Fabric reset, active low, synchronous to ``hclk`` |        | held high |
++-------------+---------------------------------------------------+--------+-----------+
+| ``scan_en`` | Scan enable                                       | 0      | 1         |
++-------------+---------------------------------------------------+--------+-----------+
+
+Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. Setup is timed at
+SS, 0.63 V and 100 C, and hold at FF, with 5% OCV on cells and nets. All ports are registered at the boundary. The
+port budgets, counted from the mean clock arrival, are the specification's: AXI4 310 ps, stream 240 ps, doorbell 380
+ps and AHB-Lite 1.25 ns in func, and half the period of the port's clock for the resets, the scan ports and every port
+in shift.
+
+7.2 Clock crossings
+-------------------
+
+The only crossings are the configuration handshake and the core reset status. The handshake is four-phase. The fabric
+half raises a request level with write, word address and write data held stable, and the core half synchronises the
+level with ``txg_sync``, performs the access and raises an acknowledge level with its response held stable. The
+acknowledge is synchronised back the same way. The core reset status crosses through ``txg_sync`` into the fabric
+domain. Synchroniser stages are reset with their domain to the idle level. Each crossing path is bounded to one core
+period (689 ps) and has no hold check.
+
+7.3 Resets
+----------
+
+Every flop has a synchronous reset or none, and a flop without a reset does not control a handshake or a valid bit.
+The logic of each domain is reset from a registered copy of its reset input (``core_reset``, ``fabric_reset``). The
+handshake outputs of the core ports are held low by a port-enable register (``core_ports_on``) that falls at the first
+edge that samples ``rst_n`` low, so the ports stop one cycle before the logic is reset. The AHB slave holds HREADYOUT
+high and ignores transfers while its logic is in reset. A reset forces every clock gate of its domain open, so gated
+flops are reset too. The timing at the ports is given in *txg Interface*, section 10.
+
+A core reset alone has the following effects.
+
+* Every core flop with a reset returns to its reset value. All queues are stopped with their published, fetch and used
+  positions at offset 0 and wrap 1, windows are empty, tags and slots are free and open batches are discarded.
+* The configuration registers return to their reset values.
+* Macro contents are kept but not used, because every valid bit lives in flops.
+* A packet in flight on the stream is cut without tlast, and reads and writes in flight are abandoned. The AXI4 and
+  AXI4-Stream peers share the core reset, so no response to them arrives after it.
+* The fabric side sees STATUS.CORE_RESET = 1 within three fabric clocks and answers accesses to core registers with
+  ERROR. An access in flight through the crossing ends with ERROR.
+
+A fabric reset alone has the following effects. The AHB master shares it.
+
+* The AHB slave and the fabric half of the crossing return to idle, with HREADYOUT high.
+* Core registers, queues and traffic are not affected.
+* A core register access in flight completes in the core (a write takes effect), and its response is dropped.
+
+7.4 Minimum reset lengths
+-------------------------
+
+A reset's length L is the number of consecutive rising edges of its clock that sample it low. The edges of that clock
+are numbered from the first of them, edge 0. The domain's logic samples the registered reset at edges 1 to L, runs
+from edge L + 1. The core ports can complete a handshake from edge L + 2, and the AHB port takes an address phase from
+edge L + 1. Every flop with a reset is cleared at edge 1 and every clock gate is open then, so the domain itself needs
+two edges. The other terms come from the crossing.
+
+A core reset must last until the fabric has seen it and has ended any access in flight, so that the core half of the
+crossing finds the request low when it leaves reset. The terms are derived below, counted from edge 0.
+
++-------------------------------------------------------------------------------------------+--------------------------+
+| Term                                                                                      | Time                     |
++===========================================================================================+==========================+
+| The core reset status reaches a clean sampling edge of ``hclk``, after a possibly         | 1 fabric clock + 0.1 ns  |
+| metastable first sample                                                                   |                          |
++-------------------------------------------------------------------------------------------+--------------------------+
+| Second synchroniser stage, STATUS.CORE_RESET = 1                                          | 1 fabric clock           |
++-------------------------------------------------------------------------------------------+--------------------------+
+| The AHB slave ends the access with ERROR and lowers the request                           | 1 fabric clock           |
++-------------------------------------------------------------------------------------------+--------------------------+
+| Clock to output, wire and setup at the core synchroniser                                  | 0.1 ns                   |
++-------------------------------------------------------------------------------------------+--------------------------+
+| Total                                                                                     | 7.7 ns                   |
++-------------------------------------------------------------------------------------------+--------------------------+
+
+The core half's synchroniser first samples the request at edge L + 1, which lies L + 1 core clocks after edge 0
+because of the registered reset cycle. So L + 1 core clocks must reach 7.7 ns, which gives L = 11. The core reset must
+be held low for at least 11 core clocks (7.58 ns). Ten would bring the core half out of reset at 7.58 ns, before the
+request is known to be low.
+
+A fabric reset must last until the core half has finished an access that it had started and has lowered its
+acknowledge, so that the fabric half does not take that acknowledge for a new request. The terms are derived below,
+counted from edge 1, where the request falls.
+
++------------------------------------------------------------------------------+--------------------------+
+| Term                                                                         | Time                     |
++==============================================================================+==========================+
+| The request's fall reaches a clean sampling edge of ``clk``                  | 1 core clock + 0.1 ns    |
++------------------------------------------------------------------------------+--------------------------+
+| Second synchroniser stage                                                    | 1 core clock             |
++------------------------------------------------------------------------------+--------------------------+
+| The configuration registers finish an access already started (planned limit) | 4 core clocks            |
++------------------------------------------------------------------------------+--------------------------+
+| The core half lowers the acknowledge                                         | 1 core clock             |
++------------------------------------------------------------------------------+--------------------------+
+| Clock to output, wire and setup at the fabric synchroniser                   | 0.1 ns                   |
++------------------------------------------------------------------------------+--------------------------+
+| Total                                                                        | 5.0 ns                   |
++------------------------------------------------------------------------------+--------------------------+
+
+The fabric half's acknowledge synchroniser first samples at edge L + 1, which lies L fabric clocks after edge 1. So L
+fabric clocks must exceed 5.0 ns with margin, which gives L = 3. The specification holds each reset to at least four
+clocks of its domain, so the fabric reset must be held low for at least 4 fabric clocks (10 ns). The core figure of 11
+already exceeds that floor. A reset of both domains together needs each length in its domain.
+
+8. Scan
+=======
+
+Full scan replaces every flop after synthesis. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+hold the core domain and chain 15 the fabric domain, so no chain crosses a clock. The scan ports stand in the RTL with
+``scan_out`` tied low and are stitched by the flow after the first global placement. In shift, ``scan_en`` is 1, both
+clocks run at 200 MHz, both resets are held high, and the clock gates are held open through their test enable.
+
+9. Clock gating
+===============
+
+Clock gates sit at the root of the tree, one per unit, in a fence beside the clock pin. A root gate is open in every
+cycle after which a flop of its unit must change, and is forced open by the core reset and by ``scan_en``. The gates
+are listed below.
+
++---------------------+--------------------+---------------------------------------------------------------------------+
+| Gate                | Unit               | Open while                                                                |
++=====================+====================+===========================================================================+
+| ``u_cg_rd_master``  | Read master        | A read is outstanding, the R register or skid buffer holds a beat, or an  |
+|                     |                    | AR request waits                                                          |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_prefetch``   | Prefetcher         | A queue is eligible, a read is in flight or in back-off, or a response is |
+|                     |                    | in the pipeline                                                           |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_window``     | Window store       | A write, pop or stop is pending                                           |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_frag_sched`` | Fragment scheduler | A packet is open, a window entry waits, a tag is held or a completion is  |
+|                     |                    | offered                                                                   |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_pbuf``       | Payload buffer     | A write or read is pending                                                |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_aligner``    | Aligner            | The pipeline holds work or the output FIFO is not empty                   |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_used``       | Used writer        | A batch is open, a write is outstanding or a completion is offered        |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_ctx_file``   | Context file       | A port writes or a queue stops                                            |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_cfg_regs``   | Configuration      | A request comes from the crossing, a queue drains, a port A write waits   |
+|                     | registers          | or an error is reported                                                   |
++---------------------+--------------------+---------------------------------------------------------------------------+
+| ``u_cg_doorbell``   | Doorbell store     | A registered doorbell waits, a take occurs or a queue stops               |
++---------------------+--------------------+---------------------------------------------------------------------------+
+
+The context file also has one gate per row under its root gate, open for a write or a stop of that row and in reset,
+so a write clocks one row of 269 flops rather than the whole file.
+
+With queues enabled and no doorbells, only the reset and port-enable registers, the doorbell input register, the root
+gates and the core half of the crossing are clocked in the core domain, about a hundred flops (estimate). The fabric
+domain is not gated, and holds only the idle AHB slave and the fabric half of the crossing.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The die is a rectangle 1.2 times as wide as it is tall, sized for 62% utilisation of cells and macros over the core.
+The outline is derived below from the first estimates. It is recomputed from the scan-inserted netlist and fixed at
+RTL freeze.
+
++---------------------------------------------------------+-----------------+
+| Item                                                    | Value           |
++=========================================================+=================+
+| Standard cells at 64 queues (estimate before synthesis) | 17,500 um2      |
++---------------------------------------------------------+-----------------+
+| Macros, 20 x 16.72 um x 42.0 um                         | 14,045 um2      |
++---------------------------------------------------------+-----------------+
+| Cells and macros                                        | 31,545 um2      |
++---------------------------------------------------------+-----------------+
+| Core at 62% utilisation                                 | 50,879 um2      |
++---------------------------------------------------------+-----------------+
+| Core, 1.2:1                                             | 247 um x 206 um |
++---------------------------------------------------------+-----------------+
+
+10.2 Regions
+------------
+
+The data flow sets the regions. Payload data enters on the west, crosses the die once as write data, which may take
+two register stages, and leaves on the east after the read pipeline, which may take none. The regions are listed
+below.
+
++-----------------+------------------------+---------------------------------------------------------------------------+
+| Region          | Place                  | Contents                                                                  |
++=================+========================+===========================================================================+
+| AXI band        | West edge, full height | AXI registers, read master, R skid buffer, AXI side of the used writer    |
++-----------------+------------------------+---------------------------------------------------------------------------+
+| Context and     | North-west             | Context file, doorbell intake under the doorbell pins, AHB slave and      |
+| control         |                        | crossing under the AHB pins                                               |
++-----------------+------------------------+---------------------------------------------------------------------------+
+| Descriptor      | South-west             | Prefetcher, window store, fragment scheduler                              |
+| region          |                        |                                                                           |
++-----------------+------------------------+---------------------------------------------------------------------------+
+| Payload cluster | East half, centred     | Sixteen payload macros, column select and macro registers in the channels |
+|                 | vertically             |                                                                           |
++-----------------+------------------------+---------------------------------------------------------------------------+
+| Stream band     | East edge              | Rotate and merge, output FIFO, stream registers                           |
++-----------------+------------------------+---------------------------------------------------------------------------+
+
+The payload cluster is four stacks of four macros in two face-to-face pairs, with the pins of each pair facing a
+channel of 15 to 20 um. A stack is 168 um tall, and the cluster is 97 to 107 um wide, which leaves about 16 to 26 um
+of the east half and 19 um above and below the cluster for the stream band (estimate). The eight ``u_sram_low`` macros
+form one pair and the eight ``u_sram_high`` macros the other, so every bit of the column select takes its eight inputs
+from one channel. With each select cell at the middle height of its bit's pins, the farthest pin lies 63 um away along
+the channel and about 10 um across it, inside the 80 um limit of section 4.
+
+The window store is two face-to-face stacks of two macros, 84 um tall and about 50 um wide, in the south-west. Macros
+are placed by script, found by query on the master name, oriented so that their pins face a channel and placed flush
+back to back. Routes may cross the macros on M5 to M7.
+
+10.3 Pins and layers
+--------------------
+
+The pins stand on the sides listed below. The counts are taken from the ports of ``txg``.
+
++-------+------------------------------------------------------------------+-------------+--------+
+| Side  | Interfaces                                                       | Signal pins | Layers |
++=======+==================================================================+=============+========+
+| West  | ``m_axi_rd_*``, ``m_axi_wr_*``                                   | 821         | M4, M6 |
++-------+------------------------------------------------------------------+-------------+--------+
+| East  | ``m_axis_*``                                                     | 682         | M4, M6 |
++-------+------------------------------------------------------------------+-------------+--------+
+| North | ``db_*``, ``s_ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn`` | 123         | M5, M7 |
++-------+------------------------------------------------------------------+-------------+--------+
+| South | ``scan_en``, ``scan_in``, ``scan_out``                           | 33          | M5, M7 |
++-------+------------------------------------------------------------------+-------------+--------+
+
+The west side, the densest, needs about 0.50 um per pin on each of its two layers over 206 um, which is about ten M4
+tracks. Signals route on M1 to M7. Power straps run on M8 and M9, with via stacks to the M1 and M2 rails and to the
+macros' M4 supply pins.
+
+11. Power
+=========
+
+The static IR drop must stay within the specification's 2% on each rail, which is 12.6 mV of the 0.63 V supply at the
+slow corner on VDD and on VSS. The grid is analysed with 2 mW for each macro, all 20 counted as active, which is 40 mW
+or about 63 mA from the macros alone. The sixteen payload macros draw 32 mW within the cluster, so the strap pitch
+over the east half is set by that current. The block is one level, so the 2% is not divided inside it.
+
+Idle standard-cell power must stay within the specification's 15% of the sustained-load figure at SS, 0.63 V and 100 C
+with leakage. Both figures come from the routed netlist with the activity of the testbench's idle and workload runs.
+They rest on abstract SRAM models and are reported as estimates. SLVT cells are held to the specification's 32% of the
+cells, and LVT is free. The flow starts from RVT and LVT and adds SLVT only where a path needs it.
+
+12. Throughput budgets
+======================
+
+12.1 Buffer port per fragment
+-----------------------------
+
+The throughput follows from the single port of the payload buffer, counted per fragment. A fragment of n bytes at host
+offset h arrives in b = ceil(((h mod 64) + n) / 64) beats and takes ceil(b / 2) writes, since two consecutive beats of
+one tag are written together. Reads are one per output beat, one for the header, and one more for each fragment
+boundary that falls inside an output beat or the header. The cases that set the budget are listed below, at the worst
+offset 63.
+
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+| Case                                          | R beats | Writes | Reads | Port cycles | Result             | Target |
++===============================================+=========+========+=======+=============+====================+========+
+| 1,024-byte packet in one buffer with its      | 18      | 9      | 17    | 26          | 0.62 beats a clock | 0.40   |
+| header                                        |         |        |       |             |                    |        |
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+| Linux layout 12, 66, 479, 479 bytes           | 23      | 13     | 19    | 32          | 0.50 beats a clock | 0.40   |
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+| 64-byte packet (76 bytes) in one buffer       | 3       | 2      | 2     | 4           | 4 clocks a packet  | 6      |
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+| 64-byte packet as 12, 32 and 32 bytes         | 6       | 3      | 3     | 6           | 6 clocks a packet  | 6      |
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+
+The three-fragment small packet meets its budget with no margin. These figures assume that the host returns the beats
+of one burst back to back. Beats of other IDs between them split the pairs, and each split costs one more write. The
+Linux layout with no pairs at all would take 42 port cycles (0.38 beats a clock), below the target.
+
+12.2 Host read channel
+----------------------
+
+The R channel carries one beat a clock. Descriptors add one beat per four descriptors. The Linux layout at 0.4 beats a
+clock needs 23 host beats and one descriptor beat per 40 clocks, which is 0.60 beats a clock. The three-fragment small
+packet at its worst offsets needs 6 payload beats and 0.75 descriptor beats per packet, which limits it to one packet
+per 6.75 clocks. It reaches one per 6 clocks only when at most two of its three fragments cross a 64-byte boundary.
+
+12.3 Busy queues
+----------------
+
+The specification's throughput targets (0.4 beats a clock for packets of 1,024 bytes and more, and one 64-byte packet
+every 6 clocks) are aggregate over busy queues. One queue gets at most eight descriptors per descriptor round trip of
+L + 12 clocks (host latency L plus about 12 clocks inside the block, an estimate), because its window holds eight and
+it has one read in flight. A queue with d descriptors per packet therefore sends at most one packet per d (L + 12) / 8
+clocks. Small packets at one per 6 clocks need at least d (L + 12) / 48 busy queues, and 1,024-byte packets at 0.4
+beats a clock need d (L + 12) / 320. The figures at the testbench's longest read latency (L = 319) are given below.
+
++--------------------------------------------+---+--------------------------+--------------------+----------+
+| Traffic                                    | d | One queue                | Busy queues needed | Runs use |
++============================================+===+==========================+====================+==========+
+| 64-byte packets, one descriptor            | 1 | 1 packet per 41.4 clocks | 6.9                | 8        |
++--------------------------------------------+---+--------------------------+--------------------+----------+
+| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 124 clocks  | 20.7               | 24       |
++--------------------------------------------+---+--------------------------+--------------------+----------+
+| 1,024-byte packets, up to four descriptors | 4 | 1 packet per 166 clocks  | 4.1                | 8        |
++--------------------------------------------+---+--------------------------+--------------------+----------+
+
+12.4 Tags and buffer space
+--------------------------
+
+A payload tag is held for a host round trip of 256 to 319 clocks plus a few clocks inside the block. The tag count and
+buffer space needed at L = 319 are derived below.
+
++---------------------------------------------------+-----------+------------------------------------+-----------------+
+| Traffic                                           | Tags held | Buffer held                        | Provided        |
++===================================================+===========+====================================+=================+
+| 64-byte packets, one fragment, one per 6 clocks   | 53        | 6 slots a packet, 16 bytes a clock | 192 tags, 32 KB |
++---------------------------------------------------+-----------+------------------------------------+-----------------+
+| 64-byte packets, three fragments, one per 6       | 160       | 8 slots a packet, 21 bytes a clock | 192 tags, 32 KB |
+| clocks                                            |           |                                    |                 |
++---------------------------------------------------+-----------+------------------------------------+-----------------+
+| Linux layout at 0.4 beats a clock                 | 32        | 70 slots a packet, 28 bytes a      | 192 tags, 32 KB |
+|                                                   |           | clock                              |                 |
++---------------------------------------------------+-----------+------------------------------------+-----------------+
+
+The 192 tags cover 384 clocks of round trip at three fragments per 6 clocks, 65 clocks beyond the longest latency. The
+buffer covers about 1,170 clocks of round trip at the Linux layout's rate, so it is not the limit. With 64 tags the
+three-fragment case would be held to one packet per 15 clocks.
+
+13. Verification environment
+============================
+
+13.1 Host model
+---------------
+
+The testbench's host memory answers a read 256 to 319 core clocks after its AR handshake (the first R beat) and a
+write 64 clocks after its last W beat (the B response) in the throughput runs, with other latencies in other runs. In
+the throughput runs the beats of one burst are returned back to back.
+
+13.2 Runs
+---------
+
+The testbench runs are listed below. Each prints ``BENCH PASS`` only when every check passed.
+
++------------------+---------------------------------------------------------------------------------------------------+
+| Run              | Purpose                                                                                           |
++==================+===================================================================================================+
+| ``workload``     | Sustained packets of 1,024 bytes and more on 8 busy queues, including the Linux layout, prints    |
+|                  | ``large_beats_per_clock`` and gives the activity for power                                        |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``small``        | 64-byte packets on 8 busy queues, prints ``small_clocks_per_packet``, and three-fragment small    |
+|                  | packets on 24 queues with their rate                                                              |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``latency``      | An unloaded read, prints ``read_latency_cycles``, and one busy queue against its bound of section |
+|                  | 12.3                                                                                              |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``chains``       | Direct chains longer than the window, indirect tables as Linux writes them, guest errors          |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``fragments``    | Back-to-back fragments at unaligned offsets with reordered read IDs and toggling ready            |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``ring``         | Ring wrap and one doorbell publishing up to a whole ring, with no later doorbell                  |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``drain``        | Disable and re-enable with transfers in flight, and doorbells before enable                       |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``config``       | Registers rewritten during traffic, and AHB error responses                                       |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``stress``       | Back-pressure on every channel and AXI error responses                                            |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``resets``       | Each reset alone in mid-traffic and in every cycle of each handshake, and an access just after    |
+|                  | each reset                                                                                        |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``random_reset`` | Both resets together at their minimum lengths from a random state, and each alone in every cycle  |
+|                  | of a crossing transfer                                                                            |
++------------------+---------------------------------------------------------------------------------------------------+
+| ``idle``         | Queues enabled and no doorbells, for the idle power ratio                                         |
++------------------+---------------------------------------------------------------------------------------------------+
+
+Two Murphi models check the ring protocol before the prefetcher and used writer settle: ``model/ring.m`` (driver,
+doorbells and device over a ring of four entries and two wraps with a window of two) and ``model/prefetch.m`` (the
+prefetcher pipeline cycle by cycle, with doorbells in every cycle and a disable in mid-fetch). Both check ownership,
+data, order, deadlock and that every published entry is used. A reference model turns a host memory image, ring set-up
+and doorbell schedule into the expected stream and used elements.
+
+13.3 Read latency at the ports
+------------------------------
+
+The issue cycle of a buffer read cannot be seen at the ports, so the read latency is defined there. On an idle block,
+a packet whose header and payload arrive in one host beat is sent. Let N be the number of clocks from the edge at
+which that beat's R handshake completes to the first edge at which ``m_axis_tvalid`` is sampled high. Then
+
+   ``read_latency_cycles`` = N - W
+
+where W is the number of write-side stages: the R register, the skid buffer, the buffer write and the issue decision,
+from the R handshake to the edge at which the read of the packet's first stream beat is registered at the macro pins.
+W is fixed when the payload buffer is built. Until then the testbench takes W = 4, one clock for each stage named. The
+result must be at most 5, the specification's limit for payload read issue to stream output.
