@@ -1,0 +1,409 @@
+// =============================================================================
+// txg_frag_sched_intake.sv    Queue pick, descriptor intake, piece allocation
+// =============================================================================
+
+module txg_frag_sched_intake
+  import txg_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    core_reset,
+
+  // Window store
+  input  logic [QUEUES-1:0]       queue_enable,
+  input  logic [QUEUES*4-1:0]     window_count,
+  output logic                    window_pop_valid,
+  output logic [QUEUE_BITS-1:0]   window_pop_queue,
+  input  logic                    window_pop_ready,
+  input  logic                    window_pop_data_valid,
+  input  window_entry_t           window_pop_data,
+
+  // Packet records
+  input  logic                    record_space,
+  output logic                    open_valid,
+  output logic [QUEUE_BITS-1:0]   open_queue,
+  output logic                    close_valid,
+  output logic [15:0]             close_id,
+  output logic [15:0]             close_ring_entries,
+  output logic                    close_error,
+  output logic                    end_valid,
+  output logic [TAG_BITS:0]       end_tag,
+
+  // Tags and slots
+  output logic                    alloc_valid,
+  output logic [TAG_BITS-1:0]     alloc_tag,
+  output piece_t                  alloc_piece,
+  output logic [6:0]              alloc_beats,
+  output logic [TAG_BITS:0]       tag_head,
+  input  logic                    tag_release,
+  input  logic                    slot_release_valid,
+  input  logic [8:0]              slot_release_count,
+
+  // Payload reads
+  output logic                    pay_ar_valid,
+  input  logic                    pay_ar_ready,
+  output logic [TAG_BITS-1:0]     pay_ar_tag,
+  output logic [63:0]             pay_ar_addr,
+  output logic [7:0]              pay_ar_len,
+
+  // Open packet and guest errors
+  output logic                    sched_open_valid,
+  output logic [QUEUE_BITS-1:0]   sched_open_queue,
+  output logic                    error_guest_valid,
+  output logic [QUEUE_BITS-1:0]   error_guest_queue,
+
+  output logic                    active
+);
+
+  function automatic logic [TAG_BITS:0] tag_after(input logic [TAG_BITS:0] pointer);
+    if (pointer[TAG_BITS-1:0] == TAG_BITS'(PAYLOAD_TAGS - 1)) begin
+      tag_after = {!pointer[TAG_BITS], {TAG_BITS{1'b0}}};
+    end else begin
+      tag_after = {pointer[TAG_BITS], pointer[TAG_BITS-1:0] + 1'b1};
+    end
+  endfunction
+
+  function automatic logic [QUEUE_BITS-1:0] lowest_set(input logic [QUEUES-1:0] bits);
+    lowest_set = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (bits[q]) begin
+        lowest_set = QUEUE_BITS'(q);
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Queue pick
+  // ===========================================================================
+
+  logic [QUEUES-1:0]     eligible;
+  logic [QUEUES-1:0]     eligible_upper;
+  logic [QUEUE_BITS-1:0] rr_pointer;
+  logic                  pick_valid;
+  logic [QUEUE_BITS-1:0] pick_queue;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      eligible[q] = window_count[4*q +: 4] != 4'd0 && queue_enable[q];
+    end
+  end
+
+  assign eligible_upper = eligible & ({QUEUES{1'b1}} << rr_pointer);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_valid <= 1'b0;
+      pick_queue <= '0;
+    end else begin
+      pick_valid <= |eligible;
+      pick_queue <= |eligible_upper ? lowest_set(eligible_upper) : lowest_set(eligible);
+    end
+  end
+
+  // ===========================================================================
+  // Open packet and window pops
+  // ===========================================================================
+
+  // The pick is a cycle old, so the queue is checked again before it is opened
+  logic                  open_check;
+  logic                  in_open;
+  logic                  open_now;
+  logic                  close_now;
+  logic [QUEUE_BITS-1:0] queue_open;
+
+  assign open_check = pick_valid && window_count[{pick_queue, 2'b00} +: 4] != 4'd0 && queue_enable[pick_queue];
+  assign open_now   = (!in_open || close_now) && open_check && record_space;
+
+  logic entry_take;
+  logic entry_ends;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_open          <= 1'b0;
+      queue_open       <= '0;
+      rr_pointer       <= '0;
+      window_pop_valid <= 1'b0;
+    end else begin
+      if (open_now) begin
+        in_open    <= 1'b1;
+        queue_open <= pick_queue;
+        rr_pointer <= pick_queue + 1'b1;
+      end else if (close_now) begin
+        in_open <= 1'b0;
+      end
+
+      if (open_now || (entry_take && !entry_ends)) begin
+        window_pop_valid <= 1'b1;
+      end else if (window_pop_ready) begin
+        window_pop_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign window_pop_queue = queue_open;
+  assign sched_open_valid = in_open;
+  assign sched_open_queue = queue_open;
+
+  // ===========================================================================
+  // Window entry
+  // ===========================================================================
+
+  // Pop data comes straight from the window macros and is captured at once
+  window_entry_t entry;
+  logic          entry_valid;
+  logic          entry_data;
+  logic          entry_ring;
+  logic          entry_bad_write;
+  logic          frag_valid;
+
+  assign entry_ring      = entry.kind == ENTRY_RING || entry.kind == ENTRY_INDIRECT;
+  assign entry_data      = (entry.kind == ENTRY_RING || entry.kind == ENTRY_TABLE) && entry.len != 32'd0;
+  assign entry_bad_write = (entry.kind == ENTRY_RING || entry.kind == ENTRY_TABLE) && entry.write;
+  assign entry_ends      = entry.last || entry.kind == ENTRY_ERROR;
+  assign entry_take      = entry_valid && (!(entry_data || entry_ends) || !frag_valid);
+  assign close_now       = entry_take && entry_ends;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_valid <= 1'b0;
+    end else if (window_pop_data_valid) begin
+      entry_valid <= 1'b1;
+    end else if (entry_take) begin
+      entry_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_pop_data_valid) begin
+      entry <= window_pop_data;
+    end
+  end
+
+  // Packet totals
+  logic [15:0] packet_id;
+  logic [15:0] packet_ring_entries;
+  logic        packet_error;
+  logic [15:0] next_id;
+  logic [15:0] next_ring_entries;
+  logic        next_error;
+
+  assign next_id           = entry_ring ? entry.id : packet_id;
+  assign next_ring_entries = packet_ring_entries + 16'(entry_ring);
+  assign next_error        = packet_error || entry_bad_write || entry.kind == ENTRY_ERROR;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      packet_id           <= '0;
+      packet_ring_entries <= '0;
+      packet_error        <= 1'b0;
+    end else if (open_now) begin
+      packet_id           <= '0;
+      packet_ring_entries <= '0;
+      packet_error        <= 1'b0;
+    end else if (entry_take) begin
+      packet_id           <= next_id;
+      packet_ring_entries <= next_ring_entries;
+      packet_error        <= next_error;
+    end
+  end
+
+  // Record updates and the guest error pulse
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      open_valid        <= 1'b0;
+      close_valid       <= 1'b0;
+      error_guest_valid <= 1'b0;
+    end else begin
+      open_valid        <= open_now;
+      close_valid       <= close_now;
+      error_guest_valid <= entry_take && entry_bad_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_now) begin
+      open_queue <= pick_queue;
+    end
+    if (close_now) begin
+      close_id           <= next_id;
+      close_ring_entries <= next_ring_entries;
+      close_error        <= next_error;
+    end
+    if (entry_take && entry_bad_write) begin
+      error_guest_queue <= queue_open;
+    end
+  end
+
+  // ===========================================================================
+  // Fragment cutter
+  // ===========================================================================
+
+  // A fragment, or a marker that carries only the packet end
+  logic [63:0] frag_address;
+  logic [31:0] frag_remaining;
+  logic [12:0] frag_room;
+  logic        frag_has_data;
+  logic        frag_ends;
+  logic        frag_last;
+  logic        frag_emit;
+  logic        piece_valid;
+
+  logic [12:0] cut_length;
+  logic [12:0] cut_slot_end;
+  logic [12:0] cut_beat_end;
+  logic [8:0]  cut_slots;
+  logic [6:0]  cut_beats;
+
+  // Pieces end at the fragment end or at the next 4 KB boundary
+  assign frag_last    = frag_remaining <= 32'(frag_room);
+  assign cut_slot_end = 13'(frag_address[3:0]) + frag_remaining[12:0] + 13'd15;
+  assign cut_beat_end = 13'(frag_address[5:0]) + frag_remaining[12:0] + 13'd63;
+  assign cut_length   = frag_last ? frag_remaining[12:0] : frag_room;
+  assign cut_slots    = frag_last ? 9'(cut_slot_end >> 4) : 9'd256 - 9'(frag_address[11:4]);
+  assign cut_beats    = frag_last ? 7'(cut_beat_end >> 6) : 7'd64 - 7'(frag_address[11:6]);
+  assign frag_emit    = frag_valid && !piece_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      frag_valid <= 1'b0;
+    end else if (entry_take && (entry_data || entry_ends)) begin
+      frag_valid <= 1'b1;
+    end else if (frag_emit && (frag_last || !frag_has_data)) begin
+      frag_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_take && (entry_data || entry_ends)) begin
+      frag_address   <= entry.addr;
+      frag_remaining <= entry_data ? entry.len : 32'd0;
+      frag_room      <= 13'd4096 - 13'(entry.addr[11:0]);
+      frag_has_data  <= entry_data;
+      frag_ends      <= entry_ends;
+    end else if (frag_emit) begin
+      frag_address   <= {frag_address[63:12] + 1'b1, 12'd0};
+      frag_remaining <= frag_remaining - 32'(frag_room);
+      frag_room      <= 13'd4096;
+    end
+  end
+
+  // ===========================================================================
+  // Piece allocation
+  // ===========================================================================
+
+  logic [63:0] piece_address;
+  logic [12:0] piece_length;
+  logic [8:0]  piece_slots;
+  logic [6:0]  piece_beats;
+  logic        piece_has_data;
+  logic        piece_ends;
+  logic        allocate;
+  logic        allocate_data;
+  logic [7:0]  tags_free;
+  logic [11:0] slots_free;
+  logic [SLOT_BITS-1:0] slot_head;
+  logic        skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      piece_valid <= 1'b0;
+    end else if (frag_emit) begin
+      piece_valid <= 1'b1;
+    end else if (allocate) begin
+      piece_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frag_emit) begin
+      piece_address  <= frag_address;
+      piece_length   <= cut_length;
+      piece_slots    <= cut_slots;
+      piece_beats    <= cut_beats;
+      piece_has_data <= frag_has_data;
+      piece_ends     <= frag_ends && (frag_last || !frag_has_data);
+    end
+  end
+
+  assign allocate      = piece_valid && (!piece_has_data || (tags_free != 8'd0 && slots_free >= 12'(piece_slots) && !skid_valid));
+  assign allocate_data = allocate && piece_has_data;
+
+  // Table write for the new tag, at the edge that loads its read
+  assign alloc_valid            = allocate_data;
+  assign alloc_tag              = tag_head[TAG_BITS-1:0];
+  assign alloc_piece.first_slot = slot_head;
+  assign alloc_piece.addr_low   = piece_address[5:0];
+  assign alloc_piece.len        = piece_length;
+  assign alloc_beats            = piece_beats;
+
+  // The packet closes at the edge that allocates its last piece
+  assign end_valid = allocate && piece_ends;
+  assign end_tag   = allocate_data ? tag_after(tag_head) : tag_head;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tag_head   <= '0;
+      slot_head  <= '0;
+      tags_free  <= 8'(PAYLOAD_TAGS);
+      slots_free <= 12'(SLOTS);
+    end else begin
+      if (allocate_data) begin
+        tag_head  <= tag_after(tag_head);
+        slot_head <= slot_head + SLOT_BITS'(piece_slots);
+      end
+      tags_free  <= tags_free - 8'(allocate_data) + 8'(tag_release);
+      slots_free <= slots_free - (allocate_data ? 12'(piece_slots) : 12'd0) + (slot_release_valid ? 12'(slot_release_count) : 12'd0);
+    end
+  end
+
+  // ===========================================================================
+  // Payload read requests
+  // ===========================================================================
+
+  // A skid entry keeps allocation off the ready path
+  logic [TAG_BITS-1:0] skid_tag;
+  logic [63:0]         skid_addr;
+  logic [7:0]          skid_len;
+  logic                ar_free;
+
+  assign ar_free = !pay_ar_valid || pay_ar_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pay_ar_valid <= 1'b0;
+      skid_valid   <= 1'b0;
+    end else if (ar_free) begin
+      pay_ar_valid <= skid_valid || allocate_data;
+      skid_valid   <= skid_valid && allocate_data;
+    end else if (allocate_data) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_free) begin
+      if (skid_valid) begin
+        pay_ar_tag  <= skid_tag;
+        pay_ar_addr <= skid_addr;
+        pay_ar_len  <= skid_len;
+      end else begin
+        pay_ar_tag  <= tag_head[TAG_BITS-1:0];
+        pay_ar_addr <= piece_address;
+        pay_ar_len  <= 8'(piece_beats) - 8'd1;
+      end
+    end
+    if (allocate_data && (!ar_free || skid_valid)) begin
+      skid_tag  <= tag_head[TAG_BITS-1:0];
+      skid_addr <= piece_address;
+      skid_len  <= 8'(piece_beats) - 8'd1;
+    end
+  end
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  assign active = pick_valid || |eligible || in_open || window_pop_valid || entry_valid || frag_valid || piece_valid
+               || pay_ar_valid || skid_valid || open_valid || close_valid || error_guest_valid
+               || tags_free != 8'(PAYLOAD_TAGS) || slots_free != 12'(SLOTS);
+
+endmodule
