@@ -48,6 +48,7 @@ module txg_cfg_cdc
   // ===========================================================================
 
   logic returning;
+  logic refused;
 
   // Reset value 1: after a fabric reset the request waits until the core's own acknowledge is seen low
   txg_sync #(.RESET_VALUE(1'b1)) u_sync_acknowledge (
@@ -75,13 +76,15 @@ module txg_cfg_cdc
         request_level <= 1'b0;
         returning     <= 1'b1;
       end
-    end else if (cfg_req) begin
+    end else if (cfg_req && !core_in_reset_fabric) begin
       request_level <= 1'b1;
     end
   end
 
-  // A core reset ends the transfer at once, whether or not the core answered
-  assign cfg_ack       = request_level && (acknowledge_seen || core_in_reset_fabric);
+  // A core reset ends the transfer at once, whether or not the core answered. No request rises while
+  // the reset is seen, because the core may already have left reset and would still serve it.
+  assign refused       = !request_level && !returning && cfg_req && core_in_reset_fabric;
+  assign cfg_ack       = (request_level && (acknowledge_seen || core_in_reset_fabric)) || refused;
   assign cfg_ack_error = core_in_reset_fabric || response_error;
   assign cfg_ack_rdata = response_rdata;
 
