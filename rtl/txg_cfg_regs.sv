@@ -132,6 +132,7 @@ module txg_cfg_regs
   logic        queue_in_range;
   logic        queue_stopped;
   logic        queue_guest_error;
+  logic        queue_enabled;
   logic        size_legal;
   logic        result_error;
   logic [31:0] result_rdata;
@@ -147,7 +148,13 @@ module txg_cfg_regs
   assign queue_register    = req_addr[3:2];
   assign queue_in_range    = {1'b0, ctx_rd_queue} < 7'(QUEUES);
   assign queue_stopped     = stopped[ctx_rd_queue];
-  assign queue_guest_error = guest_error[ctx_rd_queue];
+
+  // A guest error that reaches the queue by the access cycle is applied first, so the access meets a
+  // draining queue even before the enable is cleared in the row
+  assign queue_guest_error = guest_error[ctx_rd_queue]
+                          || (error_prefetch_valid && error_prefetch_queue == ctx_rd_queue)
+                          || (error_sched_valid && error_sched_queue == ctx_rd_queue);
+  assign queue_enabled     = ctx_rd_data.enable && !queue_guest_error;
   assign size_legal        = req_wdata != 32'd0 && req_wdata <= RING_SIZE_LIMIT;
 
   always_comb begin
@@ -205,12 +212,12 @@ module txg_cfg_regs
         end
         QUEUE_CONTROL: begin
           // Starting a draining queue is refused, and writing the present enable changes nothing
-          result_rdata                   = {29'd0, queue_guest_error, queue_stopped, ctx_rd_data.enable};
+          result_rdata                   = {29'd0, queue_guest_error, queue_stopped, queue_enabled};
           port_request_data.enable       = req_wdata[0];
           port_request_mask[MASK_ENABLE] = 1'b1;
-          port_request                   = req_write && req_wdata[0] != ctx_rd_data.enable
+          port_request                   = req_write && req_wdata[0] != queue_enabled
                                         && (queue_stopped || !req_wdata[0]);
-          result_error                   = req_write && req_wdata[0] && !ctx_rd_data.enable && !queue_stopped;
+          result_error                   = req_write && req_wdata[0] && !queue_enabled && !queue_stopped;
         end
       endcase
     end
