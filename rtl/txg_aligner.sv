@@ -27,6 +27,7 @@ module txg_aligner
   localparam int HEADER_BYTES = 12;
   localparam int STORE_DEPTH  = OUTPUT_FIFO_DEPTH - 1;
   localparam int STORE_BITS   = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
 
   // A beat on its way to the stream, with its keep as a lane count
   typedef struct packed {
@@ -170,7 +171,7 @@ module txg_aligner
   stream_beat_t            store [STORE_DEPTH];
   logic [STORE_BITS-1:0]   store_read;
   logic [STORE_BITS-1:0]   store_write;
-  logic [STORE_BITS:0]     store_count;
+  logic [COUNT_BITS-1:0]   store_count;
   logic                    head_valid;
   logic                    stream_pop;
   logic                    head_free;
@@ -208,7 +209,7 @@ module txg_aligner
       if (to_store) begin
         store_write <= store_write == STORE_BITS'(STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
       end
-      store_count <= store_count + (STORE_BITS + 1)'(to_store) - (STORE_BITS + 1)'(from_store);
+      store_count <= store_count + COUNT_BITS'(to_store) - COUNT_BITS'(from_store);
     end
   end
 
@@ -269,7 +270,7 @@ module txg_aligner
   // Credits bound the beats in flight, so the store never overflows
   always_ff @(posedge clk) begin
     if (!core_reset && to_store && !from_store) begin
-      assert (store_count != (STORE_BITS + 1)'(STORE_DEPTH));
+      assert (store_count != COUNT_BITS'(STORE_DEPTH));
     end
   end
 
