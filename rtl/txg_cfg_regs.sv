@@ -118,7 +118,7 @@ module txg_cfg_regs
 
   always_ff @(posedge clk) begin
     if (start) begin
-      ctx_rd_queue <= req_addr[9:4];
+      ctx_rd_queue <= QUEUE_BITS'(req_addr[9:4]);
     end
   end
 
@@ -146,7 +146,7 @@ module txg_cfg_regs
   assign queue_area        = req_addr[10];
   assign word              = req_addr[9:2];
   assign queue_register    = req_addr[3:2];
-  assign queue_in_range    = {1'b0, ctx_rd_queue} < 7'(QUEUES);
+  assign queue_in_range    = {1'b0, req_addr[9:4]} < 7'(QUEUES);
   assign queue_stopped     = stopped[ctx_rd_queue];
 
   // A guest error that reaches the queue by the access cycle is applied first, so the access meets a
