@@ -50,7 +50,8 @@ module txg_cfg_cdc
   logic returning;
   logic refused;
 
-  // Reset value 1: after a fabric reset the request waits until the core's own acknowledge is seen low
+  // The acknowledge resets to 1, so after a fabric reset no request rises before the core's own
+  // acknowledge is seen low
   txg_sync #(.RESET_VALUE(1'b1)) u_sync_acknowledge (
     .clk      (hclk),
     .reset    (fabric_reset),
@@ -94,7 +95,7 @@ module txg_cfg_cdc
 
   logic armed;
 
-  // Reset value 1: after a core reset a request left high by the fabric is not taken as new
+  // The request resets to 1, so after a core reset a request left high by the fabric is not taken as new
   txg_sync #(.RESET_VALUE(1'b1)) u_sync_request (
     .clk      (clk),
     .reset    (core_reset),

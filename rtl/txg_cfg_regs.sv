@@ -262,7 +262,7 @@ module txg_cfg_regs
     end
   end
 
-  // Write one to clear; a new error in the same cycle wins
+  // Error status. A new error wins over a clearing write in the same cycle.
   logic [3:0] error_set;
   logic [3:0] error_clear;
 

@@ -276,7 +276,7 @@ module txg_used
   logic [TIME_BITS-1:0] batch_deadline;
   used_row_t            row_next;
 
-  // A completion adds its ring entries to the batch end; a check adds none
+  // Ring end of the batch
   assign end_sum     = {2'd0, update_row.end_position} + update_entries;
   assign end_crosses = end_sum >= 17'(update_config.size);
   assign end_over    = end_sum[14:0] - update_config.size[14:0];
