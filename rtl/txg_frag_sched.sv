@@ -189,6 +189,10 @@ module txg_frag_sched
     .sched_open_valid     (sched_open_valid),
     .sched_open_queue     (sched_open_queue),
     .record_space         (record_space),
+    .read_valid           (read_valid),
+    .read_queue           (read_command.queue),
+    .done_valid           (done_valid),
+    .done_queue           (done.queue),
     .readout_exists       (readout_exists),
     .readout_closed       (readout_closed),
     .readout_end          (readout_end),
@@ -271,7 +275,8 @@ module txg_frag_sched
   // Clock enable
   // ===========================================================================
 
-  assign clock_enable = intake_active || readout_active || complete_active || packets_active
-                     || release_tag != tag_head || landed_valid || fifo_credit;
+  // Records and tags in flight cover every stage between the intake and the read-out
+  assign clock_enable = intake_active || packets_active || release_tag != tag_head || readout_active || complete_active
+                     || fifo_credit;
 
 endmodule

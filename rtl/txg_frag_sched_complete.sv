@@ -80,6 +80,6 @@ module txg_frag_sched_complete
     end
   end
 
-  assign active = record_exists || done_valid;
+  assign active = done_valid;
 
 endmodule

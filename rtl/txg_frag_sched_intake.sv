@@ -402,8 +402,7 @@ module txg_frag_sched_intake
   // Activity
   // ===========================================================================
 
-  assign active = pick_valid || |eligible || in_open || window_pop_valid || entry_valid || frag_valid || piece_valid
-               || pay_ar_valid || skid_valid || open_valid || close_valid || error_guest_valid
-               || tags_free != 8'(PAYLOAD_TAGS) || slots_free != 12'(SLOTS);
+  // Later stages hold a packet record or a tag, which keep the clock on by themselves
+  assign active = pick_valid || |eligible || in_open;
 
 endmodule

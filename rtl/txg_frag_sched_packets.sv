@@ -21,6 +21,12 @@ module txg_frag_sched_packets
   input  logic [QUEUE_BITS-1:0]   sched_open_queue,
   output logic                    record_space,
 
+  // Output registers not yet taken
+  input  logic                    read_valid,
+  input  logic [QUEUE_BITS-1:0]   read_queue,
+  input  logic                    done_valid,
+  input  logic [QUEUE_BITS-1:0]   done_queue,
+
   // Read-out
   output logic                    readout_exists,
   output logic                    readout_closed,
@@ -127,7 +133,8 @@ module txg_frag_sched_packets
   // Queue busy
   // ===========================================================================
 
-  // Packets of each queue from open until both read-out and completion have passed the record
+  // Packets of each queue from open until both read-out and completion have passed the record,
+  // and until the last command and the completion have been taken
   logic [QUEUE_BITS-1:0] release_queue;
   logic [6:0]            packets [QUEUES];
 
@@ -148,9 +155,10 @@ module txg_frag_sched_packets
       end
     end
 
-    assign busy[q] = packets[q] != 7'd0 || (sched_open_valid && sched_open_queue == QUEUE_BITS'(q));
+    assign busy[q] = packets[q] != 7'd0 || (sched_open_valid && sched_open_queue == QUEUE_BITS'(q))
+                  || (read_valid && read_queue == QUEUE_BITS'(q)) || (done_valid && done_queue == QUEUE_BITS'(q));
   end
 
-  assign active = open_pointer != release_pointer || open_valid || close_valid;
+  assign active = open_pointer != release_pointer;
 
 endmodule

@@ -442,7 +442,7 @@ module txg_frag_sched_readout
     end
   end
 
-  assign active = load_pointer != tag_head || l_valid || m_valid || n_valid || h_valid || short_pending
-               || read_valid || slot_release_valid || record_pass_q;
+  // Pieces in flight keep the clock on through their tags and records
+  assign active = read_valid || slot_release_valid || record_pass_q;
 
 endmodule
