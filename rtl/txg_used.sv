@@ -265,8 +265,8 @@ module txg_used
   // Update
   // ---------------------------------------------------------------------------
 
-  logic [16:0]          end_sum;
-  logic [14:0]          end_over;
+  logic [14:0]          end_sum;
+  logic [15:0]          end_over;
   logic                 end_crosses;
   logic [14:0]          end_next;
   logic                 count_reached;
@@ -277,10 +277,12 @@ module txg_used
   used_row_t            row_next;
 
   // Ring end of the batch
-  assign end_sum     = {2'd0, update_row.end_position} + update_entries;
-  assign end_crosses = end_sum >= 17'(update_config.size);
-  assign end_over    = end_sum[14:0] - update_config.size[14:0];
-  assign end_next    = end_crosses ? end_over : end_sum[14:0];
+  // The crossing is the sign of one three-operand sum, so that a single carry chain decides it. The
+  // sum stays within 16 bits because a packet never holds more ring entries than the ring.
+  assign end_sum     = update_row.end_position + update_entries[14:0];
+  assign end_over    = {1'b0, update_row.end_position} + update_entries - update_config.size;
+  assign end_crosses = !end_over[15];
+  assign end_next    = end_crosses ? end_over[14:0] : end_sum;
 
   assign count_reached = update_complete ? update_row.count >= count_less_one
                                          : update_row.count > count_less_one;
@@ -398,6 +400,8 @@ module txg_used
   // until the response of its youngest write, which no other held entry matches.
   logic [QUEUE_BITS-1:0] head_queue;
   logic                  head_repeated;
+  logic                  release_valid;
+  logic [QUEUE_BITS-1:0] release_queue;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -447,13 +451,27 @@ module txg_used
     end
   end
 
+  // The release of a queue is decided in one cycle and applied in the next, to keep the FIFO search
+  // apart from the decode. A write of the same queue launched meanwhile cancels it.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= response_valid && !head_repeated && !(launch && update_queue == head_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_queue <= head_queue;
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (core_reset) begin
         write_pending[q] <= 1'b0;
       end else if (launch && update_queue == QUEUE_BITS'(q)) begin
         write_pending[q] <= 1'b1;
-      end else if (response_valid && !head_repeated && head_queue == QUEUE_BITS'(q)) begin
+      end else if (release_valid && release_queue == QUEUE_BITS'(q)) begin
         write_pending[q] <= 1'b0;
       end
     end
@@ -480,6 +498,7 @@ module txg_used
                      || address_valid
                      || data_valid
                      || (|write_held)
-                     || response_valid;
+                     || response_valid
+                     || release_valid;
 
 endmodule
