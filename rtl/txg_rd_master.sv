@@ -94,6 +94,7 @@ module txg_rd_master
   logic     prefer_payload;
   logic     address_sent;
   logic     address_free;
+  logic     choose_payload;
   logic     take_descriptor;
   logic     take_payload;
   logic     take;
@@ -104,14 +105,16 @@ module txg_rd_master
   assign desc_ar_ready = !hold_valid && !(pay_ar_valid && prefer_payload);
   assign pay_ar_ready  = !hold_valid && !(desc_ar_valid && !prefer_payload);
 
-  assign take_descriptor = desc_ar_valid && desc_ar_ready;
-  assign take_payload    = pay_ar_valid && pay_ar_ready;
-  assign take            = take_descriptor || take_payload;
+  // The request select leaves out the hold register, which matters only for the take
+  assign choose_payload  = pay_ar_valid && (!desc_ar_valid || prefer_payload);
+  assign take            = (desc_ar_valid || pay_ar_valid) && !hold_valid;
+  assign take_descriptor = take && !choose_payload;
+  assign take_payload    = take && choose_payload;
 
   always_comb begin
     request.cache = cfg_arcache;
     request.prot  = cfg_arprot;
-    if (take_payload) begin
+    if (choose_payload) begin
       request.id   = AXI_ID_BITS'(PAYLOAD_ID_BASE) + pay_ar_tag;
       request.addr = pay_ar_addr;
       request.len  = pay_ar_len;
@@ -159,8 +162,10 @@ module txg_rd_master
     end
   end
 
+  // The hold register captures every accepted request, and only its valid bit says whether it is
+  // used, which keeps ARREADY out of the load enable of its 87 bits
   always_ff @(posedge clk) begin
-    if (!address_free && take) begin
+    if (take) begin
       hold <= request;
     end
   end
@@ -256,8 +261,15 @@ module txg_rd_master
   logic [OUTSTANDING_BITS-1:0] outstanding;
   logic                        burst_done;
 
-  // A burst counts from its acceptance until its last beat leaves towards the units
-  assign burst_done = beat_taken && beat.last;
+  // A burst counts from its acceptance until the cycle after its last beat leaves towards the units.
+  // The count is still above zero in that cycle, so the gate stays open for the decrement.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      burst_done <= 1'b0;
+    end else begin
+      burst_done <= beat_taken && beat.last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
