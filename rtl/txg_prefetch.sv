@@ -1,0 +1,849 @@
+// =============================================================================
+// txg_prefetch.sv    Descriptor prefetcher and response pipeline
+// =============================================================================
+
+module txg_prefetch
+  import txg_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  core_reset,
+
+  input  logic [QUEUES-1:0]                     queue_enable,
+  input  logic [QUEUES*16-1:0]                  published,
+  input  logic [QUEUES-1:0]                     wake,
+  output logic                                  take_valid,
+  output logic [QUEUE_BITS-1:0]                 take_queue,
+
+  output logic                                  ctx_wr_en,
+  output logic [QUEUE_BITS-1:0]                 ctx_wr_queue,
+  output logic [PREFETCH_STATE_BITS-1:0]        ctx_wr_data,
+  output logic [QUEUE_BITS-1:0]                 ctx_rd_queue,
+  // Its enable bit is unused: queue_enable carries the same
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  queue_config_t                         ctx_rd_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [PREFETCH_STATE_BITS-1:0]        ctx_rd_data,
+  input  logic [QUEUES*PREFETCH_STATE_BITS-1:0] ctx_rows,
+
+  input  logic [QUEUES*4-1:0]                   window_count,
+  output logic                                  window_wr_valid,
+  input  logic                                  window_wr_ready,
+  output logic [QUEUE_BITS-1:0]                 window_wr_queue,
+  output window_entry_t                         window_wr_data,
+
+  output logic                                  desc_ar_valid,
+  input  logic                                  desc_ar_ready,
+  output logic [QUEUE_BITS-1:0]                 desc_ar_queue,
+  output logic [63:0]                           desc_ar_addr,
+  output logic [7:0]                            desc_ar_len,
+  input  logic                                  desc_r_valid,
+  output logic                                  desc_r_ready,
+  input  logic [QUEUE_BITS-1:0]                 desc_r_queue,
+  input  logic [511:0]                          desc_r_data,
+  input  logic                                  desc_r_last,
+  input  logic                                  desc_r_error,
+
+  input  logic                                  sched_open_valid,
+  input  logic [QUEUE_BITS-1:0]                 sched_open_queue,
+
+  output logic [QUEUES-1:0]                     queue_idle,
+  output logic [QUEUES-1:0]                     busy,
+  output logic                                  error_guest_valid,
+  output logic [QUEUE_BITS-1:0]                 error_guest_queue,
+  output logic                                  clock_enable
+);
+
+  // ===========================================================================
+  // Records
+  // ===========================================================================
+
+  // Prefetcher group of a context row. The epoch must stay the top bit: the context file
+  // toggles it on a stop.
+  typedef struct packed {
+    logic        epoch;
+    logic        error;
+    logic        chain_open;
+    logic        in_table;
+    logic [15:0] table_id;
+    logic [27:0] table_remaining;
+    logic [63:4] table_addr;
+    logic        wrap;
+    logic [14:0] offset;
+  } fetch_state_t;
+
+  // One descriptor of a response beat, after the flag check
+  typedef struct packed {
+    logic        avail;
+    logic        next;
+    logic        write;
+    logic        indirect;
+    logic [15:0] id;
+    logic [31:0] len;
+    logic [63:0] addr;
+  } lane_t;
+
+  typedef enum logic [2:0] {
+    ISSUE_IDLE,
+    ISSUE_READ,
+    ISSUE_CALC,
+    ISSUE_DECIDE,
+    ISSUE_SEND
+  } issue_state_t;
+
+  localparam int LANES         = 4;
+  localparam int BACKOFF_BITS  = 6;
+  localparam logic [3:0] NO_LIMIT = 4'd9;
+
+  // Lowest set bit of a queue vector, by a prefix OR so that the depth grows with the log of the width
+  function automatic logic [QUEUE_BITS-1:0] lowest_set(input logic [QUEUES-1:0] vector);
+    logic [QUEUES-1:0]     below;
+    logic [QUEUES-1:0]     onehot;
+    logic [QUEUE_BITS-1:0] index;
+    below = vector;
+    for (int step = 1; step < QUEUES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    onehot = vector & ~(below << 1);
+    index  = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      index = index | (onehot[q] ? QUEUE_BITS'(q) : '0);
+    end
+    return index;
+  endfunction
+
+  // ===========================================================================
+  // Per-queue views
+  // ===========================================================================
+
+  fetch_state_t row                [QUEUES];
+  logic [15:0]  published_position [QUEUES];
+  logic [3:0]   entries            [QUEUES];
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_view
+    assign row[q]                = fetch_state_t'(ctx_rows[q*PREFETCH_STATE_BITS +: PREFETCH_STATE_BITS]);
+    assign published_position[q] = published[q*16 +: 16];
+    assign entries[q]            = window_count[q*4 +: 4];
+  end
+
+  // ===========================================================================
+  // Per-queue state
+  // ===========================================================================
+
+  // Read in flight, one per queue
+  logic [QUEUES-1:0] in_flight;
+  logic [QUEUES-1:0] flight_epoch;
+  logic [1:0]        flight_lane   [QUEUES];
+  logic [3:0]        flight_count  [QUEUES];
+  logic [QUEUES-1:0] flight_second;
+  logic [QUEUES-1:0] flight_discard;
+  logic [QUEUES-1:0] flight_to_published;
+  logic [QUEUES-1:0] flight_to_ring_end;
+
+  // Back-off after an unavailable chain head
+  logic [QUEUES-1:0]       held;
+  logic [BACKOFF_BITS-1:0] held_stamp [QUEUES];
+  logic [BACKOFF_BITS-1:0] backoff_timer;
+
+  // Highest window count at which the queue's next read can fit
+  logic [2:0]        count_limit [QUEUES];
+
+  // ===========================================================================
+  // Eligibility
+  // ===========================================================================
+
+  issue_state_t          issue_state;
+  logic [QUEUE_BITS-1:0] issue_queue;
+
+  logic [QUEUES-1:0] at_published;
+  logic [QUEUES-1:0] has_work;
+  logic [QUEUES-1:0] unfinished;
+  logic [QUEUES-1:0] open_here;
+  logic [QUEUES-1:0] active;
+  logic [QUEUES-1:0] has_room;
+  logic [QUEUES-1:0] in_issue;
+  logic [QUEUES-1:0] eligible;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_eligible
+    assign at_published[q] = {row[q].wrap, row[q].offset} == published_position[q];
+    assign has_work[q]     = row[q].in_table || !at_published[q];
+    assign unfinished[q]   = (row[q].chain_open || row[q].in_table) && !row[q].error;
+    assign open_here[q]    = sched_open_valid && sched_open_queue == QUEUE_BITS'(q);
+    assign active[q]       = queue_enable[q] || (open_here[q] && unfinished[q]);
+    assign has_room[q]     = entries[q] <= {1'b0, count_limit[q]};
+    assign in_issue[q]     = issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q);
+    assign eligible[q]     = active[q] && has_work[q] && has_room[q] && !in_flight[q] && !held[q] &&
+                             !row[q].error && !in_issue[q];
+
+    assign queue_idle[q]   = entries[q] == 4'd0 && !in_flight[q] && at_published[q] && !row[q].in_table;
+  end
+
+  // ===========================================================================
+  // Arbiter
+  // ===========================================================================
+
+  // Woken queues first, then any, each round robin from the queue after the last pick
+  logic [QUEUES-1:0]     eligible_q;
+  logic [QUEUES-1:0]     woken_q;
+  logic [QUEUES-1:0]     above_q;
+  logic                  pick;
+  logic [QUEUE_BITS-1:0] picked;
+  logic [QUEUE_BITS-1:0] next_start;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      eligible_q <= '0;
+      woken_q    <= '0;
+    end else begin
+      eligible_q <= eligible;
+      woken_q    <= eligible & wake;
+    end
+  end
+
+  always_comb begin
+    if (|(woken_q & above_q)) begin
+      picked = lowest_set(woken_q & above_q);
+    end else if (|woken_q) begin
+      picked = lowest_set(woken_q);
+    end else if (|(eligible_q & above_q)) begin
+      picked = lowest_set(eligible_q & above_q);
+    end else begin
+      picked = lowest_set(eligible_q);
+    end
+  end
+
+  assign pick       = issue_state == ISSUE_IDLE && (|eligible_q);
+  assign next_start = picked + QUEUE_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      above_q <= '1;
+    end else if (pick) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        above_q[q] <= QUEUE_BITS'(q) >= next_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      take_queue <= picked;
+    end
+  end
+
+  // ===========================================================================
+  // Issue path
+  // ===========================================================================
+
+  logic                  r1_valid;
+  logic [QUEUE_BITS-1:0] r1_queue;
+
+  logic          issue_epoch;
+  logic          issue_in_table;
+  logic [63:4]   issue_table_addr;
+  logic [27:0]   issue_remaining;
+  logic          issue_wrap;
+  logic [14:0]   issue_offset;
+  logic [63:4]   issue_base;
+  logic [15:0]   issue_size;
+  logic [15:0]   issue_published;
+
+  logic [63:0]   calc_addr;
+  logic [1:0]    calc_lane;
+  logic [3:0]    calc_beat_room;
+  logic [3:0]    calc_to_end;
+  logic [3:0]    calc_to_published;
+  logic [3:0]    calc_remaining;
+  logic          calc_table;
+
+  logic [3:0]    decide_count;
+  logic          decide_still;
+  logic          decide_fits;
+
+  // The issue path owns port B for its one read cycle, and the response pipeline waits
+  assign ctx_rd_queue = issue_state == ISSUE_READ ? issue_queue : r1_queue;
+
+  // Address and limits of the next read
+  logic [63:4] ring_addr;
+  logic [63:0] next_addr;
+  logic        page_end;
+  logic [15:0] to_end;
+  logic [14:0] to_published;
+  logic        published_ahead;
+
+  assign ring_addr       = issue_base + 60'(issue_offset);
+  assign next_addr       = issue_in_table ? {issue_table_addr, 4'h0} : {ring_addr, 4'h0};
+  assign page_end        = &next_addr[11:6];
+  assign to_end          = issue_size - {1'b0, issue_offset};
+  assign to_published    = issue_published[14:0] - issue_offset;
+  assign published_ahead = issue_published[15] == issue_wrap && issue_published[14:0] > issue_offset;
+
+  // A read stays within two beats and one 4 KB page, and within the published range and the ring
+  logic [3:0] ring_count;
+
+  assign ring_count   = calc_to_end < calc_to_published ? calc_to_end : calc_to_published;
+  assign decide_count = calc_table ? (calc_remaining < calc_beat_room ? calc_remaining : calc_beat_room)
+                                   : (ring_count < calc_beat_room ? ring_count : calc_beat_room);
+  assign decide_fits  = 5'(entries[issue_queue]) + 5'(decide_count) <= 5'(WINDOW_DEPTH);
+  assign decide_still = active[issue_queue] && has_work[issue_queue];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issue_state <= ISSUE_IDLE;
+    end else begin
+      case (issue_state)
+        ISSUE_IDLE: begin
+          if (pick) begin
+            issue_state <= ISSUE_READ;
+          end
+        end
+        ISSUE_READ: begin
+          issue_state <= ISSUE_CALC;
+        end
+        ISSUE_CALC: begin
+          issue_state <= ISSUE_DECIDE;
+        end
+        ISSUE_DECIDE: begin
+          if (decide_still && decide_fits) begin
+            issue_state <= ISSUE_SEND;
+          end else begin
+            issue_state <= ISSUE_IDLE;
+          end
+        end
+        ISSUE_SEND: begin
+          if (desc_ar_ready) begin
+            issue_state <= ISSUE_IDLE;
+          end
+        end
+        default: begin
+          issue_state <= ISSUE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      issue_queue <= picked;
+    end
+  end
+
+  // Context read
+  fetch_state_t port_row;
+
+  assign port_row = fetch_state_t'(ctx_rd_data);
+
+  always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_READ) begin
+      issue_epoch      <= port_row.epoch;
+      issue_in_table   <= port_row.in_table;
+      issue_table_addr <= port_row.table_addr;
+      issue_remaining  <= port_row.table_remaining;
+      issue_wrap       <= port_row.wrap;
+      issue_offset     <= port_row.offset;
+      issue_base       <= ctx_rd_config.base;
+      issue_size       <= ctx_rd_config.size;
+      issue_published  <= published_position[issue_queue];
+    end
+  end
+
+  // Limits, clipped to NO_LIMIT above eight entries
+  always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_CALC) begin
+      calc_addr         <= next_addr;
+      calc_lane         <= next_addr[5:4];
+      calc_beat_room    <= (page_end ? 4'd4 : 4'd8) - {2'b00, next_addr[5:4]};
+      calc_to_end       <= to_end > 16'd8 ? NO_LIMIT : to_end[3:0];
+      calc_to_published <= !published_ahead || to_published > 15'd8 ? NO_LIMIT : to_published[3:0];
+      calc_remaining    <= issue_remaining > 28'd8 ? NO_LIMIT : issue_remaining[3:0];
+      calc_table        <= issue_in_table;
+    end
+  end
+
+  // Read request
+  logic       send_to_published;
+  logic       send_to_ring_end;
+  logic [3:0] send_count;
+
+  assign desc_ar_valid = issue_state == ISSUE_SEND;
+  assign desc_ar_queue = issue_queue;
+
+  always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_DECIDE) begin
+      desc_ar_addr      <= calc_addr;
+      desc_ar_len       <= 4'(calc_lane) + decide_count > 4'd4 ? 8'd1 : 8'd0;
+      send_count        <= decide_count;
+      send_to_published <= !calc_table && decide_count == calc_to_published;
+      send_to_ring_end  <= !calc_table && decide_count == calc_to_end;
+    end
+  end
+
+  // ===========================================================================
+  // Response pipeline, input register
+  // ===========================================================================
+
+  logic                  r1_last;
+  logic                  r1_error;
+  logic [511:0]          r1_data;
+  logic                  r1_advance;
+  logic                  r1_hazard;
+
+  logic                  r2_valid;
+  logic [QUEUE_BITS-1:0] r2_queue;
+  logic                  r2_free;
+  logic                  r2_advance;
+
+  logic                  r3_valid;
+  logic [QUEUE_BITS-1:0] r3_queue;
+  logic                  r3_row_pending;
+
+  // A beat may not read its row while an older beat of the same queue has yet to write it
+  assign r1_hazard    = (r2_valid && r2_queue == r1_queue) || (r3_valid && r3_row_pending && r3_queue == r1_queue);
+  assign r2_advance   = r2_valid && !r3_valid;
+  assign r2_free      = !r2_valid || r2_advance;
+  assign r1_advance   = r1_valid && r2_free && !r1_hazard && issue_state != ISSUE_READ;
+  assign desc_r_ready = !r1_valid || r1_advance;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r1_valid <= 1'b0;
+    end else if (desc_r_ready) begin
+      r1_valid <= desc_r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_r_valid && desc_r_ready) begin
+      r1_queue <= desc_r_queue;
+      r1_data  <= desc_r_data;
+      r1_last  <= desc_r_last;
+      r1_error <= desc_r_error;
+    end
+  end
+
+  // ===========================================================================
+  // Response pipeline, flag check
+  // ===========================================================================
+
+  fetch_state_t     check_row;
+  logic [2:0]       check_final_index;
+  logic [LANES-1:0] check_upto;
+  logic [LANES-1:0] check_mask;
+  logic             check_stale;
+  descriptor_t      check_descriptor [LANES];
+  lane_t            check_lane       [LANES];
+
+  assign check_row         = port_row;
+  assign check_final_index = 3'(flight_lane[r1_queue]) + 3'(flight_count[r1_queue] - 4'd1);
+  assign check_stale       = !in_flight[r1_queue] || check_row.epoch != flight_epoch[r1_queue];
+
+  // Lanes of this beat that lie inside the read
+  assign check_upto = 4'b1111 >> (2'd3 - check_final_index[1:0]);
+  assign check_mask = flight_second[r1_queue] ? check_upto :
+                      (4'b1111 << flight_lane[r1_queue]) & (check_final_index[2] ? 4'b1111 : check_upto);
+
+  for (genvar i = 0; i < LANES; i++) begin : g_check
+    assign check_descriptor[i] = descriptor_t'(r1_data[128*i +: 128]);
+
+    assign check_lane[i].avail    = check_descriptor[i].flags[FLAG_AVAIL] == check_row.wrap &&
+                                    check_descriptor[i].flags[FLAG_USED] != check_row.wrap;
+    assign check_lane[i].next     = check_descriptor[i].flags[FLAG_NEXT];
+    assign check_lane[i].write    = check_descriptor[i].flags[FLAG_WRITE];
+    assign check_lane[i].indirect = check_descriptor[i].flags[FLAG_INDIRECT];
+    assign check_lane[i].id       = check_descriptor[i].id;
+    assign check_lane[i].len      = check_descriptor[i].len;
+    assign check_lane[i].addr     = check_descriptor[i].addr;
+  end
+
+  logic             r2_last;
+  logic             r2_error;
+  logic             r2_stale;
+  logic             r2_discard;
+  logic [LANES-1:0] r2_mask;
+  logic [2:0]       r2_count;
+  logic [1:0]       r2_first_lane;
+  logic             r2_final_here;
+  logic [1:0]       r2_final_lane;
+  logic             r2_to_published;
+  logic             r2_to_ring_end;
+  fetch_state_t     r2_row;
+  lane_t            r2_lane [LANES];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r2_valid <= 1'b0;
+    end else if (r2_free) begin
+      r2_valid <= r1_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_advance) begin
+      r2_queue        <= r1_queue;
+      r2_last         <= r1_last;
+      r2_error        <= r1_error;
+      r2_stale        <= check_stale;
+      r2_discard      <= flight_discard[r1_queue];
+      r2_mask         <= check_mask;
+      r2_count        <= 3'(check_mask[0]) + 3'(check_mask[1]) + 3'(check_mask[2]) + 3'(check_mask[3]);
+      r2_first_lane   <= flight_second[r1_queue] ? 2'd0 : flight_lane[r1_queue];
+      r2_final_here   <= flight_second[r1_queue] || !check_final_index[2];
+      r2_final_lane   <= check_final_index[1:0];
+      r2_to_published <= flight_to_published[r1_queue];
+      r2_to_ring_end  <= flight_to_ring_end[r1_queue];
+      r2_row          <= check_row;
+      for (int i = 0; i < LANES; i++) begin
+        r2_lane[i] <= check_lane[i];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Response pipeline, position update
+  // ===========================================================================
+
+  logic             beat_ignored;
+  logic             beat_failed;
+  logic [LANES-1:0] chain_before;
+  logic [LANES-1:0] is_final;
+  logic [LANES-1:0] bad_indirect;
+  logic [LANES-1:0] open_at_end;
+  logic [LANES-1:0] ends_read;
+  logic [LANES-1:0] reached;
+  logic [LANES-1:0] take_ring;
+  logic [LANES-1:0] take_indirect;
+  logic [LANES-1:0] take_table;
+  logic [LANES-1:0] write_error;
+  logic [LANES-1:0] head_missing;
+  logic [LANES-1:0] guest_fault;
+  logic [LANES-1:0] taken;
+  logic [LANES-1:0] first_lane_mask;
+  logic [2:0]       taken_count;
+  logic             final_taken;
+  logic             wraps;
+  logic             backoff;
+  logic             guest_error;
+  logic             stops;
+  window_entry_t    update_entry [LANES];
+  logic [LANES-1:0] update_mask;
+  fetch_state_t     update_row;
+
+  // A stale response, or the rest of a read that has already ended, is dropped without a trace
+  assign beat_ignored = r2_stale || r2_discard;
+  assign beat_failed  = !beat_ignored && r2_error;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_update
+    logic [1:0] lane_index;
+    logic       table_last;
+
+    assign lane_index         = 2'(i);
+    assign first_lane_mask[i] = lane_index == r2_first_lane;
+
+    // Chain state ahead of this lane: the row's for the first lane, else the NEXT flag of the lane before
+    if (i == 0) begin : g_first
+      assign chain_before[i] = r2_row.chain_open;
+    end else begin : g_later
+      assign chain_before[i] = first_lane_mask[i] ? r2_row.chain_open : r2_lane[i-1].next;
+    end
+
+    assign is_final[i]     = r2_final_here && r2_final_lane == lane_index;
+    assign bad_indirect[i] = r2_lane[i].next || chain_before[i] || r2_lane[i].len == 32'd0 ||
+                             r2_lane[i].len[3:0] != 4'd0 || r2_lane[i].addr[3:0] != 4'd0;
+    assign open_at_end[i]  = r2_lane[i].next && is_final[i] && r2_to_published;
+
+    // Ring read: lanes up to and including the first one that ends the read. WRITE is ignored on an
+    // indirect descriptor, as virtio requires of the device.
+    assign ends_read[i]     = r2_row.in_table ? r2_lane[i].write :
+                              !r2_lane[i].avail || r2_lane[i].indirect || r2_lane[i].write || open_at_end[i];
+    assign take_ring[i]     = reached[i] && !r2_row.in_table && r2_lane[i].avail && !r2_lane[i].indirect &&
+                              !r2_lane[i].write && !open_at_end[i];
+    assign take_indirect[i] = reached[i] && !r2_row.in_table && r2_lane[i].avail && r2_lane[i].indirect &&
+                              !bad_indirect[i];
+    assign head_missing[i]  = reached[i] && !r2_row.in_table && !r2_lane[i].avail && !chain_before[i];
+
+    // Table read: every lane of the read
+    assign take_table[i] = reached[i] && r2_row.in_table && !r2_lane[i].write;
+    assign table_last    = r2_row.table_remaining == 28'(i) - 28'(r2_first_lane) + 28'd1;
+
+    // A guest error takes the lane's place in the window as an ERROR entry
+    assign guest_fault[i] = reached[i] && !taken[i] && !head_missing[i];
+    assign write_error[i] = guest_fault[i] || (beat_failed && first_lane_mask[i]);
+
+    assign taken[i]       = take_ring[i] || take_indirect[i] || take_table[i];
+    assign update_mask[i] = taken[i] || write_error[i];
+
+    window_entry_t entry;
+
+    always_comb begin
+      entry      = '0;
+      entry.id   = r2_lane[i].id;
+      entry.len  = r2_lane[i].len;
+      entry.addr = r2_lane[i].addr;
+      if (write_error[i]) begin
+        entry      = '0;
+        entry.kind = ENTRY_ERROR;
+        entry.last = 1'b1;
+      end else if (r2_row.in_table) begin
+        entry.kind = ENTRY_TABLE;
+        entry.id   = r2_row.table_id;
+        entry.last = table_last;
+      end else if (r2_lane[i].indirect) begin
+        entry.kind = ENTRY_INDIRECT;
+      end else begin
+        entry.kind = ENTRY_RING;
+        entry.last = !r2_lane[i].next;
+      end
+    end
+
+    assign update_entry[i] = entry;
+  end
+
+  // Lanes in the read and not behind a lane that ended it
+  always_comb begin
+    reached = '0;
+    stops   = beat_ignored || r2_error;
+    for (int i = 0; i < LANES; i++) begin
+      reached[i] = r2_mask[i] && !stops;
+      stops      = stops || (r2_mask[i] && ends_read[i]);
+    end
+  end
+
+  assign taken_count = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);
+  assign final_taken = |(taken & is_final);
+  assign wraps       = final_taken && r2_to_ring_end && !r2_row.in_table;
+  assign backoff     = |head_missing;
+  assign guest_error = (|guest_fault) || beat_failed;
+
+  // Offsets for each possible count, so that the sum is not behind the take logic
+  logic [14:0] offset_plus [LANES+1];
+
+  for (genvar k = 0; k <= LANES; k++) begin : g_offset
+    assign offset_plus[k] = r2_row.offset + 15'(k);
+  end
+
+  // New row of the queue. A table read takes every lane of the read unless it fails, and a failed
+  // read leaves only the error bit of any use, so the table advances by the lanes in the read.
+  always_comb begin
+    update_row = r2_row;
+    if (r2_row.in_table) begin
+      update_row.table_addr      = r2_row.table_addr + 60'(r2_count);
+      update_row.table_remaining = r2_row.table_remaining - 28'(r2_count);
+      update_row.in_table        = r2_row.table_remaining != 28'(r2_count);
+    end else begin
+      update_row.offset     = wraps ? 15'd0 : offset_plus[taken_count];
+      update_row.wrap       = r2_row.wrap ^ wraps;
+      for (int i = 0; i < LANES; i++) begin
+        if (take_ring[i]) begin
+          update_row.chain_open = r2_lane[i].next;
+        end
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (take_indirect[i]) begin
+          update_row.in_table        = 1'b1;
+          update_row.chain_open      = 1'b0;
+          update_row.table_id        = r2_lane[i].id;
+          update_row.table_remaining = r2_lane[i].len[31:4];
+          update_row.table_addr      = r2_lane[i].addr[63:4];
+        end
+      end
+    end
+    if (guest_error) begin
+      update_row.error = 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Response pipeline, window and context write
+  // ===========================================================================
+
+  logic             r3_last;
+  fetch_state_t     r3_row;
+  window_entry_t    r3_entry [LANES];
+  logic [LANES-1:0] r3_mask;
+  logic [LANES-1:0] r3_lowest;
+  logic [LANES-1:0] r3_mask_next;
+  logic             r3_single;
+  logic             r3_done;
+
+  always_ff @(posedge clk) begin
+    if (r2_advance) begin
+      r3_queue <= r2_queue;
+      r3_last  <= r2_last;
+      r3_row   <= update_row;
+      for (int i = 0; i < LANES; i++) begin
+        r3_entry[i] <= update_entry[i];
+      end
+    end
+  end
+
+  assign r3_lowest    = r3_mask & ~(r3_mask << 1) & ~(r3_mask << 2) & ~(r3_mask << 3);
+  assign r3_single    = r3_mask == r3_lowest;
+  assign r3_mask_next = window_wr_ready ? r3_mask & ~r3_lowest : r3_mask;
+  assign r3_done      = r3_valid && r3_single && (r3_mask == '0 || window_wr_ready);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r3_valid       <= 1'b0;
+      r3_row_pending <= 1'b0;
+      r3_mask        <= '0;
+    end else if (r2_advance) begin
+      r3_valid       <= 1'b1;
+      r3_row_pending <= !beat_ignored;
+      r3_mask        <= update_mask;
+    end else begin
+      r3_valid       <= r3_valid && !r3_done;
+      r3_row_pending <= 1'b0;
+      r3_mask        <= r3_mask_next;
+    end
+  end
+
+  always_comb begin
+    window_wr_data = r3_entry[0];
+    for (int i = LANES - 1; i > 0; i--) begin
+      if (r3_lowest[i]) begin
+        window_wr_data = r3_entry[i];
+      end
+    end
+  end
+
+  assign window_wr_valid = r3_valid && (|r3_mask);
+  assign window_wr_queue = r3_queue;
+
+  assign ctx_wr_en    = r3_valid && r3_row_pending;
+  assign ctx_wr_queue = r3_queue;
+  assign ctx_wr_data  = r3_row;
+
+  // Guest error pulse
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      error_guest_valid <= 1'b0;
+    end else begin
+      error_guest_valid <= r2_advance && guest_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r2_advance && guest_error) begin
+      error_guest_queue <= r2_queue;
+    end
+  end
+
+  // ===========================================================================
+  // In-flight table
+  // ===========================================================================
+
+  logic send_fire;
+
+  assign send_fire = desc_ar_valid && desc_ar_ready;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        in_flight[q] <= 1'b0;
+      end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
+        in_flight[q] <= 1'b1;
+      end else if (r3_done && r3_last && r3_queue == QUEUE_BITS'(q)) begin
+        in_flight[q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
+        flight_epoch[q]        <= issue_epoch;
+        flight_lane[q]         <= calc_lane;
+        flight_count[q]        <= send_count;
+        flight_to_published[q] <= send_to_published;
+        flight_to_ring_end[q]  <= send_to_ring_end;
+      end
+    end
+  end
+
+  // Beats of one read arrive in order, so the first beat leaves a mark for the second
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        flight_second[q]  <= 1'b0;
+        flight_discard[q] <= 1'b0;
+      end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
+        flight_second[q]  <= 1'b0;
+        flight_discard[q] <= 1'b0;
+      end else if (r2_advance && !r2_last && r2_queue == QUEUE_BITS'(q)) begin
+        flight_second[q]  <= 1'b1;
+        flight_discard[q] <= stops;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Back-off and room
+  // ===========================================================================
+
+  // Runs on every enabled clock; while a queue is held the clock stays on, so the hold is exactly 64 clocks
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      backoff_timer <= '0;
+    end else begin
+      backoff_timer <= backoff_timer + BACKOFF_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        held[q] <= 1'b0;
+      end else if (r2_advance && backoff && r2_queue == QUEUE_BITS'(q)) begin
+        held[q] <= 1'b1;
+      end else if (backoff_timer == held_stamp[q]) begin
+        held[q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (r2_advance && backoff && r2_queue == QUEUE_BITS'(q)) begin
+        held_stamp[q] <= backoff_timer;
+      end
+    end
+  end
+
+  // A read that does not fit waits until the window has drained to the count it needs
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        count_limit[q] <= 3'd7;
+      end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
+        count_limit[q] <= 3'd7;
+      end else if (issue_state == ISSUE_DECIDE && decide_still && !decide_fits && issue_queue == QUEUE_BITS'(q)) begin
+        count_limit[q] <= 3'(4'd8 - decide_count);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Busy and clock enable
+  // ===========================================================================
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_busy
+    assign busy[q] = in_flight[q] ||
+                     in_issue[q] ||
+                     (desc_r_valid && desc_r_queue == QUEUE_BITS'(q)) ||
+                     (r1_valid && r1_queue == QUEUE_BITS'(q)) ||
+                     (r2_valid && r2_queue == QUEUE_BITS'(q)) ||
+                     (r3_valid && r3_queue == QUEUE_BITS'(q)) ||
+                     (!queue_enable[q] && open_here[q] && unfinished[q]);
+  end
+
+  assign clock_enable = (|eligible) || (|eligible_q) || issue_state != ISSUE_IDLE || desc_r_valid || r1_valid ||
+                        r2_valid || r3_valid || (|held) || take_valid || error_guest_valid;
+
+endmodule
