@@ -142,6 +142,6 @@ module txg_window
   // ===========================================================================
 
   // The prefetcher reserves room before it reads, so a write never meets a full queue
-  assert property (@(posedge clk) disable iff (core_reset) write_fire |-> entry_count[wr_queue] != 4'd8);
+  assert property (@(posedge clk) disable iff (core_reset) write_fire |-> entry_count[wr_queue] != 4'(WINDOW_DEPTH));
 
 endmodule
