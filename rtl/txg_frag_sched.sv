@@ -79,6 +79,7 @@ module txg_frag_sched
   piece_t                alloc_piece;
   logic [6:0]            alloc_beats;
   logic [TAG_BITS:0]     tag_head;
+  logic [TAG_BITS:0]     tag_written;
   logic                  tag_release;
   logic                  slot_release_valid;
   logic [8:0]            slot_release_count;
@@ -140,6 +141,7 @@ module txg_frag_sched
     .alloc_piece          (alloc_piece),
     .alloc_beats          (alloc_beats),
     .tag_head             (tag_head),
+    .tag_written          (tag_written),
     .tag_release          (tag_release),
     .slot_release_valid   (slot_release_valid),
     .slot_release_count   (slot_release_count),
@@ -211,7 +213,7 @@ module txg_frag_sched
   txg_frag_sched_readout u_readout (
     .clk                  (clk),
     .core_reset           (core_reset),
-    .tag_head             (tag_head),
+    .tag_head             (tag_written),
     .load_tag             (load_tag),
     .load_piece           (load_piece),
     .load_remaining       (load_remaining),
@@ -239,7 +241,7 @@ module txg_frag_sched
   txg_frag_sched_complete u_complete (
     .clk                  (clk),
     .core_reset           (core_reset),
-    .tag_head             (tag_head),
+    .tag_head             (tag_written),
     .check_pointer        (check_pointer),
     .check_full           (check_full),
     .check_error          (check_error),

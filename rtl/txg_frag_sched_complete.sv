@@ -37,16 +37,40 @@ module txg_frag_sched_complete
     end
   endfunction
 
-  // Pieces are passed in allocation order as they land completely. A record's end tag is
-  // written at the edge that allocates its last piece, so a closed record never sees a later
-  // packet's piece before its end.
-  logic at_end;
-  logic piece_pass;
-  logic error_seen;
+  // Pieces are passed in allocation order as they land completely. The record is read through a
+  // register, a cycle late. Its end tag is written at the edge that writes its last piece, and
+  // the next packet's first piece is written two cycles later at the earliest, so a late closed
+  // flag never lets the walker past the end.
+  logic              snapshot_exists;
+  logic              snapshot_closed;
+  logic [TAG_BITS:0] snapshot_end;
+  completion_t       snapshot;
+  logic              record_pass_q;
+  logic              record_ok;
+  logic              at_end;
+  logic              piece_pass;
+  logic              error_seen;
 
-  assign at_end      = record_closed && check_pointer == record_end;
-  assign piece_pass  = record_exists && !at_end && check_pointer != tag_head && check_full;
-  assign record_pass = record_exists && at_end && (!done_valid || done_ready);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      snapshot_exists <= 1'b0;
+      record_pass_q   <= 1'b0;
+    end else begin
+      snapshot_exists <= record_exists;
+      record_pass_q   <= record_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snapshot_closed <= record_closed;
+    snapshot_end    <= record_end;
+    snapshot        <= record;
+  end
+
+  assign record_ok   = snapshot_exists && !record_pass_q;
+  assign at_end      = snapshot_closed && check_pointer == snapshot_end;
+  assign piece_pass  = record_ok && !at_end && check_pointer != tag_head && check_full;
+  assign record_pass = record_ok && at_end && (!done_valid || done_ready);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -57,6 +81,12 @@ module txg_frag_sched_complete
       error_seen    <= error_seen || check_error;
     end else if (record_pass) begin
       error_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && piece_pass && record_closed) begin
+      assert (check_pointer != record_end);
     end
   end
 
@@ -73,13 +103,13 @@ module txg_frag_sched_complete
 
   always_ff @(posedge clk) begin
     if (record_pass) begin
-      done.queue        <= record.queue;
-      done.id           <= record.id;
-      done.ring_entries <= record.ring_entries;
-      done.error        <= record.error || error_seen;
+      done.queue        <= snapshot.queue;
+      done.id           <= snapshot.id;
+      done.ring_entries <= snapshot.ring_entries;
+      done.error        <= snapshot.error || error_seen;
     end
   end
 
-  assign active = done_valid;
+  assign active = done_valid || record_pass_q;
 
 endmodule

@@ -34,6 +34,7 @@ module txg_frag_sched_intake
   output piece_t                  alloc_piece,
   output logic [6:0]              alloc_beats,
   output logic [TAG_BITS:0]       tag_head,
+  output logic [TAG_BITS:0]       tag_written,
   input  logic                    tag_release,
   input  logic                    slot_release_valid,
   input  logic [8:0]              slot_release_count,
@@ -324,20 +325,52 @@ module txg_frag_sched_intake
     end
   end
 
-  assign allocate      = piece_valid && (!piece_has_data || (tags_free != 8'd0 && slots_free >= 12'(piece_slots) && !skid_valid));
+  // A piece needs a tag, its slots, and room for its read behind the allocation register
+  logic resources;
+
+  assign resources     = tags_free != 8'd0 && slots_free >= 12'(piece_slots) && !skid_valid && !alloc_valid;
+  assign allocate      = piece_valid && (!piece_has_data || resources);
   assign allocate_data = allocate && piece_has_data;
 
-  // Table write for the new tag, at the edge that loads its read
-  assign alloc_valid            = allocate_data;
-  assign alloc_tag              = tag_head[TAG_BITS-1:0];
-  assign alloc_piece.first_slot = slot_head;
-  assign alloc_piece.addr_low   = piece_address[5:0];
-  assign alloc_piece.len        = piece_length;
-  assign alloc_beats            = piece_beats;
+  // The tag table is written from a register, at the edge that loads the read request, so
+  // the piece record is in place before the read is offered
+  logic [63:0] alloc_address;
 
-  // The packet closes at the edge that allocates its last piece
-  assign end_valid = allocate && piece_ends;
-  assign end_tag   = allocate_data ? tag_after(tag_head) : tag_head;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      alloc_valid <= 1'b0;
+      tag_written <= '0;
+    end else begin
+      alloc_valid <= allocate_data;
+      tag_written <= tag_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate_data) begin
+      alloc_tag              <= tag_head[TAG_BITS-1:0];
+      alloc_piece.first_slot <= slot_head;
+      alloc_piece.addr_low   <= piece_address[5:0];
+      alloc_piece.len        <= piece_length;
+      alloc_beats            <= piece_beats;
+      alloc_address          <= piece_address;
+    end
+  end
+
+  // The packet closes at the edge that writes its last piece into the tag table
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      end_valid <= 1'b0;
+    end else begin
+      end_valid <= allocate && piece_ends;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate && piece_ends) begin
+      end_tag <= allocate_data ? tag_after(tag_head) : tag_head;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -351,7 +384,8 @@ module txg_frag_sched_intake
         slot_head <= slot_head + SLOT_BITS'(piece_slots);
       end
       tags_free  <= tags_free - 8'(allocate_data) + 8'(tag_release);
-      slots_free <= slots_free - (allocate_data ? 12'(piece_slots) : 12'd0) + (slot_release_valid ? 12'(slot_release_count) : 12'd0);
+      slots_free <= slots_free - (allocate_data ? 12'(piece_slots) : 12'd0)
+                  + (slot_release_valid ? 12'(slot_release_count) : 12'd0);
     end
   end
 
@@ -359,7 +393,8 @@ module txg_frag_sched_intake
   // Payload read requests
   // ===========================================================================
 
-  // A skid entry keeps allocation off the ready path
+  // A skid entry keeps allocation off the ready path; a request from the allocation register
+  // always finds room, since a piece is allocated only while the skid entry is empty
   logic [TAG_BITS-1:0] skid_tag;
   logic [63:0]         skid_addr;
   logic [7:0]          skid_len;
@@ -372,9 +407,9 @@ module txg_frag_sched_intake
       pay_ar_valid <= 1'b0;
       skid_valid   <= 1'b0;
     end else if (ar_free) begin
-      pay_ar_valid <= skid_valid || allocate_data;
-      skid_valid   <= skid_valid && allocate_data;
-    end else if (allocate_data) begin
+      pay_ar_valid <= skid_valid || alloc_valid;
+      skid_valid   <= skid_valid && alloc_valid;
+    end else if (alloc_valid) begin
       skid_valid <= 1'b1;
     end
   end
@@ -386,15 +421,15 @@ module txg_frag_sched_intake
         pay_ar_addr <= skid_addr;
         pay_ar_len  <= skid_len;
       end else begin
-        pay_ar_tag  <= tag_head[TAG_BITS-1:0];
-        pay_ar_addr <= piece_address;
-        pay_ar_len  <= 8'(piece_beats) - 8'd1;
+        pay_ar_tag  <= alloc_tag;
+        pay_ar_addr <= alloc_address;
+        pay_ar_len  <= 8'(alloc_beats) - 8'd1;
       end
     end
-    if (allocate_data && (!ar_free || skid_valid)) begin
-      skid_tag  <= tag_head[TAG_BITS-1:0];
-      skid_addr <= piece_address;
-      skid_len  <= 8'(piece_beats) - 8'd1;
+    if (alloc_valid && (!ar_free || skid_valid)) begin
+      skid_tag  <= alloc_tag;
+      skid_addr <= alloc_address;
+      skid_len  <= 8'(alloc_beats) - 8'd1;
     end
   end
 

@@ -134,18 +134,32 @@ module txg_frag_sched_packets
   // ===========================================================================
 
   // Packets of each queue from open until both read-out and completion have passed the record,
-  // and until the last command and the completion have been taken
+  // and until the last command and the completion have been taken. The count falls a cycle
+  // after the release, to keep the record read off the counters.
+  logic                  release_valid;
   logic [QUEUE_BITS-1:0] release_queue;
   logic [6:0]            packets [QUEUES];
 
-  assign release_queue = record_queue[release_pointer[RECORD_BITS-1:0]];
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= release_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      release_queue <= record_queue[release_pointer[RECORD_BITS-1:0]];
+    end
+  end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic add;
     logic remove;
 
     assign add    = open_valid && open_queue == QUEUE_BITS'(q);
-    assign remove = release_now && release_queue == QUEUE_BITS'(q);
+    assign remove = release_valid && release_queue == QUEUE_BITS'(q);
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -159,6 +173,6 @@ module txg_frag_sched_packets
                   || (read_valid && read_queue == QUEUE_BITS'(q)) || (done_valid && done_queue == QUEUE_BITS'(q));
   end
 
-  assign active = open_pointer != release_pointer;
+  assign active = open_pointer != release_pointer || release_valid;
 
 endmodule

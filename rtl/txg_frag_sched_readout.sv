@@ -268,9 +268,17 @@ module txg_frag_sched_readout
   assign short_next  = piece_done && h_last && header && !beat_limited;
   assign record_pass = (piece_done && h_last && !short_next) || issue_short;
 
-  // A packet whose record closes with no piece is shorter than the header
-  assign zero_piece = fresh && record_exists && record_closed && record_end == done_tag;
-  assign h_take     = !h_valid && !short_pending && !zero_piece && record_exists && n_valid;
+  // A packet whose record closes with no piece is shorter than the header. The record is read
+  // through a register, a cycle late; the first piece of the next packet reaches N several
+  // cycles after this record closes, so a late closed flag never lets N into this packet.
+  logic              record_ok;
+  logic              snapshot_exists;
+  logic              snapshot_closed;
+  logic [TAG_BITS:0] snapshot_end;
+
+  assign record_ok  = !record_pass_q && snapshot_exists;
+  assign zero_piece = fresh && record_ok && snapshot_closed && snapshot_end == done_tag;
+  assign h_take     = !h_valid && !short_pending && !zero_piece && record_ok && n_valid;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -351,8 +359,25 @@ module txg_frag_sched_readout
   end
 
   always_ff @(posedge clk) begin
-    packet_queue <= record_queue;
-    packet_error <= record_error;
+    snapshot_closed <= record_closed;
+    snapshot_end    <= record_end;
+    packet_queue    <= record_queue;
+    packet_error    <= record_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      snapshot_exists <= 1'b0;
+    end else begin
+      snapshot_exists <= record_exists;
+    end
+  end
+
+  // A piece is taken only into its own packet
+  always_ff @(posedge clk) begin
+    if (!core_reset && h_take && record_closed) begin
+      assert (done_tag != record_end);
+    end
   end
 
   // Packet state

@@ -58,7 +58,7 @@ module txg_frag_sched_tags
       end
     end
 
-    assign full[t]                            = remaining[t] == 7'd0;
+    assign full[t]                               = remaining[t] == 7'd0;
     assign tag_piece[t*PIECE_BITS +: PIECE_BITS] = piece[t];
   end
 
@@ -66,23 +66,29 @@ module txg_frag_sched_tags
   // Read ports
   // ===========================================================================
 
+  // Decoded selects and an AND-OR tree keep the pointer's fan-out off the mux select path
+  logic [PAYLOAD_TAGS-1:0] load_select;
+  logic [PAYLOAD_TAGS-1:0] check_select;
+
+  always_comb begin
+    for (int t = 0; t < PAYLOAD_TAGS; t++) begin
+      load_select[t]  = load_tag == TAG_BITS'(t);
+      check_select[t] = check_tag == TAG_BITS'(t);
+    end
+  end
+
   always_comb begin
     load_piece     = '0;
     load_remaining = '0;
     load_error     = 1'b0;
-    check_full     = 1'b0;
-    check_error    = 1'b0;
     for (int t = 0; t < PAYLOAD_TAGS; t++) begin
-      if (load_tag == TAG_BITS'(t)) begin
-        load_piece     = piece[t];
-        load_remaining = remaining[t];
-        load_error     = error[t];
-      end
-      if (check_tag == TAG_BITS'(t)) begin
-        check_full  = full[t];
-        check_error = error[t];
-      end
+      load_piece     = load_piece | (piece[t] & {PIECE_BITS{load_select[t]}});
+      load_remaining = load_remaining | (remaining[t] & {7{load_select[t]}});
+      load_error     = load_error | (error[t] && load_select[t]);
     end
   end
+
+  assign check_full  = |(full & check_select);
+  assign check_error = |(error & check_select);
 
 endmodule
