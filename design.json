@@ -10,6 +10,11 @@
     "rtl/txg_prefetch.sv",
     "rtl/txg_window.sv",
     "rtl/txg_rd_master.sv",
+    "rtl/txg_frag_sched_intake.sv",
+    "rtl/txg_frag_sched_tags.sv",
+    "rtl/txg_frag_sched_packets.sv",
+    "rtl/txg_frag_sched_readout.sv",
+    "rtl/txg_frag_sched_complete.sv",
     "rtl/txg_frag_sched.sv",
     "rtl/txg_pbuf.sv",
     "rtl/txg_aligner.sv",
