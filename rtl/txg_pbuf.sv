@@ -32,69 +32,83 @@ module txg_pbuf
   output logic                               clock_enable
 );
 
-  // Fields that place a held beat
+  localparam int HOLDS = 3;
+
+  // Where a held beat goes in the buffer, looked up from its piece
   typedef struct packed {
-    logic [TAG_BITS-1:0]  tag;
-    logic                 last;
-    logic                 error;
     logic [5:0]           index;
     logic [SLOT_BITS-1:0] first_slot;
     logic [1:0]           head;
     logic [1:0]           tail;
-  } held_beat_t;
+  } placement_t;
 
   // ===========================================================================
   // Beat intake
   // ===========================================================================
 
-  // The beat is registered as it arrives and looked up in the next cycle, since the read master
-  // sits across the die. The data register loads whenever ready, so that the handshake drives one
-  // flop, and the tag is also kept decoded to shorten the lookup.
-  logic                    in_valid;
-  logic [TAG_BITS-1:0]     in_tag;
-  logic [PAYLOAD_TAGS-1:0] in_select;
-  logic                    in_last;
-  logic                    in_error;
-  logic [511:0]            in_data;
-  logic [1:0]              held_valid;
-  logic                    older;
-  logic                    older_data;
+  // Beats wait in three hold registers in arrival order and never move. A beat is captured as it
+  // arrives and placed from its piece in the next cycle, since the read master sits across the
+  // die. The hold loads whenever ready, so that the handshake itself drives one flop.
+  logic [HOLDS-1:0]      hold_valid;
+  logic [HOLDS-1:0]      hold_placed;
+  logic [TAG_BITS-1:0]   hold_tag [HOLDS];
+  logic [HOLDS-1:0]      hold_last;
+  logic [HOLDS-1:0]      hold_error;
+  logic [511:0]          hold_data [HOLDS];
+  placement_t            hold_place [HOLDS];
+  logic [HOLDS-1:0]      capture;
+  logic                  beat_take;
 
   assign read_ready  = !core_reset;
-  assign pay_r_ready = !core_reset && !(held_valid[0] && held_valid[1]) && !(in_valid && held_valid != 2'b00);
+  assign pay_r_ready = !core_reset && hold_valid != '1;
+  assign beat_take   = pay_r_valid && pay_r_ready;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOLDS; h++) begin
+      if (pay_r_ready && capture[h]) begin
+        hold_tag[h]   <= pay_r_tag;
+        hold_last[h]  <= pay_r_last;
+        hold_error[h] <= pay_r_error;
+        hold_data[h]  <= pay_r_data;
+      end
+    end
+  end
+
+  // Lookup of the beat captured at the last edge, its tag kept decoded
+  logic                    lookup_valid;
+  logic [PAYLOAD_TAGS-1:0] lookup_select;
+  logic                    lookup_last;
+  logic [HOLDS-1:0]        lookup_hold;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      in_valid <= 1'b0;
+      lookup_valid <= 1'b0;
     end else begin
-      in_valid <= pay_r_valid && pay_r_ready;
+      lookup_valid <= beat_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pay_r_ready) begin
       for (int t = 0; t < PAYLOAD_TAGS; t++) begin
-        in_select[t] <= pay_r_tag == TAG_BITS'(t);
+        lookup_select[t] <= pay_r_tag == TAG_BITS'(t);
       end
-      in_tag   <= pay_r_tag;
-      in_last  <= pay_r_last;
-      in_error <= pay_r_error;
-      in_data  <= pay_r_data;
+      lookup_last <= pay_r_last;
+      lookup_hold <= capture;
     end
   end
 
-  // Piece and beat count of the registered beat
-  piece_t                  in_piece;
-  logic [5:0]              in_index;
+  piece_t                  lookup_piece;
+  logic [5:0]              lookup_index;
   logic [5:0]              beat_count [PAYLOAD_TAGS];
-  held_beat_t              arriving;
+  placement_t              placement;
 
   always_comb begin
-    in_piece = '0;
-    in_index = '0;
+    lookup_piece = '0;
+    lookup_index = '0;
     for (int t = 0; t < PAYLOAD_TAGS; t++) begin
-      in_piece = in_piece | ({PIECE_BITS{in_select[t]}} & tag_piece[t*PIECE_BITS +: PIECE_BITS]);
-      in_index = in_index | ({6{in_select[t]}} & beat_count[t]);
+      lookup_piece = lookup_piece | ({PIECE_BITS{lookup_select[t]}} & tag_piece[t*PIECE_BITS +: PIECE_BITS]);
+      lookup_index = lookup_index | ({6{lookup_select[t]}} & beat_count[t]);
     end
   end
 
@@ -103,34 +117,43 @@ module txg_pbuf
     for (int t = 0; t < PAYLOAD_TAGS; t++) begin
       if (core_reset) begin
         beat_count[t] <= '0;
-      end else if (in_valid && in_select[t]) begin
-        beat_count[t] <= in_last ? 6'd0 : in_index + 6'd1;
+      end else if (lookup_valid && lookup_select[t]) begin
+        beat_count[t] <= lookup_last ? 6'd0 : lookup_index + 6'd1;
       end
     end
   end
 
   // Head and tail are the first and last chunks of the piece within a beat
-  assign arriving.tag        = in_tag;
-  assign arriving.last       = in_last;
-  assign arriving.error      = in_error;
-  assign arriving.index      = in_index;
-  assign arriving.first_slot = in_piece.first_slot;
-  assign arriving.head       = in_piece.addr_low[5:4];
-  assign arriving.tail       = 2'((in_piece.addr_low + in_piece.len[5:0] - 6'd1) >> 4);
+  assign placement.index      = lookup_index;
+  assign placement.first_slot = lookup_piece.first_slot;
+  assign placement.head       = lookup_piece.addr_low[5:4];
+  assign placement.tail       = 2'((lookup_piece.addr_low + lookup_piece.len[5:0] - 6'd1) >> 4);
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOLDS; h++) begin
+      if (lookup_valid && lookup_hold[h]) begin
+        hold_place[h] <= placement;
+      end
+    end
+  end
 
   // ===========================================================================
   // Pairing and write formation
   // ===========================================================================
 
-  // Two held beats in arrival order, the first at older. Every registered beat moves in the next
-  // cycle, since the ready rule leaves room for it; one written as a partner moves in invalid.
-  // Nothing that depends on the read command steers the data registers. older_data is a copy of
-  // older for the wide data selects, which keeps their load off the slot arithmetic.
-  held_beat_t            held [2];
-  logic [511:0]          held_data [2];
-  held_beat_t            first_beat;
-  logic                  arrive_position;
-  logic                  partner_held;
+  // The oldest placed beat is written, together with the next one when that is its successor.
+  // Nothing that depends on the read command steers the hold registers. oldest_data is a copy of
+  // oldest for the wide data selects, which keeps their load off the slot arithmetic.
+  logic [HOLDS-1:0]      oldest;
+  logic [HOLDS-1:0]      oldest_data;
+  logic [HOLDS-1:0]      second;
+  logic [HOLDS-1:0]      second_data;
+  logic                  first_valid;
+  logic [TAG_BITS-1:0]   first_tag;
+  logic                  first_last;
+  logic                  first_error;
+  placement_t            first_place;
+  logic [511:0]          first_data;
   logic                  partner_valid;
   logic [TAG_BITS-1:0]   partner_tag;
   logic                  partner_last;
@@ -139,46 +162,52 @@ module txg_pbuf
   logic                  pair;
   logic                  read_go;
   logic                  write_go;
-  logic                  partner_taken;
+  logic [HOLDS-1:0]      written;
 
-  assign arrive_position = held_valid[older] ? !older : older;
-  assign first_beat      = held[older];
-  assign partner_held    = held_valid[!older];
-  assign partner_valid   = partner_held || in_valid;
-  assign partner_tag     = partner_held ? held[!older].tag : in_tag;
-  assign partner_last    = partner_held ? held[!older].last : in_last;
-  assign partner_error   = partner_held ? held[!older].error : in_error;
-  assign partner_data    = held_valid[!older_data] ? held_data[!older_data] : in_data;
-  assign pair            = partner_valid && partner_tag == first_beat.tag && !first_beat.last;
-  assign write_go        = held_valid[older] && !read_go;
-  assign partner_taken   = write_go && pair;
+  assign second      = {oldest[HOLDS-2:0], oldest[HOLDS-1]};
+  assign second_data = {oldest_data[HOLDS-2:0], oldest_data[HOLDS-1]};
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      held_valid <= 2'b00;
-      older      <= 1'b0;
-      older_data <= 1'b0;
-    end else begin
-      for (int position = 0; position < 2; position++) begin
-        if (1'(position) == older) begin
-          held_valid[position] <= (held_valid[position] && !write_go) || (in_valid && arrive_position == 1'(position));
-        end else begin
-          held_valid[position] <= (held_valid[position] && !(partner_taken && partner_held)) ||
-                                  (in_valid && arrive_position == 1'(position) && !(partner_taken && !partner_held));
-        end
-      end
-      if (write_go) begin
-        older      <= !older;
-        older_data <= !older_data;
-      end
+  always_comb begin
+    first_tag     = '0;
+    first_place   = '0;
+    first_data    = '0;
+    partner_tag   = '0;
+    partner_data  = '0;
+    for (int h = 0; h < HOLDS; h++) begin
+      first_tag    = first_tag | ({TAG_BITS{oldest[h]}} & hold_tag[h]);
+      first_place  = first_place | ({$bits(placement_t){oldest[h]}} & hold_place[h]);
+      first_data   = first_data | ({512{oldest_data[h]}} & hold_data[h]);
+      partner_tag  = partner_tag | ({TAG_BITS{second[h]}} & hold_tag[h]);
+      partner_data = partner_data | ({512{second_data[h]}} & hold_data[h]);
     end
   end
 
+  assign first_valid   = |(oldest & hold_valid & hold_placed);
+  assign first_last    = |(oldest & hold_last);
+  assign first_error   = |(oldest & hold_error);
+  assign partner_valid = |(second & hold_valid);
+  assign partner_last  = |(second & hold_last);
+  assign partner_error = |(second & hold_error);
+  assign pair          = partner_valid && partner_tag == first_tag && !first_last;
+  assign write_go      = first_valid && !read_go;
+  assign written       = write_go ? (pair ? oldest | second : oldest) : '0;
+
   always_ff @(posedge clk) begin
-    for (int position = 0; position < 2; position++) begin
-      if (in_valid && arrive_position == 1'(position)) begin
-        held[position]      <= arriving;
-        held_data[position] <= in_data;
+    if (core_reset) begin
+      hold_valid  <= '0;
+      hold_placed <= '0;
+      capture     <= HOLDS'(1);
+      oldest      <= HOLDS'(1);
+      oldest_data <= HOLDS'(1);
+    end else begin
+      hold_valid  <= (hold_valid & ~written) | (beat_take ? capture : '0);
+      hold_placed <= (hold_placed | (lookup_valid ? lookup_hold : '0)) & ~written;
+      if (beat_take) begin
+        capture <= {capture[HOLDS-2:0], capture[HOLDS-1]};
+      end
+      if (write_go) begin
+        oldest      <= pair ? {second[HOLDS-2:0], second[HOLDS-1]} : second;
+        oldest_data <= pair ? {second_data[HOLDS-2:0], second_data[HOLDS-1]} : second_data;
       end
     end
   end
@@ -192,17 +221,17 @@ module txg_pbuf
   logic [7:0]           chunk_enable;
   logic [127:0]         pair_chunk [8];
 
-  assign write_slot     = first_beat.first_slot + SLOT_BITS'({first_beat.index, 2'b00}) - SLOT_BITS'(first_beat.head);
-  assign write_row_next = 8'((first_beat.first_slot + SLOT_BITS'({first_beat.index, 2'b00}) + SLOT_BITS'(8) - SLOT_BITS'(first_beat.head)) >> 3);
+  assign write_slot     = first_place.first_slot + SLOT_BITS'({first_place.index, 2'b00}) - SLOT_BITS'(first_place.head);
+  assign write_row_next = 8'((first_place.first_slot + SLOT_BITS'({first_place.index, 2'b00}) + SLOT_BITS'(8) - SLOT_BITS'(first_place.head)) >> 3);
   assign write_rotate   = write_slot[2:0];
   assign write_wrap     = 8'((9'd1 << write_rotate) - 9'd1);
 
   // Chunk enables: nothing before the piece's first byte, nothing after its last
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      chunk_enable[j]     = (first_beat.index != '0 || 2'(j) >= first_beat.head) && (!first_beat.last || 2'(j) <= first_beat.tail);
-      chunk_enable[4 + j] = pair && (!partner_last || 2'(j) <= first_beat.tail);
-      pair_chunk[j]       = held_data[older_data][128*j +: 128];
+      chunk_enable[j]     = (first_place.index != '0 || 2'(j) >= first_place.head) && (!first_last || 2'(j) <= first_place.tail);
+      chunk_enable[4 + j] = pair && (!partner_last || 2'(j) <= first_place.tail);
+      pair_chunk[j]       = first_data[128*j +: 128];
       pair_chunk[4 + j]   = partner_data[128*j +: 128];
     end
   end
@@ -218,9 +247,9 @@ module txg_pbuf
 
   always_ff @(posedge clk) begin
     if (write_go) begin
-      landed_tag   <= first_beat.tag;
+      landed_tag   <= first_tag;
       landed_beats <= pair ? 2'd2 : 2'd1;
-      landed_error <= first_beat.error || (pair && partner_error);
+      landed_error <= first_error || (pair && partner_error);
     end
   end
 
@@ -331,15 +360,15 @@ module txg_pbuf
       if (read_go) begin
         write   <= 1'b0;
         address <= read_row;
-      end else if (held_valid[older]) begin
+      end else if (first_valid) begin
         write   <= 1'b1;
         address <= write_row;
       end
     end
 
-    // Write data follows the first held beat, whether or not a read takes the port
+    // Write data follows the oldest placed beat, whether or not a read takes the port
     always_ff @(posedge clk) begin
-      if (held_valid[older]) begin
+      if (first_valid) begin
         write_data <= pair_chunk[write_chunk];
       end
     end
@@ -408,7 +437,7 @@ module txg_pbuf
   // Clock enable
   // ===========================================================================
 
-  assign clock_enable = pay_r_valid || in_valid || held_valid != 2'b00 || landed_valid ||
+  assign clock_enable = pay_r_valid || lookup_valid || hold_valid != '0 || landed_valid ||
                         read_valid || issue_valid || access_valid || out_valid || (|memory_enable);
 
   // ===========================================================================
@@ -418,11 +447,11 @@ module txg_pbuf
   // The burst's last beat must be the piece's last beat, since the tail enables rest on it
   logic [6:0] piece_last_beat;
 
-  assign piece_last_beat = 7'((13'(in_piece.addr_low) + in_piece.len - 13'd1) >> 6);
+  assign piece_last_beat = 7'((13'(lookup_piece.addr_low) + lookup_piece.len - 13'd1) >> 6);
 
   always_ff @(posedge clk) begin
-    if (!core_reset && in_valid) begin
-      assert (in_last == (piece_last_beat == 7'(in_index)));
+    if (!core_reset && lookup_valid) begin
+      assert (lookup_last == (piece_last_beat == 7'(lookup_index)));
     end
   end
 
