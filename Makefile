@@ -1,0 +1,113 @@
+# ==============================================================================
+# Makefile    Synthesis, layout and checks of txg
+# ==============================================================================
+
+include tools/tools.mk
+
+BLOCK     := txg
+BUILD     ?= build/$(BLOCK)
+THREADS   := 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  := constraints/txg_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+export THREADS
+export BLOCK_DIR := flow/$(BLOCK)
+export SDC_FILE  := $(SDC_FUNC)
+export LAYOUT_HOOKS := $(HOOKS)
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: FORCE synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage keeps the hashes of its inputs, rewritten only when they differ.
+setup_files      := flow/$(BLOCK)/setup.tcl flow/lib/common.tcl
+synth_inputs     := $(RTL_FILES) tools/synth.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES)
+floorplan_inputs := $(BUILD)/synth/$(BLOCK).v $(setup_files) $(SDC_FILES) flow/lib/scan.tcl \
+                    flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
+place_inputs     := $(BUILD)/floorplan/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/scan.tcl flow/lib/place.tcl
+cts_inputs       := $(BUILD)/place/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl \
+                    flow/$(BLOCK)/eco.tcl
+groute_inputs    := $(BUILD)/cts/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/groute.tcl flow/$(BLOCK)/eco.tcl
+droute_inputs    := $(BUILD)/groute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/droute.tcl flow/$(BLOCK)/eco.tcl
+finish_inputs    := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/finish.tcl
+
+$(BUILD)/%/inputs.sha256: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(wildcard $(HOOKS)/$*.tcl) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+layout_stage = cd . && STAGE_DIR=$(BUILD)/$(1) PREVIOUS=$(BUILD)/$(2)/$(BLOCK).odb NETLIST=$(BUILD)/synth/$(BLOCK).v \
+               $(LAYOUT) flow/lib/$(1).tcl > $(BUILD)/$(1)/log 2>&1 || { tail -30 $(BUILD)/$(1)/log; exit 1; }
+
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sha256
+	STAGE_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(BUILD)/synth/log 2>&1 \
+	    || { tail -30 $(BUILD)/synth/log; exit 1; }
+
+$(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan/inputs.sha256
+	$(call layout_stage,floorplan,synth)
+
+$(BUILD)/place/$(BLOCK).odb: $(BUILD)/place/inputs.sha256
+	$(call layout_stage,place,floorplan)
+
+$(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha256
+	$(call layout_stage,cts,place)
+
+$(BUILD)/groute/$(BLOCK).odb: $(BUILD)/groute/inputs.sha256
+	$(call layout_stage,groute,cts)
+
+$(BUILD)/droute/$(BLOCK).odb: $(BUILD)/droute/inputs.sha256
+	$(call layout_stage,droute,groute)
+
+$(BUILD)/finish/$(BLOCK).odb: $(BUILD)/finish/inputs.sha256
+	$(call layout_stage,finish,droute)
+
+synth:     $(BUILD)/synth/$(BLOCK).v
+floorplan: $(BUILD)/floorplan/$(BLOCK).odb
+place:     $(BUILD)/place/$(BLOCK).odb
+cts:       $(BUILD)/cts/$(BLOCK).odb
+groute:    $(BUILD)/groute/$(BLOCK).odb
+droute:    $(BUILD)/droute/$(BLOCK).odb
+finish:    $(BUILD)/finish/$(BLOCK).odb
+flow:      finish
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_floorplan = CHECK_DEF=$(1) BLOCK_DIR=flow/$(BLOCK) LIMITS=signoff/$(BLOCK).limits.toml \
+                  $(OPEN_LAYOUT) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place/$(BLOCK).odb
+	$(call check_floorplan,$(BUILD)/place/$(BLOCK).def) > $(BUILD)/place/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|MISS|CANNOT|FLOORPLAN)' $(BUILD)/place/check_floorplan.log; exit $$status
+
+# The check must fail on a floorplan that breaks the plan
+check-floorplan-fails:
+	@mkdir -p $(BUILD)
+	@if $(call check_floorplan,tests/cases/floorplan_bad.def) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "the floorplan check passed tests/cases/floorplan_bad.def"; exit 1; fi
+	@grep -E '^(MISS|CANNOT)' $(BUILD)/check_floorplan_bad.log | head -12
+	@echo "the floorplan check failed on tests/cases/floorplan_bad.def, as it must"
+
+early: $(BUILD)/place/$(BLOCK).odb
+	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def
+
+# Placement must pass; the later stages go as far as they can
+flow-ci:
+	$(MAKE) place
+	$(MAKE) -k finish || echo "flow-ci: the flow stopped after placement, see $(BUILD)/*/log"
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	@for stage in place cts groute droute finish; do \
+	    test -f $(BUILD)/$$stage/figures.txt && paste -s -d' ' $(BUILD)/$$stage/figures.txt; done; true

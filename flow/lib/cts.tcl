@@ -1,0 +1,36 @@
+# ==============================================================================
+# cts.tcl    Clock tree stage
+# ==============================================================================
+
+source flow/lib/common.tcl
+
+read_stage
+read_constraints
+source $block_dir/clock.tcl
+source $block_dir/eco.tcl
+source_hook cts
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+set macro_clocks [detach_macro_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+attach_macro_clocks $macro_clocks
+
+# ------------------------------------------------------------------------------
+# Port budgets against the built tree, then repair
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_block_timing
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $stage_dir/skew.rpt
+report_stage cts
+report_paths
+save_stage

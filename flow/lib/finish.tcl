@@ -1,0 +1,23 @@
+# ==============================================================================
+# finish.tcl    Fill, final views and layout stream
+# ==============================================================================
+
+source flow/lib/common.tcl
+
+read_stage
+set ::clock_tree_built 1
+read_constraints
+source_hook finish
+
+set fillers {}
+foreach flavour $flavours {
+    foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${size}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage finish
+report_paths
+save_stage def verilog

@@ -1,0 +1,42 @@
+# ==============================================================================
+# place.tcl    Placement stage: global placement, scan stitch, repair
+# ==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_stage
+read_constraints
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set density 0.70
+global_placement -timing_driven -routability_driven -density $density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 14 hold the core clock's flops and chain 15 the fabric clock's,
+# so no chain crosses a clock, and they are stitched by place.
+stitch_scan_chains $scan_chains $synchroniser_pattern
+global_placement -incremental -timing_driven -density $density
+
+# ------------------------------------------------------------------------------
+# Repair and legalisation
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+repair_tie_fanout -separation 1.0 [lindex $tie_cells 0]/[lindex $tie_cells 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_cells 2]/[lindex $tie_cells 3]
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+report_paths
+save_stage def

@@ -1,0 +1,141 @@
+# ==============================================================================
+# scan.tcl    Scan flop swap and chain stitching by place
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+# Every DFFHQN takes the SDFH of the same drive and threshold. Both have only QN,
+# so the function stays and the chains invert from flop to flop. The scan flop
+# has more pins, so the instance is made anew under the same name.
+proc swap_scan_flops {scan_enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQN(x\d+)(_ASAP7_75t_\w+)$} $master_name -> drive flavour]} continue
+        set scan_master [$db findMaster SDFH$drive$flavour]
+        if {$scan_master eq "NULL"} { error "no scan flop for $master_name" }
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set pins [[$iterm getMTerm] getName] [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $pins { [$scan_inst findITerm $pin] connect $net }
+        [$scan_inst findITerm SE] connect $enable_net
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped"
+    return $swapped
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split the flops into equal chains by x, and run each chain up its left half
+# and down its right half, so that it starts and ends near the south edge.
+proc order_chains {flops count} {
+    set placed {}
+    foreach inst $flops { lappend placed [list {*}[instance_centre $inst] $inst] }
+    set placed [lsort -integer -index 0 $placed]
+    set total [llength $placed]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        set members [lrange $placed $first $last]
+        set middle [expr {[llength $members] / 2}]
+        set up   [lsort -integer -index 1 [lrange $members 0 [expr {$middle - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+        lappend chains [lmap item [concat $up $down] { lindex $item 2 }]
+    }
+    return $chains
+}
+
+# A synchroniser's first stage may be metastable, so no chain ends on one: the
+# last such flop trades places with the nearest ordinary flop before it.
+proc keep_off_chain_end {chain pattern} {
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match $pattern [[lindex $chain $index] getName]]} break
+    }
+    if {$index < 0} { error "scan: a chain holds only synchroniser stages" }
+    if {$index == $last} { return $chain }
+    set ordinary [lindex $chain $index]
+    set chain [lreplace $chain $index $index]
+    return [linsert $chain end $ordinary]
+}
+
+proc output_net {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+        [$inst findITerm QN] connect $net
+    }
+    return $net
+}
+
+# Chain k runs from scan_in[k] to scan_out[k]. The RTL ties each scan output low,
+# so its tie cell is removed and the port moves to the last flop of the chain.
+proc stitch_chain {chain index} {
+    set block [ord::get_db_block]
+    set input_port [$block findBTerm "scan_in\[$index\]"]
+    set input_net [$input_port getNet]
+    if {$input_net eq "NULL"} {
+        set input_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $input_port connect $input_net
+    }
+    [[lindex $chain 0] findITerm SI] connect $input_net
+    for {set position 1} {$position < [llength $chain]} {incr position} {
+        set previous [lindex $chain [expr {$position - 1}]]
+        [[lindex $chain $position] findITerm SI] connect [output_net $previous]
+    }
+
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+        }
+        $port disconnect
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+    }
+    $port connect [output_net [lindex $chain end]]
+}
+
+# Macros and clock gates are registers to the timer too, but carry no scan pins
+proc scan_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -cells -clock $clock] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm SI] ne "NULL"} { lappend flops $inst }
+    }
+    return $flops
+}
+
+proc stitch_scan_chains {chains_per_clock synchroniser_pattern} {
+    set chains {}
+    dict for {clock count} $chains_per_clock { lappend chains {*}[order_chains [scan_flops $clock] $count] }
+    set index 0
+    set report [open $::stage_dir/scan_chains.txt w]
+    foreach chain $chains {
+        set chain [keep_off_chain_end $chain $synchroniser_pattern]
+        stitch_chain $chain $index
+        puts $report [format "chain %2d  %5d flops  first %s  last %s" $index [llength $chain] \
+            [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+    close $report
+}

@@ -1,0 +1,34 @@
+# ==============================================================================
+# eco.tcl    Timing repair rounds of txg
+# ==============================================================================
+
+# Setup is repaired at the slow corner and hold at the fast one; the session
+# holds both corners, so each repair sees its own.
+set setup_margin 10
+set hold_margin  5
+set repair_limit 75
+
+proc repair_block_timing {} {
+    global setup_margin hold_margin repair_limit
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_limit
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit
+}
+
+# ------------------------------------------------------------------------------
+# Round on routed wires
+# ------------------------------------------------------------------------------
+
+# A repair after detailed routing: resize and buffer on extracted parasitics,
+# legalise the moved cells, then reroute only the nets that changed.
+proc repair_routed_block {rules} {
+    extract_parasitics -ext_model_file $rules
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} { return 0 }
+
+    global_route -start_incremental
+    repair_block_timing
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::stage_dir/drc_eco.rpt
+    return 1
+}

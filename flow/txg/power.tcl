@@ -1,0 +1,34 @@
+# ==============================================================================
+# power.tcl    Power grid of txg
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Signals keep M1 to M7, so the straps stand on M9 with via stacks down to the
+# rails. M8 straps across the rails block the stacks of the other supply and
+# leave rails unfed, so M8 carries no straps yet. M9 is pitched to cross every
+# macro at least twice.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 8.64 -offset 2.16
+
+# The cut pitch keeps the stacked vias apart as the deck wants
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The macro supply pins run across the macro on M4, under the M9 straps
+define_pdn_grid -macro -name macros -cells fakeram_256x64 -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+
+pdngen
