@@ -44,10 +44,9 @@ module txg_doorbell
     end
   end
 
+  // Loaded every cycle, so the late doorbell valid does not steer the data
   always_ff @(posedge clk) begin
-    if (db_valid && db_ready) begin
-      held_data <= db_data;
-    end
+    held_data <= db_data;
   end
 
   // ===========================================================================
