@@ -32,35 +32,49 @@ module txg_window
   // ===========================================================================
 
   logic [2:0] head        [QUEUES];
+  logic [2:0] tail        [QUEUES];
   logic [3:0] entry_count [QUEUES];
 
+  logic [QUEUES-1:0] filled;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_filled
+    assign filled[q] = entry_count[q] != 4'd0;
+  end
+
   logic [2:0] pop_slot;
-  logic [2:0] write_slot;
   logic       pop_fire;
-  logic       write_fire;
+  logic [2:0] write_slot;
+  logic       write_take;
 
-  assign pop_slot   = head[pop_queue];
-  assign write_slot = head[wr_queue] + entry_count[wr_queue][2:0];
-
-  assign pop_ready = entry_count[pop_queue] != 4'd0;
+  assign pop_slot  = head[pop_queue];
+  assign pop_ready = filled[pop_queue];
   assign pop_fire  = pop_valid && pop_ready;
 
-  // A pop wins its bank, so a write to the same bank waits a cycle
-  assign wr_ready   = !(pop_fire && pop_slot[0] == write_slot[0]);
-  assign write_fire = wr_valid && wr_ready;
+  // An accepted write counts at once, even while it waits in the hold register. The tail is kept
+  // apart from head and count so that the write address needs no add.
+  assign write_slot = tail[wr_queue];
+  assign write_take = wr_valid && wr_ready;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
+      logic popped;
+      logic written;
+      popped  = pop_valid && pop_queue == QUEUE_BITS'(q) && filled[q];
+      written = write_take && wr_queue == QUEUE_BITS'(q);
       if (core_reset || queue_stop[q]) begin
         head[q]        <= '0;
+        tail[q]        <= '0;
         entry_count[q] <= '0;
       end else begin
-        if (pop_fire && pop_queue == QUEUE_BITS'(q)) begin
+        if (popped) begin
           head[q] <= head[q] + 3'd1;
         end
-        if (write_fire && wr_queue == QUEUE_BITS'(q) && !(pop_fire && pop_queue == QUEUE_BITS'(q))) begin
+        if (written) begin
+          tail[q] <= tail[q] + 3'd1;
+        end
+        if (written && !popped) begin
           entry_count[q] <= entry_count[q] + 4'd1;
-        end else if (pop_fire && pop_queue == QUEUE_BITS'(q) && !(write_fire && wr_queue == QUEUE_BITS'(q))) begin
+        end else if (popped && !written) begin
           entry_count[q] <= entry_count[q] - 4'd1;
         end
       end
@@ -72,6 +86,54 @@ module txg_window
   end
 
   // ===========================================================================
+  // Write hold register
+  // ===========================================================================
+
+  // A pop wins its bank. A write that meets a pop on its bank waits here for a cycle, and the
+  // input takes no new write meanwhile, so wr_ready comes straight from a register.
+  logic                  hold_valid;
+  logic [QUEUE_BITS-1:0] hold_queue;
+  logic [2:0]            hold_slot;
+  window_entry_t         hold_data;
+
+  logic                  store_valid;
+  logic [QUEUE_BITS-1:0] store_queue;
+  logic [2:0]            store_slot;
+  window_entry_t         store_data;
+  logic                  store_blocked;
+  logic                  store_fire;
+  logic                  hold_popped;
+
+  assign wr_ready = !hold_valid;
+
+  assign store_valid = hold_valid || write_take;
+  assign store_queue = hold_valid ? hold_queue : wr_queue;
+  assign store_slot  = hold_valid ? hold_slot : write_slot;
+  assign store_data  = hold_valid ? hold_data : wr_data;
+
+  // A held entry popped before it reached its macro is read from the register instead. A held entry
+  // of a queue that stops is still written, which is harmless: no new write is taken before it.
+  assign hold_popped   = hold_valid && pop_fire && pop_queue == hold_queue && pop_slot == hold_slot;
+  assign store_blocked = pop_fire && pop_slot[0] == store_slot[0];
+  assign store_fire    = store_valid && !store_blocked;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= store_valid && store_blocked && !hold_popped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      hold_queue <= wr_queue;
+      hold_slot  <= write_slot;
+      hold_data  <= wr_data;
+    end
+  end
+
+  // ===========================================================================
   // Macros
   // ===========================================================================
 
@@ -79,7 +141,7 @@ module txg_window
   logic [127:0] write_word;
   logic [127:0] read_word [BANKS];
 
-  assign write_word = 128'(wr_data);
+  assign write_word = 128'(store_data);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
@@ -89,9 +151,9 @@ module txg_window
     logic [7:0] address;
 
     assign pop_here   = pop_fire && pop_slot[0] == 1'(b);
-    assign write_here = write_fire && write_slot[0] == 1'(b);
+    assign write_here = store_fire && store_slot[0] == 1'(b);
     assign enable     = pop_here || write_here;
-    assign address    = pop_here ? {pop_queue, pop_slot[2:1]} : {wr_queue, write_slot[2:1]};
+    assign address    = pop_here ? {pop_queue, pop_slot[2:1]} : {store_queue, store_slot[2:1]};
 
     txg_sram_256x64 u_sram_low (
       .clk        (clk),
@@ -118,6 +180,7 @@ module txg_window
   // ===========================================================================
 
   logic pop_bank;
+  logic pop_from_hold;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -129,19 +192,21 @@ module txg_window
 
   always_ff @(posedge clk) begin
     if (pop_fire) begin
-      pop_bank <= pop_slot[0];
+      pop_bank      <= pop_slot[0];
+      pop_from_hold <= hold_popped;
     end
   end
 
-  assign pop_data = window_entry_t'(read_word[pop_bank][ENTRY_BITS-1:0]);
+  // The hold register keeps its data for the cycle after a pop from it, since no write is taken while it is full
+  assign pop_data = pop_from_hold ? hold_data : window_entry_t'(read_word[pop_bank][ENTRY_BITS-1:0]);
 
-  assign clock_enable = wr_valid || pop_fire || pop_data_valid || (|queue_stop);
+  assign clock_enable = wr_valid || hold_valid || pop_fire || pop_data_valid || (|queue_stop);
 
   // ===========================================================================
   // Checks
   // ===========================================================================
 
   // The prefetcher reserves room before it reads, so a write never meets a full queue
-  assert property (@(posedge clk) disable iff (core_reset) write_fire |-> entry_count[wr_queue] != 4'(WINDOW_DEPTH));
+  assert property (@(posedge clk) disable iff (core_reset) write_take |-> entry_count[wr_queue] != 4'(WINDOW_DEPTH));
 
 endmodule
