@@ -83,8 +83,8 @@ package txg_pkg;
   } queue_config_t;
 
   // Prefetcher and used writer groups, written through ports B and C only; each owner packs its own record
-  localparam int PREFETCH_STATE_BITS = 124;
-  localparam logic [PREFETCH_STATE_BITS-1:0] PREFETCH_STATE_RESET = 124'h8000;
+  localparam int PREFETCH_STATE_BITS = 96;
+  localparam logic [PREFETCH_STATE_BITS-1:0] PREFETCH_STATE_RESET = 96'h8000;
   localparam int USED_STATE_BITS = 73;
   localparam logic [USED_STATE_BITS-1:0] USED_STATE_RESET = {15'd0, 1'b1, 57'd0};
 

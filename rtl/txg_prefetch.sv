@@ -22,7 +22,10 @@ module txg_prefetch
   /* verilator lint_off UNUSEDSIGNAL */
   input  queue_config_t                         ctx_rd_config,
   /* verilator lint_on UNUSEDSIGNAL */
+  // The row is read from ctx_rows instead, to split the load of the read select
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PREFETCH_STATE_BITS-1:0]        ctx_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [QUEUES*PREFETCH_STATE_BITS-1:0] ctx_rows,
 
   input  logic [QUEUES*4-1:0]                   window_count,
@@ -64,8 +67,7 @@ module txg_prefetch
     logic        error;
     logic        chain_open;
     logic        in_table;
-    logic [15:0] table_id;
-    logic [27:0] table_remaining;
+    logic [15:0] table_remaining;
     logic [63:4] table_addr;
     logic        wrap;
     logic [14:0] offset;
@@ -93,6 +95,9 @@ module txg_prefetch
   localparam int LANES         = 4;
   localparam int BACKOFF_BITS  = 6;
   localparam logic [3:0] NO_LIMIT = 4'd9;
+
+  // A chain may not be longer than the largest ring, so neither may a table
+  localparam logic [31:0] TABLE_LEN_MAX = 32'd16 * 32'd32768;
 
   // Lowest set bit of a queue vector, by a prefix OR so that the depth grows with the log of the width
   function automatic logic [QUEUE_BITS-1:0] lowest_set(input logic [QUEUES-1:0] vector);
@@ -133,7 +138,7 @@ module txg_prefetch
   logic [QUEUES-1:0] in_flight;
   logic [QUEUES-1:0] flight_epoch;
   logic [1:0]        flight_lane   [QUEUES];
-  logic [3:0]        flight_count  [QUEUES];
+  logic [2:0]        flight_final  [QUEUES];
   logic [QUEUES-1:0] flight_second;
   logic [QUEUES-1:0] flight_discard;
   logic [QUEUES-1:0] flight_to_published;
@@ -162,6 +167,8 @@ module txg_prefetch
   logic [QUEUES-1:0] has_room;
   logic [QUEUES-1:0] in_issue;
   logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0] idle_now;
+  logic [QUEUES-1:0] row_error;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_eligible
     assign at_published[q] = {row[q].wrap, row[q].offset} == published_position[q];
@@ -172,9 +179,19 @@ module txg_prefetch
     assign has_room[q]     = entries[q] <= {1'b0, count_limit[q]};
     assign in_issue[q]     = issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q);
     assign eligible[q]     = active[q] && has_work[q] && has_room[q] && !in_flight[q] && !held[q] &&
-                             !row[q].error && !in_issue[q];
+                             !row_error[q] && !in_issue[q];
 
-    assign queue_idle[q]   = entries[q] == 4'd0 && !in_flight[q] && at_published[q] && !row[q].in_table;
+    assign row_error[q]    = row[q].error;
+    assign idle_now[q]     = entries[q] == 4'd0 && !in_flight[q] && at_published[q] && !row[q].in_table;
+  end
+
+  // Registered for the used writer
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_idle <= '1;
+    end else begin
+      queue_idle <= idle_now;
+    end
   end
 
   // ===========================================================================
@@ -212,29 +229,54 @@ module txg_prefetch
   end
 
   assign pick       = issue_state == ISSUE_IDLE && (|eligible_q);
-  assign next_start = picked + QUEUE_BITS'(1);
+  assign next_start = issue_queue + QUEUE_BITS'(1);
 
+  // The pointer moves in the cycle after the pick, from the registered queue, since the next pick
+  // is several cycles away
   always_ff @(posedge clk) begin
     if (core_reset) begin
       above_q <= '1;
-    end else if (pick) begin
+    end else if (issue_state == ISSUE_READ) begin
       for (int q = 0; q < QUEUES; q++) begin
         above_q[q] <= QUEUE_BITS'(q) >= next_start;
       end
     end
   end
 
+  // A take also clears the wake bit of a woken queue that cannot be served now, so that a doorbell
+  // which publishes nothing does not hold the clock on. Such a queue is woken again by its next
+  // doorbell, its response, its room or the end of its back-off.
+  logic [QUEUES-1:0] stale_wake_q;
+  logic [QUEUES-1:0] take_mask;
+  logic              clear_wake;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_take_mask
+    assign take_mask[q] = take_valid && take_queue == QUEUE_BITS'(q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stale_wake_q <= '0;
+    end else begin
+      stale_wake_q <= wake & queue_enable & ~eligible & ~take_mask;
+    end
+  end
+
+  assign clear_wake = !pick && (|stale_wake_q);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       take_valid <= 1'b0;
     end else begin
-      take_valid <= pick;
+      take_valid <= pick || clear_wake;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
       take_queue <= picked;
+    end else if (clear_wake) begin
+      take_queue <= lowest_set(stale_wake_q);
     end
   end
 
@@ -248,39 +290,70 @@ module txg_prefetch
   logic          issue_epoch;
   logic          issue_in_table;
   logic [63:4]   issue_table_addr;
-  logic [27:0]   issue_remaining;
+  logic [15:0]   issue_remaining;
   logic          issue_wrap;
   logic [14:0]   issue_offset;
   logic [63:4]   issue_base;
   logic [15:0]   issue_size;
   logic [15:0]   issue_published;
 
-  logic [63:0]   calc_addr;
+  logic          calc_carry;
+  logic [63:20]  calc_addr_high;
+  logic [19:4]   calc_addr_low;
   logic [1:0]    calc_lane;
   logic [3:0]    calc_beat_room;
   logic [3:0]    calc_to_end;
   logic [3:0]    calc_to_published;
   logic [3:0]    calc_remaining;
   logic          calc_table;
+  logic [3:0]    calc_entries;
+  logic          calc_still;
 
   logic [3:0]    decide_count;
   logic          decide_still;
   logic          decide_fits;
 
-  // The issue path owns port B for its one read cycle, and the response pipeline waits
-  assign ctx_rd_queue = issue_state == ISSUE_READ ? issue_queue : r1_queue;
+  // The issue path owns the context read for its one read cycle, and the response pipeline waits.
+  // The configuration comes through port B and the row from the flat rows, each with a select
+  // register of its own, because a read of both behind one select does not fit the cycle.
+  logic [QUEUE_BITS-1:0] row_select;
+  logic [QUEUE_BITS-1:0] select_next;
+
+  always_comb begin
+    if (pick) begin
+      select_next = picked;
+    end else if (desc_r_valid && desc_r_ready) begin
+      select_next = desc_r_queue;
+    end else if (issue_state == ISSUE_READ) begin
+      select_next = r1_queue;
+    end else begin
+      select_next = row_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ctx_rd_queue <= '0;
+      row_select   <= '0;
+    end else begin
+      ctx_rd_queue <= select_next;
+      row_select   <= select_next;
+    end
+  end
 
   // Address and limits of the next read
-  logic [63:4] ring_addr;
-  logic [63:0] next_addr;
+  logic [20:4] ring_low;
+  logic [19:4] next_low;
   logic        page_end;
   logic [15:0] to_end;
   logic [14:0] to_published;
   logic        published_ahead;
 
-  assign ring_addr       = issue_base + 60'(issue_offset);
-  assign next_addr       = issue_in_table ? {issue_table_addr, 4'h0} : {ring_addr, 4'h0};
-  assign page_end        = &next_addr[11:6];
+  // The ring address is added in two steps: the low 16 bits here and the carry into the rest when
+  // the request is registered
+  assign ring_low        = {1'b0, issue_base[19:4]} + 17'(issue_offset);
+  assign next_low        = issue_in_table ? issue_table_addr[19:4] : ring_low[19:4];
+  assign page_end        = &next_low[11:6];
   assign to_end          = issue_size - {1'b0, issue_offset};
   assign to_published    = issue_published[14:0] - issue_offset;
   assign published_ahead = issue_published[15] == issue_wrap && issue_published[14:0] > issue_offset;
@@ -291,8 +364,8 @@ module txg_prefetch
   assign ring_count   = calc_to_end < calc_to_published ? calc_to_end : calc_to_published;
   assign decide_count = calc_table ? (calc_remaining < calc_beat_room ? calc_remaining : calc_beat_room)
                                    : (ring_count < calc_beat_room ? ring_count : calc_beat_room);
-  assign decide_fits  = 5'(entries[issue_queue]) + 5'(decide_count) <= 5'(WINDOW_DEPTH);
-  assign decide_still = active[issue_queue] && has_work[issue_queue];
+  assign decide_fits  = 5'(calc_entries) + 5'(decide_count) <= 5'(WINDOW_DEPTH);
+  assign decide_still = calc_still;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -338,7 +411,7 @@ module txg_prefetch
   // Context read
   fetch_state_t port_row;
 
-  assign port_row = fetch_state_t'(ctx_rd_data);
+  assign port_row = row[row_select];
 
   always_ff @(posedge clk) begin
     if (issue_state == ISSUE_READ) begin
@@ -354,32 +427,40 @@ module txg_prefetch
     end
   end
 
-  // Limits, clipped to NO_LIMIT above eight entries
+  // Limits, clipped to NO_LIMIT above eight entries. The window count and the recheck of the queue
+  // are taken here too: the count can only fall before the decision, since no read of the queue is
+  // in flight, and a queue disabled a cycle later still gets a read that its drain waits for.
   always_ff @(posedge clk) begin
     if (issue_state == ISSUE_CALC) begin
-      calc_addr         <= next_addr;
-      calc_lane         <= next_addr[5:4];
-      calc_beat_room    <= (page_end ? 4'd4 : 4'd8) - {2'b00, next_addr[5:4]};
+      calc_carry        <= !issue_in_table && ring_low[20];
+      calc_addr_high    <= issue_in_table ? issue_table_addr[63:20] : issue_base[63:20];
+      calc_addr_low     <= next_low;
+      calc_lane         <= next_low[5:4];
+      calc_beat_room    <= (page_end ? 4'd4 : 4'd8) - {2'b00, next_low[5:4]};
       calc_to_end       <= to_end > 16'd8 ? NO_LIMIT : to_end[3:0];
       calc_to_published <= !published_ahead || to_published > 15'd8 ? NO_LIMIT : to_published[3:0];
-      calc_remaining    <= issue_remaining > 28'd8 ? NO_LIMIT : issue_remaining[3:0];
+      calc_remaining    <= issue_remaining > 16'd8 ? NO_LIMIT : issue_remaining[3:0];
       calc_table        <= issue_in_table;
+      calc_entries      <= entries[issue_queue];
+      calc_still        <= (queue_enable[issue_queue] ||
+                            (sched_open_valid && sched_open_queue == issue_queue && unfinished[issue_queue])) &&
+                           has_work[issue_queue];
     end
   end
 
   // Read request
   logic       send_to_published;
   logic       send_to_ring_end;
-  logic [3:0] send_count;
+  logic [2:0] send_final;
 
   assign desc_ar_valid = issue_state == ISSUE_SEND;
   assign desc_ar_queue = issue_queue;
 
   always_ff @(posedge clk) begin
     if (issue_state == ISSUE_DECIDE) begin
-      desc_ar_addr      <= calc_addr;
+      desc_ar_addr      <= {calc_addr_high + 44'(calc_carry), calc_addr_low, 4'h0};
       desc_ar_len       <= 4'(calc_lane) + decide_count > 4'd4 ? 8'd1 : 8'd0;
-      send_count        <= decide_count;
+      send_final        <= 3'(4'(calc_lane) + decide_count - 4'd1);
       send_to_published <= !calc_table && decide_count == calc_to_published;
       send_to_ring_end  <= !calc_table && decide_count == calc_to_end;
     end
@@ -393,22 +474,19 @@ module txg_prefetch
   logic                  r1_error;
   logic [511:0]          r1_data;
   logic                  r1_advance;
-  logic                  r1_hazard;
 
   logic                  r2_valid;
   logic [QUEUE_BITS-1:0] r2_queue;
-  logic                  r2_free;
-  logic                  r2_advance;
+  logic                  r2_apply;
 
   logic                  r3_valid;
-  logic [QUEUE_BITS-1:0] r3_queue;
+  logic                  r3_done;
   logic                  r3_row_pending;
 
-  // A beat may not read its row while an older beat of the same queue has yet to write it
-  assign r1_hazard    = (r2_valid && r2_queue == r1_queue) || (r3_valid && r3_row_pending && r3_queue == r1_queue);
-  assign r2_advance   = r2_valid && !r3_valid;
-  assign r2_free      = !r2_valid || r2_advance;
-  assign r1_advance   = r1_valid && r2_free && !r1_hazard && issue_state != ISSUE_READ;
+  // The flag check holds its beat until the last window write of the beat, and the row is written
+  // before that, so a beat never reads a row that an older beat has yet to write.
+  assign r2_apply     = r2_valid && !r3_valid;
+  assign r1_advance   = r1_valid && !r2_valid && issue_state != ISSUE_READ;
   assign desc_r_ready = !r1_valid || r1_advance;
 
   always_ff @(posedge clk) begin
@@ -441,7 +519,7 @@ module txg_prefetch
   lane_t            check_lane       [LANES];
 
   assign check_row         = port_row;
-  assign check_final_index = 3'(flight_lane[r1_queue]) + 3'(flight_count[r1_queue] - 4'd1);
+  assign check_final_index = flight_final[r1_queue];
   assign check_stale       = !in_flight[r1_queue] || check_row.epoch != flight_epoch[r1_queue];
 
   // Lanes of this beat that lie inside the read
@@ -467,7 +545,6 @@ module txg_prefetch
   logic             r2_stale;
   logic             r2_discard;
   logic [LANES-1:0] r2_mask;
-  logic [2:0]       r2_count;
   logic [1:0]       r2_first_lane;
   logic             r2_final_here;
   logic [1:0]       r2_final_lane;
@@ -479,20 +556,22 @@ module txg_prefetch
   always_ff @(posedge clk) begin
     if (core_reset) begin
       r2_valid <= 1'b0;
-    end else if (r2_free) begin
-      r2_valid <= r1_advance;
+    end else if (r1_advance) begin
+      r2_valid <= 1'b1;
+    end else if (r3_done) begin
+      r2_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (r1_advance) begin
       r2_queue        <= r1_queue;
+      window_wr_queue <= r1_queue;
       r2_last         <= r1_last;
       r2_error        <= r1_error;
       r2_stale        <= check_stale;
       r2_discard      <= flight_discard[r1_queue];
       r2_mask         <= check_mask;
-      r2_count        <= 3'(check_mask[0]) + 3'(check_mask[1]) + 3'(check_mask[2]) + 3'(check_mask[3]);
       r2_first_lane   <= flight_second[r1_queue] ? 2'd0 : flight_lane[r1_queue];
       r2_final_here   <= flight_second[r1_queue] || !check_final_index[2];
       r2_final_lane   <= check_final_index[1:0];
@@ -531,7 +610,8 @@ module txg_prefetch
   logic             backoff;
   logic             guest_error;
   logic             stops;
-  window_entry_t    update_entry [LANES];
+  entry_kind_t      update_kind [LANES];
+  logic [LANES-1:0] update_last;
   logic [LANES-1:0] update_mask;
   fetch_state_t     update_row;
 
@@ -555,7 +635,8 @@ module txg_prefetch
 
     assign is_final[i]     = r2_final_here && r2_final_lane == lane_index;
     assign bad_indirect[i] = r2_lane[i].next || chain_before[i] || r2_lane[i].len == 32'd0 ||
-                             r2_lane[i].len[3:0] != 4'd0 || r2_lane[i].addr[3:0] != 4'd0;
+                             r2_lane[i].len[3:0] != 4'd0 || r2_lane[i].len > TABLE_LEN_MAX ||
+                             r2_lane[i].addr[3:0] != 4'd0;
     assign open_at_end[i]  = r2_lane[i].next && is_final[i] && r2_to_published;
 
     // Ring read: lanes up to and including the first one that ends the read. WRITE is ignored on an
@@ -570,7 +651,7 @@ module txg_prefetch
 
     // Table read: every lane of the read
     assign take_table[i] = reached[i] && r2_row.in_table && !r2_lane[i].write;
-    assign table_last    = r2_row.table_remaining == 28'(i) - 28'(r2_first_lane) + 28'd1;
+    assign table_last    = r2_row.table_remaining == 16'(i) - 16'(r2_first_lane) + 16'd1;
 
     // A guest error takes the lane's place in the window as an ERROR entry
     assign guest_fault[i] = reached[i] && !taken[i] && !head_missing[i];
@@ -579,30 +660,21 @@ module txg_prefetch
     assign taken[i]       = take_ring[i] || take_indirect[i] || take_table[i];
     assign update_mask[i] = taken[i] || write_error[i];
 
-    window_entry_t entry;
-
     always_comb begin
-      entry      = '0;
-      entry.id   = r2_lane[i].id;
-      entry.len  = r2_lane[i].len;
-      entry.addr = r2_lane[i].addr;
       if (write_error[i]) begin
-        entry      = '0;
-        entry.kind = ENTRY_ERROR;
-        entry.last = 1'b1;
+        update_kind[i] = ENTRY_ERROR;
+        update_last[i] = 1'b1;
       end else if (r2_row.in_table) begin
-        entry.kind = ENTRY_TABLE;
-        entry.id   = r2_row.table_id;
-        entry.last = table_last;
+        update_kind[i] = ENTRY_TABLE;
+        update_last[i] = table_last;
       end else if (r2_lane[i].indirect) begin
-        entry.kind = ENTRY_INDIRECT;
+        update_kind[i] = ENTRY_INDIRECT;
+        update_last[i] = 1'b0;
       end else begin
-        entry.kind = ENTRY_RING;
-        entry.last = !r2_lane[i].next;
+        update_kind[i] = ENTRY_RING;
+        update_last[i] = !r2_lane[i].next;
       end
     end
-
-    assign update_entry[i] = entry;
   end
 
   // Lanes in the read and not behind a lane that ended it
@@ -628,14 +700,18 @@ module txg_prefetch
     assign offset_plus[k] = r2_row.offset + 15'(k);
   end
 
+  logic [2:0] lane_count;
+
+  assign lane_count = 3'(r2_mask[0]) + 3'(r2_mask[1]) + 3'(r2_mask[2]) + 3'(r2_mask[3]);
+
   // New row of the queue. A table read takes every lane of the read unless it fails, and a failed
   // read leaves only the error bit of any use, so the table advances by the lanes in the read.
   always_comb begin
     update_row = r2_row;
     if (r2_row.in_table) begin
-      update_row.table_addr      = r2_row.table_addr + 60'(r2_count);
-      update_row.table_remaining = r2_row.table_remaining - 28'(r2_count);
-      update_row.in_table        = r2_row.table_remaining != 28'(r2_count);
+      update_row.table_addr      = r2_row.table_addr + 60'(lane_count);
+      update_row.table_remaining = r2_row.table_remaining - 16'(lane_count);
+      update_row.in_table        = r2_row.table_remaining != 16'(lane_count);
     end else begin
       update_row.offset     = wraps ? 15'd0 : offset_plus[taken_count];
       update_row.wrap       = r2_row.wrap ^ wraps;
@@ -648,8 +724,7 @@ module txg_prefetch
         if (take_indirect[i]) begin
           update_row.in_table        = 1'b1;
           update_row.chain_open      = 1'b0;
-          update_row.table_id        = r2_lane[i].id;
-          update_row.table_remaining = r2_lane[i].len[31:4];
+          update_row.table_remaining = r2_lane[i].len[19:4];
           update_row.table_addr      = r2_lane[i].addr[63:4];
         end
       end
@@ -663,22 +738,20 @@ module txg_prefetch
   // Response pipeline, window and context write
   // ===========================================================================
 
-  logic             r3_last;
   fetch_state_t     r3_row;
-  window_entry_t    r3_entry [LANES];
+  entry_kind_t      r3_kind [LANES];
+  logic [LANES-1:0] r3_last;
   logic [LANES-1:0] r3_mask;
   logic [LANES-1:0] r3_lowest;
   logic [LANES-1:0] r3_mask_next;
   logic             r3_single;
-  logic             r3_done;
 
   always_ff @(posedge clk) begin
-    if (r2_advance) begin
-      r3_queue <= r2_queue;
-      r3_last  <= r2_last;
-      r3_row   <= update_row;
+    if (r2_apply) begin
+      r3_row  <= update_row;
+      r3_last <= update_last;
       for (int i = 0; i < LANES; i++) begin
-        r3_entry[i] <= update_entry[i];
+        r3_kind[i] <= update_kind[i];
       end
     end
   end
@@ -693,7 +766,7 @@ module txg_prefetch
       r3_valid       <= 1'b0;
       r3_row_pending <= 1'b0;
       r3_mask        <= '0;
-    end else if (r2_advance) begin
+    end else if (r2_apply) begin
       r3_valid       <= 1'b1;
       r3_row_pending <= !beat_ignored;
       r3_mask        <= update_mask;
@@ -704,20 +777,30 @@ module txg_prefetch
     end
   end
 
+  // Entries are built from the lanes that the flag check still holds. A table entry carries no ID,
+  // since the packet takes the ID of its INDIRECT entry.
   always_comb begin
-    window_wr_data = r3_entry[0];
-    for (int i = LANES - 1; i > 0; i--) begin
+    window_wr_data = '0;
+    for (int i = 0; i < LANES; i++) begin
       if (r3_lowest[i]) begin
-        window_wr_data = r3_entry[i];
+        window_wr_data.kind = r3_kind[i];
+        window_wr_data.last = r3_last[i];
+        if (r3_kind[i] != ENTRY_ERROR) begin
+          window_wr_data.len  = r2_lane[i].len;
+          window_wr_data.addr = r2_lane[i].addr;
+        end
+        if (r3_kind[i] == ENTRY_RING || r3_kind[i] == ENTRY_INDIRECT) begin
+          window_wr_data.id = r2_lane[i].id;
+        end
       end
     end
   end
 
   assign window_wr_valid = r3_valid && (|r3_mask);
-  assign window_wr_queue = r3_queue;
+
 
   assign ctx_wr_en    = r3_valid && r3_row_pending;
-  assign ctx_wr_queue = r3_queue;
+  assign ctx_wr_queue = r2_queue;
   assign ctx_wr_data  = r3_row;
 
   // Guest error pulse
@@ -725,12 +808,12 @@ module txg_prefetch
     if (core_reset) begin
       error_guest_valid <= 1'b0;
     end else begin
-      error_guest_valid <= r2_advance && guest_error;
+      error_guest_valid <= r2_apply && guest_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r2_advance && guest_error) begin
+    if (r2_apply && guest_error) begin
       error_guest_queue <= r2_queue;
     end
   end
@@ -749,7 +832,7 @@ module txg_prefetch
         in_flight[q] <= 1'b0;
       end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
         in_flight[q] <= 1'b1;
-      end else if (r3_done && r3_last && r3_queue == QUEUE_BITS'(q)) begin
+      end else if (r3_done && r2_last && r2_queue == QUEUE_BITS'(q)) begin
         in_flight[q] <= 1'b0;
       end
     end
@@ -760,7 +843,7 @@ module txg_prefetch
       if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
         flight_epoch[q]        <= issue_epoch;
         flight_lane[q]         <= calc_lane;
-        flight_count[q]        <= send_count;
+        flight_final[q]        <= send_final;
         flight_to_published[q] <= send_to_published;
         flight_to_ring_end[q]  <= send_to_ring_end;
       end
@@ -776,7 +859,7 @@ module txg_prefetch
       end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
         flight_second[q]  <= 1'b0;
         flight_discard[q] <= 1'b0;
-      end else if (r2_advance && !r2_last && r2_queue == QUEUE_BITS'(q)) begin
+      end else if (r2_apply && !r2_last && r2_queue == QUEUE_BITS'(q)) begin
         flight_second[q]  <= 1'b1;
         flight_discard[q] <= stops;
       end
@@ -800,7 +883,7 @@ module txg_prefetch
     for (int q = 0; q < QUEUES; q++) begin
       if (core_reset) begin
         held[q] <= 1'b0;
-      end else if (r2_advance && backoff && r2_queue == QUEUE_BITS'(q)) begin
+      end else if (r2_apply && backoff && r2_queue == QUEUE_BITS'(q)) begin
         held[q] <= 1'b1;
       end else if (backoff_timer == held_stamp[q]) begin
         held[q] <= 1'b0;
@@ -810,7 +893,7 @@ module txg_prefetch
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      if (r2_advance && backoff && r2_queue == QUEUE_BITS'(q)) begin
+      if (r2_apply && backoff && r2_queue == QUEUE_BITS'(q)) begin
         held_stamp[q] <= backoff_timer;
       end
     end
@@ -823,7 +906,7 @@ module txg_prefetch
         count_limit[q] <= 3'd7;
       end else if (send_fire && issue_queue == QUEUE_BITS'(q)) begin
         count_limit[q] <= 3'd7;
-      end else if (issue_state == ISSUE_DECIDE && decide_still && !decide_fits && issue_queue == QUEUE_BITS'(q)) begin
+      end else if (issue_state == ISSUE_DECIDE && !decide_fits && issue_queue == QUEUE_BITS'(q)) begin
         count_limit[q] <= 3'(4'd8 - decide_count);
       end
     end
@@ -839,11 +922,31 @@ module txg_prefetch
                      (desc_r_valid && desc_r_queue == QUEUE_BITS'(q)) ||
                      (r1_valid && r1_queue == QUEUE_BITS'(q)) ||
                      (r2_valid && r2_queue == QUEUE_BITS'(q)) ||
-                     (r3_valid && r3_queue == QUEUE_BITS'(q)) ||
                      (!queue_enable[q] && open_here[q] && unfinished[q]);
   end
 
-  assign clock_enable = (|eligible) || (|eligible_q) || issue_state != ISSUE_IDLE || desc_r_valid || r1_valid ||
-                        r2_valid || r3_valid || (|held) || take_valid || error_guest_valid;
+  // The root gate sees the clock ahead of the flops, so its enable comes from registers and one
+  // shallow wake-up. Besides the unit's own work, it stays on while a queue without a read in flight
+  // is not reported idle: an eligible queue, a queue in back-off or waiting for room, and a window
+  // that has yet to empty are none of them idle. That term is registered, so the clock also runs
+  // for one cycle after any work, for the register to catch up. A doorbell for an enabled queue
+  // wakes the unit from outside.
+  logic working;
+  logic settling;
+  logic pending;
+
+  assign working = issue_state != ISSUE_IDLE || desc_r_valid || r1_valid || r2_valid || take_valid || error_guest_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      settling <= 1'b0;
+      pending  <= 1'b0;
+    end else begin
+      settling <= working;
+      pending  <= |(~idle_now & (queue_enable | unfinished) & ~in_flight);
+    end
+  end
+
+  assign clock_enable = working || settling || pending || (|(wake & queue_enable));
 
 endmodule
