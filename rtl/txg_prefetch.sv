@@ -168,7 +168,6 @@ module txg_prefetch
   logic [QUEUES-1:0] in_issue;
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] idle_now;
-  logic [QUEUES-1:0] row_error;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_eligible
     assign at_published[q] = {row[q].wrap, row[q].offset} == published_position[q];
@@ -179,9 +178,8 @@ module txg_prefetch
     assign has_room[q]     = entries[q] <= {1'b0, count_limit[q]};
     assign in_issue[q]     = issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q);
     assign eligible[q]     = active[q] && has_work[q] && has_room[q] && !in_flight[q] && !held[q] &&
-                             !row_error[q] && !in_issue[q];
+                             !row[q].error && !in_issue[q];
 
-    assign row_error[q]    = row[q].error;
     assign idle_now[q]     = entries[q] == 4'd0 && !in_flight[q] && at_published[q] && !row[q].in_table;
   end
 
