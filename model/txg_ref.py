@@ -31,7 +31,8 @@ must return the same packets in the same order per queue, and its used
 elements must cover them in ring order with every batch ending at a packet.
 
 A packet that ends with a guest error is sent with its error flag set and is
-never returned as used. The queue then drains: its completed packets are
+never returned as used. An error found where no packet is open sends an empty
+packet with the error flag. The queue then drains: its completed packets are
 returned, its positions return to offset 0 with wrap 1, and it stays stopped
 until an enable event.
 
@@ -270,8 +271,8 @@ class Device:
     # Inside a table only WRITE is read; NEXT, ID, AVAIL and USED are ignored
     def fetch_table(self, descriptor, fragments):
         length = descriptor["len"]
-        if length == 0 or length % DESCRIPTOR_BYTES:
-            raise GuestError("indirect table length")
+        if length == 0 or length % DESCRIPTOR_BYTES or descriptor["addr"] % DESCRIPTOR_BYTES:
+            raise GuestError("indirect table length or address")
         for index in range(length // DESCRIPTOR_BYTES):
             entry = self.memory.descriptor(descriptor["addr"] + DESCRIPTOR_BYTES * index)
             if entry["flags"] & FLAG_WRITE:
@@ -310,10 +311,11 @@ class Device:
             "id":      packet["id"] if returned else None,
         }
 
-    # The open packet, if any, leaves with its error flag; the queue drains and stops
+    # The open packet leaves with its error flag, or an empty packet does if none is open.
+    # The queue then drains and stops.
     def guest(self, queue, progress):
-        if progress and progress["open"]:
-            data = self.packet_bytes(progress["fragments"])
+        if progress:
+            data = self.packet_bytes(progress["fragments"]) if progress["open"] else b""
             self.packets.append(self.packet_record(queue, data, True, progress["head"], None))
         queue.guest_error = True
         self.error_guest = True
