@@ -5,7 +5,6 @@
 # Synthesis reads its own script; layout runs a stage script and exits
 SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT     := laypnr -exit
-HOOKS      := tools/hooks
 
 # Simulator and equivalence checker
 SIMULATE   := poppy sim
