@@ -14,11 +14,10 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 export THREADS
 export BLOCK_DIR := flow/$(BLOCK)
 export SDC_FILE  := $(SDC_FUNC)
-export LAYOUT_HOOKS := $(HOOKS)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: FORCE synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early
+.PHONY: FORCE synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -39,14 +38,14 @@ finish_inputs    := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flo
 
 $(BUILD)/%/inputs.sha256: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(wildcard $(HOOKS)/$*.tcl) > $@.new
+	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-layout_stage = cd . && STAGE_DIR=$(BUILD)/$(1) PREVIOUS=$(BUILD)/$(2)/$(BLOCK).odb NETLIST=$(BUILD)/synth/$(BLOCK).v \
+layout_stage = STAGE_DIR=$(BUILD)/$(1) PREVIOUS=$(BUILD)/$(2)/$(BLOCK).odb NETLIST=$(BUILD)/synth/$(BLOCK).v \
                $(LAYOUT) flow/lib/$(1).tcl > $(BUILD)/$(1)/log 2>&1 || { tail -30 $(BUILD)/$(1)/log; exit 1; }
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sha256
@@ -69,7 +68,15 @@ $(BUILD)/droute/$(BLOCK).odb: $(BUILD)/droute/inputs.sha256
 	$(call layout_stage,droute,groute)
 
 $(BUILD)/finish/$(BLOCK).odb: $(BUILD)/finish/inputs.sha256
-	$(call layout_stage,finish,droute)
+	FINAL_DIR=$(BUILD)/final $(call layout_stage,finish,droute)
+
+# The final DEF streamed with the cells' own layouts
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/finish/$(BLOCK).odb flow/lib/stream.py
+	$(STREAM) -rd def_file=$(BUILD)/final/$(BLOCK).def -rd gds_file=$@ \
+	    -rd lef_files="$$(sed -n 1p $(BUILD)/final/stream_inputs.txt)" \
+	    -rd cell_layouts="$$(sed -n 2p $(BUILD)/final/stream_inputs.txt)" \
+	    -rd technology_file="$$(sed -n 3p $(BUILD)/final/stream_inputs.txt)" \
+	    -r flow/lib/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
 
 synth:     $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
@@ -78,7 +85,8 @@ cts:       $(BUILD)/cts/$(BLOCK).odb
 groute:    $(BUILD)/groute/$(BLOCK).odb
 droute:    $(BUILD)/droute/$(BLOCK).odb
 finish:    $(BUILD)/finish/$(BLOCK).odb
-flow:      finish
+gds:       $(BUILD)/final/$(BLOCK).gds
+flow:      gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -105,7 +113,7 @@ early: $(BUILD)/place/$(BLOCK).odb
 # Placement must pass; the later stages go as far as they can
 flow-ci:
 	$(MAKE) place
-	$(MAKE) -k finish || echo "flow-ci: the flow stopped after placement, see $(BUILD)/*/log"
+	$(MAKE) -k gds || echo "flow-ci: the flow stopped after placement, see $(BUILD)/*/log"
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails

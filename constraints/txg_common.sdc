@@ -28,13 +28,16 @@ proc outputs_of {pattern} { get_ports $pattern -filter "direction == output" }
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# First stages of the reset synchronisers and the receiving side of the
-# configuration handshake, clocked by the given clock
-proc crossing_registers {clock} {
+# Registers of the given clock on the receiving side of a crossing: the
+# synchronisers, the handshake and the register files that take the held
+# configuration words
+proc crossing_registers {clock patterns} {
     set found {}
     foreach cell [all_registers -cells -clock $clock] {
         set name [get_full_name $cell]
-        if {[string match *u_cfg_cdc* $name] || [string match *u_sync* $name]} { lappend found $cell }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend found $cell; break }
+        }
     }
     return $found
 }
@@ -42,9 +45,12 @@ proc crossing_registers {clock} {
 # The handshake holds its data stable until the request has passed two stages,
 # and the reset status is synchronised, so a crossing needs only a bound on its
 # wire and no hold check. One core period keeps each below a sampling interval.
-set_max_delay -ignore_clock_latency 689 -from [get_clocks hclk] -to [crossing_registers clk]
-set_false_path -hold -from [get_clocks hclk] -to [crossing_registers clk]
+set core_receivers [crossing_registers clk {*u_cfg_cdc* *u_sync* *u_cfg_regs*}]
+set_max_delay -ignore_clock_latency 689 -from [get_clocks hclk] -to $core_receivers
+set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
-# The acknowledge and the core reset status into the fabric domain, as above
-set_max_delay -ignore_clock_latency 689 -from [get_clocks clk] -to [crossing_registers hclk]
-set_false_path -hold -from [get_clocks clk] -to [crossing_registers hclk]
+# The acknowledge, the response and the core reset status into the fabric
+# domain, as above
+set fabric_receivers [crossing_registers hclk {*u_cfg_cdc* *u_sync* *u_ahb*}]
+set_max_delay -ignore_clock_latency 689 -from [get_clocks clk] -to $fabric_receivers
+set_false_path -hold -from [get_clocks clk] -to $fabric_receivers

@@ -46,16 +46,6 @@ proc read_constraints {} {
 }
 
 # ------------------------------------------------------------------------------
-# Hooks of the layout tool
-# ------------------------------------------------------------------------------
-
-proc source_hook {name} {
-    if {![info exists ::env(LAYOUT_HOOKS)]} return
-    set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
-    if {[file exists $hook]} { uplevel #0 [list source $hook] }
-}
-
-# ------------------------------------------------------------------------------
 # Stage database
 # ------------------------------------------------------------------------------
 

@@ -8,7 +8,6 @@ read_stage
 read_constraints
 source $block_dir/clock.tcl
 source $block_dir/eco.tcl
-source_hook cts
 
 # ------------------------------------------------------------------------------
 # Tree

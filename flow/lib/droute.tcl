@@ -8,7 +8,6 @@ read_stage
 set ::clock_tree_built 1
 read_constraints
 source $block_dir/eco.tcl
-source_hook droute
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer

@@ -7,7 +7,6 @@ source flow/lib/common.tcl
 read_stage
 set ::clock_tree_built 1
 read_constraints
-source_hook finish
 
 set fillers {}
 foreach flavour $flavours {
@@ -20,4 +19,19 @@ check_placement
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage finish
 report_paths
-save_stage def verilog
+save_stage
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+write_def $final_dir/$block.def
+write_verilog $final_dir/$block.v
+write_sdc $final_dir/$block.sdc
+set list [open $final_dir/stream_inputs.txt w]
+puts $list [list $tech_lef {*}$cell_lefs {*}$macro_lefs]
+puts $list $cell_layouts
+puts $list $stream_technology
+close $list

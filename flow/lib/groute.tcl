@@ -8,7 +8,6 @@ read_stage
 set ::clock_tree_built 1
 read_constraints
 source $block_dir/eco.tcl
-source_hook groute
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25

@@ -19,6 +19,8 @@ set tap_cell     TAPCELL_ASAP7_75t_R
 set tie_cells    {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
 set port_buffer  BUFx2_ASAP7_75t_R
 set site         asap7sc7p5t
+set cell_layouts [lmap flavour $flavours { file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }]
+set stream_technology $platform_dir/KLayout/asap7.lyt
 
 # Slow corner for setup, fast corner for hold
 set corners      {slow fast}
