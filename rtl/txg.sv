@@ -206,6 +206,7 @@ module txg
   logic                    window_pop_data_valid;
   window_entry_t           window_pop_data;
   logic [QUEUES*4-1:0]     window_count;
+  logic [QUEUES-1:0]       window_complete;
 
   // Window store writes
   logic                    window_wr_valid;
@@ -359,6 +360,7 @@ module txg
     .ctx_rd_data    (ctxb_rd_data),
     .ctx_rows       (ctx_prefetch_rows),
     .window_count   (window_count),
+    .window_complete(window_complete),
     .window_wr_valid(window_wr_valid),
     .window_wr_ready(window_wr_ready),
     .window_wr_queue(window_wr_queue),
@@ -397,6 +399,7 @@ module txg
     .pop_data_valid (window_pop_data_valid),
     .pop_data       (window_pop_data),
     .count          (window_count),
+    .complete       (window_complete),
     .clock_enable   (window_clock_enable)
   );
 
@@ -492,6 +495,7 @@ module txg
     .core_reset     (core_reset),
     .queue_enable   (queue_enable),
     .window_count   (window_count),
+    .window_complete(window_complete),
     .window_pop_valid(window_pop_valid),
     .window_pop_queue(window_pop_queue),
     .window_pop_ready(window_pop_ready),

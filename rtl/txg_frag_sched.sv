@@ -11,6 +11,7 @@ module txg_frag_sched
   // Window store
   input  logic [QUEUES-1:0]                  queue_enable,
   input  logic [QUEUES*4-1:0]                window_count,
+  input  logic [QUEUES-1:0]                  window_complete,
   output logic                               window_pop_valid,
   output logic [QUEUE_BITS-1:0]              window_pop_queue,
   input  logic                               window_pop_ready,
@@ -122,6 +123,7 @@ module txg_frag_sched
     .core_reset           (core_reset),
     .queue_enable         (queue_enable),
     .window_count         (window_count),
+    .window_complete      (window_complete),
     .window_pop_valid     (window_pop_valid),
     .window_pop_queue     (window_pop_queue),
     .window_pop_ready     (window_pop_ready),

@@ -11,6 +11,7 @@ module txg_frag_sched_intake
   // Window store
   input  logic [QUEUES-1:0]       queue_enable,
   input  logic [QUEUES*4-1:0]     window_count,
+  input  logic [QUEUES-1:0]       window_complete,
   output logic                    window_pop_valid,
   output logic [QUEUE_BITS-1:0]   window_pop_queue,
   input  logic                    window_pop_ready,
@@ -84,7 +85,7 @@ module txg_frag_sched_intake
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = window_count[4*q +: 4] != 4'd0 && queue_enable[q];
+      eligible[q] = (window_complete[q] || window_count[4*q +: 4] == 4'(WINDOW_DEPTH)) && queue_enable[q];
     end
   end
 
@@ -111,7 +112,8 @@ module txg_frag_sched_intake
   logic                  close_now;
   logic [QUEUE_BITS-1:0] queue_open;
 
-  assign open_check = pick_valid && window_count[{pick_queue, 2'b00} +: 4] != 4'd0 && queue_enable[pick_queue];
+  assign open_check = pick_valid && queue_enable[pick_queue] &&
+                      (window_complete[pick_queue] || window_count[{pick_queue, 2'b00} +: 4] == 4'(WINDOW_DEPTH));
   assign open_now   = (!in_open || close_now) && open_check && record_space;
 
   logic entry_take;

@@ -29,6 +29,7 @@ module txg_prefetch
   input  logic [QUEUES*PREFETCH_STATE_BITS-1:0] ctx_rows,
 
   input  logic [QUEUES*4-1:0]                   window_count,
+  input  logic [QUEUES-1:0]                     window_complete,
   output logic                                  window_wr_valid,
   input  logic                                  window_wr_ready,
   output logic [QUEUE_BITS-1:0]                 window_wr_queue,
@@ -175,7 +176,7 @@ module txg_prefetch
     assign unfinished[q]   = (row[q].chain_open || row[q].in_table) && !row[q].error;
     assign open_here[q]    = sched_open_valid && sched_open_queue == QUEUE_BITS'(q);
     assign active[q]       = queue_enable[q] || (open_here[q] && unfinished[q]);
-    assign has_room[q]     = entries[q] <= {1'b0, count_limit[q]};
+    assign has_room[q]     = entries[q] <= {1'b0, count_limit[q]} || (!window_complete[q] && entries[q] != 4'(WINDOW_DEPTH));
     assign in_issue[q]     = issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q);
     assign eligible[q]     = active[q] && has_work[q] && has_room[q] && !in_flight[q] && !held[q] &&
                              !row[q].error && !in_issue[q];
@@ -305,6 +306,7 @@ module txg_prefetch
   logic [3:0]    calc_remaining;
   logic          calc_table;
   logic [3:0]    calc_entries;
+  logic          calc_partial;
   logic          calc_still;
 
   logic [3:0]    decide_count;
@@ -360,9 +362,17 @@ module txg_prefetch
   logic [3:0] ring_count;
 
   assign ring_count   = calc_to_end < calc_to_published ? calc_to_end : calc_to_published;
-  assign decide_count = calc_table ? (calc_remaining < calc_beat_room ? calc_remaining : calc_beat_room)
+  // A window that holds no whole packet takes what fits, since the scheduler waits for the rest of
+  // the chain; otherwise a read waits until all of it fits, so that a busy queue brings a full read
+  // per round trip.
+  logic [3:0] read_count;
+  logic [3:0] window_room;
+
+  assign read_count   = calc_table ? (calc_remaining < calc_beat_room ? calc_remaining : calc_beat_room)
                                    : (ring_count < calc_beat_room ? ring_count : calc_beat_room);
-  assign decide_fits  = 5'(calc_entries) + 5'(decide_count) <= 5'(WINDOW_DEPTH);
+  assign window_room  = 4'(WINDOW_DEPTH) - calc_entries;
+  assign decide_count = calc_partial && window_room < read_count ? window_room : read_count;
+  assign decide_fits  = 5'(calc_entries) + 5'(decide_count) <= 5'(WINDOW_DEPTH) && decide_count != 4'd0;
   assign decide_still = calc_still;
 
   always_ff @(posedge clk) begin
@@ -440,6 +450,7 @@ module txg_prefetch
       calc_remaining    <= issue_remaining > 16'd8 ? NO_LIMIT : issue_remaining[3:0];
       calc_table        <= issue_in_table;
       calc_entries      <= entries[issue_queue];
+      calc_partial      <= !window_complete[issue_queue];
       calc_still        <= (queue_enable[issue_queue] ||
                             (sched_open_valid && sched_open_queue == issue_queue && unfinished[issue_queue])) &&
                            has_work[issue_queue];

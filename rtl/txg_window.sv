@@ -21,6 +21,7 @@ module txg_window
   output window_entry_t         pop_data,
 
   output logic [QUEUES*4-1:0]   count,
+  output logic [QUEUES-1:0]     complete,
   output logic                  clock_enable
 );
 
@@ -83,6 +84,32 @@ module txg_window
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_count
     assign count[q*4 +: 4] = entry_count[q];
+  end
+
+  // Entries that end a packet, one bit per slot, so that the scheduler opens a packet only once
+  // the window holds all of it (or is full with a longer chain)
+  logic [WINDOW_DEPTH-1:0] packet_end [QUEUES];
+  logic                    write_ends;
+
+  assign write_ends = wr_data.last || wr_data.kind == ENTRY_ERROR;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset || queue_stop[q]) begin
+        packet_end[q] <= '0;
+      end else begin
+        if (pop_valid && pop_queue == QUEUE_BITS'(q) && filled[q]) begin
+          packet_end[q][head[q]] <= 1'b0;
+        end
+        if (write_take && wr_queue == QUEUE_BITS'(q)) begin
+          packet_end[q][tail[q]] <= write_ends;
+        end
+      end
+    end
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_complete
+    assign complete[q] = |packet_end[q];
   end
 
   // ===========================================================================
