@@ -8,7 +8,7 @@ package txg_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  localparam int QUEUES        = 64;
+  localparam int QUEUES        = 8;
   localparam int QUEUE_BITS    = 6;
   localparam int WINDOW_DEPTH  = 8;
   localparam int PAYLOAD_TAGS  = 192;
