@@ -133,9 +133,14 @@ module txg_cfg_cdc
     end
   end
 
-  // The fabric holds these stable from before its request rises until the acknowledge returns
-  assign core_req_write = cfg_req_write;
-  assign core_req_addr  = cfg_req_addr;
-  assign core_req_wdata = cfg_req_wdata;
+  // The fabric holds these stable from before its request rises until the acknowledge returns, so
+  // they are taken straight into core registers as the request is seen, with no logic on the way
+  always_ff @(posedge clk) begin
+    if (armed && request_seen) begin
+      core_req_write <= cfg_req_write;
+      core_req_addr  <= cfg_req_addr;
+      core_req_wdata <= cfg_req_wdata;
+    end
+  end
 
 endmodule
