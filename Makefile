@@ -17,7 +17,7 @@ export SDC_FILE  := $(SDC_FUNC)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: FORCE ci synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds
+.PHONY: FORCE ci synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -34,7 +34,7 @@ cts_inputs       := $(BUILD)/place/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow
                     flow/$(BLOCK)/eco.tcl
 groute_inputs    := $(BUILD)/cts/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/groute.tcl flow/$(BLOCK)/eco.tcl
 droute_inputs    := $(BUILD)/groute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/droute.tcl flow/$(BLOCK)/eco.tcl
-finish_inputs    := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/finish.tcl
+finish_inputs    := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl
 
 $(BUILD)/%/inputs.sha256: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -106,6 +106,11 @@ check-floorplan-fails:
 	    echo "the floorplan check passed tests/cases/floorplan_bad.def"; exit 1; fi
 	@grep -E '^(MISS|CANNOT)' $(BUILD)/check_floorplan_bad.log | head -12
 	@echo "the floorplan check failed on tests/cases/floorplan_bad.def, as it must"
+
+# Picture of the placed layout, cells and grid without signal wires
+picture: $(BUILD)/place/$(BLOCK).odb
+	QT_QPA_PLATFORM=offscreen BLOCK_DIR=flow/$(BLOCK) PICTURE_DEF=$(BUILD)/place/$(BLOCK).def \
+	    PICTURE_PNG=$(BUILD)/place/$(BLOCK).png $(OPEN_LAYOUT) flow/lib/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 early: $(BUILD)/place/$(BLOCK).odb
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def

@@ -7,6 +7,11 @@ source flow/lib/common.tcl
 read_stage
 set ::clock_tree_built 1
 read_constraints
+source $block_dir/eco.tcl
+
+# A fresh extraction can read the clock skew otherwise than the routing
+# session did, so hold and setup are repaired once more before the fill
+repair_routed_block $platform_dir/rcx_patterns.rules
 
 set fillers {}
 foreach flavour $flavours {

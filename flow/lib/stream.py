@@ -16,6 +16,7 @@ technology.load(technology_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.dbu = 0.001
 
 # Cells take their drawn layouts; the fake macros have none and keep their LEF
 macros = []
