@@ -207,6 +207,7 @@ module txg
   window_entry_t           window_pop_data;
   logic [QUEUES*4-1:0]     window_count;
   logic [QUEUES-1:0]       window_complete;
+  logic                    window_wake;
 
   // Window store writes
   logic                    window_wr_valid;
@@ -403,6 +404,22 @@ module txg
     .clock_enable   (window_clock_enable)
   );
 
+  // A window that the scheduler can open wakes it. The register runs on the free clock, because the
+  // scheduler's own registers stop with its clock.
+  logic [QUEUES-1:0] window_openable;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_openable
+    assign window_openable[q] = (window_complete[q] || window_count[q*4 +: 4] == 4'(WINDOW_DEPTH)) && queue_enable[q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      window_wake <= 1'b0;
+    end else begin
+      window_wake <= |window_openable;
+    end
+  end
+
   // ===========================================================================
   // Host side
   // ===========================================================================
@@ -496,6 +513,7 @@ module txg
     .queue_enable   (queue_enable),
     .window_count   (window_count),
     .window_complete(window_complete),
+    .window_wake    (window_wake),
     .window_pop_valid(window_pop_valid),
     .window_pop_queue(window_pop_queue),
     .window_pop_ready(window_pop_ready),

@@ -12,6 +12,7 @@ module txg_frag_sched
   input  logic [QUEUES-1:0]                  queue_enable,
   input  logic [QUEUES*4-1:0]                window_count,
   input  logic [QUEUES-1:0]                  window_complete,
+  input  logic                               window_wake,
   output logic                               window_pop_valid,
   output logic [QUEUE_BITS-1:0]              window_pop_queue,
   input  logic                               window_pop_ready,
@@ -281,6 +282,6 @@ module txg_frag_sched
 
   // Records and tags in flight cover every stage between the intake and the read-out
   assign clock_enable = intake_active || packets_active || release_tag != tag_head || readout_active || complete_active
-                     || fifo_credit;
+                     || fifo_credit || window_wake;
 
 endmodule

@@ -439,7 +439,8 @@ module txg_frag_sched_intake
   // Activity
   // ===========================================================================
 
-  // Later stages hold a packet record or a tag, which keep the clock on by themselves
-  assign active = pick_valid || |eligible || in_open;
+  // Later stages hold a packet record or a tag, which keep the clock on by themselves. A queue that
+  // becomes ready wakes the unit through a register at the top, off the gate's enable path.
+  assign active = pick_valid || in_open;
 
 endmodule

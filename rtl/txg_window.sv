@@ -227,7 +227,9 @@ module txg_window
   // The hold register keeps its data for the cycle after a pop from it, since no write is taken while it is full
   assign pop_data = pop_from_hold ? hold_data : window_entry_t'(read_word[pop_bank][ENTRY_BITS-1:0]);
 
-  assign clock_enable = wr_valid || hold_valid || pop_fire || pop_data_valid || (|queue_stop);
+  // A pop request opens the gate whether or not it is taken, which keeps the bank decode off the
+  // gate's enable path
+  assign clock_enable = wr_valid || hold_valid || pop_valid || pop_data_valid || (|queue_stop);
 
   // ===========================================================================
   // Checks
