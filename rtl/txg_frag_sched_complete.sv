@@ -90,11 +90,12 @@ module txg_frag_sched_complete
     end
   end
 
-  // Completion register
+  // Completion register. A packet ended by a guest error is sent with its error flag but never
+  // returned as used: its chain is broken, and the queue drains and stops behind it.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       done_valid <= 1'b0;
-    end else if (record_pass) begin
+    end else if (record_pass && !snapshot.error) begin
       done_valid <= 1'b1;
     end else if (done_ready) begin
       done_valid <= 1'b0;
