@@ -5,8 +5,10 @@
 # Clock wires are priced as routed on M5, not by the platform's average
 set_wire_rc -clock -layer M5
 
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers     {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# LVT buffers take about 50 ps off the 400 ps tree, which the paths into the
+# root clock gates need most, since the gates sit at its top
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Registers on port paths must stay within 30 ps of the mean arrival
 set clock_skew 30
