@@ -1,0 +1,1217 @@
+// =============================================================================
+// txg_bench_pkg.sv    Host memory, rings and scoreboard of the testbench
+// =============================================================================
+
+package txg_bench_pkg;
+
+  import txg_pkg::QUEUES;
+  import txg_pkg::TUSER_BITS;
+
+  // ===========================================================================
+  // Formats
+  // ===========================================================================
+
+  localparam logic [15:0] DESC_NEXT     = 16'h0001;
+  localparam logic [15:0] DESC_WRITE    = 16'h0002;
+  localparam logic [15:0] DESC_INDIRECT = 16'h0004;
+  localparam logic [15:0] DESC_AVAIL    = 16'h0080;
+  localparam logic [15:0] DESC_USED     = 16'h8000;
+
+  localparam int HEADER_BYTES   = 12;
+  localparam int DESCRIPTOR_IDS = 64;
+  localparam int MAX_WRITES     = 16;
+
+  // Lag from a register write to the AR or AW that may still carry the old value
+  localparam int ATTRIBUTE_LAG  = 64;
+  localparam int COUNT_WINDOW   = 4096;
+
+  localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
+
+  typedef enum int {
+    REGION_RING,
+    REGION_TABLE,
+    REGION_BUFFER
+  } region_kind_t;
+
+  // A queue is strict while running, relaxed after an injected fault or a disable
+  typedef enum int {
+    QUEUE_OFF,
+    QUEUE_RUNNING,
+    QUEUE_DRAIN,
+    QUEUE_FAULT,
+    QUEUE_STOPPED
+  } queue_mode_t;
+
+  typedef struct {
+    longint unsigned start;
+    longint unsigned finish;
+    logic [31:0]     value;
+  } history_t;
+
+  // ===========================================================================
+  // Records
+  // ===========================================================================
+
+  // Regions and chains refer to each other by index; -1 is none
+  typedef struct {
+    region_kind_t    kind;
+    longint unsigned addr;
+    longint unsigned length;
+    int              queue;
+    bit              live;
+    longint unsigned delivered;
+    int              chain;
+  } region_t;
+
+  typedef struct {
+    int              queue;
+    int              id;
+    longint unsigned first_entry;
+    int              entries;
+    bit              indirect;
+    logic [7:0]      bytes[$];
+    int              buffers[$];
+    int              table_region;
+    bit              expect_error;
+    bit              fault;
+    bit              sent;
+    bit              used;
+    bit              cut;
+  } chain_t;
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+
+  int              errors      = 0;
+  string           first_error = "";
+  longint unsigned cycle       = 0;
+
+  // ===========================================================================
+  // Host memory
+  // ===========================================================================
+
+  logic [511:0]    host_lines [longint unsigned];
+  longint unsigned heap_next = 64'h0000_5a3c_0000_0000;
+
+  // ===========================================================================
+  // Regions
+  // ===========================================================================
+
+  // Regions are allocated at rising addresses, so the list stays sorted
+  region_t         regions[$];
+  chain_t          chains[int];
+  int              chain_next = 0;
+
+  // ===========================================================================
+  // Host and peer settings
+  // ===========================================================================
+
+  typedef enum int {
+    ORDER_RANDOM,
+    ORDER_OLDEST,
+    ORDER_YOUNGEST
+  } read_order_t;
+
+  int          read_latency_min         = 16;
+  int          read_latency_max         = 40;
+  read_order_t read_order               = ORDER_RANDOM;
+  bit          read_interleave          = 1;
+  int          arready_percent          = 100;
+  int          rvalid_percent           = 100;
+  int          payload_error_percent    = 0;
+  bit          trace                    = 0;
+  int          descriptor_error_percent = 0;
+  int          write_latency            = 64;
+  int          awready_percent          = 100;
+  int          wready_percent           = 100;
+  int          bvalid_percent           = 100;
+  int          write_error_percent      = 0;
+  int          tready_percent           = 100;
+  bit          tready_stall             = 0;
+  int          doorbell_percent         = 100;
+
+  // Peers keep their outputs through a core reset, so that the ports alone must refuse them
+  bit          peer_hold_in_reset       = 0;
+
+  // ===========================================================================
+  // Register accesses
+  // ===========================================================================
+
+  localparam int AHB_TIMEOUT = 2000;
+  localparam int AHB_OKAY    = 0;
+  localparam int AHB_ERROR   = 1;
+  localparam int AHB_ABORTED = 2;
+
+  typedef struct {
+    int          id;
+    bit          write;
+    int          address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  ahb_request_t    ahb_requests[$];
+  int              ahb_response[int];
+  logic [31:0]     ahb_rdata[int];
+  int              ahb_next_id = 0;
+
+  // ===========================================================================
+  // Queues as the driver sees them
+  // ===========================================================================
+
+  // Positions are kept as running entry counts; position = count mod size and the wrap counter
+  // is 1 in even laps of the ring.
+  queue_mode_t     queue_mode       [QUEUES];
+  int              ring_region      [QUEUES];
+  int              ring_generation  [QUEUES];
+  int              ring_size        [QUEUES];
+  longint unsigned driver_count     [QUEUES];
+  longint unsigned published_count  [QUEUES];
+  longint unsigned used_count       [QUEUES];
+  int              id_next          [QUEUES];
+  bit              queue_cut        [QUEUES];
+  int              to_send          [QUEUES][$];
+  int              to_use           [QUEUES][$];
+  longint unsigned chains_published [QUEUES];
+  longint unsigned chains_sent      [QUEUES];
+  longint unsigned chains_used      [QUEUES];
+
+  history_t        attribute_history[$];
+  history_t        count_history[$];
+
+  longint unsigned used_writes      = 0;
+  longint unsigned read_errors      = 0;
+  longint unsigned write_errors     = 0;
+  longint unsigned guest_faults     = 0;
+
+  // ===========================================================================
+  // Chain building
+  // ===========================================================================
+
+  // ===========================================================================
+  // Register history
+  // ===========================================================================
+
+  // ===========================================================================
+  // Read requests
+  // ===========================================================================
+
+  // ===========================================================================
+  // Used elements
+  // ===========================================================================
+
+  // ===========================================================================
+  // Stream
+  // ===========================================================================
+
+  bit              stream_open    = 0;
+  int              stream_queue   = 0;
+  int              stream_beat    = 0;
+  int              stream_chain   = -1;
+  longint unsigned stream_beats   = 0;
+  longint unsigned stream_packets = 0;
+
+  // ===========================================================================
+  // Queue stop
+  // ===========================================================================
+
+  // ===========================================================================
+  // Driver records
+  // ===========================================================================
+
+  typedef enum int {
+    PROFILE_LARGE,
+    PROFILE_SMALL,
+    PROFILE_SMALL_FRAGMENTS,
+    PROFILE_MIXED,
+    PROFILE_FRAGMENTS,
+    PROFILE_SINGLE
+  } profile_t;
+
+  typedef struct {
+    int lengths[$];
+    int offsets[$];
+    bit indirect;
+    int table_offset;
+  } layout_t;
+
+  typedef struct {
+    logic [31:0]     value;
+    longint unsigned count;
+    int              generation;
+  } doorbell_t;
+
+  doorbell_t       doorbells[$];
+
+  // ===========================================================================
+  // Model
+  // ===========================================================================
+
+  // Static methods of a class are compiled once, where package functions would be copied
+  // into every caller.
+  class bench;
+
+    static function automatic void fail(string message);
+      errors++;
+      if (errors == 1) begin
+        first_error = message;
+      end
+      if (errors <= 20) begin
+        $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+      end
+    endfunction
+
+    // Lines never written read as a fixed pattern, so stray bytes are visible
+    static function automatic logic [511:0] unwritten_line(longint unsigned line);
+      logic [511:0] value;
+      logic [63:0]  mix;
+      mix = line * 64'h9e37_79b9_7f4a_7c15;
+      for (int i = 0; i < 8; i++) begin
+        mix = mix ^ (mix >> 29);
+        mix = mix * 64'hbf58_476d_1ce4_e5b9;
+        value[64*i +: 64] = mix;
+      end
+      return value;
+    endfunction
+
+    static function automatic logic [511:0] read_line(longint unsigned addr);
+      longint unsigned line;
+      line = addr >> 6;
+      if (host_lines.exists(line)) begin
+        return host_lines[line];
+      end
+      return unwritten_line(line);
+    endfunction
+
+    static function automatic logic [7:0] read_byte(longint unsigned addr);
+      logic [511:0] line;
+      line = read_line(addr);
+      return line[8*(addr & 63) +: 8];
+    endfunction
+
+    static function automatic void write_byte(longint unsigned addr, logic [7:0] value);
+      logic [511:0] line;
+      line = read_line(addr);
+      line[8*(addr & 63) +: 8] = value;
+      host_lines[addr >> 6] = line;
+    endfunction
+
+    // Sixteen bytes at a 16-byte aligned address, as descriptors and used elements are
+    static function automatic void write_16(longint unsigned addr, logic [127:0] value);
+      logic [511:0] line;
+      line = read_line(addr);
+      line[128*((addr >> 4) & 3) +: 128] = value;
+      host_lines[addr >> 6] = line;
+    endfunction
+
+    static function automatic logic [127:0] read_16(longint unsigned addr);
+      logic [511:0] line;
+      line = read_line(addr);
+      return line[128*((addr >> 4) & 3) +: 128];
+    endfunction
+
+    static function automatic longint unsigned allocate(longint unsigned length, longint unsigned align,
+                                                 longint unsigned offset);
+      longint unsigned addr;
+      addr = heap_next + 64 * longint'($urandom_range(0, 3));
+      addr = (addr + align - 1) / align * align + offset;
+      heap_next = addr + length + 64;
+      return addr;
+    endfunction
+
+    static function automatic int add_region(region_kind_t kind, int queue, longint unsigned addr,
+                                      longint unsigned length, int chain);
+      region_t region;
+      region.kind = kind;
+      region.queue = queue;
+      region.addr = addr;
+      region.length = length;
+      region.live = 1;
+      region.delivered = 0;
+      region.chain = chain;
+      regions.push_back(region);
+      return regions.size() - 1;
+    endfunction
+
+    static function automatic int find_region(longint unsigned addr);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = regions.size() - 1;
+      if (high < 0 || addr < regions[0].addr) begin
+        return -1;
+      end
+      while (low < high) begin
+        middle = (low + high + 1) / 2;
+        if (regions[middle].addr <= addr) begin
+          low = middle;
+        end else begin
+          high = middle - 1;
+        end
+      end
+      if (addr < regions[low].addr + regions[low].length) begin
+        return low;
+      end
+      return -1;
+    endfunction
+
+    static function automatic bit wrap_of(int queue, longint unsigned count);
+      return !((count / longint'(ring_size[queue])) & 1);
+    endfunction
+
+    static function automatic int position_of(int queue, longint unsigned count);
+      return int'(count % longint'(ring_size[queue]));
+    endfunction
+
+    static function automatic logic [15:0] avail_flags(int queue, longint unsigned count);
+      return wrap_of(queue, count) ? DESC_AVAIL : DESC_USED;
+    endfunction
+
+    static function automatic int free_entries(int queue);
+      return ring_size[queue] - int'(driver_count[queue] - used_count[queue]);
+    endfunction
+
+    static function automatic logic [31:0] doorbell_value(int queue, longint unsigned count);
+      return {wrap_of(queue, count), 15'(position_of(queue, count)), 16'(queue)};
+    endfunction
+
+    static function automatic longint unsigned ring_base(int queue);
+      return regions[ring_region[queue]].addr;
+    endfunction
+
+    static function automatic void retire_chain(int chain);
+      int buffers[$];
+      if (!chains.exists(chain)) begin
+        return;
+      end
+      buffers = chains[chain].buffers;
+      foreach (buffers[i]) begin
+        regions[buffers[i]].live = 0;
+      end
+      if (chains[chain].table_region >= 0) begin
+        regions[chains[chain].table_region].live = 0;
+      end
+      chains.delete(chain);
+    endfunction
+
+    static function automatic void clear_chains(int queue);
+      int seen[int];
+      foreach (to_send[queue][i]) begin
+        seen[to_send[queue][i]] = 1;
+      end
+      foreach (to_use[queue][i]) begin
+        seen[to_use[queue][i]] = 1;
+      end
+      foreach (seen[chain]) begin
+        retire_chain(chain);
+      end
+      to_send[queue].delete();
+      to_use[queue].delete();
+    endfunction
+
+    static function automatic void forget_ring(int queue);
+      clear_chains(queue);
+      if (ring_region[queue] >= 0) begin
+        regions[ring_region[queue]].live = 0;
+      end
+      ring_region[queue] = -1;
+      ring_generation[queue]++;
+      ring_size[queue] = 1;
+      driver_count[queue] = 0;
+      published_count[queue] = 0;
+      used_count[queue] = 0;
+      queue_cut[queue] = 0;
+    endfunction
+
+    // A new ring is zeroed, so no entry is available at wrap 1
+    static function automatic longint unsigned new_ring(int queue, int size, longint unsigned align,
+                                                 longint unsigned offset);
+      longint unsigned base;
+      forget_ring(queue);
+      base = allocate(16 * size, align, offset);
+      for (longint unsigned addr = base; addr < base + 16 * size; addr += 16) begin
+        write_16(addr, '0);
+      end
+      ring_region[queue] = add_region(REGION_RING, queue, base, 16 * size, -1);
+      ring_size[queue] = size;
+      id_next[queue] = $urandom_range(0, size - 1);
+      return base;
+    endfunction
+
+    static function automatic void forget_queues();
+      for (int q = 0; q < QUEUES; q++) begin
+        forget_ring(q);
+        queue_mode[q] = QUEUE_OFF;
+      end
+    endfunction
+
+    static function automatic void bench_start();
+      for (int q = 0; q < QUEUES; q++) begin
+        ring_region[q] = -1;
+        ring_generation[q] = 0;
+        chains_published[q] = 0;
+        chains_sent[q] = 0;
+        chains_used[q] = 0;
+      end
+      forget_queues();
+    endfunction
+
+    static function automatic int new_chain(int queue);
+      int handle;
+      handle = chain_next++;
+      chains[handle].queue = queue;
+      chains[handle].first_entry = driver_count[queue];
+      chains[handle].entries = 0;
+      chains[handle].indirect = 0;
+      chains[handle].table_region = -1;
+      chains[handle].expect_error = 0;
+      chains[handle].fault = 0;
+      chains[handle].sent = 0;
+      chains[handle].used = 0;
+      chains[handle].cut = 0;
+      chains[handle].id = id_next[queue];
+      id_next[queue] = (id_next[queue] + 1) % ring_size[queue];
+      return handle;
+    endfunction
+
+    // Buffer of random bytes whose address is offset modulo align
+    static function automatic void add_buffer(int chain, int length, longint unsigned align, longint unsigned offset);
+      int              buffer;
+      longint unsigned addr;
+      logic [31:0]     random;
+      addr = allocate(length, align, offset);
+      buffer = add_region(REGION_BUFFER, chains[chain].queue, addr, length, chain);
+      for (int i = 0; i < length; i++) begin
+        if (i % 4 == 0) begin
+          random = $urandom;
+        end
+        write_byte(addr + i, random[8*(i%4) +: 8]);
+        chains[chain].bytes.push_back(random[8*(i%4) +: 8]);
+      end
+      chains[chain].buffers.push_back(buffer);
+    endfunction
+
+    static function automatic logic [127:0] descriptor(longint unsigned addr, longint unsigned length, int id,
+                                                logic [15:0] flags);
+      return {flags, 16'(id), 32'(length), 64'(addr)};
+    endfunction
+
+    static function automatic longint unsigned entry_addr(int queue, longint unsigned entry);
+      return ring_base(queue) + 16 * position_of(queue, entry);
+    endfunction
+
+    // Ring entries of a direct chain, written last to first so that the head goes in last
+    static function automatic logic [127:0] write_direct(int chain, bit skip_head);
+      int              queue;
+      int              count;
+      int              buffer;
+      longint unsigned entry;
+      logic [15:0]     flags;
+      logic [127:0]    value;
+      int              id;
+      queue = chains[chain].queue;
+      count = chains[chain].buffers.size();
+      for (int i = count - 1; i >= 0; i--) begin
+        entry = chains[chain].first_entry + i;
+        buffer = chains[chain].buffers[i];
+        flags = avail_flags(queue, entry) | (i < count - 1 ? DESC_NEXT : 16'h0);
+        id = i == count - 1 ? chains[chain].id : int'($urandom_range(0, 65535));
+        value = descriptor(regions[buffer].addr, regions[buffer].length, id, flags);
+        if (i > 0 || !skip_head) begin
+          write_16(entry_addr(queue, entry), value);
+        end
+      end
+      chains[chain].entries = count;
+      return value;
+    endfunction
+
+    // One ring entry pointing at a table; NEXT, ID, AVAIL and USED of table entries are random
+    static function automatic logic [127:0] write_indirect(int chain, longint unsigned align, longint unsigned offset,
+                                                    bit skip_head);
+      int              queue;
+      int              count;
+      int              buffer;
+      longint unsigned base;
+      logic [15:0]     flags;
+      logic [127:0]    head;
+      queue = chains[chain].queue;
+      count = chains[chain].buffers.size();
+      base = allocate(16 * count, align, offset);
+      chains[chain].table_region = add_region(REGION_TABLE, queue, base, 16 * count, chain);
+      for (int i = 0; i < count; i++) begin
+        buffer = chains[chain].buffers[i];
+        flags = 16'($urandom) & (DESC_NEXT | DESC_AVAIL | DESC_USED);
+        write_16(base + 16 * i, descriptor(regions[buffer].addr, regions[buffer].length,
+                                           int'($urandom_range(0, 65535)), flags));
+      end
+      head = descriptor(base, 16 * count, chains[chain].id,
+                        avail_flags(queue, chains[chain].first_entry) | DESC_INDIRECT);
+      if (!skip_head) begin
+        write_16(entry_addr(queue, chains[chain].first_entry), head);
+      end
+      chains[chain].entries = 1;
+      chains[chain].indirect = 1;
+      return head;
+    endfunction
+
+    static function automatic void commit_chain(int chain);
+      int queue;
+      queue = chains[chain].queue;
+      to_send[queue].push_back(chain);
+      to_use[queue].push_back(chain);
+      driver_count[queue] += chains[chain].entries;
+      chains_published[queue]++;
+      if (trace) begin
+        $display("%0d: chain q%0d id %0d at %0d, %0d entries, %0d bytes%s%s", cycle, queue, chains[chain].id,
+                 chains[chain].first_entry, chains[chain].entries, chains[chain].bytes.size(),
+                 chains[chain].indirect ? " indirect" : "", chains[chain].fault ? " fault" : "");
+      end
+    endfunction
+
+    static function automatic void history_start(int which, logic [31:0] value);
+      history_t item;
+      item.start = cycle;
+      item.finish = NEVER;
+      item.value = value;
+      if (which == 0) begin
+        attribute_history.push_back(item);
+        if (attribute_history.size() > 64) void'(attribute_history.pop_front());
+      end else begin
+        count_history.push_back(item);
+        if (count_history.size() > 64) void'(count_history.pop_front());
+      end
+    endfunction
+
+    static function automatic void history_finish(int which);
+      if (which == 0) begin
+        attribute_history[attribute_history.size() - 1].finish = cycle;
+      end else begin
+        count_history[count_history.size() - 1].finish = cycle;
+      end
+    endfunction
+
+    // A write that ended in ERROR never took effect
+    static function automatic void history_cancel(int which);
+      if (which == 0) begin
+        void'(attribute_history.pop_back());
+      end else begin
+        void'(count_history.pop_back());
+      end
+    endfunction
+
+    static function automatic void history_reset();
+      attribute_history.delete();
+      count_history.delete();
+      history_start(0, 32'h0000_2323);
+      history_finish(0);
+      history_start(1, 32'h0100_0008);
+      history_finish(1);
+    endfunction
+
+    // Value i may be in force from its write's start in_force_until the next write has finished, plus a lag
+    static function automatic bit attribute_possible(longint unsigned when, logic [31:0] mask, logic [31:0] value);
+      longint unsigned in_force_until;
+      for (int i = 0; i < attribute_history.size(); i++) begin
+        in_force_until = i + 1 < attribute_history.size() ? attribute_history[i + 1].finish : NEVER;
+        if (in_force_until != NEVER) begin
+          in_force_until = in_force_until + ATTRIBUTE_LAG;
+        end
+        if (attribute_history[i].start <= when && when <= in_force_until
+            && (attribute_history[i].value & mask) == (value & mask)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    static function automatic int largest_count(longint unsigned when);
+      longint unsigned in_force_until;
+      int              largest;
+      int              count;
+      largest = 1;
+      for (int i = 0; i < count_history.size(); i++) begin
+        in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
+        if (count_history[i].start <= when && (in_force_until == NEVER || when <= in_force_until + COUNT_WINDOW)) begin
+          count = int'(count_history[i].value[7:0]);
+          if (count > largest) begin
+            largest = count;
+          end
+        end
+      end
+      return largest;
+    endfunction
+
+    // Entries from a ring position up to the published offset, not past the ring end
+    static function automatic int published_ahead(int queue, longint unsigned entry);
+      longint unsigned ahead;
+      longint unsigned to_end;
+      ahead = published_count[queue] - entry;
+      to_end = longint'(ring_size[queue] - position_of(queue, entry));
+      return int'(ahead < to_end ? ahead : to_end);
+    endfunction
+
+    // Checks one AR; returns the buffer region whose bytes the read delivers, or -1
+    static function automatic int read_request(int id, longint unsigned addr, int length, logic [3:0] cache,
+                                        logic [2:0] prot, longint unsigned first_valid);
+      int              region;
+      int              beats;
+      int              queue;
+      int              position;
+      longint unsigned entry;
+      longint unsigned line_start;
+      longint unsigned page_end;
+      longint unsigned piece_end;
+      longint unsigned region_end;
+      int              ahead;
+      int              most;
+      string           where;
+
+      beats = length + 1;
+      line_start = addr & ~64'h3f;
+      where = $sformatf("read ID %0d at 0x%0h, %0d beats", id, addr, beats);
+
+      if (length > 63) begin
+        fail({where, ": ARLEN above 63"});
+      end
+      if (((line_start + 64 * beats - 1) >> 12) != (addr >> 12)) begin
+        fail({where, ": crosses a 4 KB boundary"});
+      end
+      if (!attribute_possible(first_valid, 32'h0000_007f, {25'h0, prot, cache})) begin
+        fail($sformatf("%s: ARCACHE %0h ARPROT %0h was never in force", where, cache, prot));
+      end
+
+      region = find_region(addr);
+
+      // Descriptor reads, whose ID is the queue
+      if (id < DESCRIPTOR_IDS) begin
+        queue = id;
+        if (queue >= QUEUES) begin
+          fail({where, ": descriptor ID beyond the queues"});
+          return -1;
+        end
+        if (addr % 16 != 0) begin
+          fail({where, ": descriptor read not 16-byte aligned"});
+        end
+        if (queue_mode[queue] == QUEUE_STOPPED || queue_mode[queue] == QUEUE_OFF) begin
+          fail({where, ": descriptor read of a stopped queue"});
+          return -1;
+        end
+        if (region < 0 || regions[region].queue != queue || !regions[region].live
+            || regions[region].kind == REGION_BUFFER) begin
+          fail({where, ": descriptor read outside the queue's published ring and tables"});
+          return -1;
+        end
+        region_end = regions[region].addr + regions[region].length;
+        if (regions[region].kind == REGION_RING) begin
+          position = int'((addr - regions[region].addr) / 16);
+          entry = used_count[queue] + longint'((position - position_of(queue, used_count[queue])
+                                                + ring_size[queue]) % ring_size[queue]);
+          if (entry >= published_count[queue]) begin
+            fail($sformatf("%s: ring position %0d is not published (published %0d, used %0d)", where,
+                           position, published_count[queue], used_count[queue]));
+            return -1;
+          end
+          ahead = published_ahead(queue, entry);
+          most = (int'((addr >> 4) & 3) + (ahead < 8 ? ahead : 8) + 3) / 4;
+          if (beats > most) begin
+            fail($sformatf("%s: ring read past the published offset or the ring end (%0d entries ahead)",
+                           where, ahead));
+          end
+        end else begin
+          if ((addr - regions[region].addr) % 16 != 0) begin
+            fail({where, ": table read not on an entry"});
+          end
+          if (beats > 2 || line_start + 64 * (beats - 1) >= region_end) begin
+            fail({where, ": table read past the table end"});
+          end
+        end
+        return -1;
+      end
+
+      // Payload reads: a piece starts at its buffer or at a 4 KB boundary inside it
+      if (region < 0 || regions[region].kind != REGION_BUFFER || !regions[region].live) begin
+        fail({where, ": payload read outside every published buffer"});
+        return -1;
+      end
+      if (addr != regions[region].addr && addr % 4096 != 0) begin
+        fail({where, ": payload piece starts neither at its buffer nor at a 4 KB boundary"});
+      end
+      page_end = ((addr >> 12) + 1) << 12;
+      piece_end = regions[region].addr + regions[region].length;
+      if (page_end < piece_end) begin
+        piece_end = page_end;
+      end
+      if (line_start + 64 * beats > ((piece_end + 63) & ~64'h3f)) begin
+        fail({where, ": payload read past its buffer"});
+      end
+      return region;
+    endfunction
+
+    // Bytes of the buffer that a completed read delivered
+    static function automatic void read_delivered(int region, longint unsigned addr, int beats);
+      longint unsigned last;
+      if (region < 0) begin
+        return;
+      end
+      last = (addr & ~64'h3f) + 64 * beats;
+      if (last > regions[region].addr + regions[region].length) begin
+        last = regions[region].addr + regions[region].length;
+      end
+      regions[region].delivered += last - addr;
+    endfunction
+
+    static function automatic bit payload_landed(int chain);
+      int buffers[$];
+      buffers = chains[chain].buffers;
+      foreach (buffers[i]) begin
+        if (regions[buffers[i]].delivered < regions[buffers[i]].length) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    static function automatic void used_write(longint unsigned addr, logic [127:0] data, logic [3:0] cache,
+                                       logic [2:0] prot, longint unsigned first_valid);
+      int          region;
+      int          queue;
+      int          position;
+      int          found;
+      int          largest;
+      int          entries;
+      int          chain;
+      logic [15:0] flags;
+      logic [15:0] id;
+      string       where;
+
+      used_writes++;
+      where = $sformatf("used element at 0x%0h", addr);
+      if (!attribute_possible(first_valid, 32'h0000_7f00, {17'h0, prot, cache, 8'h0})) begin
+        fail($sformatf("%s: AWCACHE %0h AWPROT %0h was never in force", where, cache, prot));
+      end
+      region = find_region(addr);
+      if (region < 0 || regions[region].kind != REGION_RING) begin
+        fail({where, ": write outside every ring"});
+        return;
+      end
+      queue = regions[region].queue;
+      if (!regions[region].live || ring_region[queue] != region) begin
+        fail($sformatf("%s: write to a retired ring of queue %0d", where, queue));
+        return;
+      end
+      if (queue_mode[queue] == QUEUE_STOPPED || queue_mode[queue] == QUEUE_OFF) begin
+        fail($sformatf("%s: write for queue %0d after STOPPED", where, queue));
+        return;
+      end
+      position = int'((addr - regions[region].addr) / 16);
+      if ((addr - regions[region].addr) % 16 != 0 || position != position_of(queue, used_count[queue])) begin
+        fail($sformatf("%s: queue %0d expects its next used element at position %0d", where, queue,
+                       position_of(queue, used_count[queue])));
+        return;
+      end
+
+      flags = data[127:112];
+      id = data[111:96];
+      if (trace) begin
+        $display("%0d: used q%0d pos %0d id %0d flags %04h", cycle, queue, position, id, flags);
+      end
+      if (flags != (wrap_of(queue, used_count[queue]) ? 16'h8080 : 16'h0000)) begin
+        fail($sformatf("%s: flags %04h with used wrap %0d", where, flags, wrap_of(queue, used_count[queue])));
+      end
+      if (data[95:0] != '0) begin
+        fail($sformatf("%s: length and address fields %024h are not zero", where, data[95:0]));
+      end
+
+      found = -1;
+      foreach (to_use[queue][i]) begin
+        if (found < 0 && chains[to_use[queue][i]].id == int'(id)) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: ID %0d is no outstanding chain of queue %0d", where, id, queue));
+        return;
+      end
+      largest = largest_count(cycle);
+      if (found + 1 > largest) begin
+        fail($sformatf("%s: batch of %0d packets, the count in force is at most %0d", where, found + 1, largest));
+      end
+
+      entries = 0;
+      for (int i = 0; i <= found; i++) begin
+        chain = to_use[queue].pop_front();
+        if (chains[chain].fault || chains[chain].cut) begin
+          fail($sformatf("%s: chain ID %0d ended by a guest error is returned as used", where, chains[chain].id));
+        end
+        if (!chains[chain].fault && queue_mode[queue] != QUEUE_FAULT && !payload_landed(chain)) begin
+          fail($sformatf("%s: chain ID %0d returned before its payload arrived", where, chains[chain].id));
+        end
+        chains[chain].used = 1;
+        entries += chains[chain].entries;
+        chains_used[queue]++;
+        if (chains[chain].sent) begin
+          retire_chain(chain);
+        end
+      end
+      used_count[queue] += entries;
+    endfunction
+
+    static function automatic void stream_reset();
+      stream_open = 0;
+      stream_chain = -1;
+    endfunction
+
+    static function automatic void stream_take(logic [511:0] data, logic [63:0] keep, logic last,
+                                        logic [TUSER_BITS-1:0] user);
+      int          queue;
+      bit          error;
+      int          data_bytes;
+      int          beats;
+      int          valid;
+      int          kept;
+      int          chain;
+      bit          relaxed;
+      logic [63:0] full_keep;
+      logic [7:0]  expected;
+      string       where;
+
+      stream_beats++;
+      queue = int'(user[101:96]);
+      error = user[102];
+
+      // A guest error with no packet open is one empty beat with a zero header
+      if (!stream_open && last && error && keep == '0 && user[95:0] == '0 && queue < QUEUES
+          && (queue_mode[queue] == QUEUE_FAULT
+              || (to_send[queue].size() > 0 && chains[to_send[queue][0]].fault))) begin
+        queue_cut[queue] = 1;
+        stream_packets++;
+        return;
+      end
+
+      if (!stream_open) begin
+        stream_open = 1;
+        stream_queue = queue;
+        stream_beat = 0;
+        stream_chain = -1;
+        if (queue >= QUEUES) begin
+          fail($sformatf("stream packet for queue %0d beyond the queues", queue));
+        end else if (queue_cut[queue]) begin
+          fail($sformatf("stream packet on queue %0d after its packet ended by an error", queue));
+        end else if (to_send[queue].size() == 0) begin
+          fail($sformatf("stream packet on queue %0d with no chain outstanding", queue));
+        end else begin
+          stream_chain = to_send[queue][0];
+          for (int i = 0; i < HEADER_BYTES && !chains[stream_chain].expect_error; i++) begin
+            expected = i < chains[stream_chain].bytes.size() ? chains[stream_chain].bytes[i] : 8'h00;
+            if (user[8*i +: 8] !== expected) begin
+              fail($sformatf("queue %0d chain ID %0d: header byte %0d is %02h, expected %02h", queue,
+                             chains[stream_chain].id, i, user[8*i +: 8], expected));
+              break;
+            end
+          end
+        end
+      end else begin
+        if (queue != stream_queue) begin
+          fail($sformatf("queue %0d beat inside a packet of queue %0d", queue, stream_queue));
+        end
+        if (user[95:0] != '0) begin
+          fail($sformatf("queue %0d: header field set on a later beat", stream_queue));
+        end
+      end
+      if (error && !last) begin
+        fail($sformatf("queue %0d: error flag before the last beat", stream_queue));
+      end
+
+      chain = stream_chain;
+      if (chain >= 0) begin
+        where = $sformatf("queue %0d chain ID %0d beat %0d", chains[chain].queue, chains[chain].id, stream_beat);
+        relaxed = chains[chain].fault || queue_mode[chains[chain].queue] == QUEUE_FAULT;
+        data_bytes = chains[chain].bytes.size() > HEADER_BYTES ? chains[chain].bytes.size() - HEADER_BYTES : 0;
+        beats = data_bytes == 0 ? 1 : (data_bytes + 63) / 64;
+        valid = data_bytes - 64 * stream_beat;
+        if (valid > 64) valid = 64;
+        if (valid < 0) valid = 0;
+        full_keep = valid == 64 ? '1 : (64'(1) << valid) - 1;
+        kept = 0;
+        while (kept < 64 && keep[kept]) kept++;
+
+        if (stream_beat >= beats) begin
+          fail({where, ": packet longer than its chain"});
+        end else if (!last) begin
+          if (stream_beat == beats - 1) begin
+            fail({where, ": TLAST missing"});
+          end
+          if (keep != '1) begin
+            fail($sformatf("%s: TKEEP %016h on a beat that is not the last", where, keep));
+          end
+        end else if (stream_beat < beats - 1 || keep != full_keep) begin
+          if (!(relaxed && error && keep == (kept == 64 ? '1 : (64'(1) << kept) - 1) && kept <= valid)) begin
+            fail($sformatf("%s: last beat with TKEEP %016h, expected %016h at beat %0d", where, keep,
+                           full_keep, beats - 1));
+          end
+          chains[chain].cut = 1;
+        end
+
+        // Bytes of beats that came with an error response are undefined
+        for (int i = 0; i < 64 && !chains[chain].expect_error; i++) begin
+          if (keep[i] && i < valid) begin
+            expected = chains[chain].bytes[HEADER_BYTES + 64 * stream_beat + i];
+            if (data[8*i +: 8] !== expected) begin
+              fail($sformatf("%s: byte %0d is %02h, expected %02h", where, 64 * stream_beat + i,
+                             data[8*i +: 8], expected));
+              break;
+            end
+          end
+        end
+
+        if (last) begin
+          queue = chains[chain].queue;
+          if (chains[chain].fault && !error) begin
+            fail({where, ": packet of a guest error ends without the error flag"});
+          end
+          if (!relaxed && error != chains[chain].expect_error) begin
+            fail($sformatf("%s: error flag %0d, expected %0d", where, error, chains[chain].expect_error));
+          end
+          if (relaxed && !error && chains[chain].expect_error) begin
+            fail({where, ": error flag missing after a read error"});
+          end
+          if (error && (chains[chain].cut || chains[chain].fault)) begin
+            queue_cut[queue] = 1;
+          end
+          if (trace) begin
+            $display("%0d: sent q%0d id %0d beats %0d error %0d cut %0d", cycle, queue, chains[chain].id,
+                     stream_beat + 1, error, chains[chain].cut);
+          end
+          chains[chain].sent = 1;
+          chains_sent[queue]++;
+          void'(to_send[queue].pop_front());
+          if (chains[chain].used) begin
+            retire_chain(chain);
+          end
+        end
+      end
+
+      stream_beat++;
+      if (last) begin
+        stream_open = 0;
+        stream_chain = -1;
+        stream_packets++;
+      end
+    endfunction
+
+    static function automatic bit used_unsent(int queue);
+      foreach (to_send[queue][i]) begin
+        if (chains[to_send[queue][i]].used) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // After STOPPED every chain sent is used and no chain is used unsent; the rest is dropped
+    static function automatic void queue_stopped(int queue);
+    if (trace) begin
+      $display("%0d: stopped q%0d", cycle, queue);
+    end
+      foreach (to_use[queue][i]) begin
+        if (chains[to_use[queue][i]].sent && !chains[to_use[queue][i]].fault && !chains[to_use[queue][i]].cut) begin
+          fail($sformatf("queue %0d stopped with chain ID %0d sent but never used", queue,
+                         chains[to_use[queue][i]].id));
+        end
+      end
+      foreach (to_send[queue][i]) begin
+        if (chains[to_send[queue][i]].used) begin
+          fail($sformatf("queue %0d stopped with chain ID %0d used but never sent", queue,
+                         chains[to_send[queue][i]].id));
+        end
+      end
+      forget_ring(queue);
+      queue_mode[queue] = QUEUE_STOPPED;
+    endfunction
+
+    static function automatic int outstanding(int queue);
+      return to_send[queue].size() + to_use[queue].size();
+    endfunction
+
+    static function automatic int outstanding_all();
+      int total;
+      total = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (queue_mode[q] == QUEUE_RUNNING || queue_mode[q] == QUEUE_DRAIN) begin
+          total += outstanding(q);
+        end
+      end
+      return total;
+    endfunction
+
+    // A doorbell still waiting for the port is brought up to date instead of queueing another
+    static function automatic void ring_at(int queue, longint unsigned count);
+      doorbell_t doorbell;
+      doorbell.value = doorbell_value(queue, count);
+      doorbell.count = count;
+      doorbell.generation = ring_generation[queue];
+      foreach (doorbells[i]) begin
+        if (doorbells[i].value[15:0] == 16'(queue) && doorbells[i].generation == doorbell.generation) begin
+          doorbells[i] = doorbell;
+          return;
+        end
+      end
+      doorbells.push_back(doorbell);
+    endfunction
+
+    static function automatic void ring(int queue);
+      ring_at(queue, driver_count[queue]);
+    endfunction
+
+    // A doorbell for a queue number beyond the block
+    static function automatic void ring_outside(int queue);
+      doorbell_t doorbell;
+      doorbell.value = {1'b1, 15'h0, 16'(queue)};
+      doorbell.count = 0;
+      doorbell.generation = -1;
+      doorbells.push_back(doorbell);
+    endfunction
+
+    static function automatic int random_offset();
+      return $urandom_range(0, 4095);
+    endfunction
+
+    // Lengths that add up to total, in count pieces of at least one byte
+    static function automatic layout_t split(int total, int count);
+      layout_t layout;
+      int      left;
+      int      piece;
+      left = total;
+      for (int i = 0; i < count; i++) begin
+        piece = i == count - 1 ? left : $urandom_range(1, left - (count - 1 - i));
+        layout.lengths.push_back(piece);
+        layout.offsets.push_back(random_offset());
+        left -= piece;
+      end
+      layout.indirect = 0;
+      layout.table_offset = 16 * $urandom_range(0, 255);
+      return layout;
+    endfunction
+
+    static function automatic layout_t choose_layout(profile_t profile);
+      layout_t layout;
+      int      count;
+      int      total;
+      case (profile)
+        PROFILE_LARGE: begin
+          if ($urandom_range(0, 3) == 0) begin
+            // Linux: virtio-net header, protocol headers and two page pieces, each at offset 63
+            layout = split(12, 1);
+            layout.lengths = '{12, 66, 479, 479};
+            layout.offsets = '{64 * $urandom_range(0, 62) + 63, 64 * $urandom_range(0, 62) + 63,
+                               64 * $urandom_range(0, 56) + 63, 64 * $urandom_range(0, 56) + 63};
+          end else begin
+            count = $urandom_range(1, 4);
+            layout = split($urandom_range(1024, 1536), count);
+          end
+        end
+        PROFILE_SMALL: begin
+          layout = split(76, 1);
+        end
+        PROFILE_SMALL_FRAGMENTS: begin
+          layout = split(12, 1);
+          layout.lengths = '{12, 32, 32};
+          layout.offsets = '{random_offset(), random_offset(), random_offset()};
+        end
+        PROFILE_MIXED: begin
+          count = $urandom_range(1, 6);
+          total = $urandom_range(12 + 8 * count, 1800);
+          layout = split(total, count);
+          if (count > 2 && $urandom_range(0, 5) == 0) begin
+            layout.lengths[count / 2] = 0;
+            layout.lengths[0] += 1;
+          end
+          layout.indirect = $urandom_range(0, 4) == 0;
+        end
+        PROFILE_FRAGMENTS: begin
+          // Fragments at 0x10, 0x20 and 0x30 in their beat, ending inside a beat
+          count = $urandom_range(2, 4);
+          layout = split(12, 1);
+          layout.lengths.delete();
+          layout.offsets.delete();
+          for (int i = 0; i < count; i++) begin
+            layout.offsets.push_back(64 * $urandom_range(0, 60) + 16 * $urandom_range(1, 3));
+            layout.lengths.push_back($urandom_range(1, 5) * 8 + $urandom_range(0, 1) * 64 + 1);
+          end
+          if (layout.lengths[0] + layout.lengths[1] < 12) begin
+            layout.lengths[1] += 12;
+          end
+        end
+        default: begin
+          layout = split(76, 1);
+        end
+      endcase
+      return layout;
+    endfunction
+
+    static function automatic int layout_entries(layout_t layout);
+      return layout.indirect ? 1 : layout.lengths.size();
+    endfunction
+
+    static function automatic int publish(int queue, layout_t layout);
+      int chain;
+      chain = new_chain(queue);
+      foreach (layout.lengths[i]) begin
+        add_buffer(chain, layout.lengths[i], 4096, layout.offsets[i]);
+      end
+      if (layout.indirect) begin
+        void'(write_indirect(chain, 4096, layout.table_offset, 0));
+      end else begin
+        void'(write_direct(chain, 0));
+      end
+      commit_chain(chain);
+      return chain;
+    endfunction
+
+    static function automatic layout_t chain_of(int count, bit indirect);
+      layout_t layout;
+      layout = split(count * $urandom_range(20, 120), count);
+      if (layout.lengths[0] < 12) begin
+        layout.lengths[0] = 12;
+      end
+      layout.indirect = indirect;
+      return layout;
+    endfunction
+
+    // A chain of three whose doorbell stops after the second entry, whose NEXT is set
+    static function automatic void publish_next_past(int queue);
+      int chain;
+      chain = publish(queue, chain_of(3, 0));
+      chains[chain].fault = 1;
+      ring_at(queue, chains[chain].first_entry + 2);
+    endfunction
+
+    // A chain of three whose middle entry is not available
+    static function automatic void publish_hole(int queue);
+      int              chain;
+      longint unsigned entry;
+      logic [127:0]    value;
+      chain = publish(queue, chain_of(3, 0));
+      chains[chain].fault = 1;
+      entry = chains[chain].first_entry + 1;
+      value = read_16(entry_addr(queue, entry));
+      value[127:112] = DESC_NEXT | (wrap_of(queue, entry) ? DESC_USED : DESC_AVAIL);
+      write_16(entry_addr(queue, entry), value);
+      ring(queue);
+    endfunction
+
+    static function automatic void dump_queues();
+      for (int q = 0; q < QUEUES; q++) begin
+        if (outstanding(q) > 0) begin
+          $display("  queue %0d mode %0d: %0d to send, %0d to use, published %0d, used %0d, driver %0d",
+                   q, queue_mode[q], to_send[q].size(), to_use[q].size(), published_count[q], used_count[q],
+                   driver_count[q]);
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

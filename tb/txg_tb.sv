@@ -1,0 +1,1543 @@
+// =============================================================================
+// txg_tb.sv    Self-checking top-level testbench of txg
+// =============================================================================
+
+module txg_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import txg_pkg::QUEUES;
+  import txg_pkg::TUSER_BITS;
+  import txg_pkg::HADDR_BITS;
+  import txg_bench_pkg::*;
+
+  // ===========================================================================
+  // Settings
+  // ===========================================================================
+
+  localparam real FABRIC_PERIOD_NS         = 2.5;
+
+  // Minimum reset lengths, txg Specification, section 7.4
+  localparam int  CORE_RESET_CLOCKS        = 11;
+  localparam int  FABRIC_RESET_CLOCKS      = 4;
+
+  // Write-side stages W of the read latency at the ports (R register, skid buffer, buffer write and
+  // issue decision), txg Specification, section 13.3
+  localparam int  WRITE_SIDE_STAGES        = 4;
+
+  localparam int  THROUGHPUT_LATENCY_MIN   = 256;
+  localparam int  THROUGHPUT_LATENCY_MAX   = 319;
+  localparam int  THROUGHPUT_WRITE_LATENCY = 64;
+
+
+  // Register map
+  localparam int  REG_ID                   = 'h000;
+  localparam int  REG_STATUS               = 'h004;
+  localparam int  REG_QUEUES               = 'h008;
+  localparam int  REG_AXI_ATTR             = 'h010;
+  localparam int  REG_BATCH                = 'h014;
+  localparam int  REG_ERROR                = 'h018;
+  localparam int  REG_QUEUE_BASE           = 'h400;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5458_4701;
+  localparam logic [31:0] AXI_ATTR_RESET   = 32'h0000_2323;
+  localparam logic [31:0] AXI_ATTR_MASK    = 32'h0000_7f7f;
+  localparam logic [31:0] BATCH_RESET      = 32'h0100_0008;
+  localparam logic [31:0] BATCH_MASK       = 32'hffff_00ff;
+
+  localparam int  ERROR_DOORBELL           = 0;
+  localparam int  ERROR_AXI_READ           = 1;
+  localparam int  ERROR_AXI_WRITE          = 2;
+  localparam int  ERROR_GUEST              = 3;
+
+  function automatic int ring_base_lo(int queue);
+    return REG_QUEUE_BASE + 16 * queue;
+  endfunction
+
+  function automatic int ring_base_hi(int queue);
+    return REG_QUEUE_BASE + 16 * queue + 4;
+  endfunction
+
+  function automatic int ring_size_register(int queue);
+    return REG_QUEUE_BASE + 16 * queue + 8;
+  endfunction
+
+  function automatic int control(int queue);
+    return REG_QUEUE_BASE + 16 * queue + 12;
+  endfunction
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real  core_period_ns = 0.689;
+  int   core_high_ps   = 345;
+  int   core_low_ps    = 344;
+  logic clk            = 0;
+  logic hclk           = 0;
+  logic rst_n          = 0;
+  logic hresetn        = 0;
+  int   core_reset_min = CORE_RESET_CLOCKS;
+  int   core_epoch     = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.689;
+    end
+    core_high_ps = int'(core_period_ns * 500.0);
+    core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    forever begin
+      #(core_low_ps * 1ps) clk = 1;
+      #(core_high_ps * 1ps) clk = 0;
+    end
+  end
+
+  // The fabric clock starts at a random phase to the core clock
+  initial begin
+    #($urandom_range(100, 2400) * 1ps);
+    forever begin
+      #(1250ps) hclk = 1;
+      #(1250ps) hclk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic                  db_valid = 0;
+  logic                  db_ready;
+  logic [31:0]           db_data  = '0;
+
+  logic                  m_axi_rd_arvalid;
+  logic                  m_axi_rd_arready;
+  logic [7:0]            m_axi_rd_arid;
+  logic [63:0]           m_axi_rd_araddr;
+  logic [7:0]            m_axi_rd_arlen;
+  logic [3:0]            m_axi_rd_arcache;
+  logic [2:0]            m_axi_rd_arprot;
+  logic                  m_axi_rd_rvalid;
+  logic                  m_axi_rd_rready;
+  logic [7:0]            m_axi_rd_rid;
+  logic [511:0]          m_axi_rd_rdata;
+  logic [1:0]            m_axi_rd_rresp;
+  logic                  m_axi_rd_rlast;
+
+  logic                  m_axi_wr_awvalid;
+  logic                  m_axi_wr_awready;
+  logic [63:0]           m_axi_wr_awaddr;
+  logic [3:0]            m_axi_wr_awcache;
+  logic [2:0]            m_axi_wr_awprot;
+  logic                  m_axi_wr_wvalid;
+  logic                  m_axi_wr_wready;
+  logic [127:0]          m_axi_wr_wdata;
+  logic                  m_axi_wr_bvalid;
+  logic                  m_axi_wr_bready;
+  logic [1:0]            m_axi_wr_bresp;
+
+  logic                  m_axis_tvalid;
+  logic                  m_axis_tready;
+  logic [511:0]          m_axis_tdata;
+  logic [63:0]           m_axis_tkeep;
+  logic                  m_axis_tlast;
+  logic [TUSER_BITS-1:0] m_axis_tuser;
+
+  logic                  s_ahb_hsel;
+  logic [HADDR_BITS-1:0] s_ahb_haddr;
+  logic [1:0]            s_ahb_htrans;
+  logic                  s_ahb_hwrite;
+  logic [2:0]            s_ahb_hsize;
+  logic [31:0]           s_ahb_hwdata;
+  logic                  s_ahb_hready;
+  logic                  s_ahb_hreadyout;
+  logic                  s_ahb_hresp;
+  logic [31:0]           s_ahb_hrdata;
+
+  logic [15:0]           scan_out;
+
+  // The bench is the only AHB slave on its bus
+  assign s_ahb_hready = s_ahb_hreadyout;
+
+  txg dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .db_valid         (db_valid),
+    .db_ready         (db_ready),
+    .db_data          (db_data),
+    .m_axi_rd_arvalid (m_axi_rd_arvalid),
+    .m_axi_rd_arready (m_axi_rd_arready),
+    .m_axi_rd_arid    (m_axi_rd_arid),
+    .m_axi_rd_araddr  (m_axi_rd_araddr),
+    .m_axi_rd_arlen   (m_axi_rd_arlen),
+    .m_axi_rd_arcache (m_axi_rd_arcache),
+    .m_axi_rd_arprot  (m_axi_rd_arprot),
+    .m_axi_rd_rvalid  (m_axi_rd_rvalid),
+    .m_axi_rd_rready  (m_axi_rd_rready),
+    .m_axi_rd_rid     (m_axi_rd_rid),
+    .m_axi_rd_rdata   (m_axi_rd_rdata),
+    .m_axi_rd_rresp   (m_axi_rd_rresp),
+    .m_axi_rd_rlast   (m_axi_rd_rlast),
+    .m_axi_wr_awvalid (m_axi_wr_awvalid),
+    .m_axi_wr_awready (m_axi_wr_awready),
+    .m_axi_wr_awaddr  (m_axi_wr_awaddr),
+    .m_axi_wr_awcache (m_axi_wr_awcache),
+    .m_axi_wr_awprot  (m_axi_wr_awprot),
+    .m_axi_wr_wvalid  (m_axi_wr_wvalid),
+    .m_axi_wr_wready  (m_axi_wr_wready),
+    .m_axi_wr_wdata   (m_axi_wr_wdata),
+    .m_axi_wr_bvalid  (m_axi_wr_bvalid),
+    .m_axi_wr_bready  (m_axi_wr_bready),
+    .m_axi_wr_bresp   (m_axi_wr_bresp),
+    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tready    (m_axis_tready),
+    .m_axis_tdata     (m_axis_tdata),
+    .m_axis_tkeep     (m_axis_tkeep),
+    .m_axis_tlast     (m_axis_tlast),
+    .m_axis_tuser     (m_axis_tuser),
+    .s_ahb_hsel       (s_ahb_hsel),
+    .s_ahb_haddr      (s_ahb_haddr),
+    .s_ahb_htrans     (s_ahb_htrans),
+    .s_ahb_hwrite     (s_ahb_hwrite),
+    .s_ahb_hsize      (s_ahb_hsize),
+    .s_ahb_hwdata     (s_ahb_hwdata),
+    .s_ahb_hready     (s_ahb_hready),
+    .s_ahb_hreadyout  (s_ahb_hreadyout),
+    .s_ahb_hresp      (s_ahb_hresp),
+    .s_ahb_hrdata     (s_ahb_hrdata),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out)
+  );
+
+  // ===========================================================================
+  // Host, stream peer and port checks
+  // ===========================================================================
+
+  txg_tb_read_slave u_read (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (m_axi_rd_arvalid),
+    .arready (m_axi_rd_arready),
+    .arid    (m_axi_rd_arid),
+    .araddr  (m_axi_rd_araddr),
+    .arlen   (m_axi_rd_arlen),
+    .arcache (m_axi_rd_arcache),
+    .arprot  (m_axi_rd_arprot),
+    .rvalid  (m_axi_rd_rvalid),
+    .rready  (m_axi_rd_rready),
+    .rid     (m_axi_rd_rid),
+    .rdata   (m_axi_rd_rdata),
+    .rresp   (m_axi_rd_rresp),
+    .rlast   (m_axi_rd_rlast)
+  );
+
+  txg_tb_write_slave u_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_wr_awvalid),
+    .awready (m_axi_wr_awready),
+    .awaddr  (m_axi_wr_awaddr),
+    .awcache (m_axi_wr_awcache),
+    .awprot  (m_axi_wr_awprot),
+    .wvalid  (m_axi_wr_wvalid),
+    .wready  (m_axi_wr_wready),
+    .wdata   (m_axi_wr_wdata),
+    .bvalid  (m_axi_wr_bvalid),
+    .bready  (m_axi_wr_bready),
+    .bresp   (m_axi_wr_bresp)
+  );
+
+  txg_tb_stream_sink u_stream (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .tvalid  (m_axis_tvalid),
+    .tready  (m_axis_tready),
+    .tdata   (m_axis_tdata),
+    .tkeep   (m_axis_tkeep),
+    .tlast   (m_axis_tlast),
+    .tuser   (m_axis_tuser)
+  );
+
+  txg_tb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (s_ahb_hsel),
+    .haddr     (s_ahb_haddr),
+    .htrans    (s_ahb_htrans),
+    .hwrite    (s_ahb_hwrite),
+    .hsize     (s_ahb_hsize),
+    .hwdata    (s_ahb_hwdata),
+    .hreadyout (s_ahb_hreadyout),
+    .hresp     (s_ahb_hresp),
+    .hrdata    (s_ahb_hrdata)
+  );
+
+  txg_tb_port_check u_ports (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .db_valid  (db_valid),
+    .db_ready  (db_ready),
+    .arvalid   (m_axi_rd_arvalid),
+    .arready   (m_axi_rd_arready),
+    .arid      (m_axi_rd_arid),
+    .araddr    (m_axi_rd_araddr),
+    .arlen     (m_axi_rd_arlen),
+    .arcache   (m_axi_rd_arcache),
+    .arprot    (m_axi_rd_arprot),
+    .rvalid    (m_axi_rd_rvalid),
+    .rready    (m_axi_rd_rready),
+    .awvalid   (m_axi_wr_awvalid),
+    .awready   (m_axi_wr_awready),
+    .awaddr    (m_axi_wr_awaddr),
+    .awcache   (m_axi_wr_awcache),
+    .awprot    (m_axi_wr_awprot),
+    .wvalid    (m_axi_wr_wvalid),
+    .wready    (m_axi_wr_wready),
+    .wdata     (m_axi_wr_wdata),
+    .bvalid    (m_axi_wr_bvalid),
+    .bready    (m_axi_wr_bready),
+    .tvalid    (m_axis_tvalid),
+    .tready    (m_axis_tready),
+    .tdata     (m_axis_tdata),
+    .tkeep     (m_axis_tkeep),
+    .tlast     (m_axis_tlast),
+    .tuser     (m_axis_tuser),
+    .hreadyout (s_ahb_hreadyout),
+    .hresp     (s_ahb_hresp)
+  );
+
+  // Stream and read timing for the latency figure
+  longint unsigned payload_r_cycle  = 0;
+  longint unsigned tvalid_cycle     = 0;
+  bit              tvalid_seen      = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_rd_rvalid && m_axi_rd_rready && m_axi_rd_rid >= DESCRIPTOR_IDS) begin
+      payload_r_cycle <= cycle;
+    end
+    if (rst_n && m_axis_tvalid && !tvalid_seen) begin
+      tvalid_seen <= 1;
+      tvalid_cycle <= cycle;
+    end
+  end
+
+  // ===========================================================================
+  // Doorbells
+  // ===========================================================================
+
+  doorbell_t       doorbell_current;
+  bit              doorbell_stale = 0;
+  longint unsigned doorbells_sent = 0;
+
+  always @(posedge clk) begin
+    bit busy;
+    int queue;
+    if (!rst_n) begin
+      doorbells.delete();
+      if (peer_hold_in_reset) begin
+        doorbell_stale = 1;
+      end else begin
+        db_valid <= 0;
+      end
+    end else if (doorbell_stale) begin
+      doorbell_stale = 0;
+      db_valid <= 0;
+    end else begin
+      busy = db_valid;
+      if (db_valid && db_ready) begin
+        busy = 0;
+        doorbells_sent++;
+        queue = int'(doorbell_current.value[15:0]);
+        if (queue < QUEUES && doorbell_current.generation == ring_generation[queue]) begin
+          published_count[queue] = doorbell_current.count;
+        end
+      end
+      if (!busy) begin
+        if (doorbells.size() > 0 && $urandom_range(0, 99) < doorbell_percent) begin
+          doorbell_current = doorbells.pop_front();
+          db_valid <= 1;
+          db_data <= doorbell_current.value;
+        end else begin
+          db_valid <= 0;
+        end
+      end
+    end
+  end
+
+  function automatic bit doorbell_waiting(int queue);
+    foreach (doorbells[i]) begin
+      if (int'(doorbells[i].value[15:0]) == queue) begin
+        return 1;
+      end
+    end
+    return db_valid && int'(db_data[15:0]) == queue;
+  endfunction
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic core_reset(int clocks);
+    @(posedge clk);
+    rst_n <= 0;
+    core_epoch++;
+    stop_traffic();
+    @(posedge clk);
+    bench::forget_queues();
+    bench::history_reset();
+    repeat (clocks - 1) @(posedge clk);
+    rst_n <= 1;
+  endtask
+
+  task automatic fabric_reset(int clocks);
+    @(posedge hclk);
+    hresetn <= 0;
+    repeat (clocks) @(posedge hclk);
+    hresetn <= 1;
+  endtask
+
+  // Both resets at their own minimum, from the same moment
+  task automatic both_resets();
+    fork
+      core_reset(core_reset_min);
+      fabric_reset(FABRIC_RESET_CLOCKS);
+    join
+  endtask
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  task automatic ahb_access(input bit write, input int address, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata, output int response);
+    ahb_request_t request;
+    request.id = ahb_next_id++;
+    request.write = write;
+    request.address = address;
+    request.size = size;
+    request.wdata = wdata;
+    ahb_requests.push_back(request);
+    while (!ahb_response.exists(request.id)) @(posedge hclk);
+    response = ahb_response[request.id];
+    rdata = ahb_rdata[request.id];
+    ahb_response.delete(request.id);
+    ahb_rdata.delete(request.id);
+  endtask
+
+  // Register write; AXI_ATTR and BATCH keep a history for the checks on AR, AW and batches
+  task automatic reg_write_response(int address, logic [31:0] value, output int response);
+    logic [31:0] unused;
+    int          which;
+    which = address == REG_AXI_ATTR ? 0 : address == REG_BATCH ? 1 : -1;
+    if (which >= 0) begin
+      bench::history_start(which, value);
+    end
+    ahb_access(1, address, 3'd2, value, unused, response);
+    if (which >= 0) begin
+      if (response == AHB_OKAY) begin
+        bench::history_finish(which);
+      end else if (response == AHB_ERROR) begin
+        bench::history_cancel(which);
+      end
+    end
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] value);
+    int response;
+    reg_write_response(address, value, response);
+    if (response != AHB_OKAY) begin
+      bench::fail($sformatf("AHB write of %08h at 0x%03h answered %0d", value, address, response));
+    end
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] value);
+    int response;
+    ahb_access(0, address, 3'd2, '0, value, response);
+    if (response != AHB_OKAY) begin
+      bench::fail($sformatf("AHB read at 0x%03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_expect(int address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      bench::fail($sformatf("register 0x%03h reads %08h, expected %08h", address, value, expected & mask));
+    end
+  endtask
+
+  // An access that the slave must refuse with ERROR and no effect
+  task automatic reg_refused(bit write, int address, logic [2:0] size, logic [31:0] value);
+    logic [31:0] unused;
+    int          response;
+    ahb_access(write, address, size, value, unused, response);
+    if (response != AHB_ERROR) begin
+      bench::fail($sformatf("AHB %s at 0x%03h size %0d answered %0d, expected ERROR", write ? "write" : "read",
+                     address, size, response));
+    end
+  endtask
+
+  // ===========================================================================
+  // Queues
+  // ===========================================================================
+
+  task automatic program_queue(int queue, int size, longint unsigned align, longint unsigned offset);
+    longint unsigned base;
+    base = bench::new_ring(queue, size, align, offset);
+    reg_write(ring_base_lo(queue), base[31:0]);
+    reg_write(ring_base_hi(queue), base[63:32]);
+    reg_write(ring_size_register(queue), size);
+  endtask
+
+  task automatic enable_queue(int queue);
+    queue_mode[queue] = QUEUE_RUNNING;
+    reg_write(control(queue), 32'h1);
+  endtask
+
+  task automatic start_queue(int queue, int size);
+    program_queue(queue, size, 4096, 16 * $urandom_range(0, 255));
+    enable_queue(queue);
+  endtask
+
+  // Polls CONTROL until STOPPED, then waits for sent chains to leave the stream
+  task automatic wait_stopped(int queue, bit guest_error);
+    logic [31:0] value;
+    int          polls;
+    int          waited;
+    polls = 0;
+    forever begin
+      reg_read(control(queue), value);
+      if (value[1]) break;
+      if (++polls > 600) begin
+        bench::fail($sformatf("queue %0d never reached STOPPED", queue));
+        break;
+      end
+    end
+    if (value[0]) begin
+      bench::fail($sformatf("queue %0d STOPPED with ENABLE still set", queue));
+    end
+    if (value[2] != guest_error) begin
+      bench::fail($sformatf("queue %0d GUEST_ERROR is %0d, expected %0d", queue, value[2], guest_error));
+    end
+    waited = 0;
+    while (waited < 4000 && (bench::used_unsent(queue) || (stream_open && stream_queue == queue))) begin
+      @(posedge clk);
+      waited++;
+    end
+    bench::queue_stopped(queue);
+  endtask
+
+  task automatic disable_queue(int queue);
+    queue_mode[queue] = QUEUE_DRAIN;
+    reg_write(control(queue), 32'h0);
+    wait_stopped(queue, 0);
+  endtask
+
+  // A stopped queue gets a new ring; the published position is set back to the fresh one first
+  task automatic restart_queue(int queue, int size);
+    int waited;
+    waited = 0;
+    while (doorbell_waiting(queue) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    program_queue(queue, size, 4096, 16 * $urandom_range(0, 255));
+    bench::ring(queue);
+    enable_queue(queue);
+  endtask
+
+  // ===========================================================================
+  // Driver
+  // ===========================================================================
+
+  // Chains of one profile per queue, each published and rung as soon as the ring has room
+  int       traffic_left    [QUEUES];
+  profile_t traffic_profile [QUEUES];
+  int       traffic_gap     [QUEUES];
+  int       traffic_wait    [QUEUES];
+  bit       traffic_ready   [QUEUES];
+  layout_t  traffic_layout  [QUEUES];
+  int       traffic_running = 0;
+
+  function automatic void traffic(int queue, int packets, profile_t profile, int gap);
+    if (traffic_left[queue] == 0 && packets > 0) begin
+      traffic_running++;
+    end
+    traffic_left[queue] += packets;
+    traffic_profile[queue] = profile;
+    traffic_gap[queue] = gap;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int q = 0; q < QUEUES; q++) begin
+      traffic_left[q] = 0;
+      traffic_ready[q] = 0;
+    end
+    traffic_running = 0;
+  endfunction
+
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      traffic_left[q] = 0;
+      traffic_wait[q] = 0;
+      traffic_ready[q] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (traffic_left[q] > 0) begin
+        if (!traffic_ready[q]) begin
+          traffic_layout[q] = bench::choose_layout(traffic_profile[q]);
+          traffic_ready[q] = 1;
+        end
+        if (traffic_wait[q] > 0) begin
+          traffic_wait[q]--;
+        end else if (rst_n && queue_mode[q] == QUEUE_RUNNING
+                     && bench::free_entries(q) >= bench::layout_entries(traffic_layout[q])) begin
+          void'(bench::publish(q, traffic_layout[q]));
+          bench::ring(q);
+          traffic_ready[q] = 0;
+          traffic_wait[q] = traffic_gap[q];
+          traffic_left[q]--;
+          if (traffic_left[q] == 0) begin
+            traffic_running--;
+          end
+        end
+      end
+    end
+  end
+
+  // Queues hit by a descriptor read error stop with GUEST_ERROR and start again on a new ring
+  bit recovery_on = 0;
+
+  task automatic recovery(int size);
+    int epoch;
+    epoch = core_epoch;
+    while (recovery_on && core_epoch == epoch) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (queue_mode[q] == QUEUE_FAULT && core_epoch == epoch) begin
+          guest_faults++;
+          wait_stopped(q, 1);
+          restart_queue(q, size);
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Every chain published is sent and used
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (traffic_running > 0 || bench::outstanding_all() > 0 || doorbells.size() > 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        bench::fail($sformatf("%0d chains still outstanding after %0d clocks", bench::outstanding_all(), limit));
+        bench::dump_queues();
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic clear_errors(logic [31:0] expected, logic [31:0] mask);
+    reg_expect(REG_ERROR, expected, mask);
+    reg_write(REG_ERROR, 32'hf);
+    reg_expect(REG_ERROR, 32'h0, 32'hf);
+  endtask
+
+  // ===========================================================================
+  // Start-up
+  // ===========================================================================
+
+  task automatic power_on();
+    bench::bench_start();
+    bench::history_reset();
+    rst_n = 0;
+    hresetn = 0;
+    repeat (4 * core_reset_min) @(posedge clk);
+    repeat (2 * FABRIC_RESET_CLOCKS) @(posedge hclk);
+    @(posedge hclk);
+    hresetn <= 1;
+    @(posedge clk);
+    rst_n <= 1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Values at reset of the fabric and core registers
+  task automatic check_reset_values(int queue);
+    reg_expect(REG_ID, ID_VALUE, '1);
+    reg_expect(REG_QUEUES, QUEUES, 32'h7f);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    reg_expect(REG_AXI_ATTR, AXI_ATTR_RESET, '1);
+    reg_expect(REG_BATCH, BATCH_RESET, '1);
+    reg_expect(REG_ERROR, 32'h0, '1);
+    reg_expect(ring_base_lo(queue), 32'h0, '1);
+    reg_expect(ring_base_hi(queue), 32'h0, '1);
+    reg_expect(ring_size_register(queue), 32'h1, '1);
+    reg_expect(control(queue), 32'h2, '1);
+  endtask
+
+  function automatic int plusarg(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) begin
+      return value;
+    end
+    return fallback;
+  endfunction
+
+  // Beats of one burst back to back, as the throughput budgets assume
+  task automatic set_throughput_host();
+    read_latency_min = THROUGHPUT_LATENCY_MIN;
+    read_latency_max = THROUGHPUT_LATENCY_MAX;
+    write_latency = THROUGHPUT_WRITE_LATENCY;
+    read_interleave = 0;
+  endtask
+
+  function automatic string figure(real value);
+    return $sformatf("%0.3f", value);
+  endfunction
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  task automatic run_workload();
+    int              packets;
+    int              total;
+    longint unsigned start_cycle;
+    longint unsigned start_beats;
+    realtime         start_time;
+    real             rate;
+
+    packets = plusarg("packets", 40);
+    set_throughput_host();
+    for (int q = 0; q < 8; q++) begin
+      start_queue(q, 256);
+    end
+    total = 8 * packets;
+    for (int q = 0; q < 8; q++) begin
+      traffic(q, packets, PROFILE_LARGE, 0);
+    end
+
+    // Steady window from a fifth to four fifths of the packets
+    while (!(stream_packets >= total / 5)) @(posedge clk);
+    start_cycle = cycle;
+    start_beats = stream_beats;
+    start_time = $realtime;
+    while (!(stream_packets >= 4 * total / 5)) @(posedge clk);
+    rate = real'(stream_beats - start_beats) / real'(cycle - start_cycle);
+    $display("FIGURE workload_start_ns %0.1f", start_time / 1ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE large_beats_per_clock %s", figure(rate));
+    if (rate < 0.4) begin
+      bench::fail($sformatf("large packets at %0.3f beats a clock, below 0.4", rate));
+    end
+    wait_quiet(20000);
+  endtask
+
+  // ===========================================================================
+  // Run: small packets
+  // ===========================================================================
+
+  // Clocks per packet over the middle three fifths of a run of total packets
+  task automatic measure_packets(int total, output real clocks_per_packet);
+    longint unsigned start_cycle;
+    longint unsigned start_packets;
+    longint unsigned first;
+    first = stream_packets;
+    while (!(stream_packets >= first + total / 5)) @(posedge clk);
+    start_cycle = cycle;
+    start_packets = stream_packets;
+    while (!(stream_packets >= first + 4 * total / 5)) @(posedge clk);
+    clocks_per_packet = real'(cycle - start_cycle) / real'(stream_packets - start_packets);
+  endtask
+
+  task automatic run_small();
+    int  packets;
+    int  queues;
+    real clocks;
+
+    packets = plusarg("packets", 100);
+    queues = plusarg("fragment_queues", 24);
+    if (queues > QUEUES) begin
+      queues = QUEUES;
+    end
+    set_throughput_host();
+    for (int q = 0; q < 8; q++) begin
+      start_queue(q, 256);
+    end
+    for (int q = 0; q < 8; q++) begin
+      traffic(q, packets, PROFILE_SMALL, 0);
+    end
+    measure_packets(8 * packets, clocks);
+    $display("FIGURE small_clocks_per_packet %s", figure(clocks));
+    if (clocks > 6.0) begin
+      bench::fail($sformatf("64-byte packets every %0.2f clocks, above 6", clocks));
+    end
+    wait_quiet(20000);
+
+    // Three fragments of 12, 32 and 32 bytes on more queues
+    for (int q = 8; q < queues; q++) begin
+      start_queue(q, 256);
+    end
+    for (int q = 0; q < queues; q++) begin
+      traffic(q, packets / 3, PROFILE_SMALL_FRAGMENTS, 0);
+    end
+    measure_packets(queues * (packets / 3), clocks);
+    $display("FIGURE small_fragments_clocks_per_packet %s", figure(clocks));
+    wait_quiet(20000);
+  endtask
+
+  // ===========================================================================
+  // Run: latency
+  // ===========================================================================
+
+  task automatic run_latency();
+    layout_t layout;
+    int      latency;
+    int      worst;
+    int      packets;
+    real     clocks;
+    real     bound;
+
+    read_latency_min = 24;
+    read_latency_max = 24;
+    start_queue(0, 16);
+    worst = 0;
+
+    // Idle block, one packet whose payload is one host beat
+    for (int i = 0; i < 4; i++) begin
+      layout = bench::split(12 + 8 * $urandom_range(1, 5), 1);
+      layout.offsets[0] = 64 * $urandom_range(0, 60) + 16 * (i % 2);
+      repeat (200) @(posedge clk);
+      tvalid_seen = 0;
+      void'(bench::publish(0, layout));
+      bench::ring(0);
+      while (!(tvalid_seen)) @(posedge clk);
+      latency = int'(tvalid_cycle - payload_r_cycle) - WRITE_SIDE_STAGES;
+      $display("  packet %0d: R handshake at clock %0d, first TVALID at clock %0d", i, payload_r_cycle, tvalid_cycle);
+      if (latency > worst) begin
+        worst = latency;
+      end
+      wait_quiet(5000);
+    end
+    $display("FIGURE read_latency_cycles %0d", worst);
+    if (worst > 5) begin
+      bench::fail($sformatf("payload read latency %0d clocks, above 5", worst));
+    end
+
+    // One busy queue against d (L + 12) / 8 clocks per packet, d = 1 and L the longest latency
+    packets = plusarg("packets", 48);
+    set_throughput_host();
+    start_queue(1, 256);
+    traffic(1, packets, PROFILE_SMALL, 0);
+    measure_packets(packets, clocks);
+    bound = real'(THROUGHPUT_LATENCY_MAX + 12) / 8.0;
+    $display("FIGURE single_queue_clocks_per_packet %s", figure(clocks));
+    $display("FIGURE single_queue_bound_clocks_per_packet %s", figure(bound));
+    if (clocks > bound) begin
+      bench::fail($sformatf("one queue sends a packet every %0.2f clocks, its bound is %0.2f", clocks, bound));
+    end
+    wait_quiet(20000);
+  endtask
+
+  // ===========================================================================
+  // Run: chains
+  // ===========================================================================
+
+  task automatic run_chains();
+    int      table_sizes[6] = '{1, 3, 9, 17, 19, 32};
+    layout_t layout;
+    int      chain;
+
+    read_latency_min = 16;
+    read_latency_max = 64;
+    for (int q = 0; q < 8; q++) begin
+      start_queue(q, q == 1 ? 16 : 64);
+    end
+
+    // Direct chains longer than the window
+    void'(bench::publish(0, bench::chain_of(8, 0)));
+    void'(bench::publish(0, bench::chain_of(9, 0)));
+    bench::ring(0);
+    void'(bench::publish(0, bench::chain_of(19, 0)));
+    bench::ring(0);
+
+    // Tables mixed with direct chains across the wrap of a ring of 16
+    fork
+      begin
+        for (int i = 0; i < 18; i++) begin
+          layout = i % 3 == 2 ? bench::chain_of($urandom_range(1, 5), 0) : bench::chain_of(table_sizes[i % 6], 1);
+          while (!(bench::free_entries(1) >= bench::layout_entries(layout))) @(posedge clk);
+          void'(bench::publish(1, layout));
+          bench::ring(1);
+        end
+      end
+    join_none
+
+    // Eight indirect descriptors under one doorbell
+    for (int i = 0; i < 8; i++) begin
+      void'(bench::publish(2, bench::chain_of($urandom_range(2, 6), 1)));
+    end
+    bench::ring(2);
+
+    // Guest errors, while the other queues go on
+    for (int i = 0; i < 3; i++) begin
+      void'(bench::publish(6, bench::chain_of(2, 0)));
+      void'(bench::publish(7, bench::chain_of(2, 0)));
+    end
+    bench::ring(6);
+    bench::ring(7);
+    bench::publish_next_past(6);
+    bench::publish_hole(7);
+    traffic(4, 12, PROFILE_LARGE, 0);
+    traffic(5, 12, PROFILE_LARGE, 0);
+    wait_stopped(6, 1);
+    wait_stopped(7, 1);
+    reg_expect(REG_ERROR, 32'h1 << ERROR_GUEST, 32'h1 << ERROR_GUEST);
+    restart_queue(6, 64);
+    restart_queue(7, 64);
+    traffic(6, 4, PROFILE_MIXED, 0);
+    traffic(7, 4, PROFILE_MIXED, 0);
+    wait_quiet(40000);
+    clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+
+    // A 64 KB GSO packet while the stream is stalled and the buffer fills
+    tready_stall = 1;
+    traffic(4, 16, PROFILE_LARGE, 0);
+    traffic(5, 16, PROFILE_LARGE, 0);
+    repeat (1500) @(posedge clk);
+    layout = bench::split(12, 1);
+    layout.lengths = '{12, 54};
+    layout.offsets = '{bench::random_offset(), bench::random_offset()};
+    for (int i = 0; i < 16; i++) begin
+      layout.lengths.push_back(4096 - $urandom_range(0, 8));
+      layout.offsets.push_back(bench::random_offset());
+    end
+    void'(bench::publish(3, layout));
+    bench::ring(3);
+    repeat (600) @(posedge clk);
+    tready_stall = 0;
+    wait_quiet(60000);
+  endtask
+
+  // ===========================================================================
+  // Run: fragments
+  // ===========================================================================
+
+  task automatic run_fragments();
+    int packets;
+    packets = plusarg("packets", 40);
+    read_latency_min = 24;
+    read_latency_max = 24;
+    read_order = ORDER_YOUNGEST;
+    rvalid_percent = 50;
+    tready_percent = 60;
+    for (int q = 0; q < 4; q++) begin
+      start_queue(q, 64);
+    end
+    for (int q = 0; q < 4; q++) begin
+      traffic(q, packets, PROFILE_FRAGMENTS, 0);
+    end
+    wait_quiet(40000);
+  endtask
+
+  // ===========================================================================
+  // Run: ring
+  // ===========================================================================
+
+  task automatic run_ring();
+    logic [127:0] head;
+    int           chain;
+    layout_t      layout;
+
+    read_latency_min = 20;
+    read_latency_max = 60;
+    start_queue(0, 64);
+    start_queue(1, 256);
+    start_queue(2, 24);
+    start_queue(3, 64);
+    program_queue(4, 512, 4096, 0);
+    enable_queue(4);
+    start_queue(5, 7);
+    start_queue(6, 32);
+
+    // One doorbell for 20 entries on an idle queue
+    for (int i = 0; i < 20; i++) begin
+      void'(bench::publish(0, bench::split($urandom_range(60, 200), 1)));
+    end
+    bench::ring(0);
+
+    // A whole ring of 256 under one doorbell, which wraps the offset to 0 with wrap 0
+    for (int i = 0; i < 256; i++) begin
+      void'(bench::publish(1, bench::split($urandom_range(12, 140), 1)));
+    end
+    bench::ring(1);
+
+    // 520 entries on a ring of 512 whose reads meet a 4 KB boundary
+    fork
+      begin
+        for (int i = 0; i < 520; i++) begin
+          while (!(bench::free_entries(4) >= 1)) @(posedge clk);
+          void'(bench::publish(4, bench::split($urandom_range(12, 90), 1)));
+          if (i % 300 == 299 || i == 519) begin
+            bench::ring(4);
+          end
+        end
+      end
+    join_none
+
+    // A range across the ring end under one doorbell
+    for (int i = 0; i < 16; i++) begin
+      void'(bench::publish(2, bench::split(80, 1)));
+      bench::ring(2);
+    end
+    while (!(used_count[2] == 16)) @(posedge clk);
+    for (int i = 0; i < 8; i++) begin
+      void'(bench::publish(2, bench::chain_of($urandom_range(1, 4), 0)));
+    end
+    bench::ring(2);
+
+    // A doorbell in every cycle, one entry each
+    for (int i = 0; i < 48; i++) begin
+      void'(bench::publish(3, bench::split($urandom_range(12, 100), 1)));
+      bench::ring(3);
+      @(posedge clk);
+    end
+
+    // An odd ring size, wrapping often
+    traffic(5, 30, PROFILE_MIXED, 0);
+
+    // A head made available long after its doorbell, so the queue retries
+    chain = bench::new_chain(6);
+    bench::add_buffer(chain, 300, 4096, bench::random_offset());
+    bench::add_buffer(chain, 50, 4096, bench::random_offset());
+    head = bench::write_direct(chain, 1);
+    bench::commit_chain(chain);
+    bench::ring(6);
+    repeat (300) @(posedge clk);
+    bench::write_16(bench::entry_addr(6, chains[chain].first_entry), head);
+    wait_quiet(60000);
+  endtask
+
+  // ===========================================================================
+  // Run: drain
+  // ===========================================================================
+
+  task automatic run_drain();
+    int          sweeps;
+    int          step;
+    logic [31:0] value;
+    int          response;
+
+    // Disable with descriptor reads, payload reads and a batch outstanding at the longest latency
+    read_latency_min = THROUGHPUT_LATENCY_MAX;
+    read_latency_max = THROUGHPUT_LATENCY_MAX;
+    reg_write(REG_BATCH, 32'h0400_0008);
+    start_queue(0, 64);
+    traffic(0, 60, PROFILE_MIXED, 0);
+    while (!(chains_used[0] >= 8 && bench::used_unsent(0) == 0 && to_use[0].size() > 8)) @(posedge clk);
+    queue_mode[0] = QUEUE_DRAIN;
+    reg_write_response(control(0), 32'h0, response);
+    if (response != AHB_OKAY) begin
+      bench::fail("disable of queue 0 refused");
+    end
+
+    // Enabling a draining queue is refused, disabling it again is a no-op
+    reg_refused(1, control(0), 3'd2, 32'h1);
+    reg_write(control(0), 32'h0);
+    wait_stopped(0, 0);
+    restart_queue(0, 48);
+    wait_quiet(40000);
+
+    // A disable at each point of a 12-descriptor chain
+    read_latency_min = 16;
+    read_latency_max = 24;
+    reg_write(REG_BATCH, BATCH_RESET);
+    sweeps = plusarg("sweeps", 24);
+    step = plusarg("step", 9);
+    start_queue(1, 32);
+    for (int i = 0; i < sweeps; i++) begin
+      void'(bench::publish(1, bench::chain_of(12, 0)));
+      void'(bench::publish(1, bench::chain_of(12, 0)));
+      bench::ring(1);
+      repeat (step * i) @(posedge clk);
+      disable_queue(1);
+      restart_queue(1, 32);
+    end
+    void'(bench::publish(1, bench::chain_of(12, 0)));
+    bench::ring(1);
+    wait_quiet(20000);
+
+    // A doorbell rung while the queue is stopped is acted on at enable
+    program_queue(2, 32, 4096, 16 * $urandom_range(0, 255));
+    queue_mode[2] = QUEUE_RUNNING;
+    for (int i = 0; i < 5; i++) begin
+      void'(bench::publish(2, bench::chain_of($urandom_range(1, 3), 0)));
+    end
+    bench::ring(2);
+    repeat (100) @(posedge clk);
+    reg_write(control(2), 32'h1);
+    wait_quiet(20000);
+
+    // Ring fields of an enabled queue are refused and keep their values
+    reg_read(ring_base_lo(2), value);
+    reg_refused(1, ring_base_lo(2), 3'd2, 32'h1234_5670);
+    reg_refused(1, ring_base_hi(2), 3'd2, 32'h0000_0001);
+    reg_refused(1, ring_size_register(2), 3'd2, 32'h0000_0010);
+    reg_expect(ring_base_lo(2), value, '1);
+    reg_expect(ring_size_register(2), 32, '1);
+    reg_write(control(2), 32'h1);
+    void'(bench::publish(2, bench::chain_of(2, 0)));
+    bench::ring(2);
+    wait_quiet(20000);
+  endtask
+
+  // ===========================================================================
+  // Run: configuration
+  // ===========================================================================
+
+  task automatic run_config();
+    logic [31:0] value;
+    logic [31:0] attributes;
+    logic [31:0] batch;
+    int          rounds;
+
+    read_latency_min = 16;
+    read_latency_max = 48;
+    for (int q = 0; q < 4; q++) begin
+      start_queue(q, 64);
+    end
+    for (int q = 0; q < 4; q++) begin
+      traffic(q, 40, PROFILE_MIXED, 2);
+    end
+
+    // Attributes and batch settings rewritten during traffic
+    rounds = plusarg("rounds", 30);
+    for (int i = 0; i < rounds; i++) begin
+      attributes = $urandom & AXI_ATTR_MASK;
+      batch = {16'($urandom_range(0, 300)), 8'h0, 8'($urandom_range(0, 6))};
+      reg_write(REG_AXI_ATTR, attributes);
+      reg_write(REG_BATCH, batch);
+      if (i % 5 == 0) begin
+        reg_expect(REG_AXI_ATTR, attributes, '1);
+        reg_expect(REG_BATCH, batch, '1);
+      end
+      repeat ($urandom_range(0, 3)) @(posedge hclk);
+    end
+    wait_quiet(40000);
+
+    // Sizes, alignment, unmapped addresses and queues beyond the block
+    reg_write(REG_BATCH, BATCH_RESET);
+    reg_refused(1, REG_AXI_ATTR, 3'd0, 32'h0);
+    reg_refused(0, REG_AXI_ATTR, 3'd1, 32'h0);
+    reg_refused(0, REG_ID, 3'd0, 32'h0);
+    reg_refused(1, REG_BATCH + 2, 3'd2, 32'h0);
+    reg_refused(0, REG_ID + 1, 3'd2, 32'h0);
+    reg_refused(0, 'h00c, 3'd2, 32'h0);
+    reg_refused(1, 'h01c, 3'd2, 32'h0);
+    reg_refused(0, 'h020, 3'd2, 32'h0);
+    reg_refused(1, 'h3fc, 3'd2, 32'h0);
+    if (QUEUES < 64) begin
+      reg_refused(0, control(QUEUES), 3'd2, 32'h0);
+      reg_refused(1, ring_base_lo(QUEUES), 3'd2, 32'h0);
+    end
+    reg_expect(REG_AXI_ATTR, attributes, '1);
+    reg_expect(REG_BATCH, BATCH_RESET, '1);
+
+    // Ring sizes outside 1 to 32768 on a stopped queue
+    reg_refused(1, ring_size_register(QUEUES - 1), 3'd2, 32'h0);
+    reg_refused(1, ring_size_register(QUEUES - 1), 3'd2, 32'h8001);
+    reg_expect(ring_size_register(QUEUES - 1), 32'h1, '1);
+    reg_write(ring_size_register(QUEUES - 1), 32'h8000);
+    reg_expect(ring_size_register(QUEUES - 1), 32'h8000, '1);
+    reg_write(ring_base_lo(QUEUES - 1), 32'hffff_fffc);
+    reg_expect(ring_base_lo(QUEUES - 1), 32'hffff_fff0, '1);
+
+    // A doorbell beyond the queues is dropped and flagged
+    bench::ring_outside(QUEUES + 5);
+    repeat (10) @(posedge clk);
+    clear_errors(32'h1 << ERROR_DOORBELL, 32'hf);
+    reg_write(REG_AXI_ATTR, AXI_ATTR_RESET);
+    void'(bench::publish(0, bench::chain_of(2, 0)));
+    bench::ring(0);
+    wait_quiet(20000);
+  endtask
+
+  // ===========================================================================
+  // Run: stress
+  // ===========================================================================
+
+  task automatic run_stress();
+    int          packets;
+    logic [31:0] expected;
+
+    packets = plusarg("packets", 30);
+    read_latency_min = 8;
+    read_latency_max = 120;
+    arready_percent = 60;
+    rvalid_percent = 70;
+    awready_percent = 50;
+    wready_percent = 50;
+    bvalid_percent = 60;
+    tready_percent = 55;
+    doorbell_percent = 80;
+    write_latency = 20;
+    for (int q = 0; q < 6; q++) begin
+      start_queue(q, 32 << (q % 3));
+    end
+    payload_error_percent = 3;
+    descriptor_error_percent = 2;
+    write_error_percent = 5;
+    recovery_on = 1;
+    fork
+      recovery(64);
+    join_none
+    for (int q = 0; q < 6; q++) begin
+      traffic(q, packets, PROFILE_MIXED, 0);
+    end
+    while (!(traffic_running == 0)) @(posedge clk);
+    payload_error_percent = 0;
+    descriptor_error_percent = 0;
+    write_error_percent = 0;
+    wait_quiet(60000);
+    recovery_on = 0;
+    expected = 0;
+    expected[ERROR_AXI_READ] = read_errors > 0;
+    expected[ERROR_AXI_WRITE] = write_errors > 0;
+    expected[ERROR_GUEST] = guest_faults > 0;
+    $display("  %0d read errors, %0d write errors, %0d queues restarted", read_errors, write_errors, guest_faults);
+    clear_errors(expected, 32'he);
+  endtask
+
+  // ===========================================================================
+  // Run: resets
+  // ===========================================================================
+
+  int reset_queues = 2;
+
+  task automatic start_traffic(int packets);
+    for (int q = 0; q < reset_queues; q++) begin
+      start_queue(q, 32);
+    end
+    for (int q = 0; q < reset_queues; q++) begin
+      traffic(q, packets, PROFILE_MIXED, 0);
+    end
+  endtask
+
+  // Waits for a handshake to be pending on one port, then resets the core after some clocks
+  task automatic reset_in_handshake(int port, int offset);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (port == 0 && db_valid) break;
+      if (port == 1 && m_axi_rd_arvalid && !m_axi_rd_arready) break;
+      if (port == 2 && m_axi_rd_rvalid) break;
+      if (port == 3 && m_axi_wr_awvalid && !m_axi_wr_awready) break;
+      if (port == 4 && m_axi_wr_wvalid && !m_axi_wr_wready) break;
+      if (port == 5 && m_axi_wr_bvalid) break;
+      if (port == 6 && m_axis_tvalid && !m_axis_tready) break;
+      if (++waited > 20000) begin
+        bench::fail($sformatf("no handshake pending on port %0d for the reset", port));
+        break;
+      end
+    end
+    repeat (offset) @(posedge clk);
+    core_reset(core_reset_min);
+  endtask
+
+  // STATUS.CORE_RESET falls once the fabric has seen the core leave reset
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (++polls > 100) begin
+        bench::fail("STATUS.CORE_RESET never fell");
+        break;
+      end
+    end while (value[0]);
+  endtask
+
+  // After a core reset: a doorbell in the first cycle, then the queues start again
+  task automatic after_core_reset(int packets);
+    @(posedge clk);
+    bench::ring_outside(QUEUES + 1);
+    bench::history_reset();
+    wait_core_ready();
+    start_traffic(packets);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] earlier[6];
+    logic [31:0] value;
+    int          response;
+    int          rounds;
+
+    read_latency_min = 16;
+    read_latency_max = 48;
+    rounds = plusarg("rounds", 3);
+    start_traffic(12);
+
+    // Core reset alone in mid-traffic, a doorbell in the first cycle after it
+    repeat ($urandom_range(300, 700)) @(posedge clk);
+    core_reset(core_reset_min);
+    after_core_reset(12);
+    wait_quiet(30000);
+    clear_errors(32'h1 << ERROR_DOORBELL, 32'h1 << ERROR_DOORBELL);
+
+    // Fabric reset alone in mid-traffic leaves the core as it was
+    reg_write(REG_AXI_ATTR, 32'h0000_5a3b);
+    reg_write(REG_BATCH, 32'h0040_0003);
+    for (int q = 0; q < reset_queues; q++) begin
+      traffic(q, 12, PROFILE_MIXED, 0);
+    end
+    repeat (200) @(posedge clk);
+    reg_read(REG_AXI_ATTR, earlier[0]);
+    reg_read(REG_BATCH, earlier[1]);
+    reg_read(ring_base_lo(0), earlier[2]);
+    reg_read(ring_base_hi(0), earlier[3]);
+    reg_read(ring_size_register(0), earlier[4]);
+    reg_read(control(0), earlier[5]);
+    fork
+      begin
+        logic [31:0] ignored;
+        ahb_access(0, REG_BATCH, 3'd2, '0, ignored, response);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        fabric_reset(FABRIC_RESET_CLOCKS);
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, '1);
+    reg_expect(REG_AXI_ATTR, earlier[0], '1);
+    reg_expect(REG_BATCH, earlier[1], '1);
+    reg_expect(ring_base_lo(0), earlier[2], '1);
+    reg_expect(ring_base_hi(0), earlier[3], '1);
+    reg_expect(ring_size_register(0), earlier[4], '1);
+    reg_expect(control(0), earlier[5], '1);
+    wait_quiet(30000);
+
+    // Core reset in each cycle of a handshake on every port, with peers holding their outputs
+    peer_hold_in_reset = 1;
+    arready_percent = 40;
+    awready_percent = 40;
+    wready_percent = 40;
+    tready_percent = 40;
+    rvalid_percent = 60;
+    bvalid_percent = 60;
+    for (int port = 0; port < 7; port++) begin
+      for (int offset = 0; offset < rounds; offset++) begin
+        if (port == 0) begin
+          bench::ring_outside(QUEUES + 2);
+        end
+        reset_in_handshake(port, offset);
+        after_core_reset(6);
+        repeat (150) @(posedge clk);
+      end
+    end
+    peer_hold_in_reset = 0;
+    wait_quiet(30000);
+
+    // Fabric reset in each cycle of an AHB transfer, then an access at the first edge allowed
+    for (int offset = 0; offset < 12; offset++) begin
+      value = $urandom & AXI_ATTR_MASK;
+      reg_read(REG_AXI_ATTR, earlier[0]);
+      fork
+        begin
+          logic [31:0] ignored;
+          ahb_access(1, REG_AXI_ATTR, 3'd2, value, ignored, response);
+        end
+        begin
+          repeat (offset) @(posedge hclk);
+          fabric_reset(FABRIC_RESET_CLOCKS);
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, '1);
+      reg_read(REG_AXI_ATTR, earlier[1]);
+      if (earlier[1] != earlier[0] && earlier[1] != value) begin
+        bench::fail($sformatf("AXI_ATTR reads %08h after a fabric reset, written %08h over %08h", earlier[1],
+                       value, earlier[0]));
+      end
+    end
+    bench::history_reset();
+    reg_write(REG_AXI_ATTR, AXI_ATTR_RESET);
+    clear_errors(32'h1 << ERROR_DOORBELL, 32'h1 << ERROR_DOORBELL);
+  endtask
+
+  // ===========================================================================
+  // Run: random resets
+  // ===========================================================================
+
+  task automatic run_random_reset();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    int          response;
+    int          length;
+    longint unsigned started;
+
+    read_latency_min = 8;
+    read_latency_max = 80;
+    arready_percent = 70;
+    tready_percent = 70;
+    rvalid_percent = 80;
+
+    // Both resets together from a random state
+    for (int i = 0; i < plusarg("rounds", 3); i++) begin
+      start_traffic(10);
+      repeat ($urandom_range(100, 1200)) @(posedge clk);
+      both_resets();
+      repeat (2) @(posedge clk);
+      wait_core_ready();
+      check_reset_values(0);
+    end
+    start_traffic(6);
+    wait_quiet(30000);
+
+    // Length of a write through the crossing, in core clocks
+    started = cycle;
+    reg_write(REG_BATCH, 32'h0010_0004);
+    length = int'(cycle - started);
+    $display("  a write through the crossing takes %0d core clocks", length);
+
+    // Core reset alone in each cycle of a crossing transfer
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      fork
+        begin
+          logic [31:0] ignored;
+          ahb_access(1, REG_BATCH, 3'd2, 32'h0020_0005, ignored, response);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          core_reset(core_reset_min);
+        end
+      join
+      wait_core_ready();
+      reg_read(REG_BATCH, value);
+      if (value != BATCH_RESET && !(response == AHB_OKAY && value == 32'h0020_0005)) begin
+        bench::fail($sformatf("BATCH reads %08h after a core reset in a write answered %0d", value, response));
+      end
+      reg_write(REG_BATCH, 32'h0010_0004);
+      reg_expect(REG_BATCH, 32'h0010_0004, '1);
+    end
+
+    // Fabric reset alone in each cycle of a crossing transfer
+    bench::history_reset();
+    for (int offset = 0; offset <= length / 3 + 3; offset++) begin
+      reg_read(REG_BATCH, earlier);
+      fork
+        begin
+          logic [31:0] ignored;
+          ahb_access(1, REG_BATCH, 3'd2, earlier ^ 32'h0001_0001, ignored, response);
+        end
+        begin
+          repeat (offset) @(posedge hclk);
+          fabric_reset(FABRIC_RESET_CLOCKS);
+        end
+      join
+      reg_read(REG_BATCH, value);
+      if (value != earlier && value != (earlier ^ 32'h0001_0001)) begin
+        bench::fail($sformatf("BATCH reads %08h after a fabric reset in a write of %08h over %08h", value,
+                       earlier ^ 32'h0001_0001, earlier));
+      end
+    end
+    bench::history_reset();
+    reg_write(REG_BATCH, BATCH_RESET);
+    start_traffic(6);
+    wait_quiet(30000);
+  endtask
+
+  // ===========================================================================
+  // Run: idle
+  // ===========================================================================
+
+  task automatic run_idle();
+    int clocks;
+    clocks = plusarg("clocks", 2000);
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_mode[q] = QUEUE_RUNNING;
+      reg_write(control(q), 32'h1);
+    end
+    repeat (100) @(posedge clk);
+    $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
+    repeat (clocks) @(posedge clk);
+    $display("FIGURE idle_end_ns %0.1f", $realtime / 1ns);
+    reg_expect(control(0), 32'h1, '1);
+  endtask
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  task automatic verdict();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    power_on();
+    check_reset_values(QUEUES - 1);
+    case (test)
+      "workload":     run_workload();
+      "small":        run_small();
+      "latency":      run_latency();
+      "chains":       run_chains();
+      "fragments":    run_fragments();
+      "ring":         run_ring();
+      "drain":        run_drain();
+      "config":       run_config();
+      "stress":       run_stress();
+      "resets":       run_resets();
+      "random_reset": run_random_reset();
+      "idle":         run_idle();
+      default:        bench::fail({"no run named ", test});
+    endcase
+    $display("  %0d packets, %0d stream beats, %0d used elements in %0d clocks", stream_packets, stream_beats,
+             used_writes, cycle);
+    verdict();
+  end
+
+  // Watchdog
+  initial begin
+    longint unsigned limit;
+    limit = longint'(plusarg("max_clocks", 400000));
+    while (!(cycle >= limit)) @(posedge clk);
+    bench::fail($sformatf("watchdog: the run did not end in %0d clocks", limit));
+    bench::dump_queues();
+    verdict();
+  end
+
+  // Too many failures end the run
+  always @(posedge clk) begin
+    if (errors >= 50) begin
+      verdict();
+    end
+  end
+
+endmodule
