@@ -807,5 +807,25 @@ which that beat's R handshake completes to the first edge at which ``m_axis_tval
 
 where W is the number of write-side stages: the R register, the skid buffer, the buffer write and the issue decision,
 from the R handshake to the edge at which the read of the packet's first stream beat is registered at the macro pins.
-W is fixed when the payload buffer is built. Until then the testbench takes W = 4, one clock for each stage named. The
-result must be at most 5, the specification's limit for payload read issue to stream output.
+W is 7, counted from the R handshake at edge 0 as the table below shows. The result must be at most 5, the
+specification's limit for payload read issue to stream output.
+
++------+------------------+-------------------------------------------------------------------------------------------+
+| Edge | Unit             | Stage                                                                                     |
++======+==================+===========================================================================================+
+| 1    | Read master      | The beat is in the R register                                                             |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 2    | Read master      | The beat leaves the skid buffer and is taken into a hold register of the payload buffer   |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 3    | Payload buffer   | The piece is looked up and the beat counted                                               |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 4    | Payload buffer   | The write is registered at the macro pins, and the landed pulse is raised                 |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 5    | Scheduler        | The macros write, and the scheduler registers the landed pulse                            |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 6    | Scheduler        | The read command is registered                                                            |
++------+------------------+-------------------------------------------------------------------------------------------+
+| 7    | Payload buffer   | The read is registered at the macro pins: cycle 0 of the payload read pipeline            |
++------+------------------+-------------------------------------------------------------------------------------------+
+
+The first stream beat is then sampled at edge 12, five cycles after the issue.
