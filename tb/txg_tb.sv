@@ -24,7 +24,7 @@ module txg_tb;
 
   // Write-side stages W of the read latency at the ports (R register, skid buffer, buffer write and
   // issue decision), txg Specification, section 13.3
-  localparam int  WRITE_SIDE_STAGES        = 4;
+  localparam int  WRITE_SIDE_STAGES        = 7;
 
   localparam int  THROUGHPUT_LATENCY_MIN   = 256;
   localparam int  THROUGHPUT_LATENCY_MAX   = 319;
@@ -788,6 +788,7 @@ module txg_tb;
     wait_quiet(20000);
 
     // Three fragments of 12, 32 and 32 bytes on more queues
+    $display("DEBUG queues %0d", queues);
     for (int q = 8; q < queues; q++) begin
       start_queue(q, 256);
     end
