@@ -27,6 +27,25 @@ report_paths
 save_stage
 
 # ------------------------------------------------------------------------------
+# Static drop at the slow corner
+# ------------------------------------------------------------------------------
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power $macro_power_w }
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set figures [open $stage_dir/figures.txt a]
+foreach net {VDD VSS} {
+    with_output_to_variable report { analyze_power_grid -net $net -corner slow -source_type FULL }
+    puts $report
+    regexp {Percentage drop\s*:\s*([0-9.]+)} $report -> drop
+    puts $figures [format "%-22s %.2f" ir_drop_${net}_pct $drop]
+    if {$drop > $ir_drop_limit_pct} { puts "Warning: $net drops $drop%, over $ir_drop_limit_pct%" }
+}
+close $figures
+
+# ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 

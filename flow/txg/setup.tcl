@@ -105,6 +105,10 @@ set pin_sides {
     south {ports {scan_*}                                        layers {M5 M7}}
 }
 
+# Static drop on each rail, with every macro drawing 2 mW
+set ir_drop_limit_pct 2.0
+set macro_power_w     0.002
+
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
