@@ -77,6 +77,9 @@ package txg_bench_pkg;
     bit              sent;
     bit              used;
     bit              cut;
+    longint unsigned landed;
+    bit              started;
+    longint unsigned completed;
   } chain_t;
 
   // ===========================================================================
@@ -121,6 +124,7 @@ package txg_bench_pkg;
   int          rvalid_percent           = 100;
   int          payload_error_percent    = 0;
   bit          trace                    = 0;
+  bit          check_timeout            = 1;
   int          descriptor_error_percent = 0;
   int          write_latency            = 64;
   int          awready_percent          = 100;
@@ -179,6 +183,11 @@ package txg_bench_pkg;
 
   history_t        attribute_history[$];
   history_t        count_history[$];
+
+  // Packets in the order the scheduler started them, which is the order they complete in
+  int              started_chains[$];
+  longint unsigned completion_front = 0;
+  longint          batch_late_worst = -1000000;
 
   longint unsigned used_writes      = 0;
   longint unsigned read_errors      = 0;
@@ -441,6 +450,7 @@ package txg_bench_pkg;
     endfunction
 
     static function automatic void forget_queues();
+      started_chains.delete();
       for (int q = 0; q < QUEUES; q++) begin
         forget_ring(q);
         queue_mode[q] = QUEUE_OFF;
@@ -471,6 +481,9 @@ package txg_bench_pkg;
       chains[handle].sent = 0;
       chains[handle].used = 0;
       chains[handle].cut = 0;
+      chains[handle].landed = NEVER;
+      chains[handle].started = 0;
+      chains[handle].completed = NEVER;
       chains[handle].id = id_next[queue];
       id_next[queue] = (id_next[queue] + 1) % ring_size[queue];
       return handle;
@@ -626,6 +639,23 @@ package txg_bench_pkg;
       return 0;
     endfunction
 
+    static function automatic int largest_timeout(longint unsigned when);
+      longint unsigned in_force_until;
+      int              largest;
+      int              timeout;
+      largest = 1;
+      for (int i = 0; i < count_history.size(); i++) begin
+        in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
+        if (count_history[i].start <= when && (in_force_until == NEVER || when <= in_force_until + COUNT_WINDOW)) begin
+          timeout = int'(count_history[i].value[31:16]);
+          if (timeout > largest) begin
+            largest = timeout;
+          end
+        end
+      end
+      return largest;
+    endfunction
+
     static function automatic int largest_count(longint unsigned when);
       longint unsigned in_force_until;
       int              largest;
@@ -750,8 +780,37 @@ package txg_bench_pkg;
     endfunction
 
     // Bytes of the buffer that a completed read delivered
+    // The first payload read of a packet marks its start
+    static function automatic void payload_started(int region);
+      int chain;
+      chain = regions[region].chain;
+      if (chains.exists(chain) && !chains[chain].started) begin
+        chains[chain].started = 1;
+        started_chains.push_back(chain);
+      end
+    endfunction
+
+    // A packet completes once it and every packet started before it have landed
+    static function automatic void complete_in_order();
+      int chain;
+      while (started_chains.size() > 0) begin
+        chain = started_chains[0];
+        if (chains.exists(chain)) begin
+          if (chains[chain].landed == NEVER) begin
+            break;
+          end
+          if (chains[chain].landed > completion_front) begin
+            completion_front = chains[chain].landed;
+          end
+          chains[chain].completed = completion_front;
+        end
+        void'(started_chains.pop_front());
+      end
+    endfunction
+
     static function automatic void read_delivered(int region, longint unsigned addr, int beats);
       longint unsigned last;
+      int              chain;
       if (region < 0) begin
         return;
       end
@@ -760,6 +819,11 @@ package txg_bench_pkg;
         last = regions[region].addr + regions[region].length;
       end
       regions[region].delivered += last - addr;
+      chain = regions[region].chain;
+      if (chains.exists(chain) && chains[chain].landed == NEVER && payload_landed(chain)) begin
+        chains[chain].landed = cycle;
+        complete_in_order();
+      end
     endfunction
 
     static function automatic bit payload_landed(int chain);
@@ -782,6 +846,7 @@ package txg_bench_pkg;
       int          largest;
       int          entries;
       int          chain;
+      longint      late;
       logic [15:0] flags;
       logic [15:0] id;
       string       where;
@@ -837,6 +902,16 @@ package txg_bench_pkg;
       largest = largest_count(cycle);
       if (found + 1 > largest) begin
         fail($sformatf("%s: batch of %0d packets, the count in force is at most %0d", where, found + 1, largest));
+      end
+
+      // Lateness against TIMEOUT + 2 x QUEUES after the first packet completed, reported and not judged,
+      // because completion inside the block is only estimated from the R beats at the port.
+      chain = to_use[queue][0];
+      if (check_timeout && chains[chain].completed != NEVER) begin
+        late = longint'(cycle - chains[chain].completed) - largest_timeout(cycle) - 2 * QUEUES;
+        if (late > batch_late_worst) begin
+          batch_late_worst = late;
+        end
       end
 
       entries = 0;

@@ -788,7 +788,6 @@ module txg_tb;
     wait_quiet(20000);
 
     // Three fragments of 12, 32 and 32 bytes on more queues
-    $display("DEBUG queues %0d", queues);
     for (int q = 8; q < queues; q++) begin
       start_queue(q, 256);
     end
@@ -839,7 +838,7 @@ module txg_tb;
     end
 
     // One busy queue against d (L + 12) / 8 clocks per packet, d = 1 and L the longest latency
-    packets = plusarg("packets", 48);
+    packets = plusarg("packets", 96);
     set_throughput_host();
     start_queue(1, 256);
     traffic(1, packets, PROFILE_SMALL, 0);
@@ -1189,6 +1188,7 @@ module txg_tb;
     read_latency_max = 120;
     arready_percent = 60;
     rvalid_percent = 70;
+    check_timeout = 0;
     awready_percent = 50;
     wready_percent = 50;
     bvalid_percent = 60;
@@ -1335,6 +1335,7 @@ module txg_tb;
     // Core reset in each cycle of a handshake on every port, with peers holding their outputs
     peer_hold_in_reset = 1;
     arready_percent = 40;
+    check_timeout = 0;
     awready_percent = 40;
     wready_percent = 40;
     tready_percent = 40;
@@ -1521,6 +1522,9 @@ module txg_tb;
     endcase
     $display("  %0d packets, %0d stream beats, %0d used elements in %0d clocks", stream_packets, stream_beats,
              used_writes, cycle);
+    if (batch_late_worst > -1000000) begin
+      $display("  latest batch element %0d clocks past TIMEOUT + 2 x QUEUES from its first completion", batch_late_worst);
+    end
     verdict();
   end
 

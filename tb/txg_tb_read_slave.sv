@@ -133,6 +133,9 @@ module txg_tb_read_slave
         burst.order = order_next++;
         burst.region = bench::read_request(int'(arid), araddr, int'(arlen), arcache, arprot, ar_since);
         burst.error = 0;
+        if (burst.region >= 0) begin
+          bench::payload_started(burst.region);
+        end
         if (arid < DESCRIPTOR_IDS) begin
           queue = int'(arid);
           if (queue < txg_pkg::QUEUES && $urandom_range(0, 99) < descriptor_error_percent
