@@ -26,14 +26,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.689, "target_ns": 0.689},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "txg_tb",
-    "files": ["tb/txg_tb.sv"],
+    "files": [
+      "tb/txg_bench_pkg.sv",
+      "tb/txg_tb_ahb_master.sv",
+      "tb/txg_tb_port_check.sv",
+      "tb/txg_tb_read_slave.sv",
+      "tb/txg_tb_stream_sink.sv",
+      "tb/txg_tb_write_slave.sv",
+      "tb/txg_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,9 +80,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/txg_ref.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/txg/setup.tcl", "sdc": ["constraints/txg_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/txg/setup.tcl",
+    "sdc": [
+      "constraints/txg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
