@@ -189,6 +189,9 @@ package txg_bench_pkg;
   longint unsigned completion_front = 0;
   longint          batch_late_worst = -1000000;
 
+  int              descriptor_reads_open [QUEUES];
+  int              payload_reads_open    = 0;
+
   longint unsigned used_writes      = 0;
   longint unsigned read_errors      = 0;
   longint unsigned write_errors     = 0;

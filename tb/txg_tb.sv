@@ -839,8 +839,10 @@ module txg_tb;
 
     // One busy queue against d (L + 12) / 8 clocks per packet, d = 1 and L the longest latency
     packets = plusarg("packets", 96);
+    // A page-aligned ring, as a driver allocates it, so that every ring read can bring eight entries
     set_throughput_host();
-    start_queue(1, 256);
+    program_queue(1, 256, 4096, 0);
+    enable_queue(1);
     traffic(1, packets, PROFILE_SMALL, 0);
     measure_packets(packets, clocks);
     bound = real'(THROUGHPUT_LATENCY_MAX + 12) / 8.0;
@@ -1047,7 +1049,9 @@ module txg_tb;
     reg_write(REG_BATCH, 32'h0400_0008);
     start_queue(0, 64);
     traffic(0, 60, PROFILE_MIXED, 0);
-    while (!(chains_used[0] >= 8 && bench::used_unsent(0) == 0 && to_use[0].size() > 8)) @(posedge clk);
+    // Descriptor and payload reads and an open batch all outstanding
+    while (!(chains_used[0] >= 8 && bench::used_unsent(0) == 0 && to_use[0].size() > 8
+             && descriptor_reads_open[0] > 0 && payload_reads_open > 0)) @(posedge clk);
     queue_mode[0] = QUEUE_DRAIN;
     reg_write_response(control(0), 32'h0, response);
     if (response != AHB_OKAY) begin

@@ -56,6 +56,10 @@ module txg_tb_read_slave
     for (int i = 0; i < 256; i++) begin
       bursts[i].delete();
     end
+    for (int q = 0; q < txg_pkg::QUEUES; q++) begin
+      descriptor_reads_open[q] = 0;
+    end
+    payload_reads_open = 0;
     waiting = 0;
     ar_waiting = 0;
   endfunction
@@ -107,15 +111,16 @@ module txg_tb_read_slave
 
     if (!rst_n) begin
       drop_all();
+      // Ready is high in reset, so that a read can be taken in the first cycle after it
+      arready <= 1;
       if (peer_hold_in_reset) begin
         stale = 1;
       end else begin
-        arready <= 0;
         rvalid <= 0;
       end
     end else if (stale) begin
       stale = 0;
-      arready <= 0;
+      arready <= 1;
       rvalid <= 0;
     end else begin
 
@@ -159,6 +164,11 @@ module txg_tb_read_slave
         end
         bursts[arid].push_back(burst);
         waiting++;
+        if (arid < DESCRIPTOR_IDS) begin
+          if (arid < txg_pkg::QUEUES) descriptor_reads_open[arid]++;
+        end else begin
+          payload_reads_open++;
+        end
       end
       arready <= $urandom_range(0, 99) < arready_percent;
 
@@ -170,6 +180,11 @@ module txg_tb_read_slave
         if (bursts[beat_id][0].sent == bursts[beat_id][0].beats) begin
           burst = bursts[beat_id].pop_front();
           waiting--;
+          if (beat_id < DESCRIPTOR_IDS) begin
+            if (beat_id < txg_pkg::QUEUES) descriptor_reads_open[beat_id]--;
+          end else begin
+            payload_reads_open--;
+          end
           bench::read_delivered(burst.region, burst.addr, burst.beats);
         end
       end

@@ -24,10 +24,9 @@ module txg_tb_stream_sink
   always @(posedge clk) begin
     if (!rst_n) begin
       bench::stream_reset();
+      tready <= 1;
       if (peer_hold_in_reset) begin
         stale = 1;
-      end else begin
-        tready <= 0;
       end
     end else begin
       if (stale) begin

@@ -67,17 +67,17 @@ module txg_tb_write_slave
 
     if (!rst_n) begin
       drop_all();
+      awready <= 1;
+      wready <= 1;
       if (peer_hold_in_reset) begin
         stale = 1;
       end else begin
-        awready <= 0;
-        wready <= 0;
         bvalid <= 0;
       end
     end else if (stale) begin
       stale = 0;
-      awready <= 0;
-      wready <= 0;
+      awready <= 1;
+      wready <= 1;
       bvalid <= 0;
     end else begin
 
