@@ -12,7 +12,6 @@ package txg_bench_pkg;
   // ===========================================================================
 
   localparam logic [15:0] DESC_NEXT     = 16'h0001;
-  localparam logic [15:0] DESC_WRITE    = 16'h0002;
   localparam logic [15:0] DESC_INDIRECT = 16'h0004;
   localparam logic [15:0] DESC_AVAIL    = 16'h0080;
   localparam logic [15:0] DESC_USED     = 16'h8000;
@@ -178,7 +177,6 @@ package txg_bench_pkg;
   int              to_send          [QUEUES][$];
   int              to_use           [QUEUES][$];
   longint unsigned chains_published [QUEUES];
-  longint unsigned chains_sent      [QUEUES];
   longint unsigned chains_used      [QUEUES];
 
   history_t        attribute_history[$];
@@ -294,12 +292,6 @@ package txg_bench_pkg;
         return host_lines[line];
       end
       return unwritten_line(line);
-    endfunction
-
-    static function automatic logic [7:0] read_byte(longint unsigned addr);
-      logic [511:0] line;
-      line = read_line(addr);
-      return line[8*(addr & 63) +: 8];
     endfunction
 
     static function automatic void write_byte(longint unsigned addr, logic [7:0] value);
@@ -465,7 +457,6 @@ package txg_bench_pkg;
         ring_region[q] = -1;
         ring_generation[q] = 0;
         chains_published[q] = 0;
-        chains_sent[q] = 0;
         chains_used[q] = 0;
       end
       forget_queues();
@@ -1063,7 +1054,6 @@ package txg_bench_pkg;
                      stream_beat + 1, error, chains[chain].cut);
           end
           chains[chain].sent = 1;
-          chains_sent[queue]++;
           void'(to_send[queue].pop_front());
           if (chains[chain].used) begin
             retire_chain(chain);

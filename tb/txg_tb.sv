@@ -16,8 +16,6 @@ module txg_tb;
   // Settings
   // ===========================================================================
 
-  localparam real FABRIC_PERIOD_NS         = 2.5;
-
   // Minimum reset lengths, txg Specification, section 7.4
   localparam int  CORE_RESET_CLOCKS        = 11;
   localparam int  FABRIC_RESET_CLOCKS      = 4;
@@ -44,7 +42,6 @@ module txg_tb;
   localparam logic [31:0] AXI_ATTR_RESET   = 32'h0000_2323;
   localparam logic [31:0] AXI_ATTR_MASK    = 32'h0000_7f7f;
   localparam logic [31:0] BATCH_RESET      = 32'h0100_0008;
-  localparam logic [31:0] BATCH_MASK       = 32'hffff_00ff;
 
   localparam int  ERROR_DOORBELL           = 0;
   localparam int  ERROR_AXI_READ           = 1;
@@ -78,7 +75,6 @@ module txg_tb;
   logic hclk           = 0;
   logic rst_n          = 0;
   logic hresetn        = 0;
-  int   core_reset_min = CORE_RESET_CLOCKS;
   int   core_epoch     = 0;
 
   initial begin
@@ -336,7 +332,6 @@ module txg_tb;
 
   doorbell_t       doorbell_current;
   bit              doorbell_stale = 0;
-  longint unsigned doorbells_sent = 0;
 
   always @(posedge clk) begin
     bit busy;
@@ -355,7 +350,6 @@ module txg_tb;
       busy = db_valid;
       if (db_valid && db_ready) begin
         busy = 0;
-        doorbells_sent++;
         queue = int'(doorbell_current.value[15:0]);
         if (queue < QUEUES && doorbell_current.generation == ring_generation[queue]) begin
           published_count[queue] = doorbell_current.count;
@@ -408,7 +402,7 @@ module txg_tb;
   // Both resets at their own minimum, from the same moment
   task automatic both_resets();
     fork
-      core_reset(core_reset_min);
+      core_reset(CORE_RESET_CLOCKS);
       fabric_reset(FABRIC_RESET_CLOCKS);
     join
   endtask
@@ -665,7 +659,7 @@ module txg_tb;
     bench::history_reset();
     rst_n = 0;
     hresetn = 0;
-    repeat (4 * core_reset_min) @(posedge clk);
+    repeat (4 * CORE_RESET_CLOCKS) @(posedge clk);
     repeat (2 * FABRIC_RESET_CLOCKS) @(posedge hclk);
     @(posedge hclk);
     hresetn <= 1;
@@ -1260,7 +1254,7 @@ module txg_tb;
       end
     end
     repeat (offset) @(posedge clk);
-    core_reset(core_reset_min);
+    core_reset(CORE_RESET_CLOCKS);
   endtask
 
   // STATUS.CORE_RESET falls once the fabric has seen the core leave reset
@@ -1299,7 +1293,7 @@ module txg_tb;
 
     // Core reset alone in mid-traffic, a doorbell in the first cycle after it
     repeat ($urandom_range(300, 700)) @(posedge clk);
-    core_reset(core_reset_min);
+    core_reset(CORE_RESET_CLOCKS);
     after_core_reset(12);
     wait_quiet(30000);
     clear_errors(32'h1 << ERROR_DOORBELL, 32'h1 << ERROR_DOORBELL);
@@ -1428,7 +1422,7 @@ module txg_tb;
         end
         begin
           repeat (offset) @(posedge clk);
-          core_reset(core_reset_min);
+          core_reset(CORE_RESET_CLOCKS);
         end
       join
       wait_core_ready();
@@ -1535,7 +1529,7 @@ module txg_tb;
   // Watchdog
   initial begin
     longint unsigned limit;
-    limit = longint'(plusarg("max_clocks", 400000));
+    limit = longint'(plusarg("max_clocks", 100000));
     while (!(cycle >= limit)) @(posedge clk);
     bench::fail($sformatf("watchdog: the run did not end in %0d clocks", limit));
     bench::dump_queues();
