@@ -12,6 +12,7 @@ package txg_bench_pkg;
   // ===========================================================================
 
   localparam logic [15:0] DESC_NEXT     = 16'h0001;
+  localparam logic [15:0] DESC_WRITE    = 16'h0002;
   localparam logic [15:0] DESC_INDIRECT = 16'h0004;
   localparam logic [15:0] DESC_AVAIL    = 16'h0080;
   localparam logic [15:0] DESC_USED     = 16'h8000;
@@ -23,6 +24,9 @@ package txg_bench_pkg;
   // Lag from a register write to the AR or AW that may still carry the old value
   localparam int ATTRIBUTE_LAG  = 64;
   localparam int COUNT_WINDOW   = 4096;
+
+  // Clocks from a disable's AHB response to the last first payload read of a packet opened before it
+  localparam int START_LAG      = 32;
 
   localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
 
@@ -123,6 +127,7 @@ package txg_bench_pkg;
   int          rvalid_percent           = 100;
   int          payload_error_percent    = 0;
   bit          trace                    = 0;
+  int          linux_percent            = 25;
   bit          check_timeout            = 1;
   int          descriptor_error_percent = 0;
   int          write_latency            = 64;
@@ -188,6 +193,8 @@ package txg_bench_pkg;
   longint          batch_late_worst = -1000000;
 
   int              descriptor_reads_open [QUEUES];
+  int              descriptor_reads      [QUEUES];
+  longint unsigned disable_cycle         [QUEUES];
   int              payload_reads_open    = 0;
 
   longint unsigned used_writes      = 0;
@@ -458,6 +465,8 @@ package txg_bench_pkg;
         ring_generation[q] = 0;
         chains_published[q] = 0;
         chains_used[q] = 0;
+        descriptor_reads[q] = 0;
+        disable_cycle[q] = NEVER;
       end
       forget_queues();
     endfunction
@@ -777,10 +786,17 @@ package txg_bench_pkg;
     // The first payload read of a packet marks its start
     static function automatic void payload_started(int region);
       int chain;
+      int queue;
       chain = regions[region].chain;
       if (chains.exists(chain) && !chains[chain].started) begin
         chains[chain].started = 1;
         started_chains.push_back(chain);
+        queue = chains[chain].queue;
+        if (queue_mode[queue] == QUEUE_DRAIN && chains[chain].buffers[0] == region
+            && disable_cycle[queue] != NEVER && cycle > disable_cycle[queue] + START_LAG) begin
+          fail($sformatf("queue %0d chain ID %0d started %0d clocks after the queue was disabled", queue,
+                         chains[chain].id, cycle - disable_cycle[queue]));
+        end
       end
     endfunction
 
@@ -1169,7 +1185,7 @@ package txg_bench_pkg;
       int      total;
       case (profile)
         PROFILE_LARGE: begin
-          if ($urandom_range(0, 3) == 0) begin
+          if ($urandom_range(0, 99) < linux_percent) begin
             // Linux: virtio-net header, protocol headers and two page pieces, each at offset 63
             layout = split(12, 1);
             layout.lengths = '{12, 66, 479, 479};
@@ -1189,12 +1205,15 @@ package txg_bench_pkg;
           layout.offsets = '{random_offset(), random_offset(), random_offset()};
         end
         PROFILE_MIXED: begin
+          int index;
           count = $urandom_range(1, 6);
           total = $urandom_range(12 + 8 * count, 1800);
           layout = split(total, count);
-          if (count > 2 && $urandom_range(0, 5) == 0) begin
-            layout.lengths[count / 2] = 0;
-            layout.lengths[0] += 1;
+          // Zero-length descriptors anywhere in the chain, their bytes moved to a neighbour
+          if (count > 1 && $urandom_range(0, 3) == 0) begin
+            index = $urandom_range(0, count - 1);
+            layout.lengths[index == 0 ? 1 : index - 1] += layout.lengths[index];
+            layout.lengths[index] = 0;
           end
           layout.indirect = $urandom_range(0, 4) == 0;
         end
@@ -1254,6 +1273,34 @@ package txg_bench_pkg;
       chain = publish(queue, chain_of(3, 0));
       chains[chain].fault = 1;
       ring_at(queue, chains[chain].first_entry + 2);
+    endfunction
+
+    // A chain of two with WRITE on its second ring entry, or a table with WRITE on one entry
+    static function automatic void publish_write_flag(int queue, bit in_table);
+      int              chain;
+      longint unsigned addr;
+      logic [127:0]    value;
+      chain = publish(queue, chain_of(2, in_table));
+      chains[chain].fault = 1;
+      if (in_table) begin
+        addr = regions[chains[chain].table_region].addr + 16;
+      end else begin
+        addr = entry_addr(queue, chains[chain].first_entry + 1);
+      end
+      value = read_16(addr);
+      value[127:112] = value[127:112] | DESC_WRITE;
+      write_16(addr, value);
+      ring(queue);
+    endfunction
+
+    // A packet of five bytes, shorter than its header
+    static function automatic void publish_short(int queue);
+      int      chain;
+      layout_t layout;
+      layout = split(5, 1);
+      chain = publish(queue, layout);
+      chains[chain].fault = 1;
+      ring(queue);
     endfunction
 
     // A chain of three whose middle entry is not available

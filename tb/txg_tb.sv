@@ -494,6 +494,7 @@ module txg_tb;
 
   task automatic enable_queue(int queue);
     queue_mode[queue] = QUEUE_RUNNING;
+    disable_cycle[queue] = NEVER;
     reg_write(control(queue), 32'h1);
   endtask
 
@@ -533,6 +534,7 @@ module txg_tb;
   task automatic disable_queue(int queue);
     queue_mode[queue] = QUEUE_DRAIN;
     reg_write(control(queue), 32'h0);
+    disable_cycle[queue] = cycle;
     wait_stopped(queue, 0);
   endtask
 
@@ -715,6 +717,7 @@ module txg_tb;
     real             rate;
 
     packets = plusarg("packets", 40);
+    linux_percent = plusarg("linux_percent", 25);
     set_throughput_host();
     for (int q = 0; q < 8; q++) begin
       start_queue(q, 256);
@@ -736,6 +739,22 @@ module txg_tb;
     $display("FIGURE large_beats_per_clock %s", figure(rate));
     if (rate < 0.4) begin
       bench::fail($sformatf("large packets at %0.3f beats a clock, below 0.4", rate));
+    end
+    wait_quiet(20000);
+
+    // The Linux layout alone, the budget's worst large packet
+    linux_percent = 100;
+    for (int q = 0; q < 8; q++) begin
+      traffic(q, packets, PROFILE_LARGE, 0);
+    end
+    while (!(stream_packets >= total + total / 5)) @(posedge clk);
+    start_cycle = cycle;
+    start_beats = stream_beats;
+    while (!(stream_packets >= total + 4 * total / 5)) @(posedge clk);
+    rate = real'(stream_beats - start_beats) / real'(cycle - start_cycle);
+    $display("FIGURE linux_beats_per_clock %s", figure(rate));
+    if (rate < 0.4) begin
+      bench::fail($sformatf("Linux layout packets at %0.3f beats a clock, below 0.4", rate));
     end
     wait_quiet(20000);
   endtask
@@ -909,6 +928,37 @@ module txg_tb;
     wait_quiet(40000);
     clear_errors(32'h1 << ERROR_GUEST, 32'hf);
 
+    // WRITE on a ring entry, WRITE in a table, and a packet shorter than its header
+    bench::publish_write_flag(6, 0);
+    bench::publish_write_flag(7, 1);
+    wait_stopped(6, 1);
+    wait_stopped(7, 1);
+    restart_queue(6, 64);
+    bench::publish_short(6);
+    wait_stopped(6, 1);
+    restart_queue(6, 64);
+    restart_queue(7, 64);
+    clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+
+    // Zero-length descriptors at the head, inside and at the end of chains and tables
+    layout = bench::split(12, 1);
+    layout.lengths = '{0, 12, 0, 40, 0};
+    layout.offsets = '{bench::random_offset(), bench::random_offset(), bench::random_offset(),
+                       bench::random_offset(), bench::random_offset()};
+    void'(bench::publish(6, layout));
+    layout.indirect = 1;
+    void'(bench::publish(6, layout));
+    layout.lengths = '{0, 0, 76, 0, 0};
+    void'(bench::publish(7, layout));
+    layout.indirect = 0;
+    void'(bench::publish(7, layout));
+    layout.lengths = '{12, 0, 0, 0, 0};
+    void'(bench::publish(7, layout));
+    bench::ring(6);
+    bench::ring(7);
+    traffic(6, 10, PROFILE_MIXED, 0);
+    wait_quiet(40000);
+
     // A 64 KB GSO packet while the stream is stalled and the buffer fills
     tready_stall = 1;
     traffic(4, 16, PROFILE_LARGE, 0);
@@ -940,6 +990,7 @@ module txg_tb;
     read_order = ORDER_YOUNGEST;
     rvalid_percent = 50;
     tready_percent = 60;
+    payload_error_percent = 5;
     for (int q = 0; q < 4; q++) begin
       start_queue(q, 64);
     end
@@ -954,6 +1005,7 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_ring();
+    int           reads;
     logic [127:0] head;
     int           chain;
     layout_t      layout;
@@ -1022,7 +1074,12 @@ module txg_tb;
     head = bench::write_direct(chain, 1);
     bench::commit_chain(chain);
     bench::ring(6);
+    reads = descriptor_reads[6];
     repeat (300) @(posedge clk);
+    if (descriptor_reads[6] - reads > 300 / 64 + 1) begin
+      bench::fail($sformatf("queue 6 read an unavailable head %0d times in 300 clocks, with a back-off of 64",
+                            descriptor_reads[6] - reads));
+    end
     bench::write_16(bench::entry_addr(6, chains[chain].first_entry), head);
     wait_quiet(60000);
   endtask
@@ -1032,6 +1089,7 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_drain();
+    longint unsigned started;
     int          sweeps;
     int          step;
     logic [31:0] value;
@@ -1048,6 +1106,7 @@ module txg_tb;
              && descriptor_reads_open[0] > 0 && payload_reads_open > 0)) @(posedge clk);
     queue_mode[0] = QUEUE_DRAIN;
     reg_write_response(control(0), 32'h0, response);
+    disable_cycle[0] = cycle;
     if (response != AHB_OKAY) begin
       bench::fail("disable of queue 0 refused");
     end
@@ -1088,6 +1147,56 @@ module txg_tb;
     repeat (100) @(posedge clk);
     reg_write(control(2), 32'h1);
     wait_quiet(20000);
+
+    // Every queue through enable, drain, refused enable and stop, at the longest latency
+    read_latency_min = THROUGHPUT_LATENCY_MAX;
+    read_latency_max = THROUGHPUT_LATENCY_MAX;
+    for (int q = 3; q < QUEUES; q++) begin
+      start_queue(q, 16);
+      for (int i = 0; i < 4; i++) begin
+        void'(bench::publish(q, bench::chain_of($urandom_range(1, 3), 0)));
+      end
+      bench::ring(q);
+      while (descriptor_reads[q] == 0) @(posedge clk);
+      queue_mode[q] = QUEUE_DRAIN;
+      reg_write(control(q), 32'h0);
+      disable_cycle[q] = cycle;
+      reg_refused(1, control(q), 3'd2, 32'h1);
+      reg_refused(1, ring_size_register(q), 3'd2, 32'h8);
+      reg_write(control(q), 32'h0);
+
+      // A doorbell stored during the drain is erased by the stop
+      if (q == 3) begin
+        void'(bench::publish(q, bench::chain_of(2, 0)));
+        bench::ring(q);
+      end
+      wait_stopped(q, 0);
+      reg_write(control(q), 32'h0);
+      reg_expect(control(q), 32'h2, '1);
+    end
+
+    // So the new ring of queue 3, enabled with no doorbell, must not be read
+    program_queue(3, 16, 4096, 0);
+    enable_queue(3);
+    repeat (600) @(posedge clk);
+    void'(bench::publish(3, bench::chain_of(2, 0)));
+    bench::ring(3);
+    wait_quiet(20000);
+
+    // A batch ends as soon as its queue has nothing more available
+    read_latency_min = 16;
+    read_latency_max = 24;
+    reg_write(REG_BATCH, 32'hffff_00ff);
+    for (int i = 0; i < 3; i++) begin
+      void'(bench::publish(3, bench::chain_of($urandom_range(1, 3), 0)));
+    end
+    bench::ring(3);
+    started = cycle;
+    while (bench::outstanding(3) > 0 && cycle < started + 3000) @(posedge clk);
+    if (bench::outstanding(3) > 0) begin
+      bench::fail("a batch stayed open on a queue with nothing more available");
+    end
+    reg_write(REG_BATCH, BATCH_RESET);
 
     // Ring fields of an enabled queue are refused and keep their values
     reg_read(ring_base_lo(2), value);
@@ -1135,6 +1244,20 @@ module txg_tb;
       repeat ($urandom_range(0, 3)) @(posedge hclk);
     end
     wait_quiet(40000);
+
+    // One element per packet against a slow write channel, so that each queue has several in flight
+    check_timeout = 0;
+    write_latency = 150;
+    awready_percent = 50;
+    wready_percent = 50;
+    reg_write(REG_BATCH, 32'h0100_0001);
+    for (int q = 0; q < 4; q++) begin
+      traffic(q, 15, PROFILE_MIXED, 0);
+    end
+    wait_quiet(40000);
+    write_latency = 64;
+    awready_percent = 100;
+    wready_percent = 100;
 
     // Sizes, alignment, unmapped addresses and queues beyond the block
     reg_write(REG_BATCH, BATCH_RESET);

@@ -165,7 +165,10 @@ module txg_tb_read_slave
         bursts[arid].push_back(burst);
         waiting++;
         if (arid < DESCRIPTOR_IDS) begin
-          if (arid < txg_pkg::QUEUES) descriptor_reads_open[arid]++;
+          if (arid < txg_pkg::QUEUES) begin
+            descriptor_reads_open[arid]++;
+            descriptor_reads[arid]++;
+          end
         end else begin
           payload_reads_open++;
         end
