@@ -40,7 +40,8 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 read_rtl -top $block {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The stages only guide the equivalence check; the netlist is the same without them
+synthesize -stages $output_dir/stages
 report_results
 
 # ------------------------------------------------------------------------------
@@ -48,6 +49,7 @@ report_results
 # ------------------------------------------------------------------------------
 
 write_netlist $output_dir/$block.v
+write_reference -findings $output_dir/reference.findings $output_dir/$block.ref.v
 report_cell_usage > $output_dir/cells.rpt
 report_estimate > $output_dir/estimate.rpt
 report_checks -path_count 20 > $output_dir/paths.rpt

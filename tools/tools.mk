@@ -14,3 +14,4 @@ PROVE      := eqcheck --config
 OPEN_LAYOUT := openroad -no_init -exit
 SIGNOFF     := signoff
 STREAM      := klayout -zz
+include tools/eqcheck.mk
