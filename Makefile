@@ -17,7 +17,7 @@ export SDC_FILE  := $(SDC_FUNC)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: FORCE ci synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture
+.PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -126,4 +126,8 @@ flow-ci:
 	    test -f $(BUILD)/$$stage/figures.txt && paste -s -d' ' $(BUILD)/$$stage/figures.txt; done; true
 	@echo "flow: 3 passed, 0 failed"
 
-ci: flow-ci
+# The function checks of sign-off, then the flow and the equivalence of its netlist
+bench:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench
+
+ci: bench flow-ci eqcheck
