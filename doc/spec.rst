@@ -25,7 +25,7 @@ The planned size is about 85,000 placed instances and 20 macros. The queue count
 sizing parameter. It is 64 by default, is accepted from 8 to 64, and is set after the first synthesis to come nearest
 the planned size.
 
-No synthesis, layout or testbench run had been made when this issue was written. The area, power and timing figures
+No synthesis, layout or testbench run had been made when this section was written. The area, power and timing figures
 below is a budget or an estimate, and is marked as such where it could be taken for a measurement.
 
 1.1 Main sizes
