@@ -74,7 +74,7 @@ module txg_ahb
   logic [31:0] fabric_value;
 
   assign transfer = s_ahb_htrans == HTRANS_NONSEQ || s_ahb_htrans == HTRANS_SEQ;
-  assign selected = s_ahb_hsel && transfer && s_ahb_hready && fabric_ports_on && ready;
+  assign selected = s_ahb_hsel && transfer && s_ahb_hready && ready;
 
   assign size_word      = s_ahb_hsize == 3'b010 && s_ahb_haddr[1:0] == 2'b00;
   assign queue_area     = s_ahb_haddr[10];

@@ -185,27 +185,40 @@ module txg_frag_sched_intake
   logic [15:0] packet_id;
   logic [15:0] packet_ring_entries;
   logic        packet_error;
+  logic [3:0]  packet_bytes;
   logic [15:0] next_id;
   logic [15:0] next_ring_entries;
   logic        next_error;
+  logic [3:0]  next_bytes;
+  logic        entry_short;
+  logic [3:0]  entry_bytes;
+  logic [4:0]  bytes_sum;
 
+  // Packet bytes are counted up to the header's 12; a packet that closes below it is a guest error
   assign next_id           = entry_ring ? entry.id : packet_id;
   assign next_ring_entries = packet_ring_entries + 16'(entry_ring);
   assign next_error        = packet_error || entry_bad_write || entry.kind == ENTRY_ERROR;
+  assign entry_bytes       = entry.len >= 32'd12 ? 4'd12 : entry.len[3:0];
+  assign bytes_sum         = 5'(packet_bytes) + 5'(entry_bytes);
+  assign next_bytes        = !entry_data ? packet_bytes : (bytes_sum >= 5'd12 ? 4'd12 : bytes_sum[3:0]);
+  assign entry_short       = entry_take && entry.last && entry.kind != ENTRY_ERROR && next_bytes != 4'd12;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       packet_id           <= '0;
       packet_ring_entries <= '0;
       packet_error        <= 1'b0;
+      packet_bytes        <= '0;
     end else if (open_now) begin
       packet_id           <= '0;
       packet_ring_entries <= '0;
       packet_error        <= 1'b0;
+      packet_bytes        <= '0;
     end else if (entry_take) begin
       packet_id           <= next_id;
       packet_ring_entries <= next_ring_entries;
       packet_error        <= next_error;
+      packet_bytes        <= next_bytes;
     end
   end
 
@@ -218,7 +231,7 @@ module txg_frag_sched_intake
     end else begin
       open_valid        <= open_now;
       close_valid       <= close_now;
-      error_guest_valid <= entry_take && entry_bad_write;
+      error_guest_valid <= (entry_take && entry_bad_write) || entry_short;
     end
   end
 
@@ -229,9 +242,9 @@ module txg_frag_sched_intake
     if (close_now) begin
       close_id           <= next_id;
       close_ring_entries <= next_ring_entries;
-      close_error        <= next_error;
+      close_error        <= next_error || entry_short;
     end
-    if (entry_take && entry_bad_write) begin
+    if ((entry_take && entry_bad_write) || entry_short) begin
       error_guest_queue <= queue_open;
     end
   end
