@@ -92,9 +92,13 @@ module txg
   // ===========================================================================
 
   // Logic is reset from a registered copy; the port enables drop with the raw input, a cycle earlier,
-  // and rise a cycle after the logic leaves reset.
+  // and rise a cycle after the logic leaves reset. Each core interface has its own copy of the port
+  // enable, placed near its pins on the west, north and east edges.
   logic core_reset;
-  logic core_ports_on;
+  logic doorbell_ports_on;
+  logic read_ports_on;
+  logic write_ports_on;
+  logic stream_ports_on;
   logic fabric_reset;
   logic fabric_ports_on;
 
@@ -103,7 +107,10 @@ module txg
   end
 
   always_ff @(posedge clk) begin
-    core_ports_on <= rst_n && !core_reset;
+    doorbell_ports_on <= rst_n && !core_reset;
+    read_ports_on     <= rst_n && !core_reset;
+    write_ports_on    <= rst_n && !core_reset;
+    stream_ports_on   <= rst_n && !core_reset;
   end
 
   always_ff @(posedge hclk) begin
@@ -304,7 +311,7 @@ module txg
     .clk            (clk),
     .store_clk      (doorbell_clk),
     .core_reset     (core_reset),
-    .core_ports_on  (core_ports_on),
+    .core_ports_on  (doorbell_ports_on),
     .db_valid       (db_valid),
     .db_ready       (db_ready),
     .db_data        (db_data),
@@ -427,7 +434,7 @@ module txg
   txg_rd_master u_rd_master (
     .clk            (rd_master_clk),
     .core_reset     (core_reset),
-    .core_ports_on  (core_ports_on),
+    .core_ports_on  (read_ports_on),
     .cfg_arcache    (cfg_arcache),
     .cfg_arprot     (cfg_arprot),
     .desc_ar_valid  (desc_ar_valid),
@@ -472,7 +479,7 @@ module txg
   txg_used u_used (
     .clk            (used_clk),
     .core_reset     (core_reset),
-    .core_ports_on  (core_ports_on),
+    .core_ports_on  (write_ports_on),
     .cfg_awcache    (cfg_awcache),
     .cfg_awprot     (cfg_awprot),
     .cfg_batch_count(cfg_batch_count),
@@ -570,7 +577,7 @@ module txg
   txg_aligner u_aligner (
     .clk            (aligner_clk),
     .core_reset     (core_reset),
-    .core_ports_on  (core_ports_on),
+    .core_ports_on  (stream_ports_on),
     .in_valid       (pbuf_read_valid),
     .in_command     (pbuf_read_command),
     .in_data        (pbuf_read_data),

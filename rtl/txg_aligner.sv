@@ -186,7 +186,8 @@ module txg_aligner
   assign from_store  = head_free && store_count != '0;
   assign to_head     = head_free && store_count == '0 && pack_valid;
   assign to_store    = pack_valid && !to_head;
-  assign head_source = from_store ? stored_beat : packed_beat;
+  // The source follows the store alone, so that the stream's ready reaches only the load enables
+  assign head_source = store_count != '0 ? stored_beat : packed_beat;
 
   always_comb begin
     stored_beat = '0;

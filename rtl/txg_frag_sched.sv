@@ -80,7 +80,7 @@ module txg_frag_sched
   logic [TAG_BITS-1:0]   alloc_tag;
   piece_t                alloc_piece;
   logic [6:0]            alloc_beats;
-  logic [TAG_BITS:0]     tag_head;
+  logic                  tags_held;
   logic [TAG_BITS:0]     tag_written;
   logic                  tag_release;
   logic                  slot_release_valid;
@@ -143,7 +143,7 @@ module txg_frag_sched
     .alloc_tag            (alloc_tag),
     .alloc_piece          (alloc_piece),
     .alloc_beats          (alloc_beats),
-    .tag_head             (tag_head),
+    .tags_held            (tags_held),
     .tag_written          (tag_written),
     .tag_release          (tag_release),
     .slot_release_valid   (slot_release_valid),
@@ -281,7 +281,7 @@ module txg_frag_sched
   // ===========================================================================
 
   // Records and tags in flight cover every stage between the intake and the read-out
-  assign clock_enable = intake_active || packets_active || release_tag != tag_head || readout_active || complete_active
+  assign clock_enable = intake_active || packets_active || tags_held || readout_active || complete_active
                      || fifo_credit || window_wake;
 
 endmodule

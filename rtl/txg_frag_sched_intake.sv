@@ -34,7 +34,7 @@ module txg_frag_sched_intake
   output logic [TAG_BITS-1:0]     alloc_tag,
   output piece_t                  alloc_piece,
   output logic [6:0]              alloc_beats,
-  output logic [TAG_BITS:0]       tag_head,
+  output logic                    tags_held,
   output logic [TAG_BITS:0]       tag_written,
   input  logic                    tag_release,
   input  logic                    slot_release_valid,
@@ -315,6 +315,8 @@ module txg_frag_sched_intake
   logic        allocate;
   logic        allocate_data;
   logic [7:0]  tags_free;
+  logic [7:0]  tags_free_next;
+  logic [TAG_BITS:0] tag_head;
   logic [11:0] slots_free;
   logic [SLOT_BITS-1:0] slot_head;
   logic        skid_valid;
@@ -342,6 +344,9 @@ module txg_frag_sched_intake
 
   // A piece needs a tag, its slots, and room for its read behind the allocation register
   logic resources;
+
+  // The unit's clock gate reads whether any tag is held from a register of its own
+  assign tags_free_next = tags_free - 8'(allocate_data) + 8'(tag_release);
 
   assign resources     = tags_free != 8'd0 && slots_free >= 12'(piece_slots) && !skid_valid && !alloc_valid;
   assign allocate      = piece_valid && (!piece_has_data || resources);
@@ -392,13 +397,15 @@ module txg_frag_sched_intake
       tag_head   <= '0;
       slot_head  <= '0;
       tags_free  <= 8'(PAYLOAD_TAGS);
+      tags_held  <= 1'b0;
       slots_free <= 12'(SLOTS);
     end else begin
       if (allocate_data) begin
         tag_head  <= tag_after(tag_head);
         slot_head <= slot_head + SLOT_BITS'(piece_slots);
       end
-      tags_free  <= tags_free - 8'(allocate_data) + 8'(tag_release);
+      tags_free  <= tags_free_next;
+      tags_held  <= tags_free_next != 8'(PAYLOAD_TAGS);
       slots_free <= slots_free - (allocate_data ? 12'(piece_slots) : 12'd0)
                   + (slot_release_valid ? 12'(slot_release_count) : 12'd0);
     end
