@@ -16,7 +16,7 @@ EQCHECK_LIBRARIES = $(shell tclsh tools/eqcheck_libraries.tcl)
 define eqcheck_job
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	cp $(BUILD)/synth/$(BLOCK).ref.v $(BUILD)/synth/$(BLOCK).ref.v.boxes $(1)/inputs/
-	cp -r $(BUILD)/synth/stages $(1)/inputs/stages
+	cp -r $(BUILD)/synth/hints $(1)/inputs/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/$(BLOCK).ref.v', 'inputs/$(BLOCK).ref.v.boxes']"; \
 	  echo "  - ['inputs/$(notdir $(2))', 'inputs/$(BLOCK).ref.v.boxes']"; \
@@ -29,7 +29,8 @@ define eqcheck_job
 	  echo "clock: [clk, hclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['inputs/stages']"; \
+	  echo "hints: [inputs/hints]"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "threads: 4"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \

@@ -20,8 +20,9 @@ read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
 flow_source $platform_dir/setRC.tcl
 
-# The clock gates of the RTL are instantiated and stay; none are inferred
-set_dont_use $dont_use
+# Enables of register groups become clock gates, beside the root gates of the RTL
+set_dont_use [lsearch -all -inline -not $dont_use ICG*]
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Design rules
@@ -40,7 +41,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 read_rtl -top $block {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# The stages only guide the equivalence check; the netlist is the same without them
+# The stages only guide the equivalence check
 synthesize -stages $output_dir/stages
 report_results
 
@@ -49,6 +50,7 @@ report_results
 # ------------------------------------------------------------------------------
 
 write_netlist $output_dir/$block.v
+write_hints $output_dir/hints
 write_reference -findings $output_dir/reference.findings $output_dir/$block.ref.v
 report_cell_usage > $output_dir/cells.rpt
 report_estimate > $output_dir/estimate.rpt
