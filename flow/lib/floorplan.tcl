@@ -16,6 +16,7 @@ refuse_withdrawn [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$in
 
 # Ahead of the constraints, which would lose the flops made anew
 swap_scan_flops scan_en
+open_gates_in_shift scan_en
 read_constraints
 
 # ------------------------------------------------------------------------------

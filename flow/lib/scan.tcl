@@ -34,6 +34,31 @@ proc swap_scan_flops {scan_enable} {
     return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low. Scan
+# enable takes its place, so that every gate is open while the chains shift.
+proc open_gates_in_shift {scan_enable} {
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        set tied [$pin getNet]
+        if {$tied eq $enable_net} continue
+        $pin disconnect
+        $pin connect $enable_net
+        incr moved
+        if {$tied eq "NULL"} continue
+        set loads [llength [$tied getBTerms]]
+        foreach iterm [$tied getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+        if {$loads} continue
+        foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $tied
+    }
+    puts "scan: $moved clock gates opened by $scan_enable"
+    return $moved
+}
+
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 # root clock gates need most, since the gates sit at its top
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 
 # Registers on port paths must stay within 30 ps of the mean arrival
 set clock_skew 30
@@ -69,21 +70,30 @@ proc net_driver_location {net} {
     return {}
 }
 
+# Each macro takes its own leaf, the nearest to its clock pin, whose driver is
+# then sized for the pin's 25 fF. Macros sharing a small leaf slowed its edge to
+# 236 ps, which added 50 ps to the clock-to-output of the flops beside them.
 proc attach_macro_clocks {detached} {
+    set taken {}
     foreach entry $detached {
         lassign $entry pin root
-        set box [[$pin getInst] getBBox]
+        set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set best $root
         set best_distance inf
         foreach leaf [leaf_nets $root] {
+            if {$leaf in $taken} continue
             set at [net_driver_location $leaf]
             if {![llength $at]} continue
             set distance [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
             if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
         }
         $pin connect $best
+        lappend taken $best
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $::macro_leaf_buffer] }
+        }
         puts "clock: [[$pin getInst] getName] on [$best getName]"
     }
 }

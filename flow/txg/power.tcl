@@ -11,17 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Signals keep M1 to M7, so the straps stand on M9 with via stacks down to the
-# rails. M8 straps across the rails block the stacks of the other supply and
-# leave rails unfed, so M8 carries no straps yet. At a pitch of 8.64 um the
-# placed block dropped 2.3% on VDD; 4.32 um took it to 0.9%.
+# rails. At an M9 pitch of 8.64 um the placed block dropped 2.3% on VDD, and
+# 4.32 um took it to 0.9%.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.32 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.32 -offset 2.16 -extend_to_core_ring
+
+# M8 runs along the rows, and a strap there blocks the stacks of the rails
+# within about 0.4 um of it, which leaves whole rows unfed. M8 therefore carries
+# the horizontal sides of a ring in the margin, which joins the ends of every
+# M9 strap, and M9 its vertical sides.
+add_pdn_ring -grid core -layers {M8 M9} -widths {0.5 0.5} -spacings {0.2 0.2} -core_offsets {0.6 0.6}
 
 # The cut pitch keeps the stacked vias apart as the deck wants
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 # Macros
