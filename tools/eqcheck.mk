@@ -2,7 +2,7 @@
 # eqcheck.mk    Equivalence of the synthesized netlist against the RTL
 # ==============================================================================
 
-.PHONY: eqcheck eqcheck-fails
+.PHONY: eqcheck eqcheck-fails eqcheck-routed
 
 # eqcheck refuses paths through the build link and inputs beside its job file,
 # so it runs in the real folder and reads copies one folder below
@@ -66,3 +66,22 @@ eqcheck-fails: synth
 	cd $(EQCHECK_DIR) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h Verdict run.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    if [ $$status -ne 1 ]; then echo "eqcheck-fails: exit $$status, not 1"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Routed netlist against the RTL
+# ------------------------------------------------------------------------------
+
+# The flow drives scan_out from the chains, where the RTL ties it low, so both
+# designs lose that port and scan_en is held low. Fill, decap and tap cells
+# carry no logic and are dropped.
+EQCHECK_LIBRARY_FILES = $(shell tclsh tools/eqcheck_libraries.tcl | tr -d "'" | tr ',' ' ')
+
+eqcheck-routed: finish
+	$(eval EQCHECK_DIR := $(shell readlink -m $(BUILD))/eqcheck-routed)
+	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK)_routed.v,'budget_wall_s: 1800' 'ignored_cells: [TAPCELL*, FILLER*, DECAP*]')
+	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(EQCHECK_LIBRARY_FILES)) --remove-port scan_out \
+	    -o $(EQCHECK_DIR)/inputs/$(BLOCK).ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	perl -0pe 's/,\n\s*scan_out\);/);/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	    $(BUILD)/final/$(BLOCK).v > $(EQCHECK_DIR)/inputs/$(BLOCK)_routed.v
+	cd $(EQCHECK_DIR) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h Verdict run.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
