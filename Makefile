@@ -131,3 +131,9 @@ bench:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench
 
 ci: bench flow-ci eqcheck
+
+# ------------------------------------------------------------------------------
+# Own sign-off checks
+# ------------------------------------------------------------------------------
+
+include scripts/sim_checks.mk
