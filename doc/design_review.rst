@@ -11,153 +11,188 @@ txg Design Review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show, each with its failing case. A second review read the
-fixed plan and worked five more cases. Nothing was run for either review. The plan and the specification were changed
-as the table states, and no fix eases a requirement.
+fixed plan and worked five more cases, which are the rows SR-1 to SR-5. Nothing was run for either review. The plan
+and the specification were changed as the table states, and no fix eases a requirement.
 
-Each finding is listed below with the test or run that covers it. Names such as ``ring`` are testbench runs
-(``+test=ring``), and files under ``model/`` are Murphi models. A row stays open until its run has landed and passed,
-and rows are added as later runs land.
+The findings are listed below with their fixes. Specification and Interface stand for *txg Specification* and *txg
+Interface*, followed by the section.
 
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| No.   | Failing case                     | Severity | Fix                         | Covered by              | Status |
-+=======+==================================+==========+=============================+=========================+========+
-| DR-1  | One doorbell publishes 20        | high     | Eligibility compares the    | ``ring``.               | open   |
-|       | entries on an idle queue. The    |          | fetch position and wrap     | ``model/ring.m`` with a |        |
-|       | prefetcher fetches 8 and clears  |          | with the published ones.    | window smaller than the |        |
-|       | the wake bit, and with no later  |          | The wake bit only orders    | published range and a   |        |
-|       | doorbell 12 packets are          |          | the arbiter, and a doorbell | liveness property.      |        |
-|       | stranded. The same happens with  |          | wins over a clear in the    | ``model/prefetch.m``    |        |
-|       | less window space than was       |          | same cycle (Specification   | with a doorbell in      |        |
-|       | published, or with a doorbell in |          | 5.1).                       | every cycle.            |        |
-|       | the cycle of a take.             |          |                             |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-2  | A direct chain of 9 to 19        | high     | The scheduler takes one     | ``chains``: direct      | open   |
-|       | descriptors fills the 8-entry    |          | descriptor at a time with   | chains of 8, 9 and 19,  |        |
-|       | window with NEXT set. The        |          | one open packet and stays   | tables of 9, 17 and 32  |        |
-|       | scheduler waited for whole       |          | on its queue to the         | entries, a 64 KB packet |        |
-|       | chains, so the queue hung, and a |          | packet's end. The           | while the buffer is     |        |
-|       | long indirect table hung the     |          | prefetcher refills the      | full.                   |        |
-|       | same way.                        |          | window mid-chain            |                         |        |
-|       |                                  |          | (Specification 5.4, 6.1).   |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-3  | Table entries carry only WRITE,  | high     | An indirect descriptor is   | ``chains`` and the      | open   |
-|       | with NEXT and ID reserved. A     |          | one ring entry and one      | reference model: tables |        |
-|       | 3-entry table was split into     |          | window entry. Its table has | of 1, 3, 9 and 19       |        |
-|       | three packets, two of them       |          | len / 16 entries, only      | entries with random     |        |
-|       | stripped of a false header, and  |          | WRITE is read in it, and    | reserved fields, mixed  |        |
-|       | reserved IDs were returned.      |          | the packet takes the ring   | with direct chains      |        |
-|       |                                  |          | entry's ID (Specification   | across the ring wrap.   |        |
-|       |                                  |          | 5.5).                       |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-4  | Host beats written as four whole | high     | A column's chip enable is   | ``fragments``:          | open   |
-|       | slots overwrote a neighbour. A   |          | set only for slots inside   | back-to-back fragments  |        |
-|       | 40-byte fragment at offset 0x30  |          | the piece's own allocation  | at 0x10, 0x20 and 0x30  |        |
-|       | wrote three slots of the         |          | (Specification 3.1).        | ending mid-beat, the    |        |
-|       | fragment before it, and          |          |                             | younger ID answered     |        |
-|       | reordered IDs corrupted the one  |          |                             | first, ready toggling,  |        |
-|       | after it.                        |          |                             | compared byte for byte. |        |
-|       |                                  |          |                             | An RTL assertion that   |        |
-|       |                                  |          |                             | no write touches a slot |        |
-|       |                                  |          |                             | outside its piece.      |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-5  | One queue gets at most 8         | high     | The throughput targets are  | ``workload`` and        | open   |
-|       | descriptors per round trip, so   |          | aggregate over busy queues, | ``small`` on 8 busy     |        |
-|       | at 384 clocks of latency it      |          | with per-queue bounds       | queues at that latency. |        |
-|       | sends one 64-byte packet per 49  |          | derived (Specification      | ``latency``: one busy   |        |
-|       | clocks. Descriptor reads also    |          | 12.3). Descriptor reads     | queue against its       |        |
-|       | took payload IDs.                |          | have IDs of their own       | bound.                  |        |
-|       |                                  |          | (Interface 3). The          |                         |        |
-|       |                                  |          | testbench's host latency is |                         |        |
-|       |                                  |          | 256 to 319 clocks.          |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-6  | A queue is disabled, given a new | high     | Disable is a drain that     | ``drain``: disable,     | open   |
-|       | ring and enabled while a         |          | ends with STOPPED, and      | reprogram and enable    |        |
-|       | descriptor read is in flight.    |          | reads, payload and batch of | with descriptor reads,  |        |
-|       | The old read writes old-ring     |          | the queue complete before   | payload reads and a     |        |
-|       | descriptors and a stale position |          | it. Ring fields are         | batch outstanding at    |        |
-|       | into the new ring, and the old   |          | writable only while         | the longest latency.    |        |
-|       | batch writes a used element into |          | stopped. Positions are      |                         |        |
-|       | it. Resetting positions through  |          | reset by their own units    |                         |        |
-|       | the configuration port broke     |          | when the queue stops        |                         |        |
-|       | single-writer fields.            |          | (Interface 8.4, 9).         |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-7  | Global registers in the fabric   | high     | Every register that core    | The sign-off crossing   | open   |
-|       | domain fed core logic with no    |          | logic reads is in the core  | check lists only the    |        |
-|       | synchroniser. A write in         |          | domain and is written       | handshake and           |        |
-|       | mid-traffic gave attribute or    |          | through the four-phase      | reset-status            |        |
-|       | count values never written, and  |          | crossing. The fabric keeps  | synchronisers.          |        |
-|       | a fabric reset alone changed     |          | only ID, STATUS and QUEUES  | ``config``: registers   |        |
-|       | live core settings.              |          | (Specification 7.2).        | rewritten every few     |        |
-|       |                                  |          |                             | fabric clocks during    |        |
-|       |                                  |          |                             | traffic. ``resets``: a  |        |
-|       |                                  |          |                             | fabric reset alone in   |        |
-|       |                                  |          |                             | mid-traffic.            |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-8  | With registered ports and a      | high     | Each domain's logic is      | ``resets``: each reset  | open   |
-|       | synchronous reset, ``db_ready``  |          | reset from a registered     | in every cycle of each  |        |
-|       | was still high at the first edge |          | copy of its reset, and a    | handshake, an assertion |        |
-|       | that saw ``rst_n`` low, so a     |          | port-enable register clears | that no handshake       |        |
-|       | doorbell was accepted while the  |          | the handshake outputs a     | completes while the     |        |
-|       | logic was reset.                 |          | cycle earlier. HREADYOUT    | logic samples reset, an |        |
-|       |                                  |          | stays high in reset, and    | access just after each  |        |
-|       |                                  |          | the minimum lengths include | release.                |        |
-|       |                                  |          | the registered cycle        | ``random_reset``.       |        |
-|       |                                  |          | (Specification 7.3, 7.4).   |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-9  | Every extra fragment cost up to  | medium   | Two consecutive beats of    | ``workload`` with the   | open   |
-|       | one write and one read. The      |          | one tag are written         | Linux layout at offset  |        |
-|       | Linux layout of 12, 66, 479 and  |          | together, and the budget is | 63, and ``small`` with  |        |
-|       | 479 bytes took 42 port cycles    |          | counted per fragment,       | three-fragment packets, |        |
-|       | for 16 beats (0.38 beats a       |          | giving 32 cycles (0.50) and | printing both figures.  |        |
-|       | clock), and a 12 + 32 + 32 small |          | 6 cycles (Specification     |                         |        |
-|       | packet took 9 against 6.         |          | 12.1).                      |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| DR-10 | With queues idle, the read       | medium   | Root gates for the read     | ``idle``. The idle      | open   |
-|       | master's R register and skid     |          | master and the doorbell     | power ratio at SS, 0.63 |        |
-|       | buffer (about 1,000 flops) and   |          | store, each open only while | V and 100 C with        |        |
-|       | the doorbell store (about 1,100  |          | it has work (Specification  | leakage on the routed   |        |
-|       | flops) were clocked every cycle, |          | 9).                         | netlist, as an          |        |
-|       | 10 to 12% of the loaded flop     |          |                             | estimate, and a count   |        |
-|       | clock power.                     |          |                             | of flops clocked in the |        |
-|       |                                  |          |                             | idle run.               |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| SR-1  | A chain that meets the published | high     | This is a guest error. The  | ``chains``: a chain     | open   |
-|       | offset or an unavailable entry   |          | packet ends with the error  | whose NEXT reaches the  |        |
-|       | before its last entry left the   |          | flag, the queue stops with  | published offset and    |        |
-|       | scheduler waiting on its open    |          | GUEST_ERROR, and the        | one with an unavailable |        |
-|       | packet, so one guest's           |          | scheduler is released       | middle entry, with      |        |
-|       | unfinished chain stopped every   |          | (Specification 5.6).        | every other queue still |        |
-|       | queue.                           |          |                             | running.                |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| SR-2  | An indirect descriptor's table   | high     | A ring read ends at an      | ``chains``: eight       | open   |
-|       | had no place in a window already |          | indirect descriptor, with   | indirect descriptors    |        |
-|       | filled with later ring entries,  |          | later entries discarded and | published at once.      |        |
-|       | so its packet could not finish.  |          | the fetch position just     | ``model/ring.m`` with   |        |
-|       |                                  |          | after it. The table is      | an indirect descriptor. |        |
-|       |                                  |          | fetched in pieces before    |                         |        |
-|       |                                  |          | any further ring entry      |                         |        |
-|       |                                  |          | (Specification 5.5).        |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| SR-3  | Disabling a queue during a chain | high     | A draining queue keeps      | ``drain``: a disable at | open   |
-|       | longer than its window stopped   |          | fetching until the last     | each point of a         |        |
-|       | the fetch while the scheduler    |          | descriptor of the           | 12-descriptor chain.    |        |
-|       | waited for the chain's end, so   |          | scheduler's open packet,    | ``model/prefetch.m``    |        |
-|       | the block hung.                  |          | and then its window is      | with a disable in       |        |
-|       |                                  |          | flushed (Interface 9).      | mid-fetch.              |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| SR-4  | A doorbell that arrived before   | high     | The published position is   | ``drain``: a doorbell   | open   |
-|       | the queue was enabled was erased |          | reset when the queue        | rung before enable must |        |
-|       | by the reset of positions at     |          | becomes stopped, not at     | be acted on.            |        |
-|       | enable, so the queue did not     |          | enable. Doorbells are       |                         |        |
-|       | start.                           |          | accepted while stopped and  |                         |        |
-|       |                                  |          | acted on at enable          |                         |        |
-|       |                                  |          | (Interface 4).              |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
-| SR-5  | 64 payload tags could not        | medium   | 192 payload tags and an     | ``small``:              | open   |
-|       | sustain small packets of two or  |          | 8-bit read ID               | three-fragment packets  |        |
-|       | three fragments. Each tag is     |          | (Specification 12.4,        | on 24 busy queues, with |        |
-|       | held for a host round trip of    |          | Interface 3).               | their rate.             |        |
-|       | 256 to 319 clocks, and three     |          |                             |                         |        |
-|       | fragments per 6 clocks need      |          |                             |                         |        |
-|       | about 160 tags.                  |          |                             |                         |        |
-+-------+----------------------------------+----------+-----------------------------+-------------------------+--------+
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| No.   | Failing case                                   | Severity | Fix                                              |
++=======+================================================+==========+==================================================+
+| DR-1  | One doorbell publishes 20 entries on an idle   | high     | Eligibility compares the fetch position and wrap |
+|       | queue. The prefetcher fetches 8 and clears the |          | with the published ones. The wake bit only       |
+|       | wake bit, and with no later doorbell 12        |          | orders the arbiter, and a doorbell wins over a   |
+|       | packets are stranded. The same happens with    |          | clear in the same cycle (Specification 5.1).     |
+|       | less window space than was published, or with  |          |                                                  |
+|       | a doorbell in the cycle of a take.             |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-2  | A direct chain of 9 to 19 descriptors fills    | high     | The scheduler takes one descriptor at a time     |
+|       | the 8-entry window with NEXT set. The          |          | with one open packet and stays on its queue to   |
+|       | scheduler waited for whole chains, so the      |          | the packet's end. The prefetcher refills the     |
+|       | queue hung, and a long indirect table hung the |          | window mid-chain (Specification 5.4, 6.1).       |
+|       | same way.                                      |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-3  | Table entries carry only WRITE, with NEXT and  | high     | An indirect descriptor is one ring entry and one |
+|       | ID reserved. A 3-entry table was split into    |          | window entry. Its table has len / 16 entries,    |
+|       | three packets, two of them stripped of a false |          | only WRITE is read in it, and the packet takes   |
+|       | header, and reserved IDs were returned.        |          | the ring entry's ID (Specification 5.5).         |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-4  | Host beats written as four whole slots         | high     | A column's chip enable is set only for slots     |
+|       | overwrote a neighbour. A 40-byte fragment at   |          | inside the piece's own allocation (Specification |
+|       | offset 0x30 wrote three slots of the fragment  |          | 3.1).                                            |
+|       | before it, and reordered IDs corrupted the one |          |                                                  |
+|       | after it.                                      |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-5  | One queue gets at most 8 descriptors per round | high     | The throughput targets are aggregate over busy   |
+|       | trip, so at 384 clocks of latency it sends one |          | queues, with per-queue bounds derived            |
+|       | 64-byte packet per 49 clocks. Descriptor reads |          | (Specification 12.3). Descriptor reads have IDs  |
+|       | also took payload IDs.                         |          | of their own (Interface 3). The testbench's host |
+|       |                                                |          | latency is 256 to 319 clocks.                    |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-6  | A queue is disabled, given a new ring and      | high     | Disable is a drain that ends with STOPPED, and   |
+|       | enabled while a descriptor read is in flight.  |          | reads, payload and batch of the queue complete   |
+|       | The old read writes old-ring descriptors and a |          | before it. Ring fields are writable only while   |
+|       | stale position into the new ring, and the old  |          | stopped. Positions are reset by their own units  |
+|       | batch writes a used element into it. Resetting |          | when the queue stops (Interface 8.4, 9).         |
+|       | positions through the configuration port broke |          |                                                  |
+|       | single-writer fields.                          |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-7  | Global registers in the fabric domain fed core | high     | Every register that core logic reads is in the   |
+|       | logic with no synchroniser. A write in         |          | core domain and is written through the           |
+|       | mid-traffic gave attribute or count values     |          | four-phase crossing. The fabric keeps only ID,   |
+|       | never written, and a fabric reset alone        |          | STATUS and QUEUES (Specification 7.2).           |
+|       | changed live core settings.                    |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-8  | With registered ports and a synchronous reset, | high     | Each domain's logic is reset from a registered   |
+|       | ``db_ready`` was still high at the first edge  |          | copy of its reset, and port-enable registers     |
+|       | that saw ``rst_n`` low, so a doorbell was      |          | clear the handshake outputs a cycle earlier.     |
+|       | accepted while the logic was reset.            |          | HREADYOUT stays high in reset, and the minimum   |
+|       |                                                |          | lengths include the registered cycle             |
+|       |                                                |          | (Specification 7.3, 7.4).                        |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-9  | Every extra fragment cost up to one write and  | medium   | Two consecutive beats of one tag are written     |
+|       | one read. The Linux layout of 12, 66, 479 and  |          | together, and the budget is counted per          |
+|       | 479 bytes took 42 port cycles for 16 beats     |          | fragment, giving 32 cycles (0.50) and 6 cycles   |
+|       | (0.38 beats a clock), and a 12 + 32 + 32 small |          | (Specification 12.1).                            |
+|       | packet took 9 against 6.                       |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| DR-10 | With queues idle, the read master's R register | medium   | Root gates for the read master and the doorbell  |
+|       | and skid buffer (about 1,000 flops) and the    |          | store, each open only while it has work          |
+|       | doorbell store (about 1,100 flops at 64        |          | (Specification 9).                               |
+|       | queues) were clocked every cycle, 10 to 12% of |          |                                                  |
+|       | the loaded flop clock power.                   |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| SR-1  | A chain that meets the published offset or an  | high     | This is a guest error. The prefetcher writes an  |
+|       | unavailable entry before its last entry left   |          | ERROR window entry, which ends the open packet   |
+|       | the scheduler waiting on its open packet, so   |          | with the error flag and releases the scheduler.  |
+|       | one guest's unfinished chain stopped every     |          | The queue then drains and stops with GUEST_ERROR |
+|       | queue.                                         |          | (Specification 5.6).                             |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| SR-2  | An indirect descriptor's table had no place in | high     | A ring read ends at an indirect descriptor, with |
+|       | a window already filled with later ring        |          | later entries discarded and the fetch position   |
+|       | entries, so its packet could not finish.       |          | just after it. The table is fetched in pieces    |
+|       |                                                |          | before any further ring entry (Specification     |
+|       |                                                |          | 5.5).                                            |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| SR-3  | Disabling a queue during a chain longer than   | high     | A draining queue keeps fetching until the last   |
+|       | its window stopped the fetch while the         |          | descriptor of the scheduler's open packet, and   |
+|       | scheduler waited for the chain's end, so the   |          | then its window is flushed (Interface 9.1).      |
+|       | block hung.                                    |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| SR-4  | A doorbell that arrived before the queue was   | high     | The published position is reset when the queue   |
+|       | enabled was erased by the reset of positions   |          | becomes stopped, not at enable. Doorbells are    |
+|       | at enable, so the queue did not start.         |          | accepted while stopped and acted on at enable    |
+|       |                                                |          | (Interface 4). After a stop the driver sends a   |
+|       |                                                |          | doorbell for the fresh position before it        |
+|       |                                                |          | enables the queue (Interface 9.2), because the   |
+|       |                                                |          | block cannot tell a late doorbell of the old     |
+|       |                                                |          | ring from one of the new ring (Specification     |
+|       |                                                |          | 14.3, M-3).                                      |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| SR-5  | 64 payload tags could not sustain small        | medium   | 192 payload tags and an 8-bit read ID            |
+|       | packets of two or three fragments. Each tag is |          | (Specification 12.4, Interface 3).               |
+|       | held for a host round trip of 256 to 319       |          |                                                  |
+|       | clocks, and three fragments per 6 clocks need  |          |                                                  |
+|       | about 160 tags.                                |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+
+2. Coverage
+===========
+
+A finding is closed when the runs and checks named in its row pass on the RTL as it stands, and stays open otherwise.
+All twelve testbench runs pass. Names such as ``ring`` are testbench runs (``+test=ring``), and files under ``model/``
+are the Murphi models of *txg Specification*, section 14. The figures are those that the runs print. The coverage of
+each finding is listed below.
+
++-------+----------------------------------------------------------------------------------------------------+--------+
+| No.   | Covered by                                                                                         | Status |
++=======+====================================================================================================+========+
+| DR-1  | ``ring``: one doorbell for 20 entries on an idle queue, a whole ring of 256 entries under one      | closed |
+|       | doorbell, and 48 doorbells of one entry each in consecutive cycles, none followed by a later       |        |
+|       | doorbell. The run fails if a chain is not sent in ring order or not returned. Both Murphi models   |        |
+|       | prove that every published entry is used (Specification 14.2, 14.3).                               |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-2  | ``chains``: direct chains of 8, 9 and 19 descriptors, indirect tables of 17 and 19 entries, and a  | closed |
+|       | 64 KB packet of 18 descriptors published while the stream is stalled and the buffer is full.       |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-3  | ``chains``: indirect tables of 1, 3, 17 and 19 entries, and of 2 to 6 entries under one doorbell.  | closed |
+|       | Their entries carry random NEXT, AVAIL, USED and ID fields, and the first ones are mixed with      |        |
+|       | direct chains on a ring of 16 entries, so that they cross the ring wrap. Every packet is compared  |        |
+|       | byte for byte and every used element by its ID. The reference model case ``ref_indirect`` checks   |        |
+|       | the same rule (Specification 14.7).                                                                |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-4  | ``fragments``: two to four fragments per packet at 0x10, 0x20 and 0x30 in their beat, each ending  | closed |
+|       | inside a beat, on four queues, with the youngest read answered first, RVALID at 50% and TREADY at  |        |
+|       | 60%. The run compares every packet byte for byte, and that compare covers a write outside its      |        |
+|       | piece. The RTL has no assertion for it.                                                            |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-5  | ``workload`` and ``small`` on 8 busy queues at 256 to 319 clocks of read latency print 0.444 beats | closed |
+|       | a clock for large packets and 5.517 clocks a 64-byte packet, against 0.4 and 6. ``latency`` runs   |        |
+|       | one busy queue at 39.5 clocks a packet against its bound of 41.4.                                  |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-6  | ``drain``: a disable with descriptor reads, payload reads and an open batch outstanding at 319     | closed |
+|       | clocks of read latency, enable and ring fields refused while the queue drains, and a restart on a  |        |
+|       | new ring. Every other queue is then disabled with a descriptor read in flight. The run fails on    |        |
+|       | any read or write of a queue after STOPPED and on a packet sent but not returned.                  |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-7  | ``config``: AXI_ATTR and BATCH rewritten 30 times during traffic, zero to three fabric clocks      | open   |
+|       | apart, and read back every fifth time. ``resets``: a fabric reset alone in mid-traffic, after      |        |
+|       | which every core register reads as before. Both pass, but the crossing check of sign-off, which    |        |
+|       | lists the synchronisers, has not yet been run on a layout.                                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-8  | ``resets``: a core reset 0, 1 and 2 cycles after a handshake becomes pending on each of the seven  | closed |
+|       | core channels, a doorbell offered in the first cycle after each reset, and a fabric reset in each  |        |
+|       | of 12 cycles of an AHB transfer followed by an access. The port checker fails on any handshake     |        |
+|       | output that is high while the logic samples reset. ``random_reset``: both resets together at their |        |
+|       | minimum lengths from a random state, and each alone in every cycle of a crossing transfer.         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-9  | ``workload``: the Linux layout alone at offset 63, at 0.401 beats a clock against 0.4. ``small``:  | closed |
+|       | three-fragment packets with their rate printed (SR-5).                                             |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| DR-10 | ``idle`` passes and marks its measurement window. The idle power ratio at SS, 0.63 V and 100 C on  | open   |
+|       | the routed netlist and the count of flops clocked in the run have not been made, so the fix is not |        |
+|       | yet shown.                                                                                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| SR-1  | ``chains``: on one queue a chain whose doorbell stops after its second entry with NEXT set, on     | closed |
+|       | another a chain with an unavailable middle entry, while two more queues carry traffic. Both queues |        |
+|       | stop with GUEST_ERROR, ERROR.GUEST is set, and they restart on new rings. The run adds WRITE on a  |        |
+|       | ring entry, WRITE in a table and a packet of 5 bytes.                                              |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| SR-2  | ``chains``: eight indirect descriptors under one doorbell. ``model/ring.m`` with an indirect       | closed |
+|       | descriptor ahead of a direct one (Specification 14.3, M-1).                                        |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| SR-3  | ``drain``: a disable at 24 points, 9 clocks apart, of two 12-descriptor chains, each followed by a | closed |
+|       | restart. ``model/prefetch.m`` with a disable in mid-fetch.                                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| SR-4  | ``drain``: a doorbell rung before the first enable of a queue is acted on at enable. A doorbell    | closed |
+|       | stored during a drain is erased by the stop, and the new ring is not read before its own doorbell. |        |
+|       | Restarts after a disable or a guest error in ``drain``, ``chains`` and ``stress`` send the         |        |
+|       | doorbell for the fresh position before the enable. ``model/prefetch.m`` gives M-3 with late        |        |
+|       | doorbells and passes when none arrives (Specification 14.3).                                       |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| SR-5  | ``small``: 12 + 32 + 32 byte packets on as many queues as the build has, up to 24. At QUEUES = 8   | closed |
+|       | the run prints small_fragments_clocks_per_packet of 19.943, about 19.9 clocks a packet. Eight      |        |
+|       | queues are fewer than the 20.7 busy queues that one packet per 6 clocks needs (Specification       |        |
+|       | 12.3), so the figure is reported and not judged against a limit.                                   |        |
++-------+----------------------------------------------------------------------------------------------------+--------+

@@ -15,7 +15,8 @@ clock ``clk`` and share the core reset ``rst_n`` with their peers. The AHB-Lite 
 *txg Specification*.
 
 Byte order is little-endian on every bus, so byte i of a bus occupies bits 8i + 7 to 8i. Every output is driven from a
-flop. Widths below are those of the default build with 64 queues.
+flop. The port widths do not depend on the queue count, and the queue fields are wide enough for the largest build of
+64 queues. The block is built with QUEUES = 8, and every value below that depends on QUEUES is given for that build.
 
 2. Ports
 ========
@@ -223,8 +224,9 @@ is in flight, so the ID of every read in flight is unique.
 +-----------+----------------------------------------------------------------------------------------------------------+
 | ARID      | Reads                                                                                                    |
 +===========+==========================================================================================================+
-| 0 to 63   | Descriptor reads, ring or table, of queue ARID. IDs from QUEUES to 63 are unused in a build with fewer   |
-|           | queues.                                                                                                  |
+| 0 to 7    | Descriptor reads, ring or table, of queue ARID                                                           |
++-----------+----------------------------------------------------------------------------------------------------------+
+| 8 to 63   | Not used (descriptor reads of queues 8 to 63 in a build with more queues)                                |
 +-----------+----------------------------------------------------------------------------------------------------------+
 | 64 to 255 | Payload reads of tag ARID - 64 (192 tags)                                                                |
 +-----------+----------------------------------------------------------------------------------------------------------+
@@ -250,13 +252,14 @@ A doorbell is a 32-bit word in the packed-ring notification format, as listed be
 
 The doorbell intake registers the doorbell, then stores offset and wrap as the queue's published position and sets its
 wake bit. A later doorbell overwrites an earlier one, so the latest wins. ``db_ready`` is high whenever the core ports
-are enabled, and a doorbell is not refused for lack of space. A doorbell for a queue number of QUEUES or more is
-dropped and sets ERROR.DOORBELL.
+are enabled, and a doorbell is not refused for lack of space. A doorbell for a queue number of QUEUES or more (8 or
+more as built) is dropped and sets ERROR.DOORBELL.
 
 Doorbells are accepted and stored in every queue state. When a queue becomes stopped, its published position is reset
 to offset 0 and wrap 1 in that same cycle, which equals a fresh fetch position and so publishes nothing. A doorbell
 stored in that same cycle wins over the reset. A doorbell rung while the queue is stopped is therefore kept and acted
-on at enable, and a doorbell stored while the queue drains, before that cycle, is erased by the stop.
+on at enable, and a doorbell stored while the queue drains, before that cycle, is erased by the stop. After a stop,
+the driver must follow the rule of section 9.2 before it enables the queue again.
 
 The offset must be less than the queue's RING_SIZE. The outcome of a larger offset is not specified, and the testbench
 does not drive one.
@@ -382,8 +385,9 @@ interleave. The order between queues is free (round robin among ready queues).
 ----------
 
 Registers are 32-bit words at ``s_ahb_haddr[10:0]``. Only 32-bit accesses (HSIZE = 2) at word-aligned addresses are
-accepted. Any other size, a misaligned or unmapped address, or a queue number of QUEUES or more gives an ERROR
-response with no effect. ERROR is the two-cycle AHB response, and IDLE and BUSY transfers get a zero-wait OKAY.
+accepted. Any other size, a misaligned or unmapped address, or a queue number of QUEUES or more (offsets 0x480 to
+0x7FC at QUEUES = 8) gives an ERROR response with no effect. ERROR is the two-cycle AHB response, and IDLE and BUSY
+transfers get a zero-wait OKAY.
 
 Fabric registers (ID, STATUS, QUEUES) answer at once, whatever the state of the core. A write to them is ignored with
 OKAY. Core registers are reached through the crossing, with HREADYOUT low for about five fabric clocks (estimate).
@@ -393,7 +397,7 @@ read-only fields and reserved bits are ignored, and reserved bits read 0.
 8.2 Register map
 ----------------
 
-The registers are listed below, where q is a queue number.
+The registers are listed below, where q is a queue number from 0 to 7.
 
 +-------------+--------------+--------+--------+---------------------+-------------------------------------------------+
 | Offset      | Name         | Access | Domain | Reset               | Fields                                          |
@@ -402,7 +406,7 @@ The registers are listed below, where q is a queue number.
 +-------------+--------------+--------+--------+---------------------+-------------------------------------------------+
 | 0x004       | STATUS       | RO     | fabric | Core reset state    | CORE_RESET [0]                                  |
 +-------------+--------------+--------+--------+---------------------+-------------------------------------------------+
-| 0x008       | QUEUES       | RO     | fabric | QUEUES (0x00000040) | QUEUES [6:0]                                    |
+| 0x008       | QUEUES       | RO     | fabric | QUEUES (0x00000008) | QUEUES [6:0]                                    |
 +-------------+--------------+--------+--------+---------------------+-------------------------------------------------+
 | 0x010       | AXI_ATTR     | RW     | core   | 0x00002323          | ARCACHE [3:0], ARPROT [6:4], AWCACHE [11:8],    |
 |             |              |        |        |                     | AWPROT [14:12]                                  |
@@ -434,7 +438,7 @@ The fields of each register are listed below. Bits not listed are reserved.
 | STATUS       | 0     | CORE_RESET  | RO     |            | 1 while the core domain is in reset, through a two-stage  |
 |              |       |             |        |            | synchroniser                                              |
 +--------------+-------+-------------+--------+------------+-----------------------------------------------------------+
-| QUEUES       | 6:0   | QUEUES      | RO     | 64         | Number of queues of the build                             |
+| QUEUES       | 6:0   | QUEUES      | RO     | 8          | Number of queues of the build, 8 to 64                    |
 +--------------+-------+-------------+--------+------------+-----------------------------------------------------------+
 | AXI_ATTR     | 3:0   | ARCACHE     | RW     | 0x3        | ARCACHE of every read                                     |
 +--------------+-------+-------------+--------+------------+-----------------------------------------------------------+
@@ -515,6 +519,9 @@ A queue leaves reset stopped. It is enabled by a write of ENABLE = 1, and starts
 when it takes a guest error. A guest error sets the queue's GUEST_ERROR and ERROR.GUEST, and clears its ENABLE through
 the configuration port.
 
+9.1 Drain
+---------
+
 A draining queue behaves as follows.
 
 * No new packet of the queue is started and no new ring read is issued. If the scheduler has a packet of the queue
@@ -528,6 +535,31 @@ When all of this is done, the queue's window is flushed, its published, fetch an
 and wrap 1, and STOPPED rises. Descriptors in the window that no started packet needed are discarded, and are neither
 sent nor returned as used. After STOPPED is read as 1, no read or write of the queue's old ring follows, and a new
 ring can be programmed and enabled.
+
+9.2 Doorbells around a stop
+---------------------------
+
+The block cannot tell a late doorbell of a queue's old ring from an early one of its new ring. The driver and the
+integration must therefore keep the following rule:
+
+* Doorbells from the driver reach the block in the order in which the driver sent them.
+* After the queue has stopped (STOPPED read as 1, whether the driver cleared ENABLE or a guest error did) and before
+  it sets ENABLE again, the driver clears the ring (AVAIL and USED of every entry set to 0), programs the ring
+  registers and sends one doorbell for the fresh position (offset 0, wrap 1).
+* That doorbell completes its handshake on the doorbell port before the CONTROL write that sets ENABLE takes effect
+  in the core. Where doorbells and AHB writes travel by different paths, the integration must keep this order.
+
+A doorbell of the old ring can still arrive after the queue has stopped, for instance one sent just before a guest
+error. It is kept as the published position (section 4), and the doorbell for the fresh position replaces it, so the
+new ring starts with nothing published. The driver can then publish entries and ring before or after the enable.
+
+If the rule is broken, a late doorbell of the old ring stays published when the queue is enabled, or an older doorbell
+overtakes a newer one. The published position then differs from the one the driver last sent. The prefetcher reads
+entries that the driver has not made available and holds the queue in back-off while they stay so. A chain that the
+driver writes across the stale position is read up to it and ends with NEXT set, which is a guest error, so the queue
+of a correct driver stops with GUEST_ERROR. If the ring is not cleared, an entry whose new flags have not yet reached
+memory still holds flags of the old ring, which can read as available in wrap 1, and the old descriptor is sent in its
+place.
 
 10. Resets at the ports
 =======================
@@ -606,7 +638,8 @@ Where two requests can meet on one address or resource, the outcome is fixed or 
 +-----------------------------+----------------------------------------------------------------------------------------+
 | A doorbell and a queue stop | A doorbell in the cycle of the stop wins over the reset of the published position. One |
 |                             | stored earlier in the drain is erased. One stored after the stop is kept for the next  |
-|                             | enable.                                                                                |
+|                             | enable. Under the rule of section 9.2, the doorbell for the fresh position replaces a  |
+|                             | kept doorbell of the old ring before the enable.                                       |
 +-----------------------------+----------------------------------------------------------------------------------------+
 | An enable write and a drain | While the queue drains, ENABLE = 1 gives ERROR and ENABLE = 0 is a no-op. Once STOPPED |
 |                             | has risen, ENABLE = 1 starts the queue. A write in the cycle that ends the drain meets |

@@ -11,22 +11,25 @@ txg Specification
 
 txg is the transmit gather engine of a packed-ring virtio-net device. It is one flat hardened block in the
 host-emulation tile of the DPU, and the chip holds two copies, one for each PCIe x16 host port. A doorbell wakes one
-of 64 transmit queues. The block reads the queue's descriptors ahead from host memory, gathers the payload fragments
-of each packet into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The 12-byte
-virtio-net header is moved to sideband metadata on the first beat. Used elements go back to the host ring in order,
-one per batch.
+of its eight transmit queues. The block reads the queue's descriptors ahead from host memory, gathers the payload
+fragments of each packet into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The
+12-byte virtio-net header is moved to sideband metadata on the first beat. Used elements go back to the host ring in
+order, one per batch.
 
 The block is closed on ASAP7 at 1.45 GHz (a 689 ps period) at the SS corner, 0.63 V and 100 C with 5% OCV, and hold is
 also checked at FF. The memory release withdraws the 256x128 single-port SRAM, so every array uses ``fakeram_256x64``
 at the same depth and read latency. The set-up script of the flow drops the withdrawn shape from the macro list, and
 the build fails if an instance of it is present.
 
-The planned size is about 85,000 placed instances and 20 macros. The queue count ``QUEUES`` in ``txg_pkg`` is the
-sizing parameter. It is 64 by default, is accepted from 8 to 64, and is set after the first synthesis to come nearest
-the planned size.
+The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter, and is accepted from 8 to 64. The block is built
+at QUEUES = 8, which comes nearest the planned size of about 85,000 placed instances and 20 macros. Trial synthesis
+gave 200,181 cells at 64 queues. At 8 queues the RTL synthesizes to 127,380 cells without inferred clock gates and to
+90,897 with them (section 9). Most of the logic does not depend on the queue count, so the block stays above the
+planned size at any count.
 
-No synthesis, layout or testbench run had been made when this section was written. The area, power and timing figures
-below is a budget or an estimate, and is marked as such where it could be taken for a measurement.
+The results of synthesis, layout and the testbench are kept in the run records. Area, power and timing figures in this
+document that no run has measured are budgets or estimates, and are marked as such where they could be taken for a
+measurement.
 
 1.1 Main sizes
 --------------
@@ -36,7 +39,9 @@ The sizes that the rest of the document builds on are listed below.
 +---------------------+---------------------------------------------------------------------------+
 | Item                | Value                                                                     |
 +=====================+===========================================================================+
-| Queues (``QUEUES``) | 64                                                                        |
+| Queues (``QUEUES``) | 8                                                                         |
++---------------------+---------------------------------------------------------------------------+
+| Context file        | 8 rows of 246 bits (1,968 flops)                                          |
 +---------------------+---------------------------------------------------------------------------+
 | Descriptor window   | 8 descriptors per queue                                                   |
 +---------------------+---------------------------------------------------------------------------+
@@ -44,7 +49,7 @@ The sizes that the rest of the document builds on are listed below.
 +---------------------+---------------------------------------------------------------------------+
 | Payload read tags   | 192                                                                       |
 +---------------------+---------------------------------------------------------------------------+
-| Descriptor read IDs | 64, one per queue                                                         |
+| Descriptor read IDs | 8, one per queue (IDs 0 to 7)                                             |
 +---------------------+---------------------------------------------------------------------------+
 | AXI read ID         | 8 bits                                                                    |
 +---------------------+---------------------------------------------------------------------------+
@@ -124,8 +129,8 @@ two writes cannot meet on a field. A port performs one read and one write per cy
 operation and written back at its end, and a unit has at most one operation in flight per queue. The published offsets
 and wake bits stay in the doorbell intake, so a doorbell does not wait for a context port.
 
-The groups of a row are listed below. The widths of the prefetcher and used-writer groups are those of the package as
-it stands and are fixed by the two units.
+The groups of a row are listed below. Their widths are those of ``queue_config_t``, ``PREFETCH_STATE_BITS`` and
+``USED_STATE_BITS`` in ``txg_pkg``, and the last two are fixed by the units that pack them.
 
 +-----------------+------+-----------------------------+---------------------------------------------------------------+
 | Group           | Bits | Written through             | Contents                                                      |
@@ -133,16 +138,16 @@ it stands and are fixed by the two units.
 | Configuration   | 77   | Port A, configuration       | ENABLE, ring size, ring base bits 63:4                        |
 |                 |      | registers                   |                                                               |
 +-----------------+------+-----------------------------+---------------------------------------------------------------+
-| Prefetcher      | 128  | Port B, prefetcher          | Fetch position and wrap counter, chain and table state,       |
-| state           |      |                             | epoch, back-off                                               |
+| Prefetcher      | 96   | Port B, prefetcher          | Fetch position and wrap counter, open chain, table address    |
+| state           |      |                             | and entries left, guest-error flag, epoch                     |
 +-----------------+------+-----------------------------+---------------------------------------------------------------+
-| Used-writer     | 64   | Port C, used writer         | Used position and wrap counter, batch state                   |
-| state           |      |                             |                                                               |
+| Used-writer     | 73   | Port C, used writer         | Used position and wrap counter, and the open batch (end       |
+| state           |      |                             | position, packet count, last ID, time-out deadline)           |
 +-----------------+------+-----------------------------+---------------------------------------------------------------+
 
-At 64 queues the file holds 64 rows of 269 bits (17,216 flops). Ports B and C also read the row's configuration group.
-A stop of a queue resets the row's prefetcher and used-writer groups to their reset values (position 0, wrap 1), and a
-stop wins over a port write to the same row in the same cycle.
+Ports B and C also read the row's configuration group. A stop of a queue resets the row's prefetcher and used-writer
+groups to their reset values (position 0, wrap 1) but toggles the epoch bit, and a stop wins over a port write to the
+same row in the same cycle. The back-off state of a queue is kept in flops of the prefetcher, outside the row.
 
 3. Memories
 ===========
@@ -162,10 +167,10 @@ The map from each logical array to its macros is given below.
 |         | KB)            | high 8 bytes of each slot, with one address  | ``u_pbuf.g_column[c].u_sram_high.u_macro`` |
 |         |                | and chip enable per column.                  | for c = 0 to 7 (16)                        |
 +---------+----------------+----------------------------------------------+--------------------------------------------+
-| Window  | QUEUES x 8     | 2 banks by slot parity. Each bank holds two  | ``u_window.g_bank[b].u_sram_low.u_macro``  |
+| Window  | 8 queues x 8   | 2 banks by slot parity. Each bank holds two  | ``u_window.g_bank[b].u_sram_low.u_macro``  |
 | store   | entries of 128 | macros side by side (entry bits 63:0 and     | and                                        |
-|         | bits (8 KB at  | 127:64). Row = {queue, slot bits 2:1}.       | ``u_window.g_bank[b].u_sram_high.u_macro`` |
-|         | 64 queues)     |                                              | for b = 0 and 1 (4)                        |
+|         | bits (1 KB)    | 127:64). Row = {queue, slot bits 2:1}, so    | ``u_window.g_bank[b].u_sram_high.u_macro`` |
+|         |                | rows 0 to 31 of 256 are used.                | for b = 0 and 1 (4)                        |
 +---------+----------------+----------------------------------------------+--------------------------------------------+
 
 3.1 Payload buffer
@@ -257,7 +262,7 @@ The latency of this pipeline is measured at the ports as ``read_latency_cycles``
 
 A queue is eligible for a ring read while all of the following hold:
 
-* it is enabled, or it is draining under the rule of *txg Interface*, section 9
+* it is enabled, or it is draining under the rule of *txg Interface*, section 9.1
 * its window has room for the read (section 5.2)
 * it has no descriptor read in flight
 * it is not held in back-off
@@ -347,10 +352,13 @@ The guest errors are listed below with the unit that finds them.
 
 A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue
 is fetched. When the scheduler reaches that entry, it ends the open packet with the error flag, or sends an empty
-packet with the error flag if none is open, and releases the queue. The queue's GUEST_ERROR and ERROR.GUEST are set,
-its ENABLE is cleared through port A, and it drains. No used element is written for the packet that ends with a guest
-error, because its chain has no valid last entry. Packets completed before it are returned by the drain as usual.
-Other queues are not affected.
+packet with the error flag if none is open, and releases the queue. A packet shorter than 12 bytes is found by the
+scheduler when it takes the packet's last descriptor. It is sent with the error flag as one beat with tkeep = 0, with
+its bytes in the header, so a packet with no bytes at all leaves as an empty packet with the error flag.
+
+Either way the queue's GUEST_ERROR and ERROR.GUEST are set, its ENABLE is cleared through port A, and it drains. No
+used element is written for the packet that ends with a guest error. Packets completed before it are returned by the
+drain as usual. Other queues are not affected.
 
 6. Packets and batches
 ======================
@@ -393,10 +401,10 @@ The completed packets of a queue form a batch. A batch ends when any of the foll
 * BATCH.TIMEOUT clocks have passed since its first packet completed
 * the queue drains
 
-The time-out ends a batch no earlier than TIMEOUT clocks and no later than TIMEOUT + 2 x QUEUES clocks after its first
-packet completed. One used element is then written at the ring position of the batch's first descriptor, with the ID
-of the batch's last packet. The used position then advances by the batch's ring entries, and the used wrap counter
-toggles at the ring end. The element's format is given in *txg Interface*, section 6.
+The time-out ends a batch no earlier than TIMEOUT clocks and no later than TIMEOUT + 2 x QUEUES clocks (TIMEOUT + 16
+as built) after its first packet completed. One used element is then written at the ring position of the batch's first
+descriptor, with the ID of the batch's last packet. The used position then advances by the batch's ring entries, and
+the used wrap counter toggles at the ring end. The element's format is given in *txg Interface*, section 6.
 
 7. Clocks, resets and modes
 ===========================
@@ -441,8 +449,9 @@ period (689 ps) and has no hold check.
 
 Every flop has a synchronous reset or none, and a flop without a reset does not control a handshake or a valid bit.
 The logic of each domain is reset from a registered copy of its reset input (``core_reset``, ``fabric_reset``). The
-handshake outputs of the core ports are held low by a port-enable register (``core_ports_on``) that falls at the first
-edge that samples ``rst_n`` low, so the ports stop one cycle before the logic is reset. The AHB slave holds HREADYOUT
+handshake outputs of the core ports are held low by port-enable registers, one copy beside each core interface
+(``doorbell_ports_on``, ``read_ports_on``, ``write_ports_on`` and ``stream_ports_on``). They fall at the first edge
+that samples ``rst_n`` low, so the ports stop one cycle before the logic is reset. The AHB slave holds HREADYOUT
 high and ignores transfers while its logic is in reset. A reset forces every clock gate of its domain open, so gated
 flops are reset too. The timing at the ports is given in *txg Interface*, section 10.
 
@@ -531,9 +540,9 @@ clocks run at 200 MHz, both resets are held high, and the clock gates are held o
 9. Clock gating
 ===============
 
-Clock gates sit at the root of the tree, one per unit, in a fence beside the clock pin. A root gate is open in every
-cycle after which a flop of its unit must change, and is forced open by the core reset and by ``scan_en``. The gates
-are listed below.
+Ten clock gates sit at the root of the tree, one per unit, in a fence beside the clock pin. A root gate is open in
+every cycle after which a flop of its unit must change, and is forced open by the core reset and by ``scan_en``. The
+root gates are listed below.
 
 +---------------------+--------------------+---------------------------------------------------------------------------+
 | Gate                | Unit               | Open while                                                                |
@@ -564,7 +573,12 @@ are listed below.
 +---------------------+--------------------+---------------------------------------------------------------------------+
 
 The context file also has one gate per row under its root gate, open for a write or a stop of that row and in reset,
-so a write clocks one row of 269 flops rather than the whole file.
+so a write clocks one row of 246 flops rather than the whole file.
+
+Below the root gates, synthesis infers clock gates (``ICGx1_ASAP7_75t_R``) on the enables of register groups, about
+4,100 of them at QUEUES = 8. Synthesis leaves their test enable tied low, and the layout flow connects it to
+``scan_en``, so every gate is open while the chains shift. In functional mode ``scan_en`` is 0 and each inferred gate
+follows the enable that it replaces. The equivalence check takes each inferred gate as that enable.
 
 With queues enabled and no doorbells, only the reset and port-enable registers, the doorbell input register, the root
 gates and the core half of the crossing are clocked in the core domain, about a hundred flops (estimate). The fabric
@@ -577,21 +591,21 @@ domain is not gated, and holds only the idle AHB slave and the fabric half of th
 ------------
 
 The die is a rectangle 1.2 times as wide as it is tall, sized for 62% utilisation of cells and macros over the core.
-The outline is derived below from the first estimates. It is recomputed from the scan-inserted netlist and fixed at
-RTL freeze.
+The outline is derived below from the scan-inserted netlist at QUEUES = 8 with the inferred clock gates. The flow
+derives it the same way from the netlist of each run, and the final outline is recorded at RTL freeze.
 
 +---------------------------------------------------------+-----------------+
 | Item                                                    | Value           |
 +=========================================================+=================+
-| Standard cells at 64 queues (estimate before synthesis) | 17,500 um2      |
+| Standard cells, scan-inserted netlist                   | 17,823 um2      |
 +---------------------------------------------------------+-----------------+
 | Macros, 20 x 16.72 um x 42.0 um                         | 14,045 um2      |
 +---------------------------------------------------------+-----------------+
-| Cells and macros                                        | 31,545 um2      |
+| Cells and macros                                        | 31,868 um2      |
 +---------------------------------------------------------+-----------------+
-| Core at 62% utilisation                                 | 50,879 um2      |
+| Core at 62% utilisation                                 | 51,400 um2      |
 +---------------------------------------------------------+-----------------+
-| Core, 1.2:1                                             | 247 um x 206 um |
+| Core, 1.2:1                                             | 248 um x 207 um |
 +---------------------------------------------------------+-----------------+
 
 10.2 Regions
@@ -619,7 +633,7 @@ below.
 +-----------------+------------------------+---------------------------------------------------------------------------+
 
 The payload cluster is four stacks of four macros in two face-to-face pairs, with the pins of each pair facing a
-channel of 15 to 20 um. A stack is 168 um tall, and the cluster is 97 to 107 um wide, which leaves about 16 to 26 um
+channel of 15 to 20 um. A stack is 168 um tall, and the cluster is 97 to 107 um wide, which leaves about 17 to 27 um
 of the east half and 19 um above and below the cluster for the stream band (estimate). The eight ``u_sram_low`` macros
 form one pair and the eight ``u_sram_high`` macros the other, so every bit of the column select takes its eight inputs
 from one channel. With each select cell at the middle height of its bit's pins, the farthest pin lies 63 um away along
@@ -646,17 +660,40 @@ The pins stand on the sides listed below. The counts are taken from the ports of
 | South | ``scan_en``, ``scan_in``, ``scan_out``                           | 33          | M5, M7 |
 +-------+------------------------------------------------------------------+-------------+--------+
 
-The west side, the densest, needs about 0.50 um per pin on each of its two layers over 206 um, which is about ten M4
-tracks. Signals route on M1 to M7. Power straps run on M8 and M9, with via stacks to the M1 and M2 rails and to the
-macros' M4 supply pins.
+The west side, the densest, needs about 0.50 um per pin on each of its two layers over 207 um, which is about ten M4
+tracks. Signals route on M1 to M7, and M8 and M9 carry the power grid of section 11.
 
 11. Power
 =========
 
+11.1 Grid
+---------
+
+The core grid is made of the shapes listed below.
+
++-------+--------+-----------------------------------------------------------------------------------------------------+
+| Shape | Layer  | Placement and connection                                                                            |
++=======+========+=====================================================================================================+
+| Rails | M1, M2 | Along every row                                                                                     |
++-------+--------+-----------------------------------------------------------------------------------------------------+
+| Strap | M9     | 0.8 um wide at a 4.32 um pitch over the whole core, with via stacks down to the rails and to the    |
+|       |        | macros' M4 supply pins                                                                              |
++-------+--------+-----------------------------------------------------------------------------------------------------+
+| Ring  | M8, M9 | In the 2.16 um margin, with its horizontal sides on M8 and its vertical sides on M9, joining the    |
+|       |        | ends of every M9 strap                                                                              |
++-------+--------+-----------------------------------------------------------------------------------------------------+
+
+M8 carries no straps along the rows. A strap there blocks the via stacks of the rails within about 0.4 um of it and
+leaves those rows unfed, which the grid generator reports as unconnected rail channels.
+
+11.2 Budgets
+------------
+
 The static IR drop must stay within the specification's 2% on each rail, which is 12.6 mV of the 0.63 V supply at the
 slow corner on VDD and on VSS. The grid is analysed with 2 mW for each macro, all 20 counted as active, which is 40 mW
-or about 63 mA from the macros alone. The sixteen payload macros draw 32 mW within the cluster, so the strap pitch
-over the east half is set by that current. The block is one level, so the 2% is not divided inside it.
+or about 63 mA from the macros alone. The sixteen payload macros draw 32 mW within the cluster, and the strap pitch,
+which is the same over the whole core, is chosen for that current. The block is one level, so the 2% is not divided
+inside it.
 
 Idle standard-cell power must stay within the specification's 15% of the sustained-load figure at SS, 0.63 V and 100 C
 with leakage. Both figures come from the routed netlist with the activity of the testbench's idle and workload runs.
@@ -715,10 +752,13 @@ beats a clock need d (L + 12) / 320. The figures at the testbench's longest read
 +============================================+===+==========================+====================+==========+
 | 64-byte packets, one descriptor            | 1 | 1 packet per 41.4 clocks | 6.9                | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 124 clocks  | 20.7               | 24       |
+| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 124 clocks  | 20.7               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 | 1,024-byte packets, up to four descriptors | 4 | 1 packet per 166 clocks  | 4.1                | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
+
+The three-fragment packets run on as many queues as the build has, up to 24. At QUEUES = 8 they have fewer busy
+queues than they need, so their rate is reported and not judged against the target.
 
 12.4 Tags and buffer space
 --------------------------
@@ -764,7 +804,7 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 |                  | ``large_beats_per_clock`` and gives the activity for power                                        |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``small``        | 64-byte packets on 8 busy queues, prints ``small_clocks_per_packet``, and three-fragment small    |
-|                  | packets on 24 queues with their rate                                                              |
+|                  | packets on up to 24 queues, prints ``small_fragments_clocks_per_packet``                          |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``latency``      | An unloaded read, prints ``read_latency_cycles``, and one busy queue against its bound of section |
 |                  | 12.3                                                                                              |
@@ -790,11 +830,7 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 | ``idle``         | Queues enabled and no doorbells, for the idle power ratio                                         |
 +------------------+---------------------------------------------------------------------------------------------------+
 
-Two Murphi models check the ring protocol before the prefetcher and used writer settle: ``model/ring.m`` (driver,
-doorbells and device over a ring of four entries and two wraps with a window of two) and ``model/prefetch.m`` (the
-prefetcher pipeline cycle by cycle, with doorbells in every cycle and a disable in mid-fetch). Both check ownership,
-data, order, deadlock and that every published entry is used. A reference model turns a host memory image, ring set-up
-and doorbell schedule into the expected stream and used elements.
+The protocol models and the reference model are described in section 14.
 
 13.3 Read latency at the ports
 ------------------------------
@@ -829,3 +865,250 @@ specification's limit for payload read issue to stream output.
 +------+------------------+-------------------------------------------------------------------------------------------+
 
 The first stream beat is then sampled at edge 12, five cycles after the issue.
+
+14. Protocol models
+===================
+
+Two Murphi models checked the ring protocol before the prefetcher and the used writer settled. ``model/ring.m`` holds
+the driver, the doorbells and the device as message-passing agents on one packed ring. ``model/prefetch.m`` holds the
+prefetcher cycle by cycle, with the doorbell store, the context row of its queue, the window and the response pipeline
+of section 5.3. Its scheduler, used writer, host and driver are reduced to what the prefetcher sees. Each model is
+compiled into a C verifier, built with ``-O2 -mcx16`` and run on 4 threads. ``make model`` runs both and fails on any
+error or on a cover point that is not reached. ``make model-fault`` builds the mutants of section 14.3 and fails
+unless each gives its counterexample.
+
+14.1 Sizes and runs
+-------------------
+
+Each model is kept at the smallest size at which requests meet. That size still holds a doorbell that publishes more
+than one read can take, a chain and an indirect table longer than the window, a read cut at the ring end, and in
+``ring.m`` two wraps of the ring. Fields of idle records are left undefined, so they do not multiply the states. The
+sizes and the runs are listed below.
+
++--------------------------+--------------------------------+----------------------------------------------+
+| Item                     | ``ring.m``                     | ``prefetch.m``                               |
++==========================+================================+==============================================+
+| Ring entries             | 4                              | 4                                            |
++--------------------------+--------------------------------+----------------------------------------------+
+| Window entries           | 2                              | 2                                            |
++--------------------------+--------------------------------+----------------------------------------------+
+| Descriptors per read     | 2                              | 2, one per beat                              |
++--------------------------+--------------------------------+----------------------------------------------+
+| Chain, indirect table    | up to 3, up to 2 entries       | up to 3, up to 2 entries                     |
++--------------------------+--------------------------------+----------------------------------------------+
+| Ring entries written     | 8 (two wraps)                  | 6 (one ring end crossed), one disable        |
++--------------------------+--------------------------------+----------------------------------------------+
+| BATCH.COUNT              | 2                              | 2                                            |
++--------------------------+--------------------------------+----------------------------------------------+
+| Doorbells in flight      | 2, and one stale doorbell      | 1 per cycle, and one stale doorbell          |
++--------------------------+--------------------------------+----------------------------------------------+
+| Used writes in flight    | 2                              | 1                                            |
++--------------------------+--------------------------------+----------------------------------------------+
+| States                   | 1,806,897                      | 5,731,406                                    |
++--------------------------+--------------------------------+----------------------------------------------+
+| Rules fired              | 6,239,815                      | 21,415,826                                   |
++--------------------------+--------------------------------+----------------------------------------------+
+| Run time                 | 25 s                           | 173 s (about 150 s of it the liveness proof) |
++--------------------------+--------------------------------+----------------------------------------------+
+
+14.2 Checks
+-----------
+
+The model driver writes every entry of a packet but the head, then the head's flags, and then rings with its next
+offset and wrap bit. Ghost ownership records whether each ring entry and the indirect table belong to the driver or to
+the device, or have been returned by a used element. The checks are listed below. A message that its receiver does
+not expect in its state ends the run with the error of the check that it breaks.
+
++----------------+--------------------------------------------------------------------------------------+
+| Check          | Rule checked                                                                         |
++================+======================================================================================+
+| Ownership      | The device never reads a ring entry that the driver has not made available in this   |
+|                | wrap, nor a buffer or table that the driver holds. The driver never rewrites an      |
+|                | entry or the table before a used element returns it. A used element covers only      |
+|                | entries that the device holds, and carries an ID that is outstanding.                |
++----------------+--------------------------------------------------------------------------------------+
+| Data           | Every fragment sent is the one that the driver wrote for that packet, in fragment    |
+|                | order, and the packet ends at its last fragment.                                     |
++----------------+--------------------------------------------------------------------------------------+
+| Order          | Packets leave in ring order, and none is skipped except those that a drain discards. |
++----------------+--------------------------------------------------------------------------------------+
+| Guest errors   | The device never raises a guest error against this driver.                           |
++----------------+--------------------------------------------------------------------------------------+
+| Deadlock       | ``ring.m`` fails on a state with no enabled rule before every packet is used.        |
+|                | ``prefetch.m``, whose clock always runs, checks deadlock through the liveness        |
+|                | property.                                                                            |
++----------------+--------------------------------------------------------------------------------------+
+| Liveness       | From every reachable state, a state can be reached in which every published entry    |
+|                | has been sent and returned and no drain is left open (finding DR-1 of *txg Design    |
+|                | Review*).                                                                            |
++----------------+--------------------------------------------------------------------------------------+
+
+Liveness is checked as the reachability of a good state from every reachable state, with no fairness assumption. Every
+cover point of both models is reached, among them a take in the cycle of a doorbell store, a disable inside a chain
+longer than the window, a table read in pieces and a used element in the second wrap.
+
+14.3 Findings
+-------------
+
+The decided rules pass both models under the decisions of section 14.4. The counterexamples and the other results
+found on the way are listed below. Each counterexample is reproduced by a mutant or by a setting of the model.
+
++-------+--------------------------------------------------------------+-------------------------------------------+
+| No.   | Counterexample                                               | Outcome                                   |
++=======+==============================================================+===========================================+
+| M-1   | Wake bit as eligibility, cleared by every take (``ring.m``,  | DR-1 confirmed. Eligibility compares the  |
+|       | ``FAULT``). One doorbell publishes an indirect descriptor at | fetch and published positions, as         |
+|       | entry 0 and a direct one at entry 1. The read of both ends   | decided (section 5.1).                    |
+|       | at the indirect descriptor, the take has cleared the wake    |                                           |
+|       | bit, and entry 1 is never read. Deadlock after 20 steps.     |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
+| M-2   | Wake bit as eligibility, cleared only by a take whose read   | DR-1 confirmed for the same cycle. A      |
+|       | reaches the published offset, with the clear winning over a  | doorbell stored in the cycle of a take    |
+|       | doorbell stored in the same cycle (``prefetch.m``,           | wins over the clear, and eligibility does |
+|       | ``FAULT``, at 3 entries without a disable). The take of      | not depend on the wake bit at all.        |
+|       | entries 0 and 1 meets the store of the doorbell for entry 2, |                                           |
+|       | the wake bit stays clear and entry 2 is never read. Liveness |                                           |
+|       | violated.                                                    |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
+| M-3   | A doorbell of the old ring lands after STOPPED               | Settled by the driver rule of *txg        |
+|       | (``prefetch.m``, ``LATE_DOORBELL``). The driver publishes    | Interface*, section 9.2. The block cannot |
+|       | entries 0 to 2, rings and disables the queue at once. Its    | tell a late doorbell of the old ring from |
+|       | doorbell is stored after STOPPED has risen and is kept, as a | an early one of the new ring, so the      |
+|       | doorbell before enable is. After the driver clears the ring  | driver sends a doorbell for the fresh     |
+|       | and enables the queue, the prefetcher reads entry 0 of the   | position before the enable, which         |
+|       | new ring, which the driver has not made available (ownership | replaces a late doorbell that was kept.   |
+|       | broken after 14 steps). With that check relaxed to entries   | The models assume instead that no late    |
+|       | taken, a chain of two written before the enable is read up   | doorbell arrives (section 14.4).          |
+|       | to the stale offset and ends there with NEXT, which is a     |                                           |
+|       | guest error against a correct driver. With the chain         |                                           |
+|       | followed past the published offset instead, the driver's own |                                           |
+|       | doorbell then lands behind the fetch position.               |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
+| M-4   | A doorbell stored in the cycle in which STOPPED rises. No    | Such a doorbell wins over the reset and   |
+|       | run of the models reaches it, because every doorbell of the  | is kept, like one stored after the stop.  |
+|       | old ring lands before the disable takes effect and the       | The doorbell for the fresh position of    |
+|       | driver rings the new ring only after it has read STOPPED.    | *txg Interface*, section 9.2, replaces    |
+|       |                                                              | it.                                       |
++-------+--------------------------------------------------------------+-------------------------------------------+
+| M-5   | No response of an older epoch reaches the prefetcher,        | The epoch is a guard only. It is never    |
+|       | because a queue stops only after its descriptor reads have   | needed while the drain waits for reads in |
+|       | returned. The model keeps no epoch and checks that no        | flight.                                   |
+|       | descriptor beat arrives for a stopped queue.                 |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
+
+14.4 Decisions
+--------------
+
+The points below were decided for the models. Doorbell order and Ring cleared bind the driver and the integration.
+*txg Interface*, section 9.2, states the rule that the block requires, which leaves the new ring in the same state at
+the enable and also holds when a guest error stops the queue.
+
++------------------+------------------------------------------------------------------------------------+
+| Point            | Decision                                                                           |
++==================+====================================================================================+
+| Doorbell order   | In the models, a doorbell that the driver writes before its CONTROL write that     |
+|                  | clears ENABLE reaches ``db_data`` before that write takes effect in the core, and  |
+|                  | the driver rings no doorbell of the queue between that write and its read of       |
+|                  | STOPPED = 1, so no late doorbell arrives (M-3). The interface rule asks instead    |
+|                  | for doorbells in the order sent and for one doorbell for the fresh position before |
+|                  | the enable, which replaces a late doorbell that the block kept.                    |
++------------------+------------------------------------------------------------------------------------+
+| Ring cleared     | The driver clears the ring (AVAIL and USED of every entry to 0) before it enables  |
+|                  | the queue again. Descriptors that the drain discarded would otherwise still read   |
+|                  | as available in wrap 1.                                                            |
++------------------+------------------------------------------------------------------------------------+
+| Published range  | Every descriptor inside the published range is available when it is read, so       |
+|                  | back-off is taken only in M-3.                                                     |
++------------------+------------------------------------------------------------------------------------+
+| Batches          | ``ring.m`` lets a batch end at any time, which stands for the time-out.            |
+|                  | ``prefetch.m`` leaves the time-out out and ends a batch at BATCH.COUNT, on an idle |
+|                  | queue or on a drain, so the idle rule alone must keep every entry returned.        |
++------------------+------------------------------------------------------------------------------------+
+| Guest errors     | A guest error is a model error, since the driver is correct. The ERROR window      |
+|                  | entry and the drain that follows a guest error are not modelled.                   |
++------------------+------------------------------------------------------------------------------------+
+| Reserved fields  | Table entries carry NEXT set and a foreign ID, and entries of a chain other than   |
+|                  | the last carry a foreign ID, so a device that reads them fails the ID or data      |
+|                  | check.                                                                             |
++------------------+------------------------------------------------------------------------------------+
+| Take             | Pick, context read and read address take one cycle, and eligibility is taken from  |
+|                  | registered state with no bypass. A read in flight ends with the context write of   |
+|                  | its last beat.                                                                     |
++------------------+------------------------------------------------------------------------------------+
+
+14.5 Limits of the models
+-------------------------
+
+The models leave out the following, which the testbench covers at full size:
+
+* one queue in each model, so the arbiter order between queues, port sharing between queues and the round robin of
+  the scheduler are not checked
+* one descriptor per beat and reads of at most two beats, in place of four descriptors per beat, the alignment term
+  of the read length and the 4 KB boundary
+* in ``prefetch.m``, six ring entries in place of eight, cut to keep the run under five minutes, so the return to
+  wrap 1 after two wraps is checked only in ``ring.m``
+* the wake bit as arbiter order, the registered eligibility and the multi-cycle issue of the prefetcher, and any
+  stall of a window write behind a pop on the same bank
+* payload reads, tags and the payload buffer (a fragment's bytes are read from host memory in the cycle after its
+  pop), AXI error responses, read and write back-pressure, and more than one used write in flight in ``prefetch.m``
+* the time-out of a batch in ``prefetch.m``, resets, and the configuration crossing (a CONTROL write reaches the
+  context row after any number of cycles)
+
+14.6 Testbench cases
+--------------------
+
+Each finding that the block must handle has a case in a testbench run, as listed below.
+
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| Case   | Run          | Stimulus                                               | Expected                       |
++========+==============+========================================================+================================+
+| M-1    | ``chains``   | Eight indirect descriptors under one doorbell on an    | Every packet is sent in ring   |
+|        |              | idle queue, with no later doorbell.                    | order and returned.            |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| M-2    | ``ring``     | 48 doorbells of one entry each in consecutive cycles   | The last entry is read, sent   |
+|        |              | on one queue, so that stores meet takes, with no       | and returned.                  |
+|        |              | doorbell after the last.                               |                                |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| M-3    | ``drain``    | A doorbell rung while a queue drains, stored before    | No descriptor read of the new  |
+|        |              | the stop and so erased by it. A new, cleared ring is   | ring before its doorbell.      |
+|        |              | then enabled with no doorbell for 600 clocks, and its  |                                |
+|        |              | doorbell follows. The doorbell for the fresh position  |                                |
+|        |              | is left out, so the erase alone keeps the new ring     |                                |
+|        |              | unread.                                                |                                |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| M-5    | ``drain``    | A disable with descriptor reads, payload reads and an  | No descriptor read or used     |
+|        |              | open batch outstanding at the longest host latency,    | element write of the queue     |
+|        |              | and every other queue disabled with a descriptor read  | after STOPPED, and every       |
+|        |              | in flight.                                             | packet sent is returned.       |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+
+14.7 Reference model
+--------------------
+
+``model/txg_ref.py`` turns a test case into the expected packets and used elements. A case (in JSON) holds a host
+memory image, the rings and a schedule of doorbells, host writes and CONTROL writes. A packet is given with its queue,
+header bytes, payload bytes and error flag, and a used element with its queue, position, ID and flags. The script's
+help gives the format. It runs the device to quiescence after each event, which is one legal timing, and ends a batch
+at BATCH.COUNT or when the queue has nothing more available. A run with other timing must give the same packets per
+queue, and used elements that cover them in ring order. A packet that ends with a guest error is sent with the error
+flag and is never returned as used.
+
+The cases under ``tests/cases/`` are listed below. ``make refmodel`` regenerates their results and compares them with
+the committed ones.
+
++----------------------+--------------------------------------------------------------------------------+
+| Case                 | Contents                                                                       |
++======================+================================================================================+
+| ``ref_chain``        | A chain of three descriptors (header alone, then 40 and 25 bytes at unaligned  |
+|                      | addresses) and a single descriptor, one doorbell, one used element with the ID |
+|                      | of the second packet                                                           |
++----------------------+--------------------------------------------------------------------------------+
+| ``ref_indirect``     | An indirect table of three entries with random NEXT, INDIRECT, AVAIL, USED and |
+|                      | ID fields, then a direct descriptor, BATCH.COUNT of 1                          |
++----------------------+--------------------------------------------------------------------------------+
+| ``ref_wrap``         | A ring of four with three packets, then a chain across the ring end and two    |
+|                      | packets in wrap 0, used elements with flags 0x8080 and 0x0000                  |
++----------------------+--------------------------------------------------------------------------------+
+| ``ref_guest_error``  | An unavailable descriptor inside a chain, a packet of 8 bytes, a packet of     |
+|                      | exactly 12 bytes, WRITE on a chain head and a doorbell for queue 70            |
++----------------------+--------------------------------------------------------------------------------+
