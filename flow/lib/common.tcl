@@ -13,7 +13,7 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 
 proc read_platform {} {
-    global corners tech_lef cell_lefs macro_lefs macro_libraries dont_use platform_dir
+    global corners tech_lef cell_lefs macro_lefs macro_libraries dont_use platform_dir layout_flavours
 
     define_corners {*}$corners
     read_lef $tech_lef
@@ -21,7 +21,7 @@ proc read_platform {} {
 
     # The macros have one view, so it serves at both corners
     foreach corner $corners {
-        foreach file [cell_libraries $corner] { read_liberty -corner $corner $file }
+        foreach file [cell_libraries $corner $layout_flavours] { read_liberty -corner $corner $file }
         foreach file $macro_libraries { read_liberty -corner $corner $file }
     }
     set_dont_use $dont_use

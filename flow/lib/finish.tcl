@@ -14,7 +14,7 @@ source $block_dir/eco.tcl
 repair_routed_block $platform_dir/rcx_patterns.rules
 
 set fillers {}
-foreach flavour $flavours {
+foreach flavour $layout_flavours {
     foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${size}_ASAP7_75t_$flavour }
 }
 filler_placement $fillers

@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.32 -offset 2.16 -extend_
 # M8 runs along the rows, and a strap there blocks the stacks of the rails
 # within about 0.4 um of it, which leaves whole rows unfed. M8 therefore carries
 # the horizontal sides of a ring in the margin, which joins the ends of every
-# M9 strap, and M9 its vertical sides.
-add_pdn_ring -grid core -layers {M8 M9} -widths {0.5 0.5} -spacings {0.2 0.2} -core_offsets {0.6 0.6}
+# M9 strap, and M9 its vertical sides. Sides of 0.5 um or wider would need
+# 0.5 um between them over their length, so they stay just under that width.
+add_pdn_ring -grid core -layers {M8 M9} -widths {0.48 0.48} -spacings {0.2 0.2} -core_offsets {0.6 0.6}
 
 # The cut pitch keeps the stacked vias apart as the deck wants
 add_pdn_connect -grid core -layers {M1 M2}

@@ -11,15 +11,17 @@ set lef_dir      $platform_dir/lef
 # Standard cells
 # ------------------------------------------------------------------------------
 
-# RVT gives the flops and clock buffers; SLVT joins only where a path needs it
-set flavours     {R L}
-set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs    [lmap flavour $flavours { file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+# Synthesis maps to RVT and LVT. Layout repair may also swap cells on late
+# paths to SLVT, which the specification allows on up to 32% of the cells.
+set flavours        {R L}
+set layout_flavours {R L SL}
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs       [lmap flavour $layout_flavours { file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 set tap_cell     TAPCELL_ASAP7_75t_R
 set tie_cells    {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
 set port_buffer  BUFx2_ASAP7_75t_R
 set site         asap7sc7p5t
-set cell_layouts [lmap flavour $flavours { file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }]
+set cell_layouts [lmap flavour $layout_flavours { file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }]
 set stream_technology $platform_dir/KLayout/asap7.lyt
 
 # Slow corner for setup, fast corner for hold
@@ -29,11 +31,12 @@ set corner_kind  {slow SS fast FF}
 # Releases as the platform configuration names them
 set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 
-proc cell_libraries {corner} {
+proc cell_libraries {corner {flavour_list {}}} {
     global library_dir flavours corner_kind library_releases
+    if {![llength $flavour_list]} { set flavour_list $flavours }
     set kind [dict get $corner_kind $corner]
     set files {}
-    foreach flavour $flavours {
+    foreach flavour $flavour_list {
         dict for {group release} $library_releases {
             lappend files $library_dir/asap7sc7p5t_${group}_${flavour}VT_${kind}_nldm_$release
         }
