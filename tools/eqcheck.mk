@@ -78,7 +78,7 @@ EQCHECK_LIBRARY_FILES = $(shell tclsh tools/eqcheck_libraries.tcl | tr -d "'" | 
 
 eqcheck-routed: finish
 	$(eval EQCHECK_DIR := $(shell readlink -m $(BUILD))/eqcheck-routed)
-	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK)_routed.v,'budget_wall_s: 1800' 'ignored_cells: [TAPCELL*, FILLER*, DECAP*]')
+	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK)_routed.v,'budget_wall_s: 1800' 'ignored_cells:' '  - TAPCELL*' '  - FILLER*' '  - DECAP*')
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(EQCHECK_LIBRARY_FILES)) --remove-port scan_out \
 	    -o $(EQCHECK_DIR)/inputs/$(BLOCK).ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
 	perl -0pe 's/,\n\s*scan_out\);/);/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \

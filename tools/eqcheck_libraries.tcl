@@ -4,5 +4,5 @@
 
 source flow/txg/setup.tcl
 
-set files [lmap file [concat [cell_libraries slow] $macro_libraries] { file normalize $file }]
+set files [lmap file [concat [cell_libraries slow $layout_flavours] $macro_libraries] { file normalize $file }]
 puts [join [lmap file $files { format '%s' $file }] ,]
