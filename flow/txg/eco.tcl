@@ -3,14 +3,17 @@
 # ==============================================================================
 
 # Setup is repaired at the slow corner and hold at the fast one; the session
-# holds both corners, so each repair sees its own.
+# holds both corners, so each repair sees its own. Sign-off's extraction read
+# run R05 10 ps worse for setup and 7 ps worse for hold than the flow did, and
+# one pin's slew 1.4 ps over its limit, so each repair keeps that in hand.
 set setup_margin 10
-set hold_margin  5
+set hold_margin  12
+set slew_margin  10
 set repair_limit 75
 
 proc repair_block_timing {} {
-    global setup_margin hold_margin repair_limit
-    repair_design
+    global setup_margin hold_margin slew_margin repair_limit
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_limit
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit
 }
