@@ -46,6 +46,20 @@ proc read_constraints {} {
 }
 
 # ------------------------------------------------------------------------------
+# Parasitics of routed wires
+# ------------------------------------------------------------------------------
+
+# The timer sees an extraction only once it is read back as SPEF. Without that,
+# routed paths were timed with no wire load, which read run R06 67 ps better
+# than sign-off did.
+proc extract_routed {rules} {
+    global stage_dir block
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/$block.spef
+    read_spef $stage_dir/$block.spef
+}
+
+# ------------------------------------------------------------------------------
 # Stage database
 # ------------------------------------------------------------------------------
 

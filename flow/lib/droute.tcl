@@ -13,7 +13,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 repair_routed_block $platform_dir/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $platform_dir/rcx_patterns.rules
 report_stage droute
 report_paths
 save_stage def

@@ -21,7 +21,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $platform_dir/rcx_patterns.rules
 report_stage finish
 report_paths
 save_stage

@@ -30,6 +30,13 @@ global_placement -incremental -timing_driven -density $density
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Timing repair once merged rst_n's buffer into the logic behind it, which left
+# the port with no buffer, so the nets between ports and their buffers stay
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -of_objects $net]] == 1} { set_dont_touch $net }
+}
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_cells 0]/[lindex $tie_cells 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_cells 2]/[lindex $tie_cells 3]

@@ -25,7 +25,7 @@ proc repair_block_timing {} {
 # A repair after detailed routing: resize and buffer on extracted parasitics,
 # legalise the moved cells, then reroute only the nets that changed.
 proc repair_routed_block {rules} {
-    extract_parasitics -ext_model_file $rules
+    extract_routed $rules
     if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} { return 0 }
 
     global_route -start_incremental
