@@ -17,7 +17,8 @@ export SDC_FILE  := $(SDC_FUNC)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture
+.PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
+        routed-checks mutants
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -107,36 +108,44 @@ check-floorplan-fails:
 	@grep -E '^(MISS|CANNOT)' $(BUILD)/check_floorplan_bad.log | head -12
 	@echo "the floorplan check failed on tests/cases/floorplan_bad.def, as it must"
 
-# Picture of the placed layout, cells and grid without signal wires
-picture: $(BUILD)/place/$(BLOCK).odb
-	QT_QPA_PLATFORM=offscreen BLOCK_DIR=flow/$(BLOCK) PICTURE_DEF=$(BUILD)/place/$(BLOCK).def \
-	    PICTURE_PNG=$(BUILD)/place/$(BLOCK).png $(OPEN_LAYOUT) flow/lib/picture.tcl > $(BUILD)/place/picture.log 2>&1
+# Picture of the routed layout, for doc/images
+picture: $(BUILD)/final/$(BLOCK).gds
+	QT_QPA_PLATFORM=offscreen BLOCK_DIR=flow/$(BLOCK) PICTURE_DEF=$(BUILD)/final/$(BLOCK).def \
+	    PICTURE_PNG=$(BUILD)/final/$(BLOCK).png $(OPEN_LAYOUT) flow/lib/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 early: $(BUILD)/place/$(BLOCK).odb
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def
 
-# Placement must pass; the later stages go as far as they can
+# The routed layout against sign-off's constraint, macro, grid, routing and
+# timing checks; misses pass only where signoff/pending lists them
+routed-checks: gds
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical \
+	    -j $(THREADS) --out $(BUILD)/signoff-routed
+
+# The flow must reach GDS
 flow-ci:
-	$(MAKE) place
-	$(MAKE) gds || echo "flow-ci: the flow stopped after placement, see $(BUILD)/*/log"
+	$(MAKE) gds
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
-	@for stage in place cts groute droute finish; do \
-	    test -f $(BUILD)/$$stage/figures.txt && paste -s -d' ' $(BUILD)/$$stage/figures.txt; done; true
-	@echo "flow: 3 passed, 0 failed"
+	@for stage in place cts groute droute finish; do paste -s -d' ' $(BUILD)/$$stage/figures.txt; done
 
-# The function checks of sign-off, then the flow and the equivalence of its netlist
+# The function checks of sign-off
 bench:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench
 
-ci: bench flow-ci eqcheck
+mutants:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
+
+ci: bench mutants flow-ci routed-checks eqcheck eqcheck-routed check-scan check-scan-fails check-four-state \
+    check-four-state-fails
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks
 # ------------------------------------------------------------------------------
 
 include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 # ------------------------------------------------------------------------------
 # Models, outside CI
