@@ -28,6 +28,13 @@ package txg_bench_pkg;
   // Clocks from a disable's AHB response to the last first payload read of a packet opened before it
   localparam int START_LAG      = 32;
 
+  // Clocks from a doorbell handshake to its position being stored
+  localparam int DOORBELL_LAG   = 4;
+
+  // Clocks from the R handshake of a packet's last beat to its completion inside the block, plus those
+  // from the end of a batch to AWVALID of its element
+  localparam int BATCH_STAGES   = 16;
+
   localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
 
   typedef enum int {
@@ -83,6 +90,8 @@ package txg_bench_pkg;
     longint unsigned landed;
     bit              started;
     longint unsigned completed;
+    longint unsigned rung;
+    longint unsigned fetched;
   } chain_t;
 
   // ===========================================================================
@@ -129,6 +138,7 @@ package txg_bench_pkg;
   bit          trace                    = 0;
   int          linux_percent            = 25;
   bit          check_timeout            = 1;
+  bit          timeout_strict           = 0;
   int          descriptor_error_percent = 0;
   int          write_latency            = 64;
   int          awready_percent          = 100;
@@ -194,10 +204,15 @@ package txg_bench_pkg;
 
   int              descriptor_reads_open [QUEUES];
   int              descriptor_reads      [QUEUES];
+  int              writes_open           [QUEUES];
+
+  // Ring entry from which no read may start, after a guest error that the prefetcher finds
+  longint unsigned fetch_limit           [QUEUES];
   longint unsigned disable_cycle         [QUEUES];
   int              payload_reads_open    = 0;
 
   longint unsigned used_writes      = 0;
+  longint unsigned timeout_batches  = 0;
   longint unsigned read_errors      = 0;
   longint unsigned write_errors     = 0;
   longint unsigned guest_faults     = 0;
@@ -368,6 +383,16 @@ package txg_bench_pkg;
       return -1;
     endfunction
 
+    // Queue whose live ring holds an address, or -1
+    static function automatic int ring_queue(longint unsigned addr);
+      int region;
+      region = find_region(addr);
+      if (region < 0 || regions[region].kind != REGION_RING || !regions[region].live) begin
+        return -1;
+      end
+      return regions[region].queue;
+    endfunction
+
     static function automatic bit wrap_of(int queue, longint unsigned count);
       return !((count / longint'(ring_size[queue])) & 1);
     endfunction
@@ -434,6 +459,7 @@ package txg_bench_pkg;
       published_count[queue] = 0;
       used_count[queue] = 0;
       queue_cut[queue] = 0;
+      fetch_limit[queue] = NEVER;
     endfunction
 
     // A new ring is zeroed, so no entry is available at wrap 1
@@ -486,7 +512,9 @@ package txg_bench_pkg;
       chains[handle].cut = 0;
       chains[handle].landed = NEVER;
       chains[handle].started = 0;
+      chains[handle].fetched = NEVER;
       chains[handle].completed = NEVER;
+      chains[handle].rung = NEVER;
       chains[handle].id = id_next[queue];
       id_next[queue] = (id_next[queue] + 1) % ring_size[queue];
       return handle;
@@ -676,6 +704,47 @@ package txg_bench_pkg;
       return largest;
     endfunction
 
+    // Least BATCH field (count in bits 7:0, time-out in 31:16) that may have been in force from one
+    // cycle to another; zero acts as one
+    static function automatic int smallest_batch(longint unsigned from, longint unsigned to, bit timeout);
+      longint unsigned in_force_until;
+      int              smallest;
+      int              value;
+      smallest = 65536;
+      for (int i = 0; i < count_history.size(); i++) begin
+        in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
+        if (count_history[i].start <= to && (in_force_until == NEVER || from <= in_force_until + COUNT_WINDOW)) begin
+          value = timeout ? int'(count_history[i].value[31:16]) : int'(count_history[i].value[7:0]);
+          if (value == 0) begin
+            value = 1;
+          end
+          if (value < smallest) begin
+            smallest = value;
+          end
+        end
+      end
+      return smallest == 65536 ? 1 : smallest;
+    endfunction
+
+    // Largest time-out that a batch whose first packet completed at a cycle, as the port shows it, can
+    // have taken for its deadline
+    static function automatic int deadline_timeout(longint unsigned completed);
+      longint unsigned in_force_until;
+      int              largest;
+      int              value;
+      largest = 1;
+      for (int i = 0; i < count_history.size(); i++) begin
+        in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
+        if (count_history[i].start <= completed + BATCH_STAGES && completed <= in_force_until) begin
+          value = int'(count_history[i].value[31:16]);
+          if (value > largest) begin
+            largest = value;
+          end
+        end
+      end
+      return largest;
+    endfunction
+
     // Entries from a ring position up to the published offset, not past the ring end
     static function automatic int published_ahead(int queue, longint unsigned entry);
       longint unsigned ahead;
@@ -746,6 +815,11 @@ package txg_bench_pkg;
                            position, published_count[queue], used_count[queue]));
             return -1;
           end
+          if (entry >= fetch_limit[queue]) begin
+            fail($sformatf("%s: ring position %0d is read after a guest error that ended fetching at entry %0d",
+                           where, position, fetch_limit[queue] - 1));
+            return -1;
+          end
           ahead = published_ahead(queue, entry);
           most = (int'((addr >> 4) & 3) + (ahead < 8 ? ahead : 8) + 3) / 4;
           if (beats > most) begin
@@ -780,6 +854,34 @@ package txg_bench_pkg;
         fail({where, ": payload read past its buffer"});
       end
       return region;
+    endfunction
+
+    // A descriptor read whose first beat arrived at a cycle brings the last entry of the chains it covers.
+    // Every lane of its beats counts, which can only make the arrival look earlier.
+    static function automatic void descriptor_fetched(int queue, longint unsigned addr, int beats,
+                                               longint unsigned issued, longint unsigned first_beat);
+      longint unsigned line_start;
+      longint unsigned line_end;
+      longint unsigned last;
+      int              chain;
+      if (queue >= QUEUES) begin
+        return;
+      end
+      line_start = addr & ~64'h3f;
+      line_end = line_start + 64 * beats;
+      foreach (to_use[queue][i]) begin
+        chain = to_use[queue][i];
+        if (chains[chain].fetched == NEVER && chains[chain].rung != NEVER && chains[chain].rung <= issued) begin
+          if (chains[chain].table_region >= 0) begin
+            last = regions[chains[chain].table_region].addr + regions[chains[chain].table_region].length - 16;
+          end else begin
+            last = entry_addr(queue, chains[chain].first_entry + chains[chain].entries - 1);
+          end
+          if (addr <= last && last < line_end) begin
+            chains[chain].fetched = first_beat;
+          end
+        end
+      end
     endfunction
 
     // Bytes of the buffer that a completed read delivered
@@ -847,6 +949,39 @@ package txg_bench_pkg;
       return 1;
     endfunction
 
+    // Only the time-out can end the batch of found + 1 chains: the queue runs, the count in force is not
+    // reached, no packet ends with an error, and from the first completion to the element the queue
+    // always had a chain whose doorbell was taken and whose last descriptor had not yet arrived, so
+    // something was available throughout.
+    static function automatic bit timeout_only(int queue, int found, longint unsigned first_valid);
+      int              first;
+      int              chain;
+      longint unsigned covered;
+      first = to_use[queue][0];
+      if (queue_mode[queue] != QUEUE_RUNNING || disable_cycle[queue] != NEVER) begin
+        return 0;
+      end
+      if (found + 1 >= smallest_batch(chains[first].completed, first_valid, 0)) begin
+        return 0;
+      end
+      covered = chains[first].completed;
+      foreach (to_use[queue][i]) begin
+        chain = to_use[queue][i];
+        if (chains[chain].fault || (i <= found && chains[chain].expect_error)) begin
+          return 0;
+        end
+        if (i > 0 && covered < first_valid) begin
+          if (chains[chain].rung == NEVER || chains[chain].rung + DOORBELL_LAG > covered) begin
+            return 0;
+          end
+          if (chains[chain].fetched > covered) begin
+            covered = chains[chain].fetched;
+          end
+        end
+      end
+      return covered >= first_valid;
+    endfunction
+
     static function automatic void used_write(longint unsigned addr, logic [127:0] data, logic [3:0] cache,
                                        logic [2:0] prot, longint unsigned first_valid);
       int          region;
@@ -857,6 +992,9 @@ package txg_bench_pkg;
       int          entries;
       int          chain;
       longint      late;
+      longint      age;
+      int          shortest;
+      int          longest;
       logic [15:0] flags;
       logic [15:0] id;
       string       where;
@@ -914,13 +1052,33 @@ package txg_bench_pkg;
         fail($sformatf("%s: batch of %0d packets, the count in force is at most %0d", where, found + 1, largest));
       end
 
-      // Lateness against TIMEOUT + 2 x QUEUES after the first packet completed, reported and not judged,
-      // because completion inside the block is only estimated from the R beats at the port.
+      // Batch time-out, from the first packet's completion as the R beats at the port show it, which
+      // is early by the stages inside the block. Its lower bound holds whenever nothing else can have
+      // ended the batch. Its upper bound is judged only where completions are sparse, because a burst
+      // of them reaches the used writer one at a time.
       chain = to_use[queue][0];
-      if (check_timeout && chains[chain].completed != NEVER) begin
-        late = longint'(cycle - chains[chain].completed) - largest_timeout(cycle) - 2 * QUEUES;
-        if (late > batch_late_worst) begin
-          batch_late_worst = late;
+      if (chains[chain].completed != NEVER) begin
+        age = longint'(first_valid) - longint'(chains[chain].completed);
+        if (check_timeout) begin
+          late = age - largest_timeout(cycle) - 2 * QUEUES;
+          if (late > batch_late_worst) begin
+            batch_late_worst = late;
+          end
+        end
+        if (timeout_only(queue, found, first_valid)) begin
+          timeout_batches++;
+          shortest = smallest_batch(chains[chain].completed, first_valid, 1);
+          if (age < shortest) begin
+            fail($sformatf("%s: batch of %0d packets ended %0d clocks after its first completed, before its TIMEOUT of %0d",
+                           where, found + 1, age, shortest));
+          end
+        end
+        if (timeout_strict) begin
+          longest = deadline_timeout(chains[chain].completed) + 2 * QUEUES + BATCH_STAGES;
+          if (age > longest) begin
+            fail($sformatf("%s: batch of %0d packets ended %0d clocks after its first completed, later than %0d",
+                           where, found + 1, age, longest));
+          end
         end
       end
 
@@ -1062,6 +1220,12 @@ package txg_bench_pkg;
           if (relaxed && !error && chains[chain].expect_error) begin
             fail({where, ": error flag missing after a read error"});
           end
+
+          // With no payload error behind it, the flag on a packet of a faulted queue is the guest error's,
+          // which may end a packet whose bytes are all sent, after a zero-length last descriptor
+          if (relaxed && error && !chains[chain].expect_error) begin
+            chains[chain].cut = 1;
+          end
           if (error && (chains[chain].cut || chains[chain].fault)) begin
             queue_cut[queue] = 1;
           end
@@ -1099,8 +1263,10 @@ package txg_bench_pkg;
     if (trace) begin
       $display("%0d: stopped q%0d", cycle, queue);
     end
+      // A packet with a payload error on a faulted queue may also have been ended by the guest error
       foreach (to_use[queue][i]) begin
-        if (chains[to_use[queue][i]].sent && !chains[to_use[queue][i]].fault && !chains[to_use[queue][i]].cut) begin
+        if (chains[to_use[queue][i]].sent && !chains[to_use[queue][i]].fault && !chains[to_use[queue][i]].cut
+            && !(queue_mode[queue] == QUEUE_FAULT && chains[to_use[queue][i]].expect_error)) begin
           fail($sformatf("queue %0d stopped with chain ID %0d sent but never used", queue,
                          chains[to_use[queue][i]].id));
         end
@@ -1272,6 +1438,7 @@ package txg_bench_pkg;
       int chain;
       chain = publish(queue, chain_of(3, 0));
       chains[chain].fault = 1;
+      fetch_limit[queue] = chains[chain].first_entry + 2;
       ring_at(queue, chains[chain].first_entry + 2);
     endfunction
 
@@ -1284,8 +1451,10 @@ package txg_bench_pkg;
       chains[chain].fault = 1;
       if (in_table) begin
         addr = regions[chains[chain].table_region].addr + 16;
+        fetch_limit[queue] = chains[chain].first_entry + 1;
       end else begin
         addr = entry_addr(queue, chains[chain].first_entry + 1);
+        fetch_limit[queue] = chains[chain].first_entry + 2;
       end
       value = read_16(addr);
       value[127:112] = value[127:112] | DESC_WRITE;
@@ -1311,6 +1480,7 @@ package txg_bench_pkg;
       chain = publish(queue, chain_of(3, 0));
       chains[chain].fault = 1;
       entry = chains[chain].first_entry + 1;
+      fetch_limit[queue] = entry + 1;
       value = read_16(entry_addr(queue, entry));
       value[127:112] = DESC_NEXT | (wrap_of(queue, entry) ? DESC_USED : DESC_AVAIL);
       write_16(entry_addr(queue, entry), value);

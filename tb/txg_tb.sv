@@ -24,6 +24,9 @@ module txg_tb;
   // issue decision), txg Specification, section 13.3
   localparam int  WRITE_SIDE_STAGES        = 7;
 
+  // Output FIFO depth in beats, txg Specification, section 1.1
+  localparam int  OUTPUT_FIFO_BEATS        = 8;
+
   localparam int  THROUGHPUT_LATENCY_MIN   = 256;
   localparam int  THROUGHPUT_LATENCY_MAX   = 319;
   localparam int  THROUGHPUT_WRITE_LATENCY = 64;
@@ -353,6 +356,12 @@ module txg_tb;
         queue = int'(doorbell_current.value[15:0]);
         if (queue < QUEUES && doorbell_current.generation == ring_generation[queue]) begin
           published_count[queue] = doorbell_current.count;
+          foreach (to_use[queue][i]) begin
+            if (chains[to_use[queue][i]].rung == NEVER
+                && chains[to_use[queue][i]].first_entry + chains[to_use[queue][i]].entries <= doorbell_current.count) begin
+              chains[to_use[queue][i]].rung = cycle;
+            end
+          end
         end
       end
       if (!busy) begin
@@ -380,23 +389,26 @@ module txg_tb;
   // Resets
   // ===========================================================================
 
+  // A reset changes 1 ps after the edge before the first one that is to sample it, as a flop would
+  // drive it. Changed at that edge itself, it races the design's own sampling in a netlist simulation.
   task automatic core_reset(int clocks);
+    rst_n <= #1ps 0;
     @(posedge clk);
-    rst_n <= 0;
     core_epoch++;
     stop_traffic();
     @(posedge clk);
     bench::forget_queues();
     bench::history_reset();
-    repeat (clocks - 1) @(posedge clk);
-    rst_n <= 1;
+    repeat (clocks - 2) @(posedge clk);
+    rst_n <= #1ps 1;
+    @(posedge clk);
   endtask
 
   task automatic fabric_reset(int clocks);
-    @(posedge hclk);
-    hresetn <= 0;
+    hresetn <= #1ps 0;
     repeat (clocks) @(posedge hclk);
-    hresetn <= 1;
+    hresetn <= #1ps 1;
+    @(posedge hclk);
   endtask
 
   // Both resets at their own minimum, from the same moment
@@ -523,6 +535,10 @@ module txg_tb;
     if (value[2] != guest_error) begin
       bench::fail($sformatf("queue %0d GUEST_ERROR is %0d, expected %0d", queue, value[2], guest_error));
     end
+    if (writes_open[queue] > 0) begin
+      bench::fail($sformatf("queue %0d STOPPED with %0d used element writes still waiting for their B response",
+                            queue, writes_open[queue]));
+    end
     waited = 0;
     while (waited < 4000 && (bench::used_unsent(queue) || (stream_open && stream_queue == queue))) begin
       @(posedge clk);
@@ -539,14 +555,14 @@ module txg_tb;
   endtask
 
   // A stopped queue gets a new ring; the published position is set back to the fresh one first
-  task automatic restart_queue(int queue, int size);
+  task automatic restart_queue(int queue, int size, int offset = -1);
     int waited;
     waited = 0;
     while (doorbell_waiting(queue) && waited < 1000) begin
       @(posedge clk);
       waited++;
     end
-    program_queue(queue, size, 4096, 16 * $urandom_range(0, 255));
+    program_queue(queue, size, 4096, offset < 0 ? 16 * $urandom_range(0, 255) : offset);
     bench::ring(queue);
     enable_queue(queue);
   endtask
@@ -616,6 +632,10 @@ module txg_tb;
   // Queues hit by a descriptor read error stop with GUEST_ERROR and start again on a new ring
   bit recovery_on = 0;
 
+  // +strict_batches judges the upper bound of the batch time-out in every batch, bursts of completions
+  // included, and not only in the run that keeps completions apart
+  bit strict_batches = 0;
+
   task automatic recovery(int size);
     int epoch;
     epoch = core_epoch;
@@ -646,6 +666,32 @@ module txg_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // Ends a stall of the stream that had a backlog behind it. The output FIFO is full by then, so its
+  // beats must leave back to back once TREADY stays high.
+  task automatic release_stream();
+    int burst;
+    int waited;
+    if (!m_axis_tvalid) begin
+      bench::fail("stream idle at the end of a stall with packets waiting");
+    end
+    tready_stall = 0;
+    tready_percent = 100;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(m_axis_tvalid && m_axis_tready) && waited < 100);
+    burst = 0;
+    while (m_axis_tvalid && m_axis_tready && burst < OUTPUT_FIFO_BEATS) begin
+      burst++;
+      @(posedge clk);
+    end
+    if (burst < OUTPUT_FIFO_BEATS) begin
+      bench::fail($sformatf("%0d beats back to back after a stall, the output FIFO holds %0d", burst,
+                            OUTPUT_FIFO_BEATS));
+    end
+  endtask
+
   task automatic clear_errors(logic [31:0] expected, logic [31:0] mask);
     reg_expect(REG_ERROR, expected, mask);
     reg_write(REG_ERROR, 32'hf);
@@ -663,10 +709,10 @@ module txg_tb;
     hresetn = 0;
     repeat (4 * CORE_RESET_CLOCKS) @(posedge clk);
     repeat (2 * FABRIC_RESET_CLOCKS) @(posedge hclk);
+    hresetn <= #1ps 1;
     @(posedge hclk);
-    hresetn <= 1;
+    rst_n <= #1ps 1;
     @(posedge clk);
-    rst_n <= 1;
     repeat (4) @(posedge clk);
   endtask
 
@@ -817,12 +863,13 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_latency();
-    layout_t layout;
-    int      latency;
-    int      worst;
-    int      packets;
-    real     clocks;
-    real     bound;
+    layout_t         layout;
+    int              latency;
+    int              worst;
+    int              packets;
+    real             clocks;
+    real             bound;
+    longint unsigned batches;
 
     read_latency_min = 24;
     read_latency_max = 24;
@@ -865,6 +912,20 @@ module txg_tb;
       bench::fail($sformatf("one queue sends a packet every %0.2f clocks, its bound is %0.2f", clocks, bound));
     end
     wait_quiet(20000);
+
+    // Batches that only their time-out ends, on packets that complete one at a time
+    read_latency_min = 40;
+    read_latency_max = 40;
+    reg_write(REG_BATCH, 32'h00b5_00ff);
+    batches = timeout_batches;
+    timeout_strict = 1;
+    traffic(1, 24, PROFILE_SMALL, 30);
+    wait_quiet(20000);
+    timeout_strict = strict_batches;
+    if (timeout_batches - batches < 2) begin
+      bench::fail($sformatf("%0d batches ended by their time-out, at least 2 expected", timeout_batches - batches));
+    end
+    reg_write(REG_BATCH, BATCH_RESET);
   endtask
 
   // ===========================================================================
@@ -921,19 +982,35 @@ module txg_tb;
     wait_stopped(6, 1);
     wait_stopped(7, 1);
     reg_expect(REG_ERROR, 32'h1 << ERROR_GUEST, 32'h1 << ERROR_GUEST);
-    restart_queue(6, 64);
+
+    // GUEST_ERROR of a stopped queue is cleared by its own enable only
     restart_queue(7, 64);
+    reg_expect(control(6), 32'h6, '1);
+    restart_queue(6, 64);
     traffic(6, 4, PROFILE_MIXED, 0);
     traffic(7, 4, PROFILE_MIXED, 0);
     wait_quiet(40000);
     clear_errors(32'h1 << ERROR_GUEST, 32'hf);
 
-    // WRITE on a ring entry, WRITE in a table, and a packet shorter than its header
-    bench::publish_write_flag(6, 0);
+    // WRITE in a table, and WRITE on a ring entry in each lane of a beat, each with a chain behind it
+    // that is never fetched
     bench::publish_write_flag(7, 1);
-    wait_stopped(6, 1);
+    void'(bench::publish(7, bench::chain_of(2, 0)));
+    bench::ring(7);
+    disable_queue(6);
+    for (int lane = 0; lane < 4; lane++) begin
+      // The second entry of a ring that starts at lane (lane + 3) mod 4 lies in this lane
+      restart_queue(6, 64, 16 * ((lane + 3) % 4) + 64 * $urandom_range(0, 63));
+      bench::publish_write_flag(6, 0);
+      void'(bench::publish(6, bench::chain_of(2, 0)));
+      bench::ring(6);
+      wait_stopped(6, 1);
+    end
     wait_stopped(7, 1);
     restart_queue(6, 64);
+    reg_expect(control(7), 32'h6, '1);
+
+    // A packet shorter than its header
     bench::publish_short(6);
     wait_stopped(6, 1);
     restart_queue(6, 64);
@@ -974,7 +1051,7 @@ module txg_tb;
     void'(bench::publish(3, layout));
     bench::ring(3);
     repeat (600) @(posedge clk);
-    tready_stall = 0;
+    release_stream();
     wait_quiet(60000);
   endtask
 
@@ -983,7 +1060,9 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_fragments();
-    int packets;
+    int              packets;
+    longint unsigned started;
+    int              quiet;
     packets = plusarg("packets", 40);
     read_latency_min = 24;
     read_latency_max = 24;
@@ -998,6 +1077,38 @@ module txg_tb;
       traffic(q, packets, PROFILE_FRAGMENTS, 0);
     end
     wait_quiet(40000);
+
+    // Read errors on pieces that land whole while the stream is stalled, long before they are read out
+    payload_error_percent = 10;
+    tready_stall = 1;
+    for (int q = 0; q < 4; q++) begin
+      traffic(q, packets / 4, PROFILE_FRAGMENTS, 0);
+    end
+    repeat (800) @(posedge clk);
+    tready_stall = 0;
+    payload_error_percent = 0;
+    wait_quiet(20000);
+
+    // A read error on every tag, one piece a packet, each landing long before it is read out. A stall
+    // lasts until no payload read has been open for 100 clocks, when the buffer or the packet records
+    // are full, so it takes about half the tags, and three of them take the tags around.
+    payload_error_percent = 100;
+    for (int round = 0; round < 3; round++) begin
+      tready_stall = 1;
+      for (int q = 0; q < 4; q++) begin
+        traffic(q, 30, PROFILE_SMALL, 0);
+      end
+      started = cycle;
+      quiet = 0;
+      while (quiet < 100 && cycle < started + 8000) begin
+        @(posedge clk);
+        quiet = payload_reads_open == 0 ? quiet + 1 : 0;
+      end
+      tready_stall = 0;
+      wait_quiet(20000);
+    end
+    payload_error_percent = 0;
+    clear_errors(32'h1 << ERROR_AXI_READ, 32'h1 << ERROR_AXI_READ);
   endtask
 
   // ===========================================================================
@@ -1009,6 +1120,9 @@ module txg_tb;
     logic [127:0] head;
     int           chain;
     layout_t      layout;
+    int           late_chain [QUEUES];
+    logic [127:0] late_head  [QUEUES];
+    int           late_reads [QUEUES];
 
     read_latency_min = 20;
     read_latency_max = 60;
@@ -1053,7 +1167,7 @@ module txg_tb;
     end
     while (!(used_count[2] == 16)) @(posedge clk);
     for (int i = 0; i < 8; i++) begin
-      void'(bench::publish(2, bench::chain_of($urandom_range(1, 4), 0)));
+      void'(bench::publish(2, bench::chain_of($urandom_range(1, 3), 0)));
     end
     bench::ring(2);
 
@@ -1082,6 +1196,31 @@ module txg_tb;
     end
     bench::write_16(bench::entry_addr(6, chains[chain].first_entry), head);
     wait_quiet(60000);
+
+    // Every queue backs off from an unavailable head, at a short latency that would show each retry
+    read_latency_min = 8;
+    read_latency_max = 8;
+    start_queue(7, 16);
+    for (int q = 0; q < QUEUES; q++) begin
+      late_chain[q] = bench::new_chain(q);
+      bench::add_buffer(late_chain[q], $urandom_range(12, 200), 4096, bench::random_offset());
+      late_head[q] = bench::write_direct(late_chain[q], 1);
+      bench::commit_chain(late_chain[q]);
+      bench::ring(q);
+    end
+    while (doorbells.size() > 0 || db_valid) @(posedge clk);
+    for (int q = 0; q < QUEUES; q++) begin
+      late_reads[q] = descriptor_reads[q];
+    end
+    repeat (300) @(posedge clk);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (descriptor_reads[q] - late_reads[q] > 300 / 64 + 1) begin
+        bench::fail($sformatf("queue %0d read an unavailable head %0d times in 300 clocks, with a back-off of 64", q,
+                              descriptor_reads[q] - late_reads[q]));
+      end
+      bench::write_16(bench::entry_addr(q, chains[late_chain[q]].first_entry), late_head[q]);
+    end
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
@@ -1137,14 +1276,18 @@ module txg_tb;
     bench::ring(1);
     wait_quiet(20000);
 
-    // A doorbell rung while the queue is stopped is acted on at enable
+    // A doorbell rung while the queue is stopped is acted on at enable, and another queue's enable
+    // leaves it stored
     program_queue(2, 32, 4096, 16 * $urandom_range(0, 255));
     queue_mode[2] = QUEUE_RUNNING;
     for (int i = 0; i < 5; i++) begin
       void'(bench::publish(2, bench::chain_of($urandom_range(1, 3), 0)));
     end
     bench::ring(2);
+    disable_queue(1);
+    restart_queue(1, 32);
     repeat (100) @(posedge clk);
+    reg_expect(control(2), 32'h2, '1);
     reg_write(control(2), 32'h1);
     wait_quiet(20000);
 
@@ -1216,10 +1359,11 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_config();
-    logic [31:0] value;
-    logic [31:0] attributes;
-    logic [31:0] batch;
-    int          rounds;
+    logic [31:0]     value;
+    logic [31:0]     attributes;
+    logic [31:0]     batch;
+    int              rounds;
+    longint unsigned started;
 
     read_latency_min = 16;
     read_latency_max = 48;
@@ -1253,6 +1397,22 @@ module txg_tb;
     reg_write(REG_BATCH, 32'h0100_0001);
     for (int q = 0; q < 4; q++) begin
       traffic(q, 15, PROFILE_MIXED, 0);
+    end
+    wait_quiet(40000);
+
+    // Drains whose last writes are answered among those of other queues, on each queue in turn. Small
+    // packets keep most of the 16 writes that can be outstanding in use.
+    for (int q = 0; q < 4; q++) begin
+      traffic(q, 100, PROFILE_SMALL, 0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      started = cycle;
+      while (!(writes_open[i % 4] > 0 && writes_open[0] + writes_open[1] + writes_open[2] + writes_open[3]
+               >= writes_open[i % 4] + 8) && cycle < started + 2000) begin
+        @(posedge clk);
+      end
+      disable_queue(i % 4);
+      restart_queue(i % 4, 64);
     end
     wait_quiet(40000);
     write_latency = 64;
@@ -1621,6 +1781,8 @@ module txg_tb;
       test = "workload";
     end
     trace = $test$plusargs("trace");
+    strict_batches = $test$plusargs("strict_batches");
+    timeout_strict = strict_batches;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -1643,6 +1805,9 @@ module txg_tb;
     endcase
     $display("  %0d packets, %0d stream beats, %0d used elements in %0d clocks", stream_packets, stream_beats,
              used_writes, cycle);
+    if (timeout_batches > 0) begin
+      $display("  %0d batches judged against their time-out", timeout_batches);
+    end
     if (batch_late_worst > -1000000) begin
       $display("  latest batch element %0d clocks past TIMEOUT + 2 x QUEUES from its first completion", batch_late_worst);
     end

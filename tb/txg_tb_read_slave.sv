@@ -32,6 +32,8 @@ module txg_tb_read_slave
     longint unsigned order;
     bit              error;
     int              region;
+    longint unsigned issued;
+    longint unsigned first_beat;
   } burst_t;
 
   // Bursts per ID, answered in order within an ID and interleaved across IDs
@@ -136,6 +138,8 @@ module txg_tb_read_slave
         burst.sent = 0;
         burst.due = cycle + longint'($urandom_range(read_latency_min, read_latency_max));
         burst.order = order_next++;
+        burst.issued = cycle;
+        burst.first_beat = NEVER;
         burst.region = bench::read_request(int'(arid), araddr, int'(arlen), arcache, arprot, ar_since);
         burst.error = 0;
         if (burst.region >= 0) begin
@@ -179,12 +183,16 @@ module txg_tb_read_slave
       busy = rvalid;
       if (rvalid && rready) begin
         busy = 0;
+        if (bursts[beat_id][0].sent == 0) begin
+          bursts[beat_id][0].first_beat = cycle;
+        end
         bursts[beat_id][0].sent++;
         if (bursts[beat_id][0].sent == bursts[beat_id][0].beats) begin
           burst = bursts[beat_id].pop_front();
           waiting--;
           if (beat_id < DESCRIPTOR_IDS) begin
             if (beat_id < txg_pkg::QUEUES) descriptor_reads_open[beat_id]--;
+            bench::descriptor_fetched(beat_id, burst.addr, burst.beats, burst.issued, burst.first_beat);
           end else begin
             payload_reads_open--;
           end

@@ -38,6 +38,7 @@ module txg_tb_write_slave
   address_t        addresses[$];
   logic [127:0]    data[$];
   response_t       responses[$];
+  int              aw_queues[$];
   int              open_addresses = 0;
   int              open_data      = 0;
   bit              aw_waiting     = 0;
@@ -55,6 +56,10 @@ module txg_tb_write_slave
     addresses.delete();
     data.delete();
     responses.delete();
+    aw_queues.delete();
+    for (int q = 0; q < txg_pkg::QUEUES; q++) begin
+      writes_open[q] = 0;
+    end
     open_addresses = 0;
     open_data = 0;
     aw_waiting = 0;
@@ -64,6 +69,7 @@ module txg_tb_write_slave
     address_t  address;
     response_t response;
     bit        busy;
+    int        queue;
 
     if (!rst_n) begin
       drop_all();
@@ -93,6 +99,11 @@ module txg_tb_write_slave
         address.prot = awprot;
         address.since = aw_since;
         addresses.push_back(address);
+        queue = bench::ring_queue(awaddr);
+        aw_queues.push_back(queue);
+        if (queue >= 0) begin
+          writes_open[queue]++;
+        end
         open_addresses++;
         if (open_addresses > MAX_WRITES) begin
           bench::fail($sformatf("%0d writes outstanding, at most %0d allowed", open_addresses, MAX_WRITES));
@@ -126,6 +137,10 @@ module txg_tb_write_slave
       if (bvalid && bready) begin
         busy = 0;
         void'(responses.pop_front());
+        queue = aw_queues.pop_front();
+        if (queue >= 0) begin
+          writes_open[queue]--;
+        end
         open_addresses--;
         open_data--;
       end
