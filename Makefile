@@ -4,6 +4,11 @@
 
 include tools/tools.mk
 
+define newline
+
+
+endef
+
 BLOCK     := txg
 BUILD     ?= build/$(BLOCK)
 THREADS   := 4
@@ -18,7 +23,7 @@ export SDC_FILE  := $(SDC_FUNC)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
-        routed-checks mutants
+        routed-checks mutants handoff
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -78,6 +83,22 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/finish/$(BLOCK).odb flow/lib/stream.py
 	    -rd cell_layouts="$$(sed -n 2p $(BUILD)/final/stream_inputs.txt)" \
 	    -rd technology_file="$$(sed -n 3p $(BUILD)/final/stream_inputs.txt)" \
 	    -r flow/lib/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
+
+# Views for the tile: timing models at each corner, an SDC for each mode, the
+# abstract, the macro map, and the final netlist, parasitics and layout
+HANDOFF := $(BUILD)/handoff
+handoff_view = VIEW=$(1) $(2) HANDOFF_DIR=$(HANDOFF) STAGE_DIR=$(HANDOFF)/work PREVIOUS=$(BUILD)/finish/$(BLOCK).odb \
+               SPEF=$(BUILD)/finish/$(BLOCK).spef $(LAYOUT) flow/lib/handoff.tcl > $(HANDOFF)/work/$(1)$(3).log 2>&1 \
+               || { tail -20 $(HANDOFF)/work/$(1)$(3).log; exit 1; }
+
+handoff: $(BUILD)/final/$(BLOCK).gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
+	$(foreach corner,slow typical fast,$(call handoff_view,model,CORNER=$(corner),_$(corner))$(newline))
+	$(foreach mode,func shift,$(call handoff_view,sdc,MODE=$(mode),_$(mode))$(newline))
+	$(call handoff_view,lef)
+	$(call handoff_view,map)
+	cp $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).v $(BUILD)/final/$(BLOCK).def $(BUILD)/finish/$(BLOCK).spef $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 synth:     $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb

@@ -26,7 +26,7 @@ set stream_technology $platform_dir/KLayout/asap7.lyt
 
 # Slow corner for setup, fast corner for hold
 set corners      {slow fast}
-set corner_kind  {slow SS fast FF}
+set corner_kind  {slow SS typical TT fast FF}
 
 # Releases as the platform configuration names them
 set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
