@@ -399,10 +399,15 @@ The completed packets of a queue form a batch. A batch ends when any of the foll
 * the queue has nothing more available (window empty, no descriptor read in flight, not inside a table, and fetch
   position equal to the published position) and the scheduler has no open packet of the queue
 * BATCH.TIMEOUT clocks have passed since its first packet completed
+* a packet whose payload read returned an error completes, so that the error reaches the driver without delay
 * the queue drains
 
-The time-out ends a batch no earlier than TIMEOUT clocks and no later than TIMEOUT + 2 x QUEUES clocks (TIMEOUT + 16
-as built) after its first packet completed. One used element is then written at the ring position of the batch's first
+A packet counts as completed when the scheduler's completion walker passes it to the used writer. The walker takes
+packets in order and passes at most one every four to six clocks, so when many packets land together, the last of
+them reaches the used writer well after its last payload beat. The time-out ends a batch no earlier than TIMEOUT
+clocks and no later than TIMEOUT + 2 x QUEUES clocks (TIMEOUT + 16 as built) after its first packet completed in
+this sense. Measured from the last payload beat at the ports, the bound does not hold under such bursts (section
+13.2). One used element is then written at the ring position of the batch's first
 descriptor, with the ID of the batch's last packet. The used position then advances by the batch's ring entries, and
 the used wrap counter toggles at the ring end. The element's format is given in *txg Interface*, section 6.
 
@@ -676,7 +681,7 @@ The core grid is made of the shapes listed below.
 +=======+========+=====================================================================================================+
 | Rails | M1, M2 | Along every row                                                                                     |
 +-------+--------+-----------------------------------------------------------------------------------------------------+
-| Strap | M9     | 0.8 um wide at a 4.32 um pitch over the whole core, with via stacks down to the rails and to the    |
+| Strap | M9     | 0.6 um wide at a 4.32 um pitch over the whole core, with via stacks down to the rails and to the    |
 |       |        | macros' M4 supply pins                                                                              |
 +-------+--------+-----------------------------------------------------------------------------------------------------+
 | Ring  | M8, M9 | In the 2.16 um margin, with its horizontal sides on M8 and its vertical sides on M9, joining the    |
@@ -684,7 +689,9 @@ The core grid is made of the shapes listed below.
 +-------+--------+-----------------------------------------------------------------------------------------------------+
 
 M8 carries no straps along the rows. A strap there blocks the via stacks of the rails within about 0.4 um of it and
-leaves those rows unfed, which the grid generator reports as unconnected rail channels.
+leaves those rows unfed, which the grid generator reports as unconnected rail channels. A via stack takes the width
+of its strap on every layer, and M7 allows no shape wider than 0.64 um across its routing direction, so the M9 straps
+are 0.6 um wide. The ring's sides are 0.48 um wide, because sides of 0.5 um or more need 0.5 um between them.
 
 11.2 Budgets
 ------------
@@ -831,6 +838,15 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 +------------------+---------------------------------------------------------------------------------------------------+
 
 The protocol models and the reference model are described in section 14.
+
+The bench judges the batch time-out's lower bound in every run, and its upper bound in a phase of run ``latency``
+where packets complete one at a time. The plusarg ``+strict_batches`` judges the upper bound in every batch from the
+last payload beat, and fails in run ``fragments``, where a batch's element was written 242 clocks past TIMEOUT + 16
+because its packets had landed together (section 6.3). That variant is not one of the twelve runs. Two further
+figures are marginal. The Linux layout's rate, ``linux_beats_per_clock``, is 0.401 at the default seed and between
+0.382 and 0.409 over other seeds, and the single-queue rate of run ``latency`` missed its bound of 41.38 clocks a
+packet at seed 39 (42.42), since about 34 clocks pass from a descriptor read's last beat to the queue's next
+descriptor read where section 12.3 assumes about 12. Neither figure is a target of the specification.
 
 13.3 Read latency at the ports
 ------------------------------

@@ -16,7 +16,7 @@ proc read_platform {} {
     global corners tech_lef cell_lefs macro_lefs macro_libraries dont_use platform_dir layout_flavours
 
     define_corners {*}$corners
-    read_lef $tech_lef
+    read_lef [router_tech_lef $tech_lef]
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
     # The macros have one view, so it serves at both corners
@@ -30,6 +30,23 @@ proc read_platform {} {
     source $platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# The kit's rule deck wants 23 nm between the corners of two V1 cuts that end
+# M2 lines, where the LEF allows 18 nm; the router left about 700 such pairs.
+# The layout stages read a copy of the LEF, written into the stage's folder,
+# that spaces every V1 by 23 nm.
+proc router_tech_lef {kit_lef} {
+    set file [open $kit_lef]
+    set text [read $file]
+    close $file
+    set pattern {(LAYER V1\s+TYPE CUT ;\s+SPACING )0\.018( ;)}
+    if {![regsub $pattern $text {\10.023\2} text]} { error "no V1 spacing of 0.018 in $kit_lef" }
+    set copy [file join $::stage_dir [file tail $kit_lef]]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
 }
 
 # ------------------------------------------------------------------------------

@@ -12,11 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Signals keep M1 to M7, so the straps stand on M9 with via stacks down to the
 # rails. At an M9 pitch of 8.64 um the placed block dropped 2.3% on VDD, and
-# 4.32 um took it to 0.9%.
+# 4.32 um took it to 0.9%. The stacks take the strap's width on every layer,
+# and M7 allows no shape wider than 0.64 um across its direction.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.32 -offset 2.16 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 0.6 -pitch 4.32 -offset 2.16 -extend_to_core_ring
 
 # M8 runs along the rows, and a strap there blocks the stacks of the rails
 # within about 0.4 um of it, which leaves whole rows unfed. M8 therefore carries
