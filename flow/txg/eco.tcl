@@ -6,7 +6,7 @@
 # holds both corners, so each repair sees its own. Sign-off's extraction read
 # run R05 10 ps worse for setup and 7 ps worse for hold than the flow did, and
 # one pin's slew 1.4 ps over its limit, so each repair keeps that in hand.
-set setup_margin 10
+set setup_margin 20
 set hold_margin  12
 set slew_margin  10
 set repair_limit 75
