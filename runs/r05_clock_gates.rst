@@ -39,7 +39,8 @@ The tree then reached every register within 360.5 to 374.1 ps with 13.6 ps of sk
 
 The table below compares the two trees and the routed result. Slacks are the flow's own at the slow corner,
 except the last column, which is the sign-off timing check (``signoff run --only slack,electrical``) on the final
-layout with its own extraction.
+layout with its own extraction. The routed column was later found to carry no wire load (*R06 to R08, SLVT repair
+and routed timing*, section 1).
 
 +-------------------------+--------------+--------------+-----------+-----------+
 | Figure                  | Tree, shared | Tree, own    | Routed    | Sign-off  |

@@ -20,10 +20,26 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 |     |                        |           |         |            |         |          |           | to      |         |
 |     |                        |           |         |            |         |          |           | 161,159 |         |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
-| R03 | 8 queues, af1e39f      | GDS       | -111.1  | -92,583    | 7.5     | none     | 0         | 149,458 | 22,320  |
+| R03 | 8 queues, af1e39f      | GDS       | -111.1 *| -92,583 *  | 7.5     | none     | 0         | 149,458 | 22,320  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
-| R04 | 8 queues, 2f42623      | GDS       | -16.8   | -1,750     | 5.5     | none     | 0         | 151,432 | 22,444  |
+| R04 | 8 queues, 2f42623      | GDS       | -16.8 * | -1,750 *   | 5.5     | none     | 0         | 151,432 | 22,444  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R05 | clock gates, 4be54b1   | GDS       | -36.3 * | -2,810 *   | 3.6     | none     | 4         | 116,684 |         |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R06 | SLVT repair, ea0c63b   | GDS       | +3.7 *  | 0 *        | 8.3     | none     | 0         | 113,755 | 20,543  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R07 | repair margins         | GDS       | +14.2 * | 0 *        | 12.0    | none     | 0         | 116,030 | 20,727  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R08 | routed SPEF, 99f0cd8   | GDS       | +11.9   | 0          | 13.9    | none     | 0         | 119,017 | 20,957  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R09 | M9 0.6 um, V1 23 nm    | GDS       | +2.6    | 0          | 12.6    | none     | 0         | 117,489 | 20,854  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R10 | setup margin 20 ps     | GDS       | +3.3    | 0          | 12.1    | none     | 0         | 117,521 | 20,886  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
+Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed
+timing*); sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800 gcell
+edges above the 25% adjusted capacity, all with free tracks. The full sign-off runs are in *Sign-off runs*.
+
 Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout at 8 queues*, *R04, root gate enables*,
-each in this folder.
+*R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing*, each in this folder.
