@@ -26,9 +26,11 @@ add_pdn_stripe -grid core -layer M9 -width 0.6 -pitch 4.32 -offset 2.16 -extend_
 # 0.5 um between them over their length, so they stay just under that width.
 add_pdn_ring -grid core -layers {M8 M9} -widths {0.48 0.48} -spacings {0.2 0.2} -core_offsets {0.6 0.6}
 
-# The cut pitch keeps the stacked vias apart as the deck wants
+# The cut pitch keeps the stacked vias apart as the deck wants. At 0.114 um,
+# five cuts under a strap made M5 pads 480 nm wide, an even multiple of the
+# layer's 24 nm width, which the deck forbids; 0.116 um gives no such pad.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.116
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
@@ -37,6 +39,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macro supply pins run across the macro on M4, under the M9 straps
 define_pdn_grid -macro -name macros -cells fakeram_256x64 -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.116
 
 pdngen
