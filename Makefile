@@ -23,7 +23,7 @@ export SDC_FILE  := $(SDC_FUNC)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
-        routed-checks mutants handoff
+        routed-checks mutants handoff own-checks signoff
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -167,6 +167,13 @@ ci: bench mutants flow-ci routed-checks eqcheck eqcheck-routed check-scan check-
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+
+own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
+            check-idle-power check-idle-power-fails
+
+# The whole sign-off, after the project's own checks; one run at a time
+signoff: own-checks
+	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) --out $(BUILD)/signoff
 
 # ------------------------------------------------------------------------------
 # Models, outside CI

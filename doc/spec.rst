@@ -848,6 +848,26 @@ figures are marginal. The Linux layout's rate, ``linux_beats_per_clock``, is 0.4
 packet at seed 39 (42.42), since about 34 clocks pass from a descriptor read's last beat to the queue's next
 descriptor read where section 12.3 assumes about 12. Neither figure is a target of the specification.
 
+The bench catches 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The survivors are
+listed below with the reason why no test at the ports sees them.
+
++------------------------------------------------+-------------------------------------------------------------------+
+| Mutant                                         | Reason                                                            |
++================================================+===================================================================+
+| Prefetcher room check of queue 1 stuck at      | The decide stage still refuses a read that does not fit, so only  |
+| room                                           | arbitration cycles change                                         |
++------------------------------------------------+-------------------------------------------------------------------+
+| Prefetcher guest error lost in the cycle of a  | A one-cycle race, in which an access just before or at the error  |
+| register access                                | gives the same answer at the ports                                |
++------------------------------------------------+-------------------------------------------------------------------+
+| Scheduler's guest error queue register enable  | The open queue cannot change in the cycle before an error, but    |
+| inverted                                       | the proof did not end within its minute                           |
++------------------------------------------------+-------------------------------------------------------------------+
+| Read master's clock enable held on             | Changes power only                                                |
++------------------------------------------------+-------------------------------------------------------------------+
+| Queue enable recheck at packet open held on    | A one-cycle lag, which the AHB latency hides                      |
++------------------------------------------------+-------------------------------------------------------------------+
+
 13.3 Read latency at the ports
 ------------------------------
 
