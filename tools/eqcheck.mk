@@ -2,7 +2,7 @@
 # eqcheck.mk    Equivalence of the synthesized netlist against the RTL
 # ==============================================================================
 
-.PHONY: eqcheck eqcheck-fails eqcheck-routed
+.PHONY: equivalence equivalence-fails equivalence-routed
 
 # eqcheck refuses paths through the build link and inputs beside its job file,
 # so it runs in the real folder and reads copies one folder below
@@ -44,7 +44,7 @@ endef
 # Netlist against the RTL
 # ------------------------------------------------------------------------------
 
-eqcheck: synth
+equivalence: synth
 	$(eval EQCHECK_DIR := $(shell readlink -m $(BUILD))/eqcheck)
 	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK).v,'budget_wall_s: 1200')
 	cp $(BUILD)/synth/$(BLOCK).v $(EQCHECK_DIR)/inputs/
@@ -57,7 +57,7 @@ eqcheck: synth
 
 # The AND that drives m_axi_wr_awvalid becomes a NAND, next to a port so that
 # the difference is found early
-eqcheck-fails: synth
+equivalence-fails: synth
 	$(eval EQCHECK_DIR := $(shell readlink -m $(BUILD))/eqcheck-fails)
 	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK)_bad.v,'budget_wall_s: 600' 'max_reported_differences: 1')
 	sed -E '/^  AND2x[0-9p]+_ASAP7_75t_[RL] \S+ \($$/{N;s/^  AND2x[0-9p]+_ASAP7_75t_([RL])( \S+ \(\n    \.Y\(m_axi_wr_awvalid\),)/  NAND2xp5_ASAP7_75t_\1\2/}' \
@@ -65,7 +65,7 @@ eqcheck-fails: synth
 	! cmp -s $(BUILD)/synth/$(BLOCK).v $(EQCHECK_DIR)/inputs/$(BLOCK)_bad.v
 	cd $(EQCHECK_DIR) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h Verdict run.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	    if [ $$status -ne 1 ]; then echo "eqcheck-fails: exit $$status, not 1"; exit 1; fi
+	    if [ $$status -ne 1 ]; then echo "equivalence-fails: exit $$status, not 1"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Routed netlist against the RTL
@@ -76,7 +76,7 @@ eqcheck-fails: synth
 # carry no logic and are dropped.
 EQCHECK_LIBRARY_FILES = $(shell tclsh tools/eqcheck_libraries.tcl | tr -d "'" | tr ',' ' ')
 
-eqcheck-routed: finish
+equivalence-routed: finish
 	$(eval EQCHECK_DIR := $(shell readlink -m $(BUILD))/eqcheck-routed)
 	$(call eqcheck_job,$(EQCHECK_DIR),$(BLOCK)_routed.v,'budget_wall_s: 1800' 'ignored_cells:' '  - TAPCELL*' '  - FILLER*' '  - DECAP*')
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(EQCHECK_LIBRARY_FILES)) --remove-port scan_out \
