@@ -158,7 +158,7 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
 
-ci: bench mutants flow-ci routed-checks eqcheck eqcheck-routed check-scan check-scan-fails check-four-state \
+ci: bench mutants flow-ci routed-checks equivalence equivalence-routed check-scan check-scan-fails check-four-state \
     check-four-state-fails
 
 # ------------------------------------------------------------------------------
