@@ -1,5 +1,5 @@
 # ==============================================================================
-# cell_models.py    Cell models of both flavours for gate simulation
+# cell_models.py    Cell models of every flavour for gate simulation
 # ==============================================================================
 
 import argparse
@@ -51,9 +51,10 @@ lines += [body + "\n" for body in primitives.values()]
 for name, body in modules.items():
     lines.append("`celldefine\n" + body + "\n`endcelldefine\n")
     if name.endswith("_ASAP7_75t_R"):
-        flavour = re.sub(r"\b" + name + r"\b", name[:-1] + "L", body, count=1)
-        lines.append("`celldefine\n" + flavour + "\n`endcelldefine\n")
+        for suffix in ("L", "SL"):
+            flavour = re.sub(r"\b" + name + r"\b", name[:-1] + suffix, body, count=1)
+            lines.append("`celldefine\n" + flavour + "\n`endcelldefine\n")
 
 args.output.parent.mkdir(parents=True, exist_ok=True)
 args.output.write_text("\n".join(lines))
-print(f"cell models: {len(modules)} cells of each flavour, {len(primitives)} primitives")
+print(f"cell models: {len(modules)} cells of each of three flavours, {len(primitives)} primitives")
