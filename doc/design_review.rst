@@ -156,10 +156,10 @@ each finding is listed below.
 |       | new ring. Every other queue is then disabled with a descriptor read in flight. The run fails on    |        |
 |       | any read or write of a queue after STOPPED and on a packet sent but not returned.                  |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| DR-7  | ``config``: AXI_ATTR and BATCH rewritten 30 times during traffic, zero to three fabric clocks      | open   |
+| DR-7  | ``config``: AXI_ATTR and BATCH rewritten 30 times during traffic, zero to three fabric clocks      | closed |
 |       | apart, and read back every fifth time. ``resets``: a fabric reset alone in mid-traffic, after      |        |
-|       | which every core register reads as before. Both pass, but the crossing check of sign-off, which    |        |
-|       | lists the synchronisers, has not yet been run on a layout.                                         |        |
+|       | which every core register reads as before. Both pass, and the crossing check of sign-off passed    |        |
+|       | on layout R12 with the configuration crossing's synchronisers and held words listed.               |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | DR-8  | ``resets``: a core reset 0, 1 and 2 cycles after a handshake becomes pending on each of the seven  | closed |
 |       | core channels, a doorbell offered in the first cycle after each reset, and a fabric reset in each  |        |
@@ -170,9 +170,9 @@ each finding is listed below.
 | DR-9  | ``workload``: the Linux layout alone at offset 63, at 0.401 beats a clock against 0.4. ``small``:  | closed |
 |       | three-fragment packets with their rate printed (SR-5).                                             |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| DR-10 | ``idle`` passes and marks its measurement window. The idle power ratio at SS, 0.63 V and 100 C on  | open   |
-|       | the routed netlist and the count of flops clocked in the run have not been made, so the fix is not |        |
-|       | yet shown.                                                                                         |        |
+| DR-10 | ``idle`` passes and marks its measurement window. On the routed netlist of run R08 with extracted  | closed |
+|       | parasitics, idle standard-cell power was 5.7% of the workload's at SS, 0.63 V and 100 C and 2.2%   |        |
+|       | at TT (an estimate on abstract SRAM models), and 207 of 28,713 flops saw a clock edge while idle.  |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | SR-1  | ``chains``: on one queue a chain whose doorbell stops after its second entry with NEXT set, on     | closed |
 |       | another a chain with an unavailable middle entry, while two more queues carry traffic. Both queues |        |

@@ -36,10 +36,16 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 | R10 | setup margin 20 ps     | GDS       | +3.3    | 0          | 12.1    | none     | 0         | 117,521 | 20,886  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R11 | R10, kit's V1 spacing  | GDS       | -4.6    | -70        | 12.1    | none     | 0         | 120,526 | 21,126  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R12 | via cut pitch, f2bdc7e | GDS       | +9.6    | 0          | 13.7    | none     | 0         | 117,080 | 20,810  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
 Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed
 timing*); sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800 gcell
 edges above the 25% adjusted capacity, all with free tracks. The full sign-off runs are in *Sign-off runs*.
 
 Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout at 8 queues*, *R04, root gate enables*,
-*R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing*, each in this folder.
+*R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing* and *Sign-off runs*, each in this
+folder. R09 to R12 are described in *Sign-off runs*. R11 repeated R10 with the kit's V1 spacing and showed that the
+23 nm spacing did not cause the lower slack of R09 and R10; results move by about 10 ps from one netlist to the next.

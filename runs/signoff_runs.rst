@@ -1,0 +1,88 @@
+.. =============================================================================
+.. signoff_runs.rst    Full sign-off runs of txg
+.. =============================================================================
+
+==============
+Sign-off runs
+==============
+
+Each full run of the sign-off command (``signoff run signoff/txg.toml``, both modes, the slow, typical and fast
+corners, extracted parasitics) is recorded below with each check's verdict and the lines of the report that
+decided something.
+
+1. Run on layout R08
+====================
+
+The first full run took 85 minutes at four jobs. Its verdicts are listed below.
+
++-------------+---------+----------------------------------------------------------------------------------------+
+| Check       | Verdict | Cause                                                                                  |
++=============+=========+========================================================================================+
+| slack       | fail    | Setup and hold met in both modes at every corner (setup +6.7 ps at SS, hold +9.7 ps);  |
+|             |         | only the stale open item of R04 failed                                                 |
++-------------+---------+----------------------------------------------------------------------------------------+
+| size, ir    | fail    | Stale open items: 90,988 synthesized cells and a 0.57% drop both pass                  |
++-------------+---------+----------------------------------------------------------------------------------------+
+| structure   | fail    | 114 constant outputs (used element bits written as 0) and ``s_ahb_htrans[0]`` unread,  |
+|             |         | not yet listed under allowances                                                        |
++-------------+---------+----------------------------------------------------------------------------------------+
+| crossings   | fail    | 80 crossings of the configuration crossing with no entry                               |
++-------------+---------+----------------------------------------------------------------------------------------+
+| drc         | fail    | 8,884 M7 pads wider than 640 nm under 0.8 um straps (M7.W.2), 108 V1 pairs closer than |
+|             |         | 23 nm at their corners (V1.S.2), in 115 of 572 windows                                 |
++-------------+---------+----------------------------------------------------------------------------------------+
+| rtl         | error   | The reader was stopped by the kernel for memory while other checks and a bench ran     |
++-------------+---------+----------------------------------------------------------------------------------------+
+| record      | error   | No recorded figures yet                                                                |
++-------------+---------+----------------------------------------------------------------------------------------+
+| all others  | pass    | lock, placement, design, grid, equiv, lvs, macros, electrical, parasitics, corners,    |
+|             |         | coverage, bench, power, routing, gatesim, exceptions, constrained, clocks, sdc,        |
+|             |         | mutants, goals                                                                         |
++-------------+---------+----------------------------------------------------------------------------------------+
+
+The DRC lines were these:
+
+::
+
+    fail rule/M7.W.2: 8884 of 'Max. horizontal width of M7 : 640nm' at (224.64, 57.78) in txg ...
+    fail rule/V1.S.2: 108 of 'Min. corner-to-corner spacing between two V1 instances ... : 23nm' ...
+
+The structure and crossing entries went into the sign-off configuration, the straps were narrowed to 0.6 um and
+the router's copy of the LEF spaces V1 cuts by 23 nm (run R09). A check of R09 (``--only drc,structure,crossings``)
+passed structure and crossings and found a new DRC rule broken, M5.W.3, by 18,152 pads 480 nm wide, an even
+multiple of the layer's 24 nm width. The grid's via cut pitch of 0.116 um removed them (run R12).
+
+2. Run on layout R12
+====================
+
+The second full run took 88 minutes at four jobs, with ``--record``, which wrote the main figures to
+``signoff.csv`` in this folder. A CI run of the project shared the machine. The verdicts are listed below.
+
++-------------+---------+----------------------------------------------------------------------------------------+
+| Check       | Verdict | Figures or cause                                                                       |
++=============+=========+========================================================================================+
+| slack       | pass    | Setup +5.8 ps at SS in func (TT +99.4, FF +150.1), shift +356 ps; hold +12.3 ps worst  |
++-------------+---------+----------------------------------------------------------------------------------------+
+| drc         | pass    | No judged marker in 115 of 572 windows                                                 |
++-------------+---------+----------------------------------------------------------------------------------------+
+| ir, power   | pass    | 0.47% (3.3 mV) drop; 150.4 mW in the workload, 2.7 mW of it leakage, at TT             |
++-------------+---------+----------------------------------------------------------------------------------------+
+| clocks      | pass    | Latency 334 ps, skew 56 ps, port registers within 17 ps of the mean arrival            |
++-------------+---------+----------------------------------------------------------------------------------------+
+| mutants     | pass    | 28 of 30 (93%) and 17 of 20 in control logic (85%)                                     |
++-------------+---------+----------------------------------------------------------------------------------------+
+| rtl         | error   | The netlist reader was stopped by the kernel for memory (10 GB), as in the first run   |
++-------------+---------+----------------------------------------------------------------------------------------+
+| all others  | pass    | lock, size, structure, design, placement, grid, crossings, equiv, lvs, macros, bench,  |
+|             |         | coverage, electrical, parasitics, corners, routing, gatesim, exceptions, constrained,  |
+|             |         | sdc, goals                                                                             |
++-------------+---------+----------------------------------------------------------------------------------------+
+
+The last line of the report was this:
+
+::
+
+    SIGNOFF FAIL txg (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+RTL_RERUN
