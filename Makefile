@@ -151,9 +151,9 @@ flow-ci:
 	$(MAKE) check-floorplan-fails
 	@for stage in place cts groute droute finish; do paste -s -d' ' $(BUILD)/$$stage/figures.txt; done
 
-# The function checks of sign-off
+# The function checks of sign-off; coverage joined them at RTL freeze
 bench:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff-bench
 
 mutants:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
