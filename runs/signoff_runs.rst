@@ -85,4 +85,6 @@ The last line of the report was this:
     SIGNOFF FAIL txg (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
     faults, record
 
-RTL_RERUN
+The rtl check was then run alone on the same layout (``--only rtl``), with nothing else on the machine, and passed
+all six items in 27 minutes. Every check of sign-off has therefore passed on R12, though in two runs and not in one
+whole run ending in SIGNOFF PASS.
