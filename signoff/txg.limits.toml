@@ -113,3 +113,13 @@ max    = 6.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 5
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die fixed at RTL freeze: 62% starting utilization, 1.2:1 core,
+# 252.828 x 211.410 um
+[[goal]]
+figure = "die_area_um2"
+max    = 53451
