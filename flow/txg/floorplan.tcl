@@ -10,11 +10,11 @@ proc snap {value step} { expr {round($value / $step) * $step} }
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core holds the scan-inserted cells and the macros at the target
-# utilization. The figures are recorded until the outline is frozen.
+# The outline is the frozen one of the block's settings; the starting
+# utilization that the netlist gives in it is recorded
 set row_height  0.27
 set site_width  0.054
-set margin      2.16
+set margin      $core_margin
 
 set cell_area  0.0
 set macro_area 0.0
@@ -23,11 +23,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($microns * $microns)}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $target_aspect)}] $row_height]
-set core_width  [snap [expr {$target_aspect * $core_height}] $site_width]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+if {abs($core_width + 2 * $margin - $die_width) > 0.001 || abs($core_height + 2 * $margin - $die_height) > 0.001} {
+    error "the frozen core and margin do not fill the frozen die"
+}
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "the frozen core is not a whole number of rows and sites"
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

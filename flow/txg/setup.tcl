@@ -87,8 +87,14 @@ proc refuse_withdrawn {masters} {
 # Floorplan targets
 # ------------------------------------------------------------------------------
 
-# The core starts at 62% (cells and macros over the core), 1.2 times as wide as
-# tall; taps, buffers and the tree may take it to the ceiling
+# Outline frozen at RTL freeze, where the netlist filled 62% of the core
+# (cells and macros over the core) at 1.2 times as wide as tall. The outline
+# no longer follows the netlist; the targets stay as the figures it is judged by.
+set die_width           252.828
+set die_height          211.410
+set core_margin         2.16
+set core_width          248.508
+set core_height         207.090
 set target_utilization  0.62
 set target_aspect       1.2
 set utilization_ceiling 0.75

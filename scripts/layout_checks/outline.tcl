@@ -1,12 +1,16 @@
 # ==============================================================================
-# outline.tcl    Starting utilization and outline of the floorplan
+# outline.tcl    Frozen outline and starting utilization of the floorplan
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Starting utilization within one point of the target, core aspect within 1%
-set utilization_tolerance_pct 1.0
-set aspect_tolerance          0.01
+# The die and core must be the frozen ones to within a database unit; the
+# starting utilization and the aspect are reported against their targets
+foreach name {die_width die_height core_width core_height} {
+    if {![info exists $name]} { refuse "the flow settings give no frozen $name" }
+    set frozen_$name [set $name]
+}
+set outline_tolerance 0.001
 
 require_env {CHECK_DEF}
 require_file $::env(CHECK_DEF)
@@ -87,11 +91,11 @@ if {[catch {
     figure tap_area_um2      [format %.1f $tap_area]
     figure utilization_pct   [format %.2f $utilization_pct]
 
-    if {abs($utilization_pct - $target_pct) > $utilization_tolerance_pct} {
-        miss [format "utilization %.2f%%, outside %.1f%% +/- %.1f points" $utilization_pct $target_pct $utilization_tolerance_pct]
-    }
-    if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
-        miss [format "core %.4f:1, outside %.2f:1 +/- %.0f%%" $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
+    foreach {name measured} [list die_width $die_width die_height $die_height core_width $core_width core_height $core_height] {
+        set frozen [set frozen_$name]
+        if {abs($measured - $frozen) > $outline_tolerance} {
+            miss [format "%s %.3f um, the frozen outline has %.3f um" [string map {_ " "} $name] $measured $frozen]
+        }
     }
 
     # --------------------------------------------------------------------------
@@ -118,6 +122,5 @@ if {[catch {
 
 } error]} { refuse $error }
 
-verdict [format "utilization %.2f%% within %.1f%% +/- %.1f points, core %.4f:1 within %.0f%% of %.2f:1, die %.3f x %.3f um" \
-    $utilization_pct $target_pct $utilization_tolerance_pct $aspect [expr {100 * $aspect_tolerance}] $target_aspect \
-    $die_width $die_height]
+verdict [format "die %.3f x %.3f um and core %.3f x %.3f um as frozen, starting utilization %.2f%% against the %.0f%% target, core %.4f:1 against %.2f:1" \
+    $die_width $die_height $core_width $core_height $utilization_pct $target_pct $aspect $target_aspect]
