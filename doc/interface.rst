@@ -218,22 +218,24 @@ attributes are ports, driven from AXI_ATTR.
 3. AXI IDs
 ==========
 
-The read ID is 8 bits wide and is assigned as listed below. At most one descriptor read per queue and one read per tag
-is in flight, so the ID of every read in flight is unique.
+The read ID is 8 bits wide and is assigned as listed below. A queue can have up to 8 descriptor reads in flight, all
+with the queue's own ID (``WINDOW_DEPTH`` / 8 in *txg Specification*, section 1.1). A payload tag has at most one read
+in flight, so the ID of a payload read in flight is unique.
 
 +-----------+----------------------------------------------------------------------------------------------------------+
 | ARID      | Reads                                                                                                    |
 +===========+==========================================================================================================+
-| 0 to 7    | Descriptor reads, ring or table, of queue ARID                                                           |
+| 0 to 7    | Descriptor reads, ring or table, of queue ARID, up to 8 in flight for each ID                            |
 +-----------+----------------------------------------------------------------------------------------------------------+
 | 8 to 63   | Not used (descriptor reads of queues 8 to 63 in a build with more queues)                                |
 +-----------+----------------------------------------------------------------------------------------------------------+
 | 64 to 255 | Payload reads of tag ARID - 64 (192 tags)                                                                |
 +-----------+----------------------------------------------------------------------------------------------------------+
 
-The host may return the bursts of different IDs in any order, and may interleave their R beats in any way. The beats
-of one ID arrive in order, and RLAST marks the last beat of each burst. The writes use one ID and complete in order.
-Up to 16 writes can be outstanding, with AW and W issued before their B.
+The host may return the bursts of different IDs in any order, and may interleave their R beats in any way. The bursts
+of one ID must return in the order of their requests, each whole before the next, and RLAST marks the last beat of
+each burst. The block relies on this order to take a queue's descriptor reads in ring order. The writes use one ID and
+complete in order. Up to 16 writes can be outstanding, with AW and W issued before their B.
 
 4. Doorbell
 ===========
@@ -271,9 +273,16 @@ does not drive one.
 --------------------
 
 A descriptor read fetches ring entries or indirect table entries of one queue, with ARID equal to the queue number. It
-starts at a 16-byte aligned address, has one or two beats (ARLEN 0 or 1) and does not cross a 4 KB boundary. A ring
-read covers no entry beyond the published offset. The sizes of ring and table reads are given in *txg Specification*,
-sections 5.2 and 5.5.
+starts at a 16-byte aligned address, has one or two beats (ARLEN 0 or 1) and does not cross a 4 KB boundary or the
+ring end. A ring read covers no entry beyond the published offset. The sizes of ring and table reads are given in
+*txg Specification*, sections 5.2 and 5.5.
+
+The ring reads that a queue has in flight (section 3) cover consecutive runs of ring entries and are issued in ring
+order, and the block takes their responses in the order of the requests. A table read is issued only while no other
+descriptor read of the queue is in flight, so a queue has one table read in flight at most. When a read ends early
+(*txg Specification*, section 5.3), the queue's later reads in flight are still accepted and their data are discarded.
+Unless the read ended with a guest error, their entries are read again later, so a ring entry can be read more than
+once.
 
 A descriptor is the 16-byte packed-ring format listed below. Its flags used by txg are NEXT (bit 0), WRITE (bit 1),
 INDIRECT (bit 2), AVAIL (bit 7) and USED (bit 15).

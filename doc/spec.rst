@@ -11,10 +11,10 @@ txg Specification
 
 txg is the transmit gather engine of a packed-ring virtio-net device. It is one flat hardened block in the
 host-emulation tile of the DPU, and the chip holds two copies, one for each PCIe x16 host port. A doorbell wakes one
-of its eight transmit queues. The block reads the queue's descriptors ahead from host memory, gathers the payload
-fragments of each packet into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The
-12-byte virtio-net header is moved to sideband metadata on the first beat. Used elements go back to the host ring in
-order, one per batch.
+of its eight transmit queues. The block reads the queue's descriptors ahead from host memory into a window of 64
+descriptors per queue, with up to eight reads in flight per queue. It gathers the payload fragments of each packet
+into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The 12-byte virtio-net header
+is moved to sideband metadata on the first beat. Used elements go back to the host ring in order, one per batch.
 
 The block is closed on ASAP7 at 1.45 GHz (a 689 ps period) at the SS corner, 0.63 V and 100 C with 5% OCV, and hold is
 also checked at FF. The memory release withdraws the 256x128 single-port SRAM, so every array uses ``fakeram_256x64``
@@ -23,9 +23,11 @@ the build fails if an instance of it is present.
 
 The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter, and is accepted from 8 to 64. The block is built
 at QUEUES = 8, which comes nearest the planned size of about 85,000 placed instances and 20 macros. Trial synthesis
-gave 200,181 cells at 64 queues. At 8 queues the RTL synthesizes to 127,380 cells without inferred clock gates and to
-90,897 with them (section 9). Most of the logic does not depend on the queue count, so the block stays above the
-planned size at any count.
+gave 200,181 cells at 64 queues. At 8 queues, with a window of eight descriptors per queue, the RTL synthesized to
+127,380 cells without inferred clock gates and to 90,897 with them (section 9). The window of 64 descriptors adds
+about 1,900 flops and their logic (estimate), most of them in the packet-end bits of the window, the records of the
+reads in flight and a second descriptor beat register. Most of the logic does not depend on the queue count, so the
+block stays above the planned size at any count.
 
 The results of synthesis, layout and the testbench are kept in the run records. Area, power and timing figures in this
 document that no run has measured are budgets or estimates, and are marked as such where they could be taken for a
@@ -36,27 +38,34 @@ measurement.
 
 The sizes that the rest of the document builds on are listed below.
 
-+---------------------+---------------------------------------------------------------------------+
-| Item                | Value                                                                     |
-+=====================+===========================================================================+
-| Queues (``QUEUES``) | 8                                                                         |
-+---------------------+---------------------------------------------------------------------------+
-| Context file        | 8 rows of 246 bits (1,968 flops)                                          |
-+---------------------+---------------------------------------------------------------------------+
-| Descriptor window   | 8 descriptors per queue                                                   |
-+---------------------+---------------------------------------------------------------------------+
-| Payload buffer      | 2,048 slots of 16 bytes (32 KB) in 8 columns                              |
-+---------------------+---------------------------------------------------------------------------+
-| Payload read tags   | 192                                                                       |
-+---------------------+---------------------------------------------------------------------------+
-| Descriptor read IDs | 8, one per queue (IDs 0 to 7)                                             |
-+---------------------+---------------------------------------------------------------------------+
-| AXI read ID         | 8 bits                                                                    |
-+---------------------+---------------------------------------------------------------------------+
-| Output FIFO         | 8 beats                                                                   |
-+---------------------+---------------------------------------------------------------------------+
-| Macros              | 20 ``fakeram_256x64``, 16 in the payload buffer and 4 in the window store |
-+---------------------+---------------------------------------------------------------------------+
++----------------------------+---------------------------------------------------------------------------+
+| Item                       | Value                                                                     |
++============================+===========================================================================+
+| Queues (``QUEUES``)        | 8                                                                         |
++----------------------------+---------------------------------------------------------------------------+
+| Context file               | 8 rows of 246 bits (1,968 flops)                                          |
++----------------------------+---------------------------------------------------------------------------+
+| Descriptor window          | 64 descriptors per queue (``WINDOW_DEPTH``)                               |
++----------------------------+---------------------------------------------------------------------------+
+| Descriptor reads in flight | Up to 8 per queue (``WINDOW_DEPTH`` / 8), 64 in all                       |
++----------------------------+---------------------------------------------------------------------------+
+| Payload buffer             | 2,048 slots of 16 bytes (32 KB) in 8 columns                              |
++----------------------------+---------------------------------------------------------------------------+
+| Payload read tags          | 192                                                                       |
++----------------------------+---------------------------------------------------------------------------+
+| Descriptor read IDs        | 8, one per queue (IDs 0 to 7), shared by the queue's reads in flight      |
++----------------------------+---------------------------------------------------------------------------+
+| AXI read ID                | 8 bits                                                                    |
++----------------------------+---------------------------------------------------------------------------+
+| Output FIFO                | 8 beats                                                                   |
++----------------------------+---------------------------------------------------------------------------+
+| Macros                     | 20 ``fakeram_256x64``, 16 in the payload buffer and 4 in the window store |
++----------------------------+---------------------------------------------------------------------------+
+
+The window store holds 512 entries in two banks of 256 rows, shared equally among the queues. ``WINDOW_DEPTH`` is
+512 / QUEUES with QUEUES rounded up to a power of two, so it is 64 at 8 queues, 16 at 24 and 8 at 64. A descriptor read
+brings at most eight descriptors (section 5.2), so a queue needs ``WINDOW_DEPTH`` / 8 reads in flight to fill its
+window within one round trip.
 
 The ports, registers and the behaviour seen at them are given in *txg Interface*.
 
@@ -79,8 +88,9 @@ read cycle, which has no margin for one. Each unit is a module in a file named a
 | Prefetcher    | ``txg_prefetch``       | ``u_prefetch``   | Chooses a queue, reads its descriptors ahead, checks     |
 |               |                        |                  | AVAIL and USED, follows chains and indirect tables       |
 +---------------+------------------------+------------------+----------------------------------------------------------+
-| Window store  | ``txg_window``         | ``u_window``     | Eight descriptors per queue in four macros, head and     |
-|               |                        |                  | count per queue in flops                                 |
+| Window store  | ``txg_window``         | ``u_window``     | ``WINDOW_DEPTH`` descriptors per queue (64 as built) in  |
+|               |                        |                  | four macros, two writes and one pop a cycle, head, tail  |
+|               |                        |                  | and count per queue in flops                             |
 +---------------+------------------------+------------------+----------------------------------------------------------+
 | Read master   | ``txg_rd_master``      | ``u_rd_master``  | Arbitrates descriptor and payload reads onto the AR      |
 |               |                        |                  | channel, and routes R beats by ID through an R register  |
@@ -167,10 +177,10 @@ The map from each logical array to its macros is given below.
 |         | KB)            | high 8 bytes of each slot, with one address  | ``u_pbuf.g_column[c].u_sram_high.u_macro`` |
 |         |                | and chip enable per column.                  | for c = 0 to 7 (16)                        |
 +---------+----------------+----------------------------------------------+--------------------------------------------+
-| Window  | 8 queues x 8   | 2 banks by slot parity. Each bank holds two  | ``u_window.g_bank[b].u_sram_low.u_macro``  |
+| Window  | 8 queues x 64  | 2 banks by slot parity. Each bank holds two  | ``u_window.g_bank[b].u_sram_low.u_macro``  |
 | store   | entries of 128 | macros side by side (entry bits 63:0 and     | and                                        |
-|         | bits (1 KB)    | 127:64). Row = {queue, slot bits 2:1}, so    | ``u_window.g_bank[b].u_sram_high.u_macro`` |
-|         |                | rows 0 to 31 of 256 are used.                | for b = 0 and 1 (4)                        |
+|         | bits (8 KB)    | 127:64). Row = {queue, slot bits 5:1}, so    | ``u_window.g_bank[b].u_sram_high.u_macro`` |
+|         |                | all 256 rows are used (section 3.2).         | for b = 0 and 1 (4)                        |
 +---------+----------------+----------------------------------------------+--------------------------------------------+
 
 3.1 Payload buffer
@@ -195,12 +205,37 @@ full.
 
 A window entry is the record ``window_entry_t`` of 116 bits (kind, last, write, ID, length and address), padded to 128
 bits. Its kind is RING (a ring descriptor), INDIRECT (a ring descriptor whose table follows), TABLE (an entry of an
-indirect table, carrying the ring entry's ID) or ERROR (the end of the open packet by a guest error). Head and count
-of each queue are kept in flops.
+indirect table, carrying the ring entry's ID) or ERROR (the end of the open packet by a guest error).
 
-The store has one write port and one pop port. A pop and a write on the same bank in one cycle give the pop priority,
-and the write waits a cycle. A write and a pop on different banks proceed together. Pop data comes out of the macros
-in the next cycle.
+Each queue has ``WINDOW_DEPTH`` slots, used as a ring. With W = log2(``WINDOW_DEPTH``), slot s of queue q lies in
+bank s mod 2 at row {q, s[W-1:1]}. At a power-of-two queue count every row of every macro is used. The row at several
+queue counts is given below.
+
++--------+--------------+-------------------------+------------------+
+| QUEUES | WINDOW_DEPTH | Row                     | Rows used of 256 |
++========+==============+=========================+==================+
+| 8      | 64           | {queue[2:0], slot[5:1]} | 256              |
++--------+--------------+-------------------------+------------------+
+| 16     | 32           | {queue[3:0], slot[4:1]} | 256              |
++--------+--------------+-------------------------+------------------+
+| 24     | 16           | {queue[4:0], slot[3:1]} | 192              |
++--------+--------------+-------------------------+------------------+
+| 32     | 16           | {queue[4:0], slot[3:1]} | 256              |
++--------+--------------+-------------------------+------------------+
+| 64     | 8            | {queue[5:0], slot[2:1]} | 256              |
++--------+--------------+-------------------------+------------------+
+
+As built, queue q holds rows 32q to 32q + 31 of each bank, and its slot s lies at row 32q + floor(s / 2) of bank
+s mod 2.
+
+Head, tail and count of each queue are kept in flops, the count with W + 1 bits. So is one packet-end bit per
+slot, set for an entry that ends a packet (a last entry or an ERROR entry). The scheduler opens a packet of a queue
+only when one of its packet-end bits is set or its window is full.
+
+The store writes up to two entries a cycle and pops one. The two entries written together are consecutive entries of
+one queue, which lie in different banks. A pop wins its bank. In the cycle of a pop, the entry on the other bank is
+written only if it is the next in order, and the rest waits a cycle. Pop data comes out of the macros in the next
+cycle. Room is reserved when a read is issued (section 5.2), so a write never meets a full queue.
 
 4. Payload read pipeline
 ========================
@@ -263,69 +298,102 @@ The latency of this pipeline is measured at the ports as ``read_latency_cycles``
 A queue is eligible for a ring read while all of the following hold:
 
 * it is enabled, or it is draining under the rule of *txg Interface*, section 9.1
-* its window has room for the read (section 5.2)
-* it has no descriptor read in flight
-* it is not held in back-off
-* its fetch position and wrap counter differ from its published offset and wrap bit
+* it has fewer than ``WINDOW_DEPTH`` / 8 ring reads in flight (8 as built)
+* its window has room for the read beside the entries reserved by its reads in flight (section 5.2)
+* none of its reads in flight waits to be discarded after a read that ended early (section 5.3)
+* it is not inside an indirect table and not held in back-off
+* its issue position and wrap differ from its published offset and wrap bit
 
-A queue inside an indirect table is eligible for a table read under the first four conditions. The wake bit only
-orders the arbiter: woken queues come first, in round robin. A take clears the wake bit, and a doorbell in the same
-cycle as the take keeps it set. Because eligibility compares positions, a doorbell that publishes more than one read
-can take is served by further reads without another doorbell.
+A queue inside an indirect table is eligible for a table read under the first and third conditions when none of its
+descriptor reads is in flight. The wake bit only orders the arbiter: woken queues come first, in round robin. A take
+clears the wake bit, and a doorbell in the same cycle as the take keeps it set. Because eligibility compares positions,
+a doorbell that publishes more than one read can take is served by further reads without another doorbell.
 
 5.2 Ring reads
 --------------
 
-The fetch address a is the ring base plus 16 times the fetch position. A ring read covers n descriptors from a, where
+Each queue keeps an issue position (offset and wrap) in flops of the prefetcher, beside the committed fetch position
+of its context row. The committed position advances as the response pipeline takes descriptors (section 5.3). The
+issue position runs ahead of it by the entries of the reads in flight, and equals it while none is in flight.
+
+The fetch address a is the ring base plus 16 times the issue position. A ring read covers n descriptors from a, where
 n is the least of:
 
-* the free entries of the queue's window
-* the entries from the fetch position up to the published offset, counted around the ring
+* the entries of the queue's window that are neither filled nor reserved by a read in flight
+* the entries from the issue position up to the published offset, counted around the ring
 * the entries up to the ring end
 * 8 - ((a / 16) mod 4), so that a read is at most two beats
 * the entries up to the next 4 KB boundary
 
 A ring read is issued only when the window has room for the least of the last four terms, so each read of a busy queue
-brings as many descriptors as it can. The read has ARID = queue, ARADDR = a and the length below.
+brings as many descriptors as it can. A window that holds no whole packet takes what fits, since the scheduler waits
+for the rest of the chain. The read reserves its n entries when it is issued, and the issue position advances by n.
+A read never crosses the ring end, and the issue position wraps between reads. The read has ARID = queue, ARADDR = a
+and the length below.
 
    ARLEN = ceil((((a / 16) mod 4) + n) / 4) - 1
 
-The queue's wrap counter, position and epoch travel with the read, so the response does not read the context file to
-check flags.
+Each read in flight leaves a record in a FIFO of its queue, ``WINDOW_DEPTH`` / 8 records deep. The record holds the
+read's first and last lane, whether it has one beat or two, whether it ends at the published offset or at the ring
+end, and the queue's epoch. The response pipeline takes the records in order, and takes the wrap counter and position
+for the flag check from the context row, which the queue's earlier reads have already written.
+
+A busy queue keeps its window full with more reads in flight rather than with longer bursts. A read of at most two
+beats keeps each descriptor burst short on the R channel, which it shares with payload reads, so the input register
+and one more beat register absorb the burst while the window writes it. A 16-beat burst would need a buffer of about
+eight beats (about 3,700 flops) to keep payload beats moving behind it. All reads of a queue carry the queue's own ID,
+so AXI returns them in the order of their requests and the responses need no reordering.
 
 5.3 Flag check and response pipeline
 ------------------------------------
 
+The responses of one ID arrive in the order of their requests, so the response pipeline takes the reads of a queue
+one after another, in ring order, while beats of other queues may come between them. It takes a descriptor beat a
+clock into its input register and one more beat register, checks the flags of the four descriptors of a beat, updates
+the position with ring wrap, and writes the window and the context row. The window writes two entries a cycle, so a
+beat of four entries takes two cycles and a two-beat read enters at the R channel's rate while the window writes it.
+The flags of a beat are checked only after the beat ahead of it has written its context row.
+
 A ring descriptor is available when its AVAIL flag equals the queue's wrap counter and its USED flag does not. The
-descriptors of a read are taken in order up to the first unavailable one, and the later ones are discarded. The fetch
-position advances by the descriptors taken, and the wrap counter toggles at the ring end.
+descriptors of a read are taken in order up to the first unavailable one. The committed fetch position advances by
+the descriptors taken, and the wrap counter toggles at the ring end. A read's reservation is released as its entries
+are written.
 
-An unavailable descriptor that would start a chain holds the queue in back-off for 64 clocks, after which it is
-retried. This is the normal case of a driver whose flag write has not yet reached memory. An unavailable descriptor
-inside a chain is a guest error (section 5.6).
+A read ends early at an unavailable descriptor, an INDIRECT descriptor (section 5.5), a guest error (section 5.6) or
+an AXI error response. Its later descriptors are discarded, and so are the queue's later reads in flight, whose beats
+are dropped as they arrive. The entries reserved for all of them are released. The queue is not eligible again until
+none of its reads is in flight, and the issue position is then taken again from the committed position. Unless the
+read ended with a guest error, which ends the queue's fetch (section 5.6), the discarded entries are read again.
 
-The response pipeline has four stages: input register, flag check of the four descriptors of a beat, position update
-with ring wrap, and the window and context write. The window takes one entry per cycle.
+An unavailable descriptor that would start a chain holds the queue in back-off. The back-off starts once the
+discarded reads have returned and lasts 64 clocks, after which the entry is read again. This is the normal case of a
+driver whose flag write has not yet reached memory. An unavailable descriptor inside a chain is a guest error
+(section 5.6).
+
+A queue that drains stops only after every read in flight has returned (*txg Interface*, section 9.1).
 
 5.4 Chains
 ----------
 
 A chain is a run of consecutive ring entries linked by NEXT. Its buffer ID is the ID of its last ring entry, and the
-used position advances by its number of ring entries. The fragment scheduler takes descriptors one at a time, so a
-chain longer than the window drains it while the prefetcher refills it.
+used position advances by its number of ring entries. A chain can span several reads, since the context row keeps the
+NEXT flag of the last descriptor taken. The fragment scheduler takes descriptors one at a time, so a chain longer than
+the window drains it while the prefetcher refills it.
 
 5.5 Indirect descriptors
 ------------------------
 
-A descriptor with INDIRECT ends the ring read. The later descriptors of that read are discarded, and the fetch
-position is set just after the indirect descriptor. It takes one window entry of kind INDIRECT, carrying its ID, and
-counts as one ring entry for the used position.
+A descriptor with INDIRECT ends its ring read early (section 5.3). The later descriptors of that read and the queue's
+later reads in flight are discarded, and the committed fetch position is set just after the indirect descriptor. The
+descriptor takes one window entry of kind INDIRECT, carrying its ID, and counts as one ring entry for the used
+position.
 
-Its table holds len / 16 entries at address t, and is read before any further ring entry of the queue. The table is
-read in pieces of at most the least of the free window entries, the table entries left, 8 - ((t / 16) mod 4) and the
-entries up to the next 4 KB boundary. Inside the table only WRITE is read. NEXT, ID, AVAIL and USED of table entries
-are ignored, and each table entry enters the window as kind TABLE with the ring entry's ID. The packet's ID is the
-ring entry's.
+Its table holds len / 16 entries at address t, and is read before any further ring entry of the queue, once every
+ring read of the queue has returned. The table is read one piece at a time, with one table read in flight, in pieces
+of at most the least of the free window entries, the table entries left, 8 - ((t / 16) mod 4) and the entries up to
+the next 4 KB boundary. Inside the table only WRITE is read. NEXT, ID, AVAIL and USED of table entries are ignored,
+and each table entry enters the window as kind TABLE with the ring entry's ID. The packet's ID is the ring entry's.
+After the last piece, ring reads resume from the committed position.
 
 5.6 Guest errors
 ----------------
@@ -595,23 +663,33 @@ domain is not gated, and holds only the idle AHB slave and the fabric half of th
 10.1 Outline
 ------------
 
-The die is a rectangle 1.2 times as wide as it is tall, sized for 62% utilisation of cells and macros over the core.
-The outline is derived below from the scan-inserted netlist at QUEUES = 8 with the inferred clock gates. The flow
-derives it the same way from the netlist of each run, and the final outline is recorded at RTL freeze.
+The outline was fixed at RTL freeze from the scan-inserted netlist at QUEUES = 8 with the inferred clock gates, sized
+for 62% utilisation of cells and macros over a core 1.2 times as wide as it is tall. The flow places every later
+netlist in this outline and does not derive it again, so a netlist change moves the starting utilisation and not the
+die. The figures at the freeze are listed below.
 
-+---------------------------------------------------------+-----------------+
-| Item                                                    | Value           |
-+=========================================================+=================+
-| Standard cells, scan-inserted netlist                   | 17,823 um2      |
-+---------------------------------------------------------+-----------------+
-| Macros, 20 x 16.72 um x 42.0 um                         | 14,045 um2      |
-+---------------------------------------------------------+-----------------+
-| Cells and macros                                        | 31,868 um2      |
-+---------------------------------------------------------+-----------------+
-| Core at 62% utilisation                                 | 51,400 um2      |
-+---------------------------------------------------------+-----------------+
-| Core, 1.2:1                                             | 248 um x 207 um |
-+---------------------------------------------------------+-----------------+
++---------------------------------------------------------+-------------------------+
+| Item                                                    | Value                   |
++=========================================================+=========================+
+| Standard cells, scan-inserted netlist at the freeze     | 17,875 um2              |
++---------------------------------------------------------+-------------------------+
+| Macros, 20 x 16.72 um x 42.0 um                         | 14,045 um2              |
++---------------------------------------------------------+-------------------------+
+| Cells and macros                                        | 31,920 um2              |
++---------------------------------------------------------+-------------------------+
+| Core, 1.2:1, 767 rows of 0.27 um and 4,602 sites        | 248.508 um x 207.090 um |
++---------------------------------------------------------+-------------------------+
+| Starting utilisation at the freeze                      | 62.02%                  |
++---------------------------------------------------------+-------------------------+
+| Margin from core to die on every side                   | 2.16 um                 |
++---------------------------------------------------------+-------------------------+
+| Die                                                     | 252.828 um x 211.410 um |
++---------------------------------------------------------+-------------------------+
+| Die area                                                | 53,450 um2              |
++---------------------------------------------------------+-------------------------+
+
+The outline check fails on a die or core that differs from these figures by more than a database unit, and reports the
+starting utilisation against 62% and the aspect against 1.2:1.
 
 10.2 Regions
 ------------
@@ -717,7 +795,8 @@ The throughput follows from the single port of the payload buffer, counted per f
 offset h arrives in b = ceil(((h mod 64) + n) / 64) beats and takes ceil(b / 2) writes, since two consecutive beats of
 one tag are written together. Reads are one per output beat, one for the header, and one more for each fragment
 boundary that falls inside an output beat or the header. The cases that set the budget are listed below, at the worst
-offset 63.
+offset 63. The two-fragment small packet, a 12-byte header descriptor and 64 bytes of data, is the layout of a driver
+that cannot push the header into the data buffer.
 
 +-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
 | Case                                          | R beats | Writes | Reads | Port cycles | Result             | Target |
@@ -729,6 +808,8 @@ offset 63.
 +-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
 | 64-byte packet (76 bytes) in one buffer       | 3       | 2      | 2     | 4           | 4 clocks a packet  | 6      |
 +-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+| 64-byte packet as 12 and 64 bytes             | 4       | 2      | 2     | 4           | 4 clocks a packet  | 6      |
++-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
 | 64-byte packet as 12, 32 and 32 bytes         | 6       | 3      | 3     | 6           | 6 clocks a packet  | 6      |
 +-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
 
@@ -739,55 +820,97 @@ Linux layout with no pairs at all would take 42 port cycles (0.38 beats a clock)
 12.2 Host read channel
 ----------------------
 
-The R channel carries one beat a clock. Descriptors add one beat per four descriptors. The Linux layout at 0.4 beats a
-clock needs 23 host beats and one descriptor beat per 40 clocks, which is 0.60 beats a clock. The three-fragment small
-packet at its worst offsets needs 6 payload beats and 0.75 descriptor beats per packet, which limits it to one packet
-per 6.75 clocks. It reaches one per 6 clocks only when at most two of its three fragments cross a 64-byte boundary.
+The R channel carries one beat a clock for descriptor and payload reads together, and a descriptor beat takes one
+clock of it, as a payload beat does. The response path takes a beat a clock into its input register and one more beat
+register while the window writes two entries a cycle, so both beats of a read enter back to back and are written in
+four cycles (section 5.3). The path drains one descriptor beat every two clocks, four times the descriptor rate of
+the busiest case below. A descriptor beat brings up to four descriptors. The beats per packet and the rates that they
+allow are given below, at the worst offset 63 unless noted.
+
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| Case                                         | Payload | Descriptor | R beats | Rate the R channel allows | Target |
+|                                              | beats   | beats      |         |                           |        |
++==============================================+=========+============+=========+===========================+========+
+| 1,024-byte packet in one buffer with its     | 18      | 0.25       | 18.25   | 0.88 beats a clock        | 0.40   |
+| header                                       |         |            |         |                           |        |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| Linux layout 12, 66, 479, 479 bytes          | 23      | 1          | 24      | 0.67 beats a clock        | 0.40   |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| 64-byte packet (76 bytes) in one buffer      | 3       | 0.25       | 3.25    | 1 packet per 3.25 clocks  | 6      |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| 64-byte packet as 12 and 64 bytes            | 4       | 0.5        | 4.5     | 1 packet per 4.5 clocks   | 6      |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| 64-byte packet as 12, 32 and 32 bytes, two   | 5       | 0.75       | 5.75    | 1 packet per 5.75 clocks  | 6      |
+| fragments across a 64-byte boundary          |         |            |         |                           |        |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+| 64-byte packet as 12, 32 and 32 bytes, all   | 6       | 0.75       | 6.75    | 1 packet per 6.75 clocks  | 6      |
+| three across a 64-byte boundary              |         |            |         |                           |        |
++----------------------------------------------+---------+------------+---------+---------------------------+--------+
+
+At one packet per 6 clocks the R channel carries at most 6 beats a packet. The three descriptors of a three-fragment
+packet take 0.75 of them, which leaves 5.25 payload beats. A fragment of 12 or 32 bytes takes two beats when it
+crosses a 64-byte boundary and one otherwise, so one packet per 6 clocks needs at most two of the three fragments to
+cross. With all three across, at offset 63 for instance, the packet takes 6 payload beats and the rate falls to one
+packet per 6.75 clocks. The two-fragment packet takes at most 4.5 beats at any offset, and the Linux layout at 0.4
+beats a clock uses 0.60 of the channel.
 
 12.3 Busy queues
 ----------------
 
 The specification's throughput targets (0.4 beats a clock for packets of 1,024 bytes and more, and one 64-byte packet
-every 6 clocks) are aggregate over busy queues. One queue gets at most eight descriptors per descriptor round trip of
-L + 12 clocks (host latency L plus about 12 clocks inside the block, an estimate), because its window holds eight and
-it has one read in flight. A queue with d descriptors per packet therefore sends at most one packet per d (L + 12) / 8
-clocks. Small packets at one per 6 clocks need at least d (L + 12) / 48 busy queues, and 1,024-byte packets at 0.4
-beats a clock need d (L + 12) / 320. The figures at the testbench's longest read latency (L = 319) are given below.
+every 6 clocks) are aggregate over busy queues. One queue gets at most ``WINDOW_DEPTH`` descriptors per descriptor
+round trip of L + T clocks, because its reads in flight reserve at most its whole window. L is the host read latency
+and T the turnaround inside the block, from a descriptor read's last beat to the next read of the queue that the freed
+room allows. With one read in flight per queue the bench measured about 34 clocks for T (section 13.2), and T = 34 is
+used here as an estimate until the bench measures it on this design.
+
+A queue with d descriptors per packet therefore sends at most one packet per d (L + T) / ``WINDOW_DEPTH`` clocks.
+Small packets at one per 6 clocks need at least d (L + T) / (6 ``WINDOW_DEPTH``) busy queues, and 1,024-byte packets
+at 0.4 beats a clock, which is 40 clocks a packet, need d (L + T) / (40 ``WINDOW_DEPTH``). The figures at the
+testbench's longest read latency (L = 319), T = 34 and ``WINDOW_DEPTH`` = 64 are given below.
 
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 | Traffic                                    | d | One queue                | Busy queues needed | Runs use |
 +============================================+===+==========================+====================+==========+
-| 64-byte packets, one descriptor            | 1 | 1 packet per 41.4 clocks | 6.9                | 8        |
+| 64-byte packets, one descriptor            | 1 | 1 packet per 5.5 clocks  | 0.92               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 124 clocks  | 20.7               | 8        |
+| 64-byte packets, 12 + 64 bytes             | 2 | 1 packet per 11.0 clocks | 1.84               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 1,024-byte packets, up to four descriptors | 4 | 1 packet per 166 clocks  | 4.1                | 8        |
+| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 16.5 clocks | 2.76               | 8        |
++--------------------------------------------+---+--------------------------+--------------------+----------+
+| 1,024-byte packets, up to four descriptors | 4 | 1 packet per 22.1 clocks | 0.55               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 
-The three-fragment packets run on as many queues as the build has, up to 24. At QUEUES = 8 they have fewer busy
-queues than they need, so their rate is reported and not judged against the target.
+Every case has more busy queues than it needs at QUEUES = 8, so all of them are judged at 8 queues, the three-fragment
+packets included. The issue path takes one read at a time for all queues. At about five clocks a read (estimate) and
+eight descriptors a read, it supplies about 1.6 descriptors a clock, three times the 0.5 a clock of three-descriptor
+packets at one per 6 clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has one read in flight, a queue
+sends at most one 64-byte packet per 44 clocks, and the three-fragment packets need about 22 busy queues.
 
 12.4 Tags and buffer space
 --------------------------
 
-A payload tag is held for a host round trip of 256 to 319 clocks plus a few clocks inside the block. The tag count and
-buffer space needed at L = 319 are derived below.
+A payload tag is held for a host round trip of 256 to 319 clocks plus a few clocks inside the block. The scheduler
+allocates tags and slots only as it issues each piece, so the window holds neither. The tag count and buffer space
+needed at L = 319 are derived below.
 
 +---------------------------------------------------+-----------+------------------------------------+-----------------+
 | Traffic                                           | Tags held | Buffer held                        | Provided        |
 +===================================================+===========+====================================+=================+
 | 64-byte packets, one fragment, one per 6 clocks   | 53        | 6 slots a packet, 16 bytes a clock | 192 tags, 32 KB |
 +---------------------------------------------------+-----------+------------------------------------+-----------------+
-| 64-byte packets, three fragments, one per 6       | 160       | 8 slots a packet, 21 bytes a clock | 192 tags, 32 KB |
+| 64-byte packets, 12 + 64 bytes, one per 6 clocks  | 106       | 7 slots a packet, 19 bytes a clock | 192 tags, 32 KB |
++---------------------------------------------------+-----------+------------------------------------+-----------------+
+| 64-byte packets, 12 + 32 + 32 bytes, one per 6    | 160       | 8 slots a packet, 21 bytes a clock | 192 tags, 32 KB |
 | clocks                                            |           |                                    |                 |
 +---------------------------------------------------+-----------+------------------------------------+-----------------+
 | Linux layout at 0.4 beats a clock                 | 32        | 70 slots a packet, 28 bytes a      | 192 tags, 32 KB |
 |                                                   |           | clock                              |                 |
 +---------------------------------------------------+-----------+------------------------------------+-----------------+
 
-The 192 tags cover 384 clocks of round trip at three fragments per 6 clocks, 65 clocks beyond the longest latency. The
-buffer covers about 1,170 clocks of round trip at the Linux layout's rate, so it is not the limit. With 64 tags the
-three-fragment case would be held to one packet per 15 clocks.
+The 192 tags cover 384 clocks of round trip at three fragments per 6 clocks, 65 clocks beyond the longest latency, so
+the three-fragment packets set the tag count. The buffer covers about 1,170 clocks of round trip at the Linux layout's
+rate, so it is not the limit. With 64 tags the three-fragment case would be held to one packet per 15 clocks.
 
 13. Verification environment
 ============================
@@ -807,14 +930,17 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 +------------------+---------------------------------------------------------------------------------------------------+
 | Run              | Purpose                                                                                           |
 +==================+===================================================================================================+
-| ``workload``     | Sustained packets of 1,024 bytes and more on 8 busy queues, including the Linux layout, prints    |
-|                  | ``large_beats_per_clock`` and gives the activity for power                                        |
+| ``workload``     | Sustained packets of 1,024 bytes and more on 8 busy queues, prints ``large_beats_per_clock``,     |
+|                  | then the Linux layout alone at five seeds, prints ``linux_beats_per_clock``, each against 0.4     |
+|                  | beats a clock, and gives the activity for power                                                   |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``small``        | 64-byte packets on 8 busy queues, prints ``small_clocks_per_packet``, and three-fragment small    |
-|                  | packets on up to 24 queues, prints ``small_fragments_clocks_per_packet``                          |
+| ``small``        | 64-byte packets on 8 busy queues in three layouts, each against one packet per 6 clocks: one      |
+|                  | fragment, prints ``small_clocks_per_packet``, 12 + 64 bytes, prints                               |
+|                  | ``small_two_fragments_clocks_per_packet``, and 12 + 32 + 32 bytes at offsets where at most two    |
+|                  | fragments cross a 64-byte boundary, prints ``small_fragments_clocks_per_packet``                  |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``latency``      | An unloaded read, prints ``read_latency_cycles``, and one busy queue against its bound of section |
-|                  | 12.3                                                                                              |
+| ``latency``      | An unloaded read, prints ``read_latency_cycles``, and one busy queue against the bound of section |
+|                  | 12.3 at d = 1, one packet per (L + T) / ``WINDOW_DEPTH`` clocks                                   |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``chains``       | Direct chains longer than the window, indirect tables as Linux writes them, guest errors          |
 +------------------+---------------------------------------------------------------------------------------------------+
@@ -842,11 +968,9 @@ The protocol models and the reference model are described in section 14.
 The bench judges the batch time-out's lower bound in every run, and its upper bound in a phase of run ``latency``
 where packets complete one at a time. The plusarg ``+strict_batches`` judges the upper bound in every batch from the
 last payload beat, and fails in run ``fragments``, where a batch's element was written 242 clocks past TIMEOUT + 16
-because its packets had landed together (section 6.3). That variant is not one of the twelve runs. Two further
-figures are marginal. The Linux layout's rate, ``linux_beats_per_clock``, is 0.401 at the default seed and between
-0.382 and 0.409 over other seeds, and the single-queue rate of run ``latency`` missed its bound of 41.38 clocks a
-packet at seed 39 (42.42), since about 34 clocks pass from a descriptor read's last beat to the queue's next
-descriptor read where section 12.3 assumes about 12. Neither figure is a target of the specification.
+because its packets had landed together (section 6.3). That variant is not one of the twelve runs. With one
+descriptor read in flight per queue, run ``latency`` showed about 34 clocks from a descriptor read's last beat to the
+queue's next descriptor read, the turnaround that section 12.3 takes as T.
 
 The bench catches 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The survivors are
 listed below with the reason why no test at the ports sees them.
@@ -907,11 +1031,11 @@ The first stream beat is then sampled at edge 12, five cycles after the issue.
 
 Two Murphi models checked the ring protocol before the prefetcher and the used writer settled. ``model/ring.m`` holds
 the driver, the doorbells and the device as message-passing agents on one packed ring. ``model/prefetch.m`` holds the
-prefetcher cycle by cycle, with the doorbell store, the context row of its queue, the window and the response pipeline
-of section 5.3. Its scheduler, used writer, host and driver are reduced to what the prefetcher sees. Each model is
-compiled into a C verifier, built with ``-O2 -mcx16`` and run on 4 threads. ``make model`` runs both and fails on any
-error or on a cover point that is not reached. ``make model-fault`` builds the mutants of section 14.3 and fails
-unless each gives its counterexample.
+prefetcher cycle by cycle, with the doorbell store, the context row of its queue, the issue position and two reads in
+flight, the window and the response pipeline of section 5.3. Its scheduler, used writer, host and driver are reduced to
+what the prefetcher sees. Each model is compiled into a C verifier, built with ``-O2 -mcx16`` and run on 4 threads.
+``make model`` runs both and fails on any error or on a cover point that is not reached. ``make model-fault`` builds the
+mutants of section 14.3 and fails unless each gives its counterexample.
 
 14.1 Sizes and runs
 -------------------
@@ -930,6 +1054,8 @@ sizes and the runs are listed below.
 +--------------------------+--------------------------------+----------------------------------------------+
 | Descriptors per read     | 2                              | 2, one per beat                              |
 +--------------------------+--------------------------------+----------------------------------------------+
+| Reads in flight          | 1                              | 2, with the discard after an early end       |
++--------------------------+--------------------------------+----------------------------------------------+
 | Chain, indirect table    | up to 3, up to 2 entries       | up to 3, up to 2 entries                     |
 +--------------------------+--------------------------------+----------------------------------------------+
 | Ring entries written     | 8 (two wraps)                  | 6 (one ring end crossed), one disable        |
@@ -940,12 +1066,15 @@ sizes and the runs are listed below.
 +--------------------------+--------------------------------+----------------------------------------------+
 | Used writes in flight    | 2                              | 1                                            |
 +--------------------------+--------------------------------+----------------------------------------------+
-| States                   | 1,806,897                      | 5,731,406                                    |
+| States                   | 1,806,897                      | 6,965,757                                    |
 +--------------------------+--------------------------------+----------------------------------------------+
-| Rules fired              | 6,239,815                      | 21,415,826                                   |
+| Rules fired              | 6,239,815                      | 25,986,413                                   |
 +--------------------------+--------------------------------+----------------------------------------------+
-| Run time                 | 25 s                           | 173 s (about 150 s of it the liveness proof) |
+| Run time                 | 25 s                           | 238 s (about 195 s of it the liveness proof) |
 +--------------------------+--------------------------------+----------------------------------------------+
+
+A variant of ``prefetch.m`` that takes a later read after an early end, instead of discarding it, fails at once with a
+packet out of ring order.
 
 14.2 Checks
 -----------
@@ -981,7 +1110,8 @@ not expect in its state ends the run with the error of the check that it breaks.
 
 Liveness is checked as the reachability of a good state from every reachable state, with no fairness assumption. Every
 cover point of both models is reached, among them a take in the cycle of a doorbell store, a disable inside a chain
-longer than the window, a table read in pieces and a used element in the second wrap.
+longer than the window, a table read in pieces, a second read in flight, a later read discarded after an early end and
+a used element in the second wrap.
 
 14.3 Findings
 -------------
@@ -1081,10 +1211,14 @@ The models leave out the following, which the testbench covers at full size:
   the scheduler are not checked
 * one descriptor per beat and reads of at most two beats, in place of four descriptors per beat, the alignment term
   of the read length and the 4 KB boundary
+* two reads in flight in ``prefetch.m`` in place of ``WINDOW_DEPTH`` / 8, never both of two beats because the window
+  holds two entries, and one read in flight in ``ring.m``
+* the back-off that waits for discarded reads, which the passing run never enters because every published entry is
+  available (section 14.4)
 * in ``prefetch.m``, six ring entries in place of eight, cut to keep the run under five minutes, so the return to
   wrap 1 after two wraps is checked only in ``ring.m``
-* the wake bit as arbiter order, the registered eligibility and the multi-cycle issue of the prefetcher, and any
-  stall of a window write behind a pop on the same bank
+* the wake bit as arbiter order, the registered eligibility and the multi-cycle issue of the prefetcher, the two
+  window writes a cycle, and any stall of a window write behind a pop on the same bank
 * payload reads, tags and the payload buffer (a fragment's bytes are read from host memory in the cycle after its
   pop), AXI error responses, read and write back-pressure, and more than one used write in flight in ``prefetch.m``
 * the time-out of a batch in ``prefetch.m``, resets, and the configuration crossing (a CONTROL write reaches the

@@ -6,6 +6,7 @@ const
   RING_SIZE     : 4;
   WINDOW        : 2;
   READ_MAX      : 2;
+  READS         : 2;
   CHAIN_MAX     : 3;
   TABLE_SIZE    : 2;
   ENTRIES       : 6;
@@ -29,6 +30,7 @@ type
   frag_t      : 0..CHAIN_MAX-1;
   table_t     : 0..TABLE_SIZE-1;
   beat_t      : 0..READ_MAX-1;
+  reads_t     : 0..READS;
   owner_t     : enum { DRIVER, DEVICE, RETURNED };
   kind_t      : enum { RING_ENTRY, INDIRECT_ENTRY, TABLE_ENTRY };
   read_kind_t : enum { RING_READ, TABLE_READ };
@@ -66,6 +68,12 @@ type
     table_left : 0..TABLE_SIZE;
     table_next : table_t;
     table_id   : seq_t;
+  end;
+
+  read_t : record
+    kind  : read_kind_t;
+    start : index_t;
+    count : 1..READ_MAX;
   end;
 
   book_t : record
@@ -137,53 +145,55 @@ var
   -- Prefetcher
   -- ===========================================================================
 
-  context   : context_t;
-  in_flight : boolean;
-  backoff   : 0..BACKOFF;
+  context  : context_t;
+  backoff  : 0..BACKOFF;
 
-  -- Carried with the read from the take to the context write
-  read : record
-    kind  : read_kind_t;
-    start : index_t;
-    count : 1..READ_MAX;
-    state : context_t;
-  end;
+  -- Issue position, entries reserved by the reads in flight, and the discard and back-off
+  -- that wait for those reads to return
+  issue    : index_t;
+  reserved : 0..WINDOW;
+  discard  : boolean;
+  held     : boolean;
 
-  -- Host side of the read
+  -- Reads in flight, oldest first
+  reads      : array [0..READS-1] of read_t;
+  read_count : reads_t;
+
+  -- Host side, returning the reads in request order
   host : record
-    valid : boolean;
-    sent  : beat_t;
+    read : reads_t;
+    sent : beat_t;
   end;
 
   -- Input register
   input : record
     valid : boolean;
+    kind  : read_kind_t;
+    start : index_t;
     beat  : beat_t;
     last  : boolean;
     d     : descriptor_t;
   end;
 
-  -- Flag check: register and the state it keeps between beats of one read
+  -- Flag check: register and the chain state it keeps from beat to beat, across reads
   checked : record
     valid   : boolean;
+    kind    : read_kind_t;
     beat    : beat_t;
     last    : boolean;
     take    : boolean;
-    backoff : boolean;
     entry   : window_entry_t;
     chain   : boolean;
     length  : 1..TABLE_SIZE;
   end;
-  check_ended   : boolean;
-  check_backoff : boolean;
-  check_chain   : boolean;
+  check_chain : boolean;
 
-  -- Position update: register and the running position of the read
+  -- Position update: register and the running position, across reads
   positioned : record
     valid   : boolean;
+    kind    : read_kind_t;
     last    : boolean;
     take    : boolean;
-    backoff : boolean;
     entry   : window_entry_t;
     state   : context_t;
   end;
@@ -271,7 +281,7 @@ end;
 
 function ring_read_size() : span_t;
 begin
-  return min2(min2(distance(context.fetch, published), RING_SIZE - offset(context.fetch)), READ_MAX);
+  return min2(min2(distance(issue, published), RING_SIZE - offset(issue)), READ_MAX);
 end;
 
 -- A draining queue goes on fetching only for the open packet's unfinished chain or table
@@ -283,16 +293,16 @@ end;
 
 function eligible() : boolean;
 begin
-  if in_flight | backoff > 0 | !may_fetch() then
+  if read_count = READS | discard | held | backoff > 0 | !may_fetch() then
     return false;
   endif;
   if context.table_left > 0 then
-    return window_count < WINDOW;
+    return read_count = 0 & window_count < WINDOW;
   endif;
   if FAULT then
-    return wake & context.fetch != published & WINDOW - window_count >= ring_read_size();
+    return wake & issue != published & WINDOW - window_count - reserved >= ring_read_size();
   endif;
-  return context.fetch != published & WINDOW - window_count >= ring_read_size();
+  return issue != published & WINDOW - window_count - reserved >= ring_read_size();
 end;
 
 function read_size() : span_t;
@@ -300,18 +310,18 @@ begin
   if context.table_left > 0 then
     return min2(min2(context.table_left, WINDOW - window_count), READ_MAX);
   endif;
-  return min2(ring_read_size(), WINDOW - window_count);
+  return min2(ring_read_size(), WINDOW - window_count - reserved);
 end;
 
 function prefetch_busy() : boolean;
 begin
-  return in_flight | (sched.open & (context.chain | context.table_left > 0));
+  return read_count > 0 | (sched.open & (context.chain | context.table_left > 0));
 end;
 
 -- Nothing more available and no open packet
 function queue_idle() : boolean;
 begin
-  return window_count = 0 & !in_flight & context.table_left = 0 &
+  return window_count = 0 & read_count = 0 & context.table_left = 0 &
          context.fetch = published & !sched.open & !popped.valid;
 end;
 
@@ -380,18 +390,20 @@ begin
   context.fetch      := 0;
   context.chain      := false;
   context.table_left := 0;
-  in_flight := false;
   backoff   := 0;
+  issue     := 0;
+  reserved  := 0;
+  discard   := false;
+  held      := false;
 
-  undefine read;
-  undefine host;
-  host.valid := false;
+  undefine reads;
+  read_count := 0;
+  host.read := 0;
+  host.sent := 0;
   undefine input;
   input.valid := false;
   undefine checked;
   checked.valid := false;
-  undefine check_ended;
-  undefine check_backoff;
   undefine check_chain;
   undefine positioned;
   positioned.valid := false;
@@ -661,7 +673,7 @@ end;
 ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply : boolean do
   rule "clock"
     (!deliver | doorbell.valid) &
-    (!beat | host.valid) &
+    (!beat | host.read < read_count) &
     (!pop | may_pop()) &
     (!land | used_write.valid) &
     (!apply | request != NO_REQUEST)
@@ -677,6 +689,7 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       e          : window_entry_t;
       v          : data_t;
       d          : descriptor_t;
+      r          : read_t;
   begin
     -- -------------------------------------------------------------------------
     -- Decisions on the registered state
@@ -689,16 +702,17 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     -- The time-out is left out: it can only end a batch earlier than an idle queue does
     close := batch.packets > 0 & !used_write.valid &
              (batch.packets = BATCH_COUNT | !enable | queue_idle());
-    reaches := take & context.table_left = 0 & size = distance(context.fetch, published);
+    reaches := take & context.table_left = 0 & size = distance(issue, published);
 
     cover "take in the cycle of a doorbell store" take & store;
     cover "take while draining" take & !enable;
     cover "doorbells in consecutive cycles" deliver & doorbell_reg.valid;
-    cover "disable with a read in flight" apply & request = DISABLE_REQUEST & in_flight;
+    cover "disable with a read in flight" apply & request = DISABLE_REQUEST & read_count > 0;
+    cover "second read in flight" take & read_count = 1;
     cover "disable inside a chain longer than the window" apply & request = DISABLE_REQUEST & sched.open & context.chain;
     cover "stop discards window entries" stop & window_count > 0;
     cover "enable with entries published while stopped" apply & request = ENABLE_REQUEST & published != context.fetch;
-    cover "take reads less than is published" take & context.table_left = 0 & size < distance(context.fetch, published);
+    cover "take reads less than is published" take & context.table_left = 0 & size < distance(issue, published);
 
     -- -------------------------------------------------------------------------
     -- Used writer
@@ -794,27 +808,39 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     -- Stage 4: window and context write
     -- -------------------------------------------------------------------------
 
+    -- Each beat carries one descriptor and releases its reserved entry, written or dropped
     if positioned.valid then
+      reserved := reserved - 1;
       if positioned.take then
         assert window_count < WINDOW "window overflow";
         window[window_count] := positioned.entry;
         window_count := window_count + 1;
       endif;
       if positioned.last then
-        cover "table read in pieces" read.kind = TABLE_READ & positioned.state.table_left > 0;
-        if read.kind = RING_READ & positioned.state.chain & positioned.state.fetch = published then
+        cover "table read in pieces" positioned.kind = TABLE_READ & positioned.state.table_left > 0;
+        if positioned.kind = RING_READ & positioned.state.chain & positioned.state.fetch = published then
           error "guest error against a correct driver: chain reaches the published offset";
         endif;
-        context   := positioned.state;
-        in_flight := false;
-        if positioned.backoff then
-          backoff := BACKOFF;
+        context := positioned.state;
+        for k : 0..READS-2 do
+          reads[k] := reads[k + 1];
+        endfor;
+        undefine reads[READS - 1];
+        read_count := read_count - 1;
+        host.read  := host.read - 1;
+
+        -- Issue restarts from the fetch position once the last read has returned
+        if read_count = 0 then
+          assert discard | issue = context.fetch "issue position apart from the fetch position";
+          issue   := context.fetch;
+          discard := false;
+          if held then
+            backoff := BACKOFF;
+            held    := false;
+          endif;
+          undefine running;
+          undefine check_chain;
         endif;
-        undefine read;
-        undefine running;
-        undefine check_ended;
-        undefine check_backoff;
-        undefine check_chain;
       endif;
     endif;
 
@@ -825,8 +851,8 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     undefine positioned;
     positioned.valid := false;
     if checked.valid then
-      if checked.beat = 0 then
-        running := read.state;
+      if isundefined(running.fetch) then
+        running := context;
       endif;
       state := running;
       if checked.take then
@@ -853,9 +879,9 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       cover "position update wraps the ring" checked.take & checked.entry.kind != TABLE_ENTRY & offset(state.fetch) = 0;
       running := state;
       positioned.valid   := true;
+      positioned.kind    := checked.kind;
       positioned.last    := checked.last;
       positioned.take    := checked.take;
-      positioned.backoff := checked.backoff;
       if checked.take then
         positioned.entry := checked.entry;
       endif;
@@ -869,36 +895,37 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     undefine checked;
     checked.valid := false;
     if input.valid then
-      if input.beat = 0 then
-        check_ended   := false;
-        check_backoff := false;
-        check_chain   := read.state.chain;
+      if isundefined(check_chain) then
+        check_chain := context.chain;
       endif;
       d := input.d;
-      index := advance(read.start, input.beat);
+      index := advance(input.start, input.beat);
       checked.valid   := true;
+      checked.kind    := input.kind;
       checked.beat    := input.beat;
       checked.last    := input.last;
       checked.take    := false;
 
-      if check_ended then
-        -- Dropped after an unavailable or indirect descriptor
-      elsif read.kind = TABLE_READ then
+      -- A table read is alone in flight, so the context row holds its table
+      if discard then
+        -- Dropped after an unavailable or indirect descriptor, in this read or an earlier one
+        cover "later read discarded after an early end" input.beat = 0;
+      elsif input.kind = TABLE_READ then
         -- Only WRITE is read inside a table
         if d.write then error "guest error against a correct driver: WRITE in a table"; endif;
         checked.take := true;
         checked.entry.kind   := TABLE_ENTRY;
-        checked.entry.last   := (read.state.table_left = input.beat + 1);
-        checked.entry.id     := read.state.table_id;
-        checked.entry.buffer := read.start + input.beat;
+        checked.entry.last   := (context.table_left = input.beat + 1);
+        checked.entry.id     := context.table_id;
+        checked.entry.buffer := input.start + input.beat;
       elsif !available(d, index) then
         if check_chain then error "guest error against a correct driver: unavailable inside a chain"; endif;
-        check_ended   := true;
-        check_backoff := true;
+        discard := true;
+        held    := true;
       elsif d.write | (d.indirect & d.next) then
         error "guest error against a correct driver: WRITE or INDIRECT with NEXT";
       elsif d.indirect then
-        check_ended := true;
+        discard := true;
         checked.take := true;
         checked.entry.kind   := INDIRECT_ENTRY;
         checked.entry.last   := false;
@@ -914,8 +941,7 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
         checked.entry.buffer := offset(index);
         check_chain := d.next;
       endif;
-      checked.chain   := check_chain;
-      checked.backoff := check_backoff;
+      checked.chain := check_chain;
     endif;
 
     -- -------------------------------------------------------------------------
@@ -925,21 +951,24 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     undefine input;
     input.valid := false;
     if beat then
-      if read.kind = RING_READ then
-        index := advance(read.start, host.sent);
+      r := reads[host.read];
+      if r.kind = RING_READ then
+        index := advance(r.start, host.sent);
         assert owner[offset(index)] = DEVICE & ring[offset(index)].avail = wrap(index)
           "device reads an entry the driver has not made available in this wrap";
         input.d := ring[offset(index)];
       else
         assert table_owner = DEVICE "device reads a table the driver has not made available";
-        input.d := table[read.start + host.sent];
+        input.d := table[r.start + host.sent];
       endif;
       input.valid := true;
+      input.kind  := r.kind;
+      input.start := r.start;
       input.beat  := host.sent;
-      input.last  := (host.sent + 1 = read.count);
-      if host.sent + 1 = read.count then
-        undefine host;
-        host.valid := false;
+      input.last  := (host.sent + 1 = r.count);
+      if host.sent + 1 = r.count then
+        host.read := host.read + 1;
+        host.sent := 0;
       else
         host.sent := host.sent + 1;
       endif;
@@ -954,13 +983,18 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     endif;
 
     if take then
-      in_flight  := true;
-      read.kind  := (context.table_left > 0 ? TABLE_READ : RING_READ);
-      read.start := (context.table_left > 0 ? context.table_next : context.fetch);
-      read.count := size;
-      read.state := context;
-      host.valid := true;
-      host.sent  := 0;
+      if context.table_left > 0 then
+        r.kind  := TABLE_READ;
+        r.start := context.table_next;
+      else
+        r.kind  := RING_READ;
+        r.start := issue;
+        issue   := advance(issue, size);
+      endif;
+      r.count := size;
+      reads[read_count] := r;
+      read_count := read_count + 1;
+      reserved   := reserved + size;
       if !FAULT then
         wake := false;
       elsif reaches then
@@ -1002,6 +1036,7 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       context.chain      := false;
       context.table_left := 0;
       backoff   := 0;
+      issue     := 0;
       batch.index := 0;
       -- A doorbell stored in the stop cycle wins over the reset
       if !store then
@@ -1035,7 +1070,10 @@ invariant "stream never runs ahead of the driver"
   stream.seq <= driver.packets;
 
 invariant "no descriptor beat for a stopped queue"
-  stopped -> (!in_flight & !host.valid & !input.valid & !checked.valid & !positioned.valid);
+  stopped -> (read_count = 0 & !input.valid & !checked.valid & !positioned.valid);
+
+invariant "reads in flight reserve no more than the window has free"
+  window_count + reserved <= WINDOW;
 
 -- Caught up: every entry that a doorbell published has been sent and returned, and no drain
 -- is left open
