@@ -315,12 +315,23 @@ A response other than OKAY on an R beat is an error, with the effects listed bel
 +-------------+--------------------------------------------------------------------------------------------------------+
 | Read        | Effect                                                                                                 |
 +=============+========================================================================================================+
-| Descriptor  | Its descriptors are discarded. ERROR.AXI_READ is set, and the queue takes a guest error, so            |
-| read        | GUEST_ERROR and ERROR.GUEST are set and the queue drains.                                              |
+| Descriptor  | The descriptors of the read's earlier beats are kept. The failed beat and the rest of the read are     |
+| read        | discarded, and so are the queue's later descriptor reads in flight, which are still accepted. An       |
+|             | ERROR entry ends the queue's fetch in place of the failed beat (*txg Specification*, section 5.6).     |
+|             | ERROR.AXI_READ is set, and the queue takes a guest error, so GUEST_ERROR and ERROR.GUEST are set and   |
+|             | the queue drains.                                                                                      |
++-------------+--------------------------------------------------------------------------------------------------------+
+| Descriptor  | A beat that is already being discarded, after an earlier beat or an earlier read of the queue ended    |
+| read,       | early, is dropped whatever its response. Its error sets no register bit. Unless the queue's fetch has  |
+| discarded   | ended, its entries are read again, and an error response on that read has the effect above.            |
 +-------------+--------------------------------------------------------------------------------------------------------+
 | Payload     | ERROR.AXI_READ is set, and the packet is sent whole with its error flag on the last beat. The bytes of |
 | read        | the failed beats are undefined.                                                                        |
 +-------------+--------------------------------------------------------------------------------------------------------+
+
+Descriptors taken from the earlier beats of a failed read are used as usual. A packet that they complete is sent and
+returned by the drain. The ERROR entry then ends the open packet with the error flag, or gives an empty packet with
+the error flag if none is open (section 7).
 
 6. Used elements
 ================
@@ -626,8 +637,8 @@ Where two requests can meet on one address or resource, the outcome is fixed or 
 | guest error on the same     | gives ERROR.                                                                           |
 | queue's CONTROL             |                                                                                        |
 +-----------------------------+----------------------------------------------------------------------------------------+
-| Prefetcher write and        | The pop is served and the write waits one cycle. On different banks both proceed.      |
-| scheduler pop on one window |                                                                                        |
+| Prefetcher write and        | The window takes up to two writes a cycle, one on each bank. A write wins its bank,    |
+| scheduler pop on one window | and the pop waits one cycle. A pop on a bank that no write uses proceeds.              |
 | bank                        |                                                                                        |
 +-----------------------------+----------------------------------------------------------------------------------------+
 | Read and write on the       | The read is served and the write waits in the R skid buffer. A read covers only bytes  |

@@ -10,11 +10,12 @@ txg Specification
 =========
 
 txg is the transmit gather engine of a packed-ring virtio-net device. It is one flat hardened block in the
-host-emulation tile of the DPU, and the chip holds two copies, one for each PCIe x16 host port. A doorbell wakes one
-of its eight transmit queues. The block reads the queue's descriptors ahead from host memory into a window of 64
-descriptors per queue, with up to eight reads in flight per queue. It gathers the payload fragments of each packet
-into an on-chip buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The 12-byte virtio-net header
-is moved to sideband metadata on the first beat. Used elements go back to the host ring in order, one per batch.
+host-emulation tile of the DPU, and the chip holds two copies, one for each PCIe x16 host port. A doorbell wakes one of
+its eight transmit queues. The block reads the queue's descriptors ahead from host memory into a window of 64
+descriptors per queue, with up to eight reads in flight per queue. The window departs from the requirements' eight
+descriptors per queue at this build (section 1.1). It gathers the payload fragments of each packet into an on-chip
+buffer and sends the packet as 64-byte beats on an AXI4-Stream master. The 12-byte virtio-net header is moved to
+sideband metadata on the first beat. Used elements go back to the host ring in order, one per batch.
 
 The block is closed on ASAP7 at 1.45 GHz (a 689 ps period) at the SS corner, 0.63 V and 100 C with 5% OCV, and hold is
 also checked at FF. The memory release withdraws the 256x128 single-port SRAM, so every array uses ``fakeram_256x64``
@@ -66,6 +67,11 @@ The window store holds 512 entries in two banks of 256 rows, shared equally amon
 512 / QUEUES with QUEUES rounded up to a power of two, so it is 64 at 8 queues, 16 at 24 and 8 at 64. A descriptor read
 brings at most eight descriptors (section 5.2), so a queue needs ``WINDOW_DEPTH`` / 8 reads in flight to fill its
 window within one round trip.
+
+The requirements ask for a window of eight descriptors per queue. That figure is met at the planned 64 queues, where
+``WINDOW_DEPTH`` is 8. At 8 queues the store's full depth is used instead, because eight entries hold a queue to
+eight descriptors per round trip, and the three-fragment small packets would then need about 22 busy queues where
+the build has 8 (section 12.3). The macro count is the same either way.
 
 The ports, registers and the behaviour seen at them are given in *txg Interface*.
 
@@ -124,20 +130,23 @@ read cycle, which has no margin for one. Each unit is a module in a file named a
 +---------------+------------------------+------------------+----------------------------------------------------------+
 
 A doorbell updates the published position of its queue in the doorbell intake. The prefetcher compares that position
-with the queue's fetch position, reads descriptors through the read master and writes them into the queue's window.
-The fragment scheduler takes one descriptor at a time, issues a payload read for each piece of the fragment and, once
-bytes have landed in the payload buffer, issues buffer read commands. The payload buffer and the aligner turn each
-command into bytes of the header or of an output beat, and the output FIFO drives the stream. When the last payload
-beat of a packet has landed, the scheduler hands the packet to the used writer, which writes one used element per
-batch.
+with the queue's issue position, which runs ahead of the committed fetch position by the reads in flight (section 5.2).
+It reads descriptors through the read master, checks them in ring order as they return and writes them into the queue's
+window. The fragment scheduler takes one descriptor at a time, issues a payload read for each piece of the fragment and,
+once bytes have landed in the payload buffer, issues buffer read commands. The payload buffer and the aligner turn each
+command into bytes of the header or of an output beat, and the output FIFO drives the stream. When the last payload beat
+of a packet has landed, the scheduler hands the packet to the used writer, which writes one used element per batch.
 
 2.1 Context file
 ----------------
 
 The context file holds one row of flops per queue, in three groups. Each group is written through one port only, so
 two writes cannot meet on a field. A port performs one read and one write per cycle. A row is read at the start of an
-operation and written back at its end, and a unit has at most one operation in flight per queue. The published offsets
-and wake bits stay in the doorbell intake, so a doorbell does not wait for a context port.
+operation and written back at its end. The configuration registers and the used writer have at most one operation in
+flight per queue. The prefetcher can have several reads of a queue in flight, and its issue reads the row but does not
+write it. The responses of those reads are checked in the order of the reads, and each beat reads the row only after
+the beat ahead of it has written it back (section 5.3), so the row of a queue takes one update at a time. The
+published offsets and wake bits stay in the doorbell intake, so a doorbell does not wait for a context port.
 
 The groups of a row are listed below. Their widths are those of ``queue_config_t``, ``PREFETCH_STATE_BITS`` and
 ``USED_STATE_BITS`` in ``txg_pkg``, and the last two are fixed by the units that pack them.
@@ -233,9 +242,11 @@ slot, set for an entry that ends a packet (a last entry or an ERROR entry). The 
 only when one of its packet-end bits is set or its window is full.
 
 The store writes up to two entries a cycle and pops one. The two entries written together are consecutive entries of
-one queue, which lie in different banks. A pop wins its bank. In the cycle of a pop, the entry on the other bank is
-written only if it is the next in order, and the rest waits a cycle. Pop data comes out of the macros in the next
-cycle. Room is reserved when a read is issued (section 5.2), so a write never meets a full queue.
+one queue, which lie in different banks. A write wins its bank over a pop, and the pop waits a cycle. The scheduler
+can wait, whereas a descriptor beat that waits for the window holds the payload beats behind it on the R channel
+(section 12.2). Pop data comes out of the macros in the cycle after the pop. Room is reserved when a read is issued
+(section 5.2), and an ERROR entry takes a slot that its read reserved (section 5.6), so a write never meets a full
+queue.
 
 4. Payload read pipeline
 ========================
@@ -365,6 +376,13 @@ are dropped as they arrive. The entries reserved for all of them are released. T
 none of its reads is in flight, and the issue position is then taken again from the committed position. Unless the
 read ended with a guest error, which ends the queue's fetch (section 5.6), the discarded entries are read again.
 
+A response other than OKAY on a beat of a descriptor read is a guest error. The descriptors of the read's earlier
+beats have already been checked and written, and they are kept. The failed beat and the rest of the read are
+replaced by the ERROR entry (section 5.6), and the queue's later reads are discarded as above. A beat that is already
+being discarded, after an early end in an earlier beat or an earlier read, is dropped whatever its response, and its
+error is not reported. Its entries are read again unless the fetch has ended, and an error response on that read is
+then a guest error.
+
 An unavailable descriptor that would start a chain holds the queue in back-off. The back-off starts once the
 discarded reads have returned and lasts 64 clocks, after which the entry is read again. This is the normal case of a
 driver whose flag write has not yet reached memory. An unavailable descriptor inside a chain is a guest error
@@ -418,11 +436,18 @@ The guest errors are listed below with the unit that finds them.
 | A packet shorter than 12 bytes                                                  | Fragment scheduler |
 +---------------------------------------------------------------------------------+--------------------+
 
-A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue
-is fetched. When the scheduler reaches that entry, it ends the open packet with the error flag, or sends an empty
-packet with the error flag if none is open, and releases the queue. A packet shorter than 12 bytes is found by the
-scheduler when it takes the packet's last descriptor. It is sent with the error flag as one beat with tkeep = 0, with
-its bytes in the header, so a packet with no bytes at all leaves as an empty packet with the error flag.
+A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue is
+fetched. When the scheduler reaches that entry, it ends the open packet with the error flag, or sends an empty packet
+with the error flag if none is open, and releases the queue.
+
+The ERROR entry takes the slot of the descriptor that raised the error, in place of that descriptor. For an error
+response it takes the slot of the failed beat's first descriptor inside the read. Either slot was reserved by the read,
+so a guest error needs no room beyond the read's reservation, even in a full window. An INDIRECT descriptor with a table
+length of 0, for instance, becomes an ERROR entry in its own slot.
+
+A packet shorter than 12 bytes is found by the scheduler when it takes the packet's last descriptor. It is sent with the
+error flag as one beat with tkeep = 0, with its bytes in the header, so a packet with no bytes at all leaves as an empty
+packet with the error flag.
 
 Either way the queue's GUEST_ERROR and ERROR.GUEST are set, its ENABLE is cleared through port A, and it drains. No
 used element is written for the packet that ends with a guest error. Packets completed before it are returned by the
@@ -820,11 +845,12 @@ Linux layout with no pairs at all would take 42 port cycles (0.38 beats a clock)
 12.2 Host read channel
 ----------------------
 
-The R channel carries one beat a clock for descriptor and payload reads together, and a descriptor beat takes one
-clock of it, as a payload beat does. The response path takes a beat a clock into its input register and one more beat
-register while the window writes two entries a cycle, so both beats of a read enter back to back and are written in
-four cycles (section 5.3). The path drains one descriptor beat every two clocks, four times the descriptor rate of
-the busiest case below. A descriptor beat brings up to four descriptors. The beats per packet and the rates that they
+The R channel carries one beat a clock for descriptor and payload reads together, and a descriptor beat takes one clock
+of it, as a payload beat does. The response path takes a beat a clock into its input register and one more beat register
+while the window writes two entries a cycle, so both beats of a read enter back to back and are written in four cycles
+(section 5.3). A window write wins its bank over a pop (section 3.2), so the path drains one descriptor beat every two
+clocks whatever the scheduler pops. That is about four times the average descriptor rate of the busiest case below, 0.75
+beats in 5.75 clocks. A descriptor beat brings up to four descriptors. The beats per packet and the rates that they
 allow are given below, at the worst offset 63 unless noted.
 
 +----------------------------------------------+---------+------------+---------+---------------------------+--------+
@@ -854,6 +880,14 @@ cross. With all three across, at offset 63 for instance, the packet takes 6 payl
 packet per 6.75 clocks. The two-fragment packet takes at most 4.5 beats at any offset, and the Linux layout at 0.4
 beats a clock uses 0.60 of the channel.
 
+The averages leave out one stall. The path holds two beats and drains one every two clocks, so when two-beat reads of
+several queues return back to back, the third descriptor beat in a row waits, and the payload beats behind it in the
+skid buffer wait with it. Each further beat of the run adds about one clock, so a run of k descriptor beats holds the
+R channel for up to about 2k - 2 clocks instead of k (estimate). The reads of two queues back to back then cost up to
+about 2 clocks, and those of all eight queues up to about 14. The 5.75-clock case has a margin of 0.25 clock a packet,
+about 0.67 clock per read of eight descriptors, which covers an occasional pair of reads in a row but not long runs.
+How often the host returns descriptor reads back to back sets the cost, and the figures of run ``small`` measure it.
+
 12.3 Busy queues
 ----------------
 
@@ -861,13 +895,14 @@ The specification's throughput targets (0.4 beats a clock for packets of 1,024 b
 every 6 clocks) are aggregate over busy queues. One queue gets at most ``WINDOW_DEPTH`` descriptors per descriptor
 round trip of L + T clocks, because its reads in flight reserve at most its whole window. L is the host read latency
 and T the turnaround inside the block, from a descriptor read's last beat to the next read of the queue that the freed
-room allows. With one read in flight per queue the bench measured about 34 clocks for T (section 13.2), and T = 34 is
-used here as an estimate until the bench measures it on this design.
+room allows. With one read in flight per queue the bench measured about 34 clocks for T (section 13.2). No run has
+measured T with several reads in flight, so T = 34 is used here as an estimate, and run ``latency`` measures it.
 
 A queue with d descriptors per packet therefore sends at most one packet per d (L + T) / ``WINDOW_DEPTH`` clocks.
 Small packets at one per 6 clocks need at least d (L + T) / (6 ``WINDOW_DEPTH``) busy queues, and 1,024-byte packets
 at 0.4 beats a clock, which is 40 clocks a packet, need d (L + T) / (40 ``WINDOW_DEPTH``). The figures at the
-testbench's longest read latency (L = 319), T = 34 and ``WINDOW_DEPTH`` = 64 are given below.
+testbench's longest read latency (L = 319), T = 34 (estimate) and ``WINDOW_DEPTH`` = 64 are given below, so they are
+estimates too.
 
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 | Traffic                                    | d | One queue                | Busy queues needed | Runs use |
@@ -882,10 +917,21 @@ testbench's longest read latency (L = 319), T = 34 and ``WINDOW_DEPTH`` = 64 are
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 
 Every case has more busy queues than it needs at QUEUES = 8, so all of them are judged at 8 queues, the three-fragment
-packets included. The issue path takes one read at a time for all queues. At about five clocks a read (estimate) and
-eight descriptors a read, it supplies about 1.6 descriptors a clock, three times the 0.5 a clock of three-descriptor
-packets at one per 6 clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has one read in flight, a queue
-sends at most one 64-byte packet per 44 clocks, and the three-fragment packets need about 22 busy queues.
+packets included. The three-fragment packets still need no more than 8 busy queues while T stays below about 700 clocks,
+so the conclusion does not hang on the estimate of T. The issue path takes one read at a time for all queues. At about
+five clocks a read (estimate) and eight descriptors a read, it supplies about 1.6 descriptors a clock, three times the
+0.5 a clock of three-descriptor packets at one per 6 clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has
+one read in flight, a queue sends at most one 64-byte packet per 44 clocks, and the three-fragment packets need about 22
+busy queues.
+
+These figures hold for direct descriptors only. A packet behind an INDIRECT ring entry costs the round trip of its ring
+read, the return of the queue's later reads, which are discarded (section 5.5), and the round trip of its table read.
+That is at least about 550 clocks at the shortest latency (L = 256), so each queue sends at most one such packet per
+about 550 clocks and 8 queues one per about 68 clocks, short of both the 40 clocks a packet of 1,024-byte packets at 0.4
+beats a clock and the 6 clocks of small packets. The discarded reads also take R beats, since up to 15 of the 16 ring
+beats that a queue's reads bring for an indirect packet are dropped. The throughput targets are therefore met only with
+direct descriptors, the layouts of section 12.1, and this is a limit of the design. A Linux driver that negotiates
+indirect descriptors uses a table for every buffer of more than one segment, and so runs at this rate.
 
 12.4 Tags and buffer space
 --------------------------
@@ -1032,18 +1078,22 @@ The first stream beat is then sampled at edge 12, five cycles after the issue.
 Two Murphi models checked the ring protocol before the prefetcher and the used writer settled. ``model/ring.m`` holds
 the driver, the doorbells and the device as message-passing agents on one packed ring. ``model/prefetch.m`` holds the
 prefetcher cycle by cycle, with the doorbell store, the context row of its queue, the issue position and two reads in
-flight, the window and the response pipeline of section 5.3. Its scheduler, used writer, host and driver are reduced to
-what the prefetcher sees. Each model is compiled into a C verifier, built with ``-O2 -mcx16`` and run on 4 threads.
-``make model`` runs both and fails on any error or on a cover point that is not reached. ``make model-fault`` builds the
-mutants of section 14.3 and fails unless each gives its counterexample.
+flight with their records, and the window with its packet-end bits. Its response pipeline has an input register, a flag
+check that takes the wrap counter, position and open chain from the context row and waits until the beat ahead has
+written that row, and the write of the window and the row. The partial-window rule of section 5.2 and the scheduler's
+rule of section 3.2, which opens a packet only on a packet-end bit or a full window, are modelled as stated. The
+scheduler, used writer, host and driver are otherwise reduced to what the prefetcher sees. Each model is compiled into a
+C verifier, built with ``-O2 -mcx16`` and run on 4 threads. ``make model`` runs both and fails on any error or on a
+cover point that is not reached. ``make model-fault`` builds the mutants of section 14.3 and fails unless each gives its
+counterexample.
 
 14.1 Sizes and runs
 -------------------
 
 Each model is kept at the smallest size at which requests meet. That size still holds a doorbell that publishes more
-than one read can take, a chain and an indirect table longer than the window, a read cut at the ring end, and in
-``ring.m`` two wraps of the ring. Fields of idle records are left undefined, so they do not multiply the states. The
-sizes and the runs are listed below.
+than one read can take, a chain and an indirect table longer than the window, a read cut at the ring end, a chain that
+continues across the ring end in a later read, and in ``ring.m`` two wraps of the ring. Fields of idle records are left
+undefined, so they do not multiply the states. The sizes and the runs are listed below.
 
 +--------------------------+--------------------------------+----------------------------------------------+
 | Item                     | ``ring.m``                     | ``prefetch.m``                               |
@@ -1066,11 +1116,11 @@ sizes and the runs are listed below.
 +--------------------------+--------------------------------+----------------------------------------------+
 | Used writes in flight    | 2                              | 1                                            |
 +--------------------------+--------------------------------+----------------------------------------------+
-| States                   | 1,806,897                      | 6,965,757                                    |
+| States                   | 1,806,897                      | 4,389,713                                    |
 +--------------------------+--------------------------------+----------------------------------------------+
-| Rules fired              | 6,239,815                      | 25,986,413                                   |
+| Rules fired              | 6,239,815                      | 16,385,252                                   |
 +--------------------------+--------------------------------+----------------------------------------------+
-| Run time                 | 25 s                           | 238 s (about 195 s of it the liveness proof) |
+| Run time                 | 25 s                           | 140 s (about 117 s of it the liveness proof) |
 +--------------------------+--------------------------------+----------------------------------------------+
 
 A variant of ``prefetch.m`` that takes a later read after an early end, instead of discarding it, fails at once with a
@@ -1110,8 +1160,9 @@ not expect in its state ends the run with the error of the check that it breaks.
 
 Liveness is checked as the reachability of a good state from every reachable state, with no fairness assumption. Every
 cover point of both models is reached, among them a take in the cycle of a doorbell store, a disable inside a chain
-longer than the window, a table read in pieces, a second read in flight, a later read discarded after an early end and
-a used element in the second wrap.
+longer than the window, a table read in pieces, a second read in flight, a later read discarded after an early end,
+a beat that waits for the row write ahead of it, a chain that continues across the ring end in a later read, a read of
+what fits in a window that holds no whole packet and a used element in the second wrap.
 
 14.3 Findings
 -------------
@@ -1161,6 +1212,24 @@ found on the way are listed below. Each counterexample is reproduced by a mutant
 |       | returned. The model keeps no epoch and checks that no        | flight.                                   |
 |       | descriptor beat arrives for a stopped queue.                 |                                           |
 +-------+--------------------------------------------------------------+-------------------------------------------+
+| M-6   | Flag check of a beat in the cycle in which the beat ahead    | The flag check waits until the beat ahead |
+|       | writes the context row (``prefetch.m``, ``EARLY_CHECK``). A  | has written the row (section 5.3). In the |
+|       | two-beat read brings two single descriptors. The second beat | passing model a chain that continues      |
+|       | is checked against the row from before the first beat's      | across the ring end in a later read is    |
+|       | write, so it is taken at entry 0 again, and the committed    | checked with the new wrap counter.        |
+|       | position ends one entry behind the issue position. Assertion |                                           |
+|       | within 15 steps.                                             |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
+| M-7   | Reads that wait for room for the whole read, even in a       | A window that holds no whole packet takes |
+|       | window that holds no whole packet (``prefetch.m``,           | what fits (section 5.2). With that rule   |
+|       | ``WHOLE_READS``, at four entries). The window of two holds a | the open rule of section 3.2 strands no   |
+|       | single packet and the head of a chain of two. Once the       | chain in the passing model.               |
+|       | single packet is popped, the read of the chain's second      |                                           |
+|       | entry and the indirect descriptor after it needs two free    |                                           |
+|       | entries and finds one, and the scheduler does not open a     |                                           |
+|       | packet in a window that is neither full nor holds a packet   |                                           |
+|       | end. Liveness violated within 15 steps.                      |                                           |
++-------+--------------------------------------------------------------+-------------------------------------------+
 
 14.4 Decisions
 --------------
@@ -1205,22 +1274,26 @@ the enable and also holds when a guest error stops the queue.
 14.5 Limits of the models
 -------------------------
 
-The models leave out the following, which the testbench covers at full size:
+The models leave out the following, which is left to the testbench:
 
 * one queue in each model, so the arbiter order between queues, port sharing between queues and the round robin of
   the scheduler are not checked
-* one descriptor per beat and reads of at most two beats, in place of four descriptors per beat, the alignment term
-  of the read length and the 4 KB boundary
+* one descriptor per beat and reads of at most two beats, in place of four descriptors per beat, the lanes of the read
+  record, the alignment term of the read length and the 4 KB boundary
 * two reads in flight in ``prefetch.m`` in place of ``WINDOW_DEPTH`` / 8, never both of two beats because the window
   holds two entries, and one read in flight in ``ring.m``
+* one beat register in front of the flag check in place of two, so the model's host waits where the block would hold
+  a second beat, and the flag check and position update in one stage
 * the back-off that waits for discarded reads, which the passing run never enters because every published entry is
   available (section 14.4)
 * in ``prefetch.m``, six ring entries in place of eight, cut to keep the run under five minutes, so the return to
   wrap 1 after two wraps is checked only in ``ring.m``
 * the wake bit as arbiter order, the registered eligibility and the multi-cycle issue of the prefetcher, the two
-  window writes a cycle, and any stall of a window write behind a pop on the same bank
+  window writes a cycle, and the pop that waits behind a write on the same bank
+* guest errors and AXI error responses, so the ERROR entry and its slot, the entries kept before a failed beat and the
+  dropped error of a beat that is being discarded (sections 5.3 and 5.6) are not checked
 * payload reads, tags and the payload buffer (a fragment's bytes are read from host memory in the cycle after its
-  pop), AXI error responses, read and write back-pressure, and more than one used write in flight in ``prefetch.m``
+  pop), back-pressure on the stream and the write channel, and more than one used write in flight in ``prefetch.m``
 * the time-out of a batch in ``prefetch.m``, resets, and the configuration crossing (a CONTROL write reaches the
   context row after any number of cycles)
 
@@ -1250,6 +1323,13 @@ Each finding that the block must handle has a case in a testbench run, as listed
 |        |              | open batch outstanding at the longest host latency,    | element write of the queue     |
 |        |              | and every other queue disabled with a descriptor read  | after STOPPED, and every       |
 |        |              | in flight.                                             | packet sent is returned.       |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| M-6    | ``chains``   | Indirect tables mixed with direct chains across the    | Every packet is sent in ring   |
+|        |              | wrap of a ring of 16. A chain that crosses the ring    | order and returned, with no    |
+|        |              | end continues in a later read.                         | guest error.                   |
++--------+--------------+--------------------------------------------------------+--------------------------------+
+| M-7    | ``chains``   | A direct chain of 80 descriptors on a ring of 256,     | The chain is sent whole and    |
+|        |              | longer than the window of 64.                          | returned.                      |
 +--------+--------------+--------------------------------------------------------+--------------------------------+
 
 14.7 Reference model

@@ -38,12 +38,14 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
 
 # ------------------------------------------------------------------------------
-# Mutants: each must give the stranded-entry counterexample
+# Mutants: each must give its counterexample
 # ------------------------------------------------------------------------------
 
 # ring: wake bit as eligibility. prefetch: the take's clear wins over a doorbell stored in the
 # same cycle, at three entries without disable, because the liveness proof of a failing model
-# is slow at full size. Cover points are stripped, since a mutant need not reach them.
+# is slow at full size. prefetch_early: the flag check reads the row in the cycle of the write
+# ahead of it. prefetch_whole: reads wait for room for the whole read in a window that holds no
+# whole packet, at four entries. Cover points are stripped, since a mutant need not reach them.
 $(MODEL_BUILD)/ring_fault.m: $(MODEL_DIR)/ring.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  FAULT       : false;/  FAULT       : true;/' -e '/^ *cover "/d' $< > $@
@@ -57,17 +59,34 @@ $(MODEL_BUILD)/prefetch_fault.m: $(MODEL_DIR)/prefetch.m
 	    -e 's/^  TABLE_SIZE    : [0-9]*;/  TABLE_SIZE    : 1;/' \
 	    -e '/^ *cover "/d' $< > $@
 
+$(MODEL_BUILD)/prefetch_early.m: $(MODEL_DIR)/prefetch.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EARLY_CHECK   : false;/  EARLY_CHECK   : true;/' -e '/^ *cover "/d' $< > $@
+
+$(MODEL_BUILD)/prefetch_whole.m: $(MODEL_DIR)/prefetch.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  WHOLE_READS   : false;/  WHOLE_READS   : true;/' \
+	    -e 's/^  ENTRIES       : [0-9]*;/  ENTRIES       : 4;/' \
+	    -e 's/^  DISABLES      : [0-9]*;/  DISABLES      : 0;/' \
+	    -e 's/^  TABLE_SIZE    : [0-9]*;/  TABLE_SIZE    : 1;/' \
+	    -e '/^ *cover "/d' $< > $@
+
 $(MODEL_BUILD)/ring_fault.c: $(MODEL_BUILD)/ring_fault.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
-$(MODEL_BUILD)/prefetch_fault.c: $(MODEL_BUILD)/prefetch_fault.m
+PREFETCH_MUTANTS := prefetch_fault prefetch_early prefetch_whole
+MODEL_MUTANTS    := ring_fault $(PREFETCH_MUTANTS)
+
+$(PREFETCH_MUTANTS:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
-model-fault: $(MODEL_BUILD)/ring_fault $(MODEL_BUILD)/prefetch_fault
-	@for name in ring_fault prefetch_fault; do \
+MODEL_COUNTEREXAMPLE := ^\s+(deadlock|liveness property .* violated|Assertion failed: .*)
+
+model-fault: $(addprefix $(MODEL_BUILD)/,$(MODEL_MUTANTS))
+	@for name in $(MODEL_MUTANTS); do \
 	  $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
-	  if grep -q -E "^\s+(deadlock|liveness property .* violated)" $(MODEL_BUILD)/$$name.log; then \
-	    echo "model-fault: $$name gives the counterexample: $$(grep -m1 -E '^\s+(deadlock|liveness)' $(MODEL_BUILD)/$$name.log | sed 's/^\s*//')"; \
+	  if grep -q -E "$(MODEL_COUNTEREXAMPLE)" $(MODEL_BUILD)/$$name.log; then \
+	    echo "model-fault: $$name gives the counterexample: $$(grep -m1 -E '$(MODEL_COUNTEREXAMPLE)' $(MODEL_BUILD)/$$name.log | sed 's/^\s*//')"; \
 	  else \
 	    echo "model-fault: $$name shows no counterexample (log in $(MODEL_BUILD)/$$name.log)"; exit 1; \
 	  fi; \

@@ -21,6 +21,13 @@ const
   -- wins over a doorbell stored in the same cycle
   FAULT         : false;
 
+  -- The flag check takes a beat in the cycle in which the beat ahead writes the context row, so
+  -- it sees the row from before that write
+  EARLY_CHECK   : false;
+
+  -- A read waits for room for all of it, even in a window that holds no whole packet
+  WHOLE_READS   : false;
+
 type
   offset_t    : 0..RING_SIZE-1;
   index_t     : 0..2*RING_SIZE-1;
@@ -70,10 +77,12 @@ type
     table_id   : seq_t;
   end;
 
+  -- Host address and length, and the record that the response pipeline keeps
   read_t : record
-    kind  : read_kind_t;
-    start : index_t;
-    count : 1..READ_MAX;
+    kind         : read_kind_t;
+    start        : index_t;
+    count        : 1..READ_MAX;
+    to_published : boolean;
   end;
 
   book_t : record
@@ -169,35 +178,20 @@ var
   input : record
     valid : boolean;
     kind  : read_kind_t;
-    start : index_t;
     beat  : beat_t;
     last  : boolean;
     d     : descriptor_t;
   end;
 
-  -- Flag check: register and the chain state it keeps from beat to beat, across reads
+  -- Flag check and position update, written to the window and the context row next cycle
   checked : record
-    valid   : boolean;
-    kind    : read_kind_t;
-    beat    : beat_t;
-    last    : boolean;
-    take    : boolean;
-    entry   : window_entry_t;
-    chain   : boolean;
-    length  : 1..TABLE_SIZE;
+    valid : boolean;
+    kind  : read_kind_t;
+    last  : boolean;
+    take  : boolean;
+    entry : window_entry_t;
+    state : context_t;
   end;
-  check_chain : boolean;
-
-  -- Position update: register and the running position, across reads
-  positioned : record
-    valid   : boolean;
-    kind    : read_kind_t;
-    last    : boolean;
-    take    : boolean;
-    entry   : window_entry_t;
-    state   : context_t;
-  end;
-  running : context_t;
 
   -- ===========================================================================
   -- Window store
@@ -284,6 +278,25 @@ begin
   return min2(min2(distance(issue, published), RING_SIZE - offset(issue)), READ_MAX);
 end;
 
+-- A packet-end bit is set in the window
+function window_complete() : boolean;
+begin
+  for k : 0..WINDOW-1 do
+    if k < window_count then
+      if window[k].last then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Room for the whole read, or for what fits while the window holds no whole packet
+function has_room(size : span_t) : boolean;
+var room : 0..WINDOW;
+begin
+  room := WINDOW - window_count - reserved;
+  return room >= size | (!WHOLE_READS & !window_complete() & room > 0);
+end;
+
 -- A draining queue goes on fetching only for the open packet's unfinished chain or table
 function may_fetch() : boolean;
 begin
@@ -300,9 +313,9 @@ begin
     return read_count = 0 & window_count < WINDOW;
   endif;
   if FAULT then
-    return wake & issue != published & WINDOW - window_count - reserved >= ring_read_size();
+    return wake & issue != published & has_room(ring_read_size());
   endif;
-  return issue != published & WINDOW - window_count - reserved >= ring_read_size();
+  return issue != published & has_room(ring_read_size());
 end;
 
 function read_size() : span_t;
@@ -332,16 +345,26 @@ begin
          batch.packets = 0 & !used_write.valid;
 end;
 
--- No new packet starts on a draining queue
+-- A packet is opened only on a packet-end bit or a full window, and no new packet starts on a
+-- draining queue
 function may_pop() : boolean;
 var closing : boolean;
     completing : 0..1;
+    open : boolean;
 begin
   closing := popped.valid & popped.entry.last;
   completing := (closing ? 1 : 0);
+  open := (popped.valid ? !popped.entry.last : sched.open);
   return !stopped & window_count > 0 &
          batch.packets + completing < BATCH_COUNT &
-         (enable | (sched.open & !closing));
+         (enable | (sched.open & !closing)) &
+         (open | window_complete() | window_count = WINDOW);
+end;
+
+-- The beat ahead has written the context row
+function check_moves() : boolean;
+begin
+  return input.valid & (!checked.valid | EARLY_CHECK);
 end;
 
 -- =============================================================================
@@ -404,10 +427,6 @@ begin
   input.valid := false;
   undefine checked;
   checked.valid := false;
-  undefine check_chain;
-  undefine positioned;
-  positioned.valid := false;
-  undefine running;
 
   undefine window;
   window_count := 0;
@@ -673,7 +692,7 @@ end;
 ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply : boolean do
   rule "clock"
     (!deliver | doorbell.valid) &
-    (!beat | host.read < read_count) &
+    (!beat | (host.read < read_count & (!input.valid | check_moves()))) &
     (!pop | may_pop()) &
     (!land | used_write.valid) &
     (!apply | request != NO_REQUEST)
@@ -684,6 +703,8 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       stop       : boolean;
       close      : boolean;
       reaches    : boolean;
+      moves      : boolean;
+      row        : context_t;
       index      : index_t;
       state      : context_t;
       e          : window_entry_t;
@@ -703,6 +724,8 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     close := batch.packets > 0 & !used_write.valid &
              (batch.packets = BATCH_COUNT | !enable | queue_idle());
     reaches := take & context.table_left = 0 & size = distance(issue, published);
+    moves := check_moves();
+    row   := context;
 
     cover "take in the cycle of a doorbell store" take & store;
     cover "take while draining" take & !enable;
@@ -713,6 +736,8 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     cover "stop discards window entries" stop & window_count > 0;
     cover "enable with entries published while stopped" apply & request = ENABLE_REQUEST & published != context.fetch;
     cover "take reads less than is published" take & context.table_left = 0 & size < distance(issue, published);
+    cover "flag check waits for the row" input.valid & !moves;
+    cover "read of what fits in a window with no whole packet" take & context.table_left = 0 & size < ring_read_size();
 
     -- -------------------------------------------------------------------------
     -- Used writer
@@ -805,23 +830,23 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
     endif;
 
     -- -------------------------------------------------------------------------
-    -- Stage 4: window and context write
+    -- Window and context row write
     -- -------------------------------------------------------------------------
 
     -- Each beat carries one descriptor and releases its reserved entry, written or dropped
-    if positioned.valid then
+    if checked.valid then
       reserved := reserved - 1;
-      if positioned.take then
+      if checked.take then
         assert window_count < WINDOW "window overflow";
-        window[window_count] := positioned.entry;
+        window[window_count] := checked.entry;
         window_count := window_count + 1;
       endif;
-      if positioned.last then
-        cover "table read in pieces" positioned.kind = TABLE_READ & positioned.state.table_left > 0;
-        if positioned.kind = RING_READ & positioned.state.chain & positioned.state.fetch = published then
+      context := checked.state;
+      if checked.last then
+        cover "table read in pieces" checked.kind = TABLE_READ & checked.state.table_left > 0;
+        if checked.kind = RING_READ & checked.take & checked.state.chain & reads[0].to_published then
           error "guest error against a correct driver: chain reaches the published offset";
         endif;
-        context := positioned.state;
         for k : 0..READS-2 do
           reads[k] := reads[k + 1];
         endfor;
@@ -838,75 +863,25 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
             backoff := BACKOFF;
             held    := false;
           endif;
-          undefine running;
-          undefine check_chain;
         endif;
       endif;
     endif;
 
     -- -------------------------------------------------------------------------
-    -- Stage 3: position update with ring wrap
-    -- -------------------------------------------------------------------------
-
-    undefine positioned;
-    positioned.valid := false;
-    if checked.valid then
-      if isundefined(running.fetch) then
-        running := context;
-      endif;
-      state := running;
-      if checked.take then
-        switch checked.entry.kind
-        case RING_ENTRY:
-          state.fetch := advance(state.fetch, 1);
-          state.chain := checked.chain;
-        case INDIRECT_ENTRY:
-          state.fetch      := advance(state.fetch, 1);
-          state.chain      := false;
-          state.table_left := checked.length;
-          state.table_next := 0;
-          state.table_id   := checked.entry.id;
-        case TABLE_ENTRY:
-          state.table_left := state.table_left - 1;
-          if state.table_left > 0 then
-            state.table_next := state.table_next + 1;
-          else
-            undefine state.table_next;
-            undefine state.table_id;
-          endif;
-        endswitch;
-      endif;
-      cover "position update wraps the ring" checked.take & checked.entry.kind != TABLE_ENTRY & offset(state.fetch) = 0;
-      running := state;
-      positioned.valid   := true;
-      positioned.kind    := checked.kind;
-      positioned.last    := checked.last;
-      positioned.take    := checked.take;
-      if checked.take then
-        positioned.entry := checked.entry;
-      endif;
-      positioned.state := state;
-    endif;
-
-    -- -------------------------------------------------------------------------
-    -- Stage 2: flag check
+    -- Flag check and position update, from the row as the cycle began
     -- -------------------------------------------------------------------------
 
     undefine checked;
     checked.valid := false;
-    if input.valid then
-      if isundefined(check_chain) then
-        check_chain := context.chain;
-      endif;
+    if moves then
       d := input.d;
-      index := advance(input.start, input.beat);
-      checked.valid   := true;
-      checked.kind    := input.kind;
-      checked.beat    := input.beat;
-      checked.last    := input.last;
-      checked.take    := false;
+      state := row;
+      checked.valid := true;
+      checked.kind  := input.kind;
+      checked.last  := input.last;
+      checked.take  := false;
 
-      -- A table read is alone in flight, so the context row holds its table
+      -- A table read is alone in flight, so the row holds its table
       if discard then
         -- Dropped after an unavailable or indirect descriptor, in this read or an earlier one
         cover "later read discarded after an early end" input.beat = 0;
@@ -915,41 +890,54 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
         if d.write then error "guest error against a correct driver: WRITE in a table"; endif;
         checked.take := true;
         checked.entry.kind   := TABLE_ENTRY;
-        checked.entry.last   := (context.table_left = input.beat + 1);
-        checked.entry.id     := context.table_id;
-        checked.entry.buffer := input.start + input.beat;
-      elsif !available(d, index) then
-        if check_chain then error "guest error against a correct driver: unavailable inside a chain"; endif;
+        checked.entry.last   := (row.table_left = 1);
+        checked.entry.id     := row.table_id;
+        checked.entry.buffer := row.table_next;
+        state.table_left := row.table_left - 1;
+        if state.table_left > 0 then
+          state.table_next := row.table_next + 1;
+        else
+          undefine state.table_next;
+          undefine state.table_id;
+        endif;
+      elsif !available(d, row.fetch) then
+        if row.chain then error "guest error against a correct driver: unavailable inside a chain"; endif;
         discard := true;
         held    := true;
       elsif d.write | (d.indirect & d.next) then
         error "guest error against a correct driver: WRITE or INDIRECT with NEXT";
-      elsif d.indirect then
-        discard := true;
-        checked.take := true;
-        checked.entry.kind   := INDIRECT_ENTRY;
-        checked.entry.last   := false;
-        checked.entry.id     := d.id;
-        checked.entry.buffer := offset(index);
-        checked.length := d.table_len;
-        check_chain := false;
       else
+        cover "chain crosses the ring end between reads" row.chain & offset(row.fetch) = 0 & input.beat = 0;
         checked.take := true;
-        checked.entry.kind   := RING_ENTRY;
-        checked.entry.last   := !d.next;
         checked.entry.id     := d.id;
-        checked.entry.buffer := offset(index);
-        check_chain := d.next;
+        checked.entry.buffer := offset(row.fetch);
+        state.fetch := advance(row.fetch, 1);
+        if d.indirect then
+          discard := true;
+          checked.entry.kind := INDIRECT_ENTRY;
+          checked.entry.last := false;
+          state.chain      := false;
+          state.table_left := d.table_len;
+          state.table_next := 0;
+          state.table_id   := d.id;
+        else
+          checked.entry.kind := RING_ENTRY;
+          checked.entry.last := !d.next;
+          state.chain := d.next;
+        endif;
+        cover "position update wraps the ring" offset(state.fetch) = 0;
       endif;
-      checked.chain := check_chain;
+      checked.state := state;
     endif;
 
     -- -------------------------------------------------------------------------
-    -- Stage 1: input register, from the host
+    -- Input register, from the host
     -- -------------------------------------------------------------------------
 
-    undefine input;
-    input.valid := false;
+    if moves then
+      undefine input;
+      input.valid := false;
+    endif;
     if beat then
       r := reads[host.read];
       if r.kind = RING_READ then
@@ -963,7 +951,6 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       endif;
       input.valid := true;
       input.kind  := r.kind;
-      input.start := r.start;
       input.beat  := host.sent;
       input.last  := (host.sent + 1 = r.count);
       if host.sent + 1 = r.count then
@@ -986,9 +973,11 @@ ruleset deliver : boolean; beat : boolean; pop : boolean; land : boolean; apply 
       if context.table_left > 0 then
         r.kind  := TABLE_READ;
         r.start := context.table_next;
+        r.to_published := false;
       else
         r.kind  := RING_READ;
         r.start := issue;
+        r.to_published := (size = distance(issue, published));
         issue   := advance(issue, size);
       endif;
       r.count := size;
@@ -1070,7 +1059,7 @@ invariant "stream never runs ahead of the driver"
   stream.seq <= driver.packets;
 
 invariant "no descriptor beat for a stopped queue"
-  stopped -> (read_count = 0 & !input.valid & !checked.valid & !positioned.valid);
+  stopped -> (read_count = 0 & !input.valid & !checked.valid);
 
 invariant "reads in flight reserve no more than the window has free"
   window_count + reserved <= WINDOW;
