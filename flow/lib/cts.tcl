@@ -15,13 +15,17 @@ source $block_dir/eco.tcl
 
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+
+# The macros' leaves are chosen by slack, so the tree is timed first
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 attach_macro_clocks $macro_clocks
 
 # ------------------------------------------------------------------------------
 # Port budgets against the built tree, then repair
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_block_timing

@@ -68,11 +68,48 @@ proc instance_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Split the flops into equal chains by x, and run each chain up its left half
-# and down its right half, so that it starts and ends near the south edge.
-proc order_chains {flops count} {
-    set placed {}
-    foreach inst $flops { lappend placed [list {*}[instance_centre $inst] $inst] }
+# Flops behind one clock gate share its branch of the tree, so a shift path
+# between two of them sees almost no skew and no derate on separate branches.
+# Each gate's flops therefore form clusters, as many as its spread needs for
+# none to be wider than the span, and a chain takes a cluster's flops in a row.
+proc scan_clusters {flops span} {
+    set span [expr {round($span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set tile [expr {$span / 2}]
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list {*}[instance_centre $inst] $inst]
+    }
+    set members {}
+    set cluster 0
+    dict for {net placed} $groups {
+        set xs [lmap item $placed { lindex $item 0 }]
+        set ys [lmap item $placed { lindex $item 1 }]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set parts [dict create]
+        foreach item $placed {
+            lassign $item x y
+            if {$width + $height <= $span} { set key 0 } else { set key [expr {$x / $tile}],[expr {$y / $tile}] }
+            dict lappend parts $key $item
+        }
+        dict for {key part} $parts {
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap item $part { lindex $item 0 }]] / [llength $part]}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap item $part { lindex $item 1 }]] / [llength $part]}]
+            foreach item $part { lappend members [list $centre_x $centre_y $cluster {*}$item] }
+            incr cluster
+        }
+    }
+    return $members
+}
+
+# Split the clusters into equal chains by x, and run each chain up its left
+# half and down its right half, so that it starts and ends near the south edge.
+# Members are {cluster_x cluster_y cluster x y inst}; Tcl's sort is stable, so
+# the last sort gives the order and the earlier ones break its ties.
+proc order_chains {flops count span} {
+    set placed [scan_clusters $flops $span]
+    set placed [lsort -integer -index 3 $placed]
+    set placed [lsort -integer -index 2 $placed]
     set placed [lsort -integer -index 0 $placed]
     set total [llength $placed]
     set chains {}
@@ -81,9 +118,13 @@ proc order_chains {flops count} {
         set last  [expr {($chain + 1) * $total / $count - 1}]
         set members [lrange $placed $first $last]
         set middle [expr {[llength $members] / 2}]
-        set up   [lsort -integer -index 1 [lrange $members 0 [expr {$middle - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
-        lappend chains [lmap item [concat $up $down] { lindex $item 2 }]
+        set up [lsort -integer -index 4 [lrange $members 0 [expr {$middle - 1}]]]
+        set up [lsort -integer -index 2 $up]
+        set up [lsort -integer -index 1 $up]
+        set down [lsort -integer -decreasing -index 4 [lrange $members $middle end]]
+        set down [lsort -integer -index 2 $down]
+        set down [lsort -integer -decreasing -index 1 $down]
+        lappend chains [lmap item [concat $up $down] { lindex $item 5 }]
     }
     return $chains
 }
@@ -150,17 +191,31 @@ proc scan_flops {clock} {
     return $flops
 }
 
-proc stitch_scan_chains {chains_per_clock synchroniser_pattern} {
+proc stitch_scan_chains {chains_per_clock synchroniser_pattern cluster_span} {
     set chains {}
-    dict for {clock count} $chains_per_clock { lappend chains {*}[order_chains [scan_flops $clock] $count] }
+    dict for {clock count} $chains_per_clock {
+        lappend chains {*}[order_chains [scan_flops $clock] $count $cluster_span]
+    }
     set index 0
+    set hops 0
+    set shared 0
     set report [open $::stage_dir/scan_chains.txt w]
     foreach chain $chains {
         set chain [keep_off_chain_end $chain $synchroniser_pattern]
+        set previous ""
+        foreach inst $chain {
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$previous ne ""} {
+                incr hops
+                if {$clock_net eq $previous} { incr shared }
+            }
+            set previous $clock_net
+        }
         stitch_chain $chain $index
         puts $report [format "chain %2d  %5d flops  first %s  last %s" $index [llength $chain] \
             [[lindex $chain 0] getName] [[lindex $chain end] getName]]
         incr index
     }
     close $report
+    puts "scan: $shared of $hops shift paths stay behind one clock gate"
 }

@@ -60,40 +60,90 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
-    return {}
+    return ""
 }
 
-# Each macro takes its own leaf, the nearest to its clock pin, whose driver is
-# then sized for the pin's 25 fF. Macros sharing a small leaf slowed its edge to
+proc net_driver_location {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return {} }
+    set box [[$driver getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Worst hold slack at a macro's inputs, and worst setup slack at all its pins
+proc macro_slacks {clock_pin} {
+    set hold inf
+    set setup inf
+    foreach iterm [[$clock_pin getInst] getITerms] {
+        if {$iterm eq $clock_pin || [$iterm getNet] eq "NULL"} continue
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        if {[$iterm isInputSignal]} { set hold [expr {min($hold, [get_property $pin slack_min])}] }
+    }
+    list $hold $setup
+}
+
+# Each macro takes a leaf of its own, near its clock pin, whose driver is then
+# sized for the pin's 25 fF. Macros sharing a small leaf slowed its edge to
 # 236 ps, which added 50 ps to the clock-to-output of the flops beside them.
+# The macros hold their inputs 50 ps past the clock at every corner. A leaf
+# that feeds clock gates runs a gate and a buffer ahead of the registers behind
+# them, which launch most macro inputs, and often saves their hold buffers. Of
+# the six nearest leaves, the first whose hold slack at the macro's inputs
+# reaches the repair margin is taken, else the one with the most. Setup at the
+# macro's pins must stay above the repair margin, or at what the nearest leaf
+# gives.
 proc attach_macro_clocks {detached} {
+    global hold_margin setup_margin
+    set candidates 6
+    set buffer [[ord::get_db] findMaster $::macro_leaf_buffer]
     set taken {}
     foreach entry $detached {
         lassign $entry pin root
+        set inst [$pin getInst]
         set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best $root
-        set best_distance inf
+        set leaves {}
         foreach leaf [leaf_nets $root] {
             if {$leaf in $taken} continue
             set at [net_driver_location $leaf]
             if {![llength $at]} continue
-            set distance [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
-            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+            lappend leaves [list [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}] $leaf]
         }
-        $pin connect $best
-        lappend taken $best
-        foreach iterm [$best getITerms] {
-            if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $::macro_leaf_buffer] }
+        if {![llength $leaves]} {
+            $pin connect $root
+            puts "clock: [$inst getName] on [$root getName]"
+            continue
         }
-        puts "clock: [[$pin getInst] getName] on [$best getName]"
+
+        set best ""
+        foreach item [lrange [lsort -real -index 0 $leaves] 0 [expr {$candidates - 1}]] {
+            set leaf [lindex $item 1]
+            set driver [net_driver $leaf]
+            set master [[$driver getInst] getMaster]
+            $pin connect $leaf
+            [$driver getInst] swapMaster $buffer
+            estimate_parasitics -placement
+            lassign [macro_slacks $pin] hold setup
+            $pin disconnect
+            [$driver getInst] swapMaster $master
+            if {$best eq ""} { set setup_floor [expr {min($setup, $setup_margin)}] }
+            if {$setup < $setup_floor} continue
+            if {$best eq "" || $hold > [lindex $best 1]} { set best [list $leaf $hold $setup] }
+            if {$hold >= $hold_margin} break
+        }
+
+        lassign $best leaf hold setup
+        $pin connect $leaf
+        lappend taken $leaf
+        [[net_driver $leaf] getInst] swapMaster $buffer
+        estimate_parasitics -placement
+        puts [format "clock: %s on %s, hold %.1f ps, setup %.1f ps" [$inst getName] [$leaf getName] $hold $setup]
     }
 }

@@ -4,10 +4,13 @@
 
 # Setup is repaired at the slow corner and hold at the fast one; the session
 # holds both corners, so each repair sees its own. Sign-off's extraction read
-# run R05 10 ps worse for setup and 7 ps worse for hold than the flow did, and
-# one pin's slew 1.4 ps over its limit, so each repair keeps that in hand.
+# run R05 10 ps worse for setup than the flow did, and one pin's slew 1.4 ps
+# over its limit, so each repair keeps that in hand. Since the routed stages
+# read their own extraction, sign-off has read hold at most 4.2 ps worse than
+# the flow (R08 and R12), and flat timing at the top reads a block's hold up
+# to 6 ps worse than the block alone, so hold keeps 11 ps.
 set setup_margin 20
-set hold_margin  12
+set hold_margin  11
 set slew_margin  10
 set repair_limit 75
 

@@ -1,0 +1,81 @@
+# ==============================================================================
+# layout_report.mk    Cells added by the layout and clock levels
+# ==============================================================================
+
+.PHONY: layout-report layout-report-fails
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+REPORT_BUILD   ?= $(BUILD)
+REPORT_NETLIST ?= $(REPORT_BUILD)/synth/$(BLOCK).v
+REPORT_STAGES  ?= place cts groute finish
+REPORT_SPEF    ?= $(REPORT_BUILD)/finish/$(BLOCK).spef
+REPORT_CORNER  ?= slow
+REPORT_OUT     ?= $(REPORT_BUILD)/layout_report
+REPORT_CLOCKS  := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+REPORT_DIR := scripts/layout_report
+report_db   = $(REPORT_BUILD)/$(1)/$(BLOCK).odb
+
+# A layout run may be rewriting the build, so every input is copied first
+# $(1) source, $(2) copy
+define report_copy
+	@test -s $(1) || { echo "LAYOUT REPORT CANNOT RUN: no $(1)"; exit 2; }
+	@cmp -s $(1) $(2) || cp -p $(1) $(2)
+
+endef
+
+# $(1) stage
+define stage_cells
+	@echo "$(1): cells of $(call report_db,$(1)), dated $$(date -r $(call report_db,$(1)) '+%F %T')"
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(REPORT_OUT)/inputs/$(1).odb STAGE_NAME=$(1) \
+	    CLOCKS="$(REPORT_CLOCKS)" OUTPUT=$(REPORT_OUT)/$(1)_cells.tsv \
+	    $(LAYOUT) $(REPORT_DIR)/stage_cells.tcl > $(REPORT_OUT)/$(1)_cells.log 2>&1 \
+	    || { tail -5 $(REPORT_OUT)/$(1)_cells.log; echo "LAYOUT REPORT CANNOT RUN: $(1) cells"; exit 2; }
+
+endef
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+layout-report:
+	@rm -rf $(REPORT_OUT) && mkdir -p $(REPORT_OUT)/inputs
+	$(call report_copy,$(REPORT_NETLIST),$(REPORT_OUT)/inputs/$(BLOCK).v)
+	$(foreach stage,$(REPORT_STAGES),$(call report_copy,$(call report_db,$(stage)),$(REPORT_OUT)/inputs/$(stage).odb))
+	$(foreach stage,$(REPORT_STAGES),$(call report_copy,$(REPORT_BUILD)/$(stage)/figures.txt,$(REPORT_OUT)/inputs/$(stage)_figures.txt))
+	$(if $(REPORT_SPEF),$(call report_copy,$(REPORT_SPEF),$(REPORT_OUT)/inputs/$(BLOCK).spef))
+	$(foreach stage,$(REPORT_STAGES),$(call stage_cells,$(stage)))
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(REPORT_OUT)/inputs/$(lastword $(REPORT_STAGES)).odb \
+	    STAGE_NAME=$(lastword $(REPORT_STAGES)) CLOCKS="$(REPORT_CLOCKS)" SDC=$(SDC_FUNC) CORNER=$(REPORT_CORNER) \
+	    SPEF=$(if $(REPORT_SPEF),$(REPORT_OUT)/inputs/$(BLOCK).spef) OUTPUT=$(REPORT_OUT)/clock_levels.tsv \
+	    $(LAYOUT) $(REPORT_DIR)/clock_levels.tcl > $(REPORT_OUT)/clock_levels.log 2>&1 \
+	    || { tail -5 $(REPORT_OUT)/clock_levels.log; echo "LAYOUT REPORT CANNOT RUN: clock levels"; exit 2; }
+	@python3 $(REPORT_DIR)/report.py --netlist $(REPORT_OUT)/inputs/$(BLOCK).v \
+	    $(foreach stage,$(REPORT_STAGES),--stage $(stage)=$(REPORT_OUT)/$(stage)_cells.tsv:$(REPORT_OUT)/inputs/$(stage)_figures.txt) \
+	    --clock $(REPORT_OUT)/clock_levels.tsv --output $(REPORT_OUT)/report.txt --figures $(REPORT_OUT)/figures.txt
+
+# ------------------------------------------------------------------------------
+# Report on bad inputs
+# ------------------------------------------------------------------------------
+
+# A cells table with an unparsed line, and a netlist that is not there
+layout-report-fails:
+	@mkdir -p $(BUILD)/layout_report_fails
+	@for case in "tests/cases/layout_report_cells.v tests/cases/layout_report_cells_bad.tsv" \
+	             "tests/cases/layout_report_missing.v tests/cases/layout_report_cells_good.tsv"; do \
+	    set -- $$case; \
+	    python3 $(REPORT_DIR)/report.py --netlist $$1 --stage place=$$2 \
+	        --output $(BUILD)/layout_report_fails/report.txt --figures $(BUILD)/layout_report_fails/figures.txt \
+	        > $(BUILD)/layout_report_fails/out.txt 2>&1; status=$$?; \
+	    grep 'CANNOT RUN' $(BUILD)/layout_report_fails/out.txt; \
+	    if [ $$status -ne 2 ]; then echo "the layout report did not fail on $$1 $$2 (exit $$status)"; exit 1; fi; \
+	done
+	@python3 $(REPORT_DIR)/report.py --netlist tests/cases/layout_report_cells.v \
+	    --stage place=tests/cases/layout_report_cells_good.tsv \
+	    --output $(BUILD)/layout_report_fails/report.txt --figures $(BUILD)/layout_report_fails/figures.txt \
+	    > $(BUILD)/layout_report_fails/out.txt 2>&1 \
+	    || { cat $(BUILD)/layout_report_fails/out.txt; echo "the layout report failed on its good case"; exit 1; }
+	@echo "the layout report failed on each bad input, as it must, and passed its good case"
