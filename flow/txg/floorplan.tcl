@@ -131,7 +131,11 @@ proc port_names {patterns} {
 # The core clock enters at the middle of the north edge, above the root gates,
 # on an M5 track
 set clock_x [expr {[snap [expr {$die_width / 2 - 0.012}] 0.048] + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.5}
+# The location is the pin's centre, so the pin is set half its length below the
+# edge to keep it inside the die
+set clock_pin_length 0.5
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - $clock_pin_length / 2}]] \
+    -pin_size [list 0.024 $clock_pin_length]
 
 # The doorbell and AHB pins take the north edge west of the clock, above the
 # doorbell intake and the AHB slave
