@@ -212,15 +212,17 @@ module txg
   logic                    window_pop_ready;
   logic                    window_pop_data_valid;
   window_entry_t           window_pop_data;
-  logic [QUEUES*4-1:0]     window_count;
+  logic [QUEUES*WINDOW_COUNT_BITS-1:0] window_count;
   logic [QUEUES-1:0]       window_complete;
   logic                    window_wake;
 
   // Window store writes
   logic                    window_wr_valid;
   logic                    window_wr_ready;
+  logic                    window_wr_pair;
   logic [QUEUE_BITS-1:0]   window_wr_queue;
-  window_entry_t           window_wr_data;
+  window_entry_t           window_wr_first;
+  window_entry_t           window_wr_second;
 
   // Descriptor reads
   logic                    desc_ar_valid;
@@ -371,8 +373,10 @@ module txg
     .window_complete(window_complete),
     .window_wr_valid(window_wr_valid),
     .window_wr_ready(window_wr_ready),
+    .window_wr_pair (window_wr_pair),
     .window_wr_queue(window_wr_queue),
-    .window_wr_data (window_wr_data),
+    .window_wr_first(window_wr_first),
+    .window_wr_second(window_wr_second),
     .desc_ar_valid  (desc_ar_valid),
     .desc_ar_ready  (desc_ar_ready),
     .desc_ar_queue  (desc_ar_queue),
@@ -399,8 +403,10 @@ module txg
     .queue_stop     (queue_stop),
     .wr_valid       (window_wr_valid),
     .wr_ready       (window_wr_ready),
+    .wr_pair        (window_wr_pair),
     .wr_queue       (window_wr_queue),
-    .wr_data        (window_wr_data),
+    .wr_first       (window_wr_first),
+    .wr_second      (window_wr_second),
     .pop_valid      (window_pop_valid),
     .pop_queue      (window_pop_queue),
     .pop_ready      (window_pop_ready),
@@ -414,9 +420,11 @@ module txg
   // A window that the scheduler can open wakes it. The register runs on the free clock, because the
   // scheduler's own registers stop with its clock.
   logic [QUEUES-1:0] window_openable;
+  logic [QUEUES-1:0] window_full;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_openable
-    assign window_openable[q] = (window_complete[q] || window_count[q*4 +: 4] == 4'(WINDOW_DEPTH)) && queue_enable[q];
+    assign window_full[q]     = window_count[q*WINDOW_COUNT_BITS +: WINDOW_COUNT_BITS] == WINDOW_COUNT_BITS'(WINDOW_DEPTH);
+    assign window_openable[q] = (window_complete[q] || window_full[q]) && queue_enable[q];
   end
 
   always_ff @(posedge clk) begin

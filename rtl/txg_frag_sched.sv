@@ -10,7 +10,7 @@ module txg_frag_sched
 
   // Window store
   input  logic [QUEUES-1:0]                  queue_enable,
-  input  logic [QUEUES*4-1:0]                window_count,
+  input  logic [QUEUES*WINDOW_COUNT_BITS-1:0] window_count,
   input  logic [QUEUES-1:0]                  window_complete,
   input  logic                               window_wake,
   output logic                               window_pop_valid,

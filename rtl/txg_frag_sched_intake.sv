@@ -10,7 +10,7 @@ module txg_frag_sched_intake
 
   // Window store
   input  logic [QUEUES-1:0]       queue_enable,
-  input  logic [QUEUES*4-1:0]     window_count,
+  input  logic [QUEUES*WINDOW_COUNT_BITS-1:0] window_count,
   input  logic [QUEUES-1:0]       window_complete,
   output logic                    window_pop_valid,
   output logic [QUEUE_BITS-1:0]   window_pop_queue,
@@ -77,15 +77,19 @@ module txg_frag_sched_intake
   // Queue pick
   // ===========================================================================
 
+  logic [QUEUES-1:0]     openable;
   logic [QUEUES-1:0]     eligible;
   logic [QUEUES-1:0]     eligible_upper;
   logic [QUEUE_BITS-1:0] rr_pointer;
   logic                  pick_valid;
   logic [QUEUE_BITS-1:0] pick_queue;
 
+  // A window that holds a whole packet, or is full with a longer chain
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = (window_complete[q] || window_count[4*q +: 4] == 4'(WINDOW_DEPTH)) && queue_enable[q];
+      openable[q] = window_complete[q] ||
+                    window_count[WINDOW_COUNT_BITS*q +: WINDOW_COUNT_BITS] == WINDOW_COUNT_BITS'(WINDOW_DEPTH);
+      eligible[q] = openable[q] && queue_enable[q];
     end
   end
 
@@ -112,8 +116,7 @@ module txg_frag_sched_intake
   logic                  close_now;
   logic [QUEUE_BITS-1:0] queue_open;
 
-  assign open_check = pick_valid && queue_enable[pick_queue] &&
-                      (window_complete[pick_queue] || window_count[{pick_queue, 2'b00} +: 4] == 4'(WINDOW_DEPTH));
+  assign open_check = pick_valid && eligible[pick_queue];
   assign open_now   = (!in_open || close_now) && open_check && record_space;
 
   logic entry_take;

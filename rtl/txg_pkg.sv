@@ -10,7 +10,6 @@ package txg_pkg;
 
   localparam int QUEUES        = 8;
   localparam int QUEUE_BITS    = 6;
-  localparam int WINDOW_DEPTH  = 8;
   localparam int PAYLOAD_TAGS  = 192;
   localparam int TAG_BITS      = 8;
   localparam int SLOTS         = 2048;
@@ -18,6 +17,12 @@ package txg_pkg;
   localparam int COLUMNS       = 8;
   localparam int ROW_BITS      = 8;
   localparam int READ_SLOTS    = 5;
+
+  // The window store fills its four macros of 256 rows at any power-of-two queue count
+  localparam int WINDOW_DEPTH      = 512 >> $clog2(QUEUES);
+  localparam int WINDOW_SLOT_BITS  = $clog2(WINDOW_DEPTH);
+  localparam int WINDOW_COUNT_BITS = WINDOW_SLOT_BITS + 1;
+  localparam int READS_PER_QUEUE   = WINDOW_DEPTH / 8;
 
   // ---------------------------------------------------------------------------
   // Port widths
