@@ -173,6 +173,23 @@ module txg_frag_sched_packets
                   || (read_valid && read_queue == QUEUE_BITS'(q)) || (done_valid && done_queue == QUEUE_BITS'(q));
   end
 
-  assign active = open_pointer != release_pointer || release_valid;
+  // Held records, registered from the pointers' next values, because the root gate's enable has
+  // no time for the pointer compare
+  logic [RECORD_BITS:0] open_next;
+  logic [RECORD_BITS:0] release_next;
+  logic                 records_held;
+
+  assign open_next    = open_valid ? open_pointer + 1'b1 : open_pointer;
+  assign release_next = release_now ? release_pointer + 1'b1 : release_pointer;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      records_held <= 1'b0;
+    end else begin
+      records_held <= open_next != release_next;
+    end
+  end
+
+  assign active = records_held || release_valid;
 
 endmodule
