@@ -22,7 +22,11 @@ flow_source $platform_dir/setRC.tcl
 
 # Enables of register groups become clock gates, beside the root gates of the RTL
 set_dont_use [lsearch -all -inline -not $dont_use ICG*]
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# The read master's R register and skid take their enables from RVALID at the
+# port. A gate's clock arrives about 125 ps before its registers', which the
+# port budget cannot spare, so these registers keep their multiplexers and sit
+# behind the unit's root gate only.
+set_clock_gating -except {u_rd_master.beat* u_rd_master.skid*} -cells ICGx1_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Design rules
