@@ -58,6 +58,7 @@
       "tb/txg_tb_read_slave.sv",
       "tb/txg_tb_stream_sink.sv",
       "tb/txg_tb_write_slave.sv",
+      "tb/txg_tb_writer_clock.sv",
       "tb/txg_tb.sv"
     ],
     "inc": [],

@@ -495,14 +495,55 @@ The completed packets of a queue form a batch. A batch ends when any of the foll
 * a packet whose payload read returned an error completes, so that the error reaches the driver without delay
 * the queue drains
 
-A packet counts as completed when the scheduler's completion walker passes it to the used writer. The walker takes
-packets in order and passes at most one every four to six clocks, so when many packets land together, the last of
-them reaches the used writer well after its last payload beat. The time-out ends a batch no earlier than TIMEOUT
-clocks and no later than TIMEOUT + 2 x QUEUES clocks (TIMEOUT + 16 as built) after its first packet completed in
-this sense. Measured from the last payload beat at the ports, the bound does not hold under such bursts (section
-13.2). One used element is then written at the ring position of the batch's first
-descriptor, with the ID of the batch's last packet. The used position then advances by the batch's ring entries, and
-the used wrap counter toggles at the ring end. The element's format is given in *txg Interface*, section 6.
+The time-out counts from the clock at which the scheduler's completion walker passes the batch's first packet to the
+used writer. It ends the batch no earlier than TIMEOUT clocks after that pass, and AWVALID of the batch's element
+rises no later than TIMEOUT + 4 x QUEUES + 9 clocks after it (TIMEOUT + 41 as built). The used writer checks every
+open batch at least once in 4 x QUEUES clocks, since checks and completions take turns, one operation every two
+clocks.
+
+At the ports the pass follows the clock at which the packet has landed in order, which is the clock of the R
+handshake of the last payload beat of the packet and of every packet started before it. The walker passes a packet
+of n pieces no later than the later of the following clocks.
+
+* The landing in order plus 6 + n + R clocks. R is the number of buffer reads still to come of the packet and of
+  every earlier packet whose last beat has not yet left the stream, plus 10. Buffer reads take the buffer before
+  writes (*txg Interface*, section 11), so the packet's last beat can wait at the buffer's input while they are
+  made. Up to five beats wait ahead of it there, each taking a write and at most one more read, which gives the 10.
+* The pass of the packet started before it plus n + 2 clocks, and at least 4 clocks. The walker takes one piece a
+  clock, and the used writer accepts one completion every four clocks while batches are open. The empty packet that
+  a guest error sends takes 4 clocks in the same way.
+
+A packet takes one buffer read for its header, one for each output beat and one for each piece that ends inside an
+output beat. The clocks in which the write channel holds the used writer are left out of every figure above. These
+are the clock after one in which AWVALID or WVALID waited for its ready, and the clocks in which 16 elements are
+outstanding, each from its AWVALID to the second clock after its B handshake.
+
+The worst case is derived below for the block as built, with 64 packet records, 192 tags and a full buffer of
+packets that have not yet been sent.
+
++--------------------------------------------------------------------------------+-----------------+
+| Term                                                                           | Clocks          |
++================================================================================+=================+
+| From the landing in order to the buffer                                        | 6               |
++--------------------------------------------------------------------------------+-----------------+
+| Beats held at the buffer's input, a write and a read each                      | 10              |
++--------------------------------------------------------------------------------+-----------------+
+| Buffer reads of unsent packets: 64 headers, 576 output beats, 192 piece ends   | 832             |
++--------------------------------------------------------------------------------+-----------------+
+| Walker over up to 63 later packets and 192 pieces, 63 x 4 + 192                | 444             |
++--------------------------------------------------------------------------------+-----------------+
+| Used writer after the pass, beyond TIMEOUT, 4 x QUEUES + 9                     | 41              |
++--------------------------------------------------------------------------------+-----------------+
+| Total beyond TIMEOUT                                                           | 1,333           |
++--------------------------------------------------------------------------------+-----------------+
+
+So an element comes at most TIMEOUT + 1,333 clocks (TIMEOUT + 0.92 us) after its first packet has landed in order,
+besides the clocks in which the write channel holds the used writer. Bursts rarely come near this bound. The
+testbench judges the bound of the two rules above in every batch (section 13.2).
+
+When a batch ends, one used element is written at the ring position of the batch's first descriptor, with the ID
+of the batch's last packet. The used position then advances by the batch's ring entries, and the used wrap counter
+toggles at the ring end. The element's format is given in *txg Interface*, section 6.
 
 7. Clocks, resets and modes
 ===========================
@@ -1011,12 +1052,15 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 
 The protocol models and the reference model are described in section 14.
 
-The bench judges the batch time-out's lower bound in every run, and its upper bound in a phase of run ``latency``
-where packets complete one at a time. The plusarg ``+strict_batches`` judges the upper bound in every batch from the
-last payload beat, and fails in run ``fragments``, where a batch's element was written 242 clocks past TIMEOUT + 16
-because its packets had landed together (section 6.3). That variant is not one of the twelve runs. With one
-descriptor read in flight per queue, run ``latency`` showed about 34 clocks from a descriptor read's last beat to the
-queue's next descriptor read, the turnaround that section 12.3 takes as T.
+The bench judges both bounds of the batch time-out in every batch of every run. The lower bound counts from the clock
+at which the batch's first packet has landed in order, and is judged where only the time-out can have ended the
+batch. The upper bound counts from the latest clock at which the walker can have passed that packet under the rules
+of section 6.3, in clocks in which the write channel does not hold the used writer. At the default seed the latest
+element of the twelve runs came 17 of these clocks before its bound (run ``small``), and no run over seeds 1 to 25
+came closer. Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks
+from a descriptor read's last beat to the AR of the read that takes its freed room. It was about 35 clocks with one
+read in flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth
+window, where entries wait in the window for the scheduler and that wait counts in T.
 
 The bench catches 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The survivors are
 listed below with the reason why no test at the ports sees them.

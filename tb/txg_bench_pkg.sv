@@ -21,6 +21,13 @@ package txg_bench_pkg;
   localparam int DESCRIPTOR_IDS = 64;
   localparam int MAX_WRITES     = 16;
 
+  // Descriptor reads a queue may have in flight under its one read ID
+  localparam int READS_PER_QUEUE = txg_pkg::WINDOW_DEPTH / 8 > 1 ? txg_pkg::WINDOW_DEPTH / 8 : 1;
+
+  // Clocks from the last beat of the read that ends fetching by a guest error to the last AR that a
+  // decision taken before the fault was seen may still send
+  localparam int FAULT_LAG      = 12;
+
   // Lag from a register write to the AR or AW that may still carry the old value
   localparam int ATTRIBUTE_LAG  = 64;
   localparam int COUNT_WINDOW   = 4096;
@@ -31,9 +38,21 @@ package txg_bench_pkg;
   // Clocks from a doorbell handshake to its position being stored
   localparam int DOORBELL_LAG   = 4;
 
-  // Clocks from the R handshake of a packet's last beat to its completion inside the block, plus those
-  // from the end of a batch to AWVALID of its element
-  localparam int BATCH_STAGES   = 16;
+  // Batch time-out, txg Specification, section 6.3. A packet that has landed in order is in the buffer
+  // LAND_STAGES clocks later, plus one clock for each buffer read still to come of the packets not yet
+  // sent, since reads take the buffer before writes. Up to HELD_BEATS beats wait ahead of its last
+  // beat at the buffer's input, each taking a write and at most one more read. The walker then passes
+  // one piece a clock, and takes at most WALKER_CLOCKS for a packet or two more than its pieces, also
+  // for the empty packet that a guest error can send. AWVALID of a batch's element rises at most
+  // TIMEOUT + CHECK_CLOCKS + ELEMENT_STAGES clocks after the walker passed its first packet.
+  localparam int LAND_STAGES    = 6;
+  localparam int HELD_BEATS     = 5;
+  localparam int WALKER_CLOCKS  = 4;
+  localparam int CHECK_CLOCKS   = 4 * QUEUES;
+  localparam int ELEMENT_STAGES = 9;
+
+  // Writer clocks are kept for this many clocks back, longer than any wait from AWVALID to its element
+  localparam int WRITER_HISTORY = 4096;
 
   localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
 
@@ -90,6 +109,7 @@ package txg_bench_pkg;
     longint unsigned landed;
     bit              started;
     longint unsigned completed;
+    longint unsigned walked;
     longint unsigned rung;
     longint unsigned fetched;
   } chain_t;
@@ -137,8 +157,6 @@ package txg_bench_pkg;
   int          payload_error_percent    = 0;
   bit          trace                    = 0;
   int          linux_percent            = 25;
-  bit          check_timeout            = 1;
-  bit          timeout_strict           = 0;
   int          descriptor_error_percent = 0;
   int          write_latency            = 64;
   int          awready_percent          = 100;
@@ -200,14 +218,50 @@ package txg_bench_pkg;
   // Packets in the order the scheduler started them, which is the order they complete in
   int              started_chains[$];
   longint unsigned completion_front = 0;
+
+  // Clocks in which the write channel did not hold the used writer, counted by the testbench, and
+  // the latest the walker can have passed the packet completed last, in those clocks
+  longint unsigned writer_clock     = 0;
+  longint unsigned writer_clock_at[WRITER_HISTORY];
+  longint unsigned walk_bound       = 0;
+  int              unsent_chains[$];
   longint          batch_late_worst = -1000000;
 
   int              descriptor_reads_open [QUEUES];
   int              descriptor_reads      [QUEUES];
   int              writes_open           [QUEUES];
 
-  // Ring entry from which no read may start, after a guest error that the prefetcher finds
-  longint unsigned fetch_limit           [QUEUES];
+  // Descriptor whose guest error the prefetcher is to find, and the clock the read holding it (or an
+  // error response) returned
+  longint unsigned fault_addr            [QUEUES];
+  longint unsigned fault_seen            [QUEUES];
+
+  // Reads in flight at their peak, and ring reads issued behind another read of the queue that end
+  // inside a beat at the published offset or start at position 0 after the ring end
+  int              descriptor_reads_peak [QUEUES];
+  int              reads_to_published    [QUEUES];
+  int              reads_after_wrap      [QUEUES];
+
+  // First ring entry past the latest ring read of each queue, as far as its beats reach
+  longint unsigned ring_frontier         [QUEUES];
+
+  // Table region whose reads have begun and whose last entry has not yet returned, or -1
+  int              table_open            [QUEUES];
+
+  // Error response on the given descriptor read of a queue from now, counted from 1; 0 is none
+  int              descriptor_error_read [QUEUES];
+  longint unsigned descriptor_error_addr [QUEUES];
+
+  // Turnaround inside the block, from a descriptor read's last beat to the AR of its queue that had
+  // to wait for it. With READS_PER_QUEUE reads in flight that is the AR that takes its slot, which is
+  // also the one that takes its window entries when every read brings eight.
+  bit              turnaround_on         = 0;
+  int              turnaround_worst      = -1;
+  int              turnaround_samples    = 0;
+
+  // Read slots of each queue in the order they came free, each as the clock of the last beat that
+  // freed it, or NEVER where no AR can have waited for it
+  longint unsigned read_slots            [QUEUES][$];
   longint unsigned disable_cycle         [QUEUES];
   int              payload_reads_open    = 0;
 
@@ -256,6 +310,7 @@ package txg_bench_pkg;
     PROFILE_LARGE,
     PROFILE_SMALL,
     PROFILE_SMALL_FRAGMENTS,
+    PROFILE_SMALL_TWO_FRAGMENTS,
     PROFILE_MIXED,
     PROFILE_FRAGMENTS,
     PROFILE_SINGLE
@@ -459,7 +514,11 @@ package txg_bench_pkg;
       published_count[queue] = 0;
       used_count[queue] = 0;
       queue_cut[queue] = 0;
-      fetch_limit[queue] = NEVER;
+      fault_addr[queue] = NEVER;
+      fault_seen[queue] = NEVER;
+      ring_frontier[queue] = 0;
+      table_open[queue] = -1;
+      descriptor_error_read[queue] = 0;
     endfunction
 
     // A new ring is zeroed, so no entry is available at wrap 1
@@ -492,6 +551,9 @@ package txg_bench_pkg;
         chains_published[q] = 0;
         chains_used[q] = 0;
         descriptor_reads[q] = 0;
+        descriptor_reads_peak[q] = 0;
+        reads_to_published[q] = 0;
+        reads_after_wrap[q] = 0;
         disable_cycle[q] = NEVER;
       end
       forget_queues();
@@ -514,6 +576,7 @@ package txg_bench_pkg;
       chains[handle].started = 0;
       chains[handle].fetched = NEVER;
       chains[handle].completed = NEVER;
+      chains[handle].walked = NEVER;
       chains[handle].rung = NEVER;
       chains[handle].id = id_next[queue];
       id_next[queue] = (id_next[queue] + 1) % ring_size[queue];
@@ -670,23 +733,6 @@ package txg_bench_pkg;
       return 0;
     endfunction
 
-    static function automatic int largest_timeout(longint unsigned when);
-      longint unsigned in_force_until;
-      int              largest;
-      int              timeout;
-      largest = 1;
-      for (int i = 0; i < count_history.size(); i++) begin
-        in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
-        if (count_history[i].start <= when && (in_force_until == NEVER || when <= in_force_until + COUNT_WINDOW)) begin
-          timeout = int'(count_history[i].value[31:16]);
-          if (timeout > largest) begin
-            largest = timeout;
-          end
-        end
-      end
-      return largest;
-    endfunction
-
     static function automatic int largest_count(longint unsigned when);
       longint unsigned in_force_until;
       int              largest;
@@ -726,16 +772,16 @@ package txg_bench_pkg;
       return smallest == 65536 ? 1 : smallest;
     endfunction
 
-    // Largest time-out that a batch whose first packet completed at a cycle, as the port shows it, can
-    // have taken for its deadline
-    static function automatic int deadline_timeout(longint unsigned completed);
+    // Largest time-out that a batch can have taken for its deadline, from its first packet's landing
+    // to its element
+    static function automatic int deadline_timeout(longint unsigned from, longint unsigned to);
       longint unsigned in_force_until;
       int              largest;
       int              value;
       largest = 1;
       for (int i = 0; i < count_history.size(); i++) begin
         in_force_until = i + 1 < count_history.size() ? count_history[i + 1].finish : NEVER;
-        if (count_history[i].start <= completed + BATCH_STAGES && completed <= in_force_until) begin
+        if (count_history[i].start <= to && from <= in_force_until) begin
           value = int'(count_history[i].value[31:16]);
           if (value > largest) begin
             largest = value;
@@ -754,9 +800,10 @@ package txg_bench_pkg;
       return int'(ahead < to_end ? ahead : to_end);
     endfunction
 
-    // Checks one AR; returns the buffer region whose bytes the read delivers, or -1
+    // Checks one AR; returns the buffer region whose bytes the read delivers, or -1. The reads of the
+    // queue already in flight come as an argument, since the caller counts this one after the call.
     static function automatic int read_request(int id, longint unsigned addr, int length, logic [3:0] cache,
-                                        logic [2:0] prot, longint unsigned first_valid);
+                                        logic [2:0] prot, longint unsigned first_valid, int reads_open);
       int              region;
       int              beats;
       int              queue;
@@ -767,7 +814,9 @@ package txg_bench_pkg;
       longint unsigned piece_end;
       longint unsigned region_end;
       int              ahead;
+      int              lane;
       int              most;
+      longint unsigned to_published;
       string           where;
 
       beats = length + 1;
@@ -800,6 +849,11 @@ package txg_bench_pkg;
           fail({where, ": descriptor read of a stopped queue"});
           return -1;
         end
+        if (fault_seen[queue] != NEVER && cycle > fault_seen[queue] + FAULT_LAG) begin
+          fail($sformatf("%s: read %0d clocks after the read that ended fetching by a guest error returned", where,
+                         cycle - fault_seen[queue]));
+          return -1;
+        end
         if (region < 0 || regions[region].queue != queue || !regions[region].live
             || regions[region].kind == REGION_BUFFER) begin
           fail({where, ": descriptor read outside the queue's published ring and tables"});
@@ -807,6 +861,9 @@ package txg_bench_pkg;
         end
         region_end = regions[region].addr + regions[region].length;
         if (regions[region].kind == REGION_RING) begin
+          if (table_open[queue] >= 0) begin
+            fail({where, ": ring read before the last entry of the queue's indirect table has returned"});
+          end
           position = int'((addr - regions[region].addr) / 16);
           entry = used_count[queue] + longint'((position - position_of(queue, used_count[queue])
                                                 + ring_size[queue]) % ring_size[queue]);
@@ -815,16 +872,25 @@ package txg_bench_pkg;
                            position, published_count[queue], used_count[queue]));
             return -1;
           end
-          if (entry >= fetch_limit[queue]) begin
-            fail($sformatf("%s: ring position %0d is read after a guest error that ended fetching at entry %0d",
-                           where, position, fetch_limit[queue] - 1));
-            return -1;
-          end
           ahead = published_ahead(queue, entry);
-          most = (int'((addr >> 4) & 3) + (ahead < 8 ? ahead : 8) + 3) / 4;
+          lane = int'((addr >> 4) & 3);
+          most = (lane + (ahead < 8 ? ahead : 8) + 3) / 4;
           if (beats > most) begin
             fail($sformatf("%s: ring read past the published offset or the ring end (%0d entries ahead)",
                            where, ahead));
+          end
+          ring_frontier[queue] = entry + longint'(4 * beats - lane < ahead ? 4 * beats - lane : ahead);
+
+          // Ring reads behind another read in flight
+          if (reads_open > 0) begin
+            to_published = published_count[queue] - entry;
+            if (to_published < longint'(4 * beats - lane) && to_published <= longint'(ring_size[queue] - position)
+                && (longint'(lane) + to_published) % 4 != 0) begin
+              reads_to_published[queue]++;
+            end
+            if (position == 0) begin
+              reads_after_wrap[queue]++;
+            end
           end
         end else begin
           if ((addr - regions[region].addr) % 16 != 0) begin
@@ -833,6 +899,10 @@ package txg_bench_pkg;
           if (beats > 2 || line_start + 64 * (beats - 1) >= region_end) begin
             fail({where, ": table read past the table end"});
           end
+          if (reads_open > 0) begin
+            fail($sformatf("%s: table read with %0d reads of the queue in flight", where, reads_open));
+          end
+          table_open[queue] = region;
         end
         return -1;
       end
@@ -869,6 +939,15 @@ package txg_bench_pkg;
       end
       line_start = addr & ~64'h3f;
       line_end = line_start + 64 * beats;
+      if (fault_seen[queue] == NEVER && addr <= fault_addr[queue] && fault_addr[queue] < line_end) begin
+        fault_seen[queue] = cycle;
+      end
+      if (table_open[queue] >= 0) begin
+        last = regions[table_open[queue]].addr + regions[table_open[queue]].length - 16;
+        if (addr <= last && last < line_end) begin
+          table_open[queue] = -1;
+        end
+      end
       foreach (to_use[queue][i]) begin
         chain = to_use[queue][i];
         if (chains[chain].fetched == NEVER && chains[chain].rung != NEVER && chains[chain].rung <= issued) begin
@@ -882,6 +961,41 @@ package txg_bench_pkg;
           end
         end
       end
+    endfunction
+
+    static function automatic void slots_reset();
+      for (int q = 0; q < QUEUES; q++) begin
+        read_slots[q].delete();
+        for (int i = 0; i < READS_PER_QUEUE; i++) begin
+          read_slots[q].push_back(NEVER);
+        end
+      end
+    endfunction
+
+    // A descriptor AR takes the slot that came free first
+    static function automatic void slot_taken(int queue, longint unsigned first_valid);
+      longint unsigned freed;
+      int              clocks;
+      if (read_slots[queue].size() == 0) begin
+        return;
+      end
+      freed = read_slots[queue].pop_front();
+      if (turnaround_on && freed != NEVER) begin
+        clocks = int'(first_valid - freed);
+        turnaround_samples++;
+        if (clocks > turnaround_worst) begin
+          turnaround_worst = clocks;
+        end
+      end
+    endfunction
+
+    // The AR that takes the slot waited for this read and not for a doorbell if the driver had already
+    // published entries for every slot beyond the reads so far
+    static function automatic void slot_freed(int queue);
+      bit waited;
+      waited = queue_mode[queue] == QUEUE_RUNNING
+               && published_count[queue] >= ring_frontier[queue] + 8 * READS_PER_QUEUE;
+      read_slots[queue].push_back(waited ? cycle : NEVER);
     endfunction
 
     // Bytes of the buffer that a completed read delivered
@@ -902,9 +1016,70 @@ package txg_bench_pkg;
       end
     endfunction
 
-    // A packet completes once it and every packet started before it have landed
+    // Pieces of a packet, each fragment cut at 4 KB boundaries
+    static function automatic int pieces_of(int chain);
+      longint unsigned addr;
+      longint unsigned length;
+      int              pieces;
+      pieces = 0;
+      foreach (chains[chain].buffers[i]) begin
+        addr = regions[chains[chain].buffers[i]].addr;
+        length = regions[chains[chain].buffers[i]].length;
+        if (length > 0) begin
+          pieces += int'((addr + length - 1) / 4096 - addr / 4096 + 1);
+        end
+      end
+      return pieces;
+    endfunction
+
+    // Buffer reads of a packet: commands end at the header, at each output beat and at each piece
+    static function automatic bit beat_cut(longint unsigned offset);
+      return offset == HEADER_BYTES || (offset > HEADER_BYTES && (offset - HEADER_BYTES) % 64 == 0);
+    endfunction
+
+    static function automatic int reads_of(int chain);
+      longint unsigned addr;
+      longint unsigned length;
+      longint unsigned offset;
+      longint unsigned total;
+      longint unsigned piece_end;
+      int              reads;
+      total = 0;
+      foreach (chains[chain].buffers[i]) begin
+        total += regions[chains[chain].buffers[i]].length;
+      end
+      if (total == 0) begin
+        return 0;
+      end
+      reads = 1;
+      if (total > HEADER_BYTES) begin
+        reads += int'((total - HEADER_BYTES - 1) / 64 + 1);
+      end
+      offset = 0;
+      foreach (chains[chain].buffers[i]) begin
+        addr = regions[chains[chain].buffers[i]].addr;
+        length = regions[chains[chain].buffers[i]].length;
+        while (length > 0) begin
+          piece_end = (addr / 4096 + 1) * 4096 < addr + length ? (addr / 4096 + 1) * 4096 : addr + length;
+          offset += piece_end - addr;
+          length -= piece_end - addr;
+          addr = piece_end;
+          if (offset < total && !beat_cut(offset)) begin
+            reads++;
+          end
+        end
+      end
+      return reads;
+    endfunction
+
+    // A packet completes once it and every packet started before it have landed. Its last beat can
+    // wait at the buffer while the packets not yet sent are read, and the walker passes packets one at
+    // a time, so its bound also waits for the packet before.
     static function automatic void complete_in_order();
-      int chain;
+      int              chain;
+      int              reads;
+      longint unsigned walk_next;
+      longint unsigned walk_landed;
       while (started_chains.size() > 0) begin
         chain = started_chains[0];
         if (chains.exists(chain)) begin
@@ -915,6 +1090,28 @@ package txg_bench_pkg;
             completion_front = chains[chain].landed;
           end
           chains[chain].completed = completion_front;
+
+          while (unsent_chains.size() > 0
+                 && (!chains.exists(unsent_chains[0]) || chains[unsent_chains[0]].sent)) begin
+            void'(unsent_chains.pop_front());
+          end
+          unsent_chains.push_back(chain);
+          reads = 2 * HELD_BEATS;
+          foreach (unsent_chains[i]) begin
+            if (chains.exists(unsent_chains[i]) && !chains[unsent_chains[i]].sent) begin
+              reads += reads_of(unsent_chains[i]);
+            end
+          end
+          walk_landed = writer_clock + longint'(LAND_STAGES + reads + pieces_of(chain));
+          walk_next = walk_bound + longint'(pieces_of(chain) + 2 > WALKER_CLOCKS ? pieces_of(chain) + 2
+                                                                                 : WALKER_CLOCKS);
+          for (int q = 0; q < QUEUES; q++) begin
+            if (queue_mode[q] == QUEUE_FAULT) begin
+              walk_next += WALKER_CLOCKS;
+            end
+          end
+          walk_bound = walk_landed > walk_next ? walk_landed : walk_next;
+          chains[chain].walked = walk_bound;
         end
         void'(started_chains.pop_front());
       end
@@ -993,6 +1190,7 @@ package txg_bench_pkg;
       int          chain;
       longint      late;
       longint      age;
+      longint      walk_age;
       int          shortest;
       int          longest;
       logic [15:0] flags;
@@ -1052,19 +1250,12 @@ package txg_bench_pkg;
         fail($sformatf("%s: batch of %0d packets, the count in force is at most %0d", where, found + 1, largest));
       end
 
-      // Batch time-out, from the first packet's completion as the R beats at the port show it, which
-      // is early by the stages inside the block. Its lower bound holds whenever nothing else can have
-      // ended the batch. Its upper bound is judged only where completions are sparse, because a burst
-      // of them reaches the used writer one at a time.
+      // Batch time-out. Its lower bound counts from the first packet's landing in order, which is early
+      // by the stages inside the block, and holds whenever nothing else can have ended the batch. Its
+      // upper bound counts writer clocks from the latest the walker can have passed that packet.
       chain = to_use[queue][0];
       if (chains[chain].completed != NEVER) begin
         age = longint'(first_valid) - longint'(chains[chain].completed);
-        if (check_timeout) begin
-          late = age - largest_timeout(cycle) - 2 * QUEUES;
-          if (late > batch_late_worst) begin
-            batch_late_worst = late;
-          end
-        end
         if (timeout_only(queue, found, first_valid)) begin
           timeout_batches++;
           shortest = smallest_batch(chains[chain].completed, first_valid, 1);
@@ -1073,12 +1264,15 @@ package txg_bench_pkg;
                            where, found + 1, age, shortest));
           end
         end
-        if (timeout_strict) begin
-          longest = deadline_timeout(chains[chain].completed) + 2 * QUEUES + BATCH_STAGES;
-          if (age > longest) begin
-            fail($sformatf("%s: batch of %0d packets ended %0d clocks after its first completed, later than %0d",
-                           where, found + 1, age, longest));
-          end
+        walk_age = longint'(writer_clock_at[first_valid % WRITER_HISTORY]) - longint'(chains[chain].walked);
+        longest = deadline_timeout(chains[chain].completed, first_valid) + CHECK_CLOCKS + ELEMENT_STAGES;
+        late = walk_age - longint'(longest);
+        if (late > batch_late_worst) begin
+          batch_late_worst = late;
+        end
+        if (late > 0) begin
+          fail($sformatf("%s: batch of %0d packets ended %0d writer clocks after its first was walked, later than %0d",
+                         where, found + 1, walk_age, longest));
         end
       end
 
@@ -1345,6 +1539,10 @@ package txg_bench_pkg;
       return layout;
     endfunction
 
+    static function automatic bit crosses_line(layout_t layout, int index);
+      return layout.offsets[index] % 64 + layout.lengths[index] > 64;
+    endfunction
+
     static function automatic layout_t choose_layout(profile_t profile);
       layout_t layout;
       int      count;
@@ -1365,10 +1563,19 @@ package txg_bench_pkg;
         PROFILE_SMALL: begin
           layout = split(76, 1);
         end
+        PROFILE_SMALL_TWO_FRAGMENTS: begin
+          layout = split(12, 1);
+          layout.lengths = '{12, 64};
+          layout.offsets = '{random_offset(), random_offset()};
+        end
         PROFILE_SMALL_FRAGMENTS: begin
+          // Random offsets, drawn again while all three fragments cross a 64-byte boundary. Six payload
+          // beats and the descriptor beats do not fit the R channel in 6 clocks, five do.
           layout = split(12, 1);
           layout.lengths = '{12, 32, 32};
-          layout.offsets = '{random_offset(), random_offset(), random_offset()};
+          do begin
+            layout.offsets = '{random_offset(), random_offset(), random_offset()};
+          end while (crosses_line(layout, 0) && crosses_line(layout, 1) && crosses_line(layout, 2));
         end
         PROFILE_MIXED: begin
           int index;
@@ -1438,7 +1645,7 @@ package txg_bench_pkg;
       int chain;
       chain = publish(queue, chain_of(3, 0));
       chains[chain].fault = 1;
-      fetch_limit[queue] = chains[chain].first_entry + 2;
+      fault_addr[queue] = entry_addr(queue, chains[chain].first_entry + 1);
       ring_at(queue, chains[chain].first_entry + 2);
     endfunction
 
@@ -1451,11 +1658,10 @@ package txg_bench_pkg;
       chains[chain].fault = 1;
       if (in_table) begin
         addr = regions[chains[chain].table_region].addr + 16;
-        fetch_limit[queue] = chains[chain].first_entry + 1;
       end else begin
         addr = entry_addr(queue, chains[chain].first_entry + 1);
-        fetch_limit[queue] = chains[chain].first_entry + 2;
       end
+      fault_addr[queue] = addr;
       value = read_16(addr);
       value[127:112] = value[127:112] | DESC_WRITE;
       write_16(addr, value);
@@ -1480,7 +1686,7 @@ package txg_bench_pkg;
       chain = publish(queue, chain_of(3, 0));
       chains[chain].fault = 1;
       entry = chains[chain].first_entry + 1;
-      fetch_limit[queue] = entry + 1;
+      fault_addr[queue] = entry_addr(queue, entry);
       value = read_16(entry_addr(queue, entry));
       value[127:112] = DESC_NEXT | (wrap_of(queue, entry) ? DESC_USED : DESC_AVAIL);
       write_16(entry_addr(queue, entry), value);

@@ -31,6 +31,9 @@ module txg_tb;
   localparam int  THROUGHPUT_LATENCY_MAX   = 319;
   localparam int  THROUGHPUT_WRITE_LATENCY = 64;
 
+  // Seeds of run workload's Linux layout, each in a phase of its own
+  localparam int  LINUX_SEEDS              = 5;
+
 
   // Register map
   localparam int  REG_ID                   = 'h000;
@@ -314,6 +317,17 @@ module txg_tb;
     .hresp     (s_ahb_hresp)
   );
 
+  txg_tb_writer_clock u_writer_clock (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_wr_awvalid),
+    .awready (m_axi_wr_awready),
+    .wvalid  (m_axi_wr_wvalid),
+    .wready  (m_axi_wr_wready),
+    .bvalid  (m_axi_wr_bvalid),
+    .bready  (m_axi_wr_bready)
+  );
+
   // Stream and read timing for the latency figure
   longint unsigned payload_r_cycle  = 0;
   longint unsigned tvalid_cycle     = 0;
@@ -535,6 +549,10 @@ module txg_tb;
     if (value[2] != guest_error) begin
       bench::fail($sformatf("queue %0d GUEST_ERROR is %0d, expected %0d", queue, value[2], guest_error));
     end
+    if (descriptor_reads_open[queue] > 0) begin
+      bench::fail($sformatf("queue %0d STOPPED with %0d descriptor reads in flight", queue,
+                            descriptor_reads_open[queue]));
+    end
     if (writes_open[queue] > 0) begin
       bench::fail($sformatf("queue %0d STOPPED with %0d used element writes still waiting for their B response",
                             queue, writes_open[queue]));
@@ -566,6 +584,22 @@ module txg_tb;
     bench::ring(queue);
     enable_queue(queue);
   endtask
+
+  // Peak of a queue's descriptor reads in flight over a case
+  function automatic void watch_reads(int queue);
+    descriptor_reads_peak[queue] = descriptor_reads_open[queue];
+  endfunction
+
+  // A case built for several reads in flight must have had them, as far as the build allows
+  function automatic void expect_reads_in_flight(int queue, int wanted, string name);
+    int least;
+    least = wanted < READS_PER_QUEUE ? wanted : READS_PER_QUEUE;
+    $display("  %s: up to %0d descriptor reads of queue %0d in flight", name, descriptor_reads_peak[queue], queue);
+    if (descriptor_reads_peak[queue] < least) begin
+      bench::fail($sformatf("%s: at most %0d descriptor reads of queue %0d in flight, %0d wanted", name,
+                            descriptor_reads_peak[queue], queue, least));
+    end
+  endfunction
 
   // ===========================================================================
   // Driver
@@ -631,10 +665,6 @@ module txg_tb;
 
   // Queues hit by a descriptor read error stop with GUEST_ERROR and start again on a new ring
   bit recovery_on = 0;
-
-  // +strict_batches judges the upper bound of the batch time-out in every batch, bursts of completions
-  // included, and not only in the run that keeps completions apart
-  bit strict_batches = 0;
 
   task automatic recovery(int size);
     int epoch;
@@ -746,6 +776,9 @@ module txg_tb;
     read_interleave = 0;
   endtask
 
+  // Seed given by +seed, from which run workload counts its own
+  int base_seed = 0;
+
   function automatic string figure(real value);
     return $sformatf("%0.3f", value);
   endfunction
@@ -757,10 +790,13 @@ module txg_tb;
   task automatic run_workload();
     int              packets;
     int              total;
+    int              seed;
+    longint unsigned first;
     longint unsigned start_cycle;
     longint unsigned start_beats;
     realtime         start_time;
     real             rate;
+    real             lowest;
 
     packets = plusarg("packets", 40);
     linux_percent = plusarg("linux_percent", 25);
@@ -788,28 +824,40 @@ module txg_tb;
     end
     wait_quiet(20000);
 
-    // The Linux layout alone, the budget's worst large packet
+    // The Linux layout alone, the budget's worst large packet, at five seeds. Verilator keeps one
+    // random state for every process, so the seed reaches the host and the driver as well.
     linux_percent = 100;
-    for (int q = 0; q < 8; q++) begin
-      traffic(q, packets, PROFILE_LARGE, 0);
+    lowest = 0.0;
+    for (int phase = 1; phase <= LINUX_SEEDS; phase++) begin
+      seed = base_seed + phase;
+      void'($urandom(seed));
+      first = stream_packets;
+      for (int q = 0; q < 8; q++) begin
+        traffic(q, packets, PROFILE_LARGE, 0);
+      end
+      while (!(stream_packets >= first + total / 5)) @(posedge clk);
+      start_cycle = cycle;
+      start_beats = stream_beats;
+      while (!(stream_packets >= first + 4 * total / 5)) @(posedge clk);
+      rate = real'(stream_beats - start_beats) / real'(cycle - start_cycle);
+      $display("FIGURE linux_beats_per_clock_seed_%0d %s", seed, figure(rate));
+      if (rate < 0.4) begin
+        bench::fail($sformatf("Linux layout packets at %0.4f beats a clock at seed %0d, below 0.4", rate, seed));
+      end
+      if (phase == 1 || rate < lowest) begin
+        lowest = rate;
+      end
+      wait_quiet(20000);
     end
-    while (!(stream_packets >= total + total / 5)) @(posedge clk);
-    start_cycle = cycle;
-    start_beats = stream_beats;
-    while (!(stream_packets >= total + 4 * total / 5)) @(posedge clk);
-    rate = real'(stream_beats - start_beats) / real'(cycle - start_cycle);
-    $display("FIGURE linux_beats_per_clock %s", figure(rate));
-    if (rate < 0.4) begin
-      bench::fail($sformatf("Linux layout packets at %0.3f beats a clock, below 0.4", rate));
-    end
-    wait_quiet(20000);
+    $display("FIGURE linux_beats_per_clock %s", figure(lowest));
   endtask
 
   // ===========================================================================
   // Run: small packets
   // ===========================================================================
 
-  // Clocks per packet over the middle three fifths of a run of total packets
+  // Clocks per packet over the middle three fifths of a run of total packets, and the descriptor
+  // turnaround over the same clocks
   task automatic measure_packets(int total, output real clocks_per_packet);
     longint unsigned start_cycle;
     longint unsigned start_packets;
@@ -818,44 +866,40 @@ module txg_tb;
     while (!(stream_packets >= first + total / 5)) @(posedge clk);
     start_cycle = cycle;
     start_packets = stream_packets;
+    turnaround_worst = -1;
+    turnaround_samples = 0;
+    turnaround_on = 1;
     while (!(stream_packets >= first + 4 * total / 5)) @(posedge clk);
+    turnaround_on = 0;
     clocks_per_packet = real'(cycle - start_cycle) / real'(stream_packets - start_packets);
   endtask
 
-  task automatic run_small();
-    int  packets;
-    int  queues;
+  // 64-byte packets of one layout on 8 busy queues, against one packet every 6 clocks
+  task automatic small_packets(string name, string layout, profile_t profile, int packets);
     real clocks;
+    for (int q = 0; q < 8; q++) begin
+      traffic(q, packets, profile, 0);
+    end
+    measure_packets(8 * packets, clocks);
+    $display("FIGURE %s %s", name, figure(clocks));
+    if (clocks > 6.0) begin
+      bench::fail($sformatf("64-byte packets %s every %0.4f clocks, above 6", layout, clocks));
+    end
+    wait_quiet(20000);
+  endtask
+
+  task automatic run_small();
+    int packets;
 
     packets = plusarg("packets", 100);
-    queues = plusarg("fragment_queues", 24);
-    if (queues > QUEUES) begin
-      queues = QUEUES;
-    end
     set_throughput_host();
     for (int q = 0; q < 8; q++) begin
       start_queue(q, 256);
     end
-    for (int q = 0; q < 8; q++) begin
-      traffic(q, packets, PROFILE_SMALL, 0);
-    end
-    measure_packets(8 * packets, clocks);
-    $display("FIGURE small_clocks_per_packet %s", figure(clocks));
-    if (clocks > 6.0) begin
-      bench::fail($sformatf("64-byte packets every %0.2f clocks, above 6", clocks));
-    end
-    wait_quiet(20000);
-
-    // Three fragments of 12, 32 and 32 bytes on more queues
-    for (int q = 8; q < queues; q++) begin
-      start_queue(q, 256);
-    end
-    for (int q = 0; q < queues; q++) begin
-      traffic(q, packets / 3, PROFILE_SMALL_FRAGMENTS, 0);
-    end
-    measure_packets(queues * (packets / 3), clocks);
-    $display("FIGURE small_fragments_clocks_per_packet %s", figure(clocks));
-    wait_quiet(20000);
+    small_packets("small_clocks_per_packet", "in one fragment", PROFILE_SMALL, packets);
+    small_packets("small_two_fragments_clocks_per_packet", "as a header and 64 bytes", PROFILE_SMALL_TWO_FRAGMENTS,
+                  packets);
+    small_packets("small_fragments_clocks_per_packet", "as 12, 32 and 32 bytes", PROFILE_SMALL_FRAGMENTS, packets);
   endtask
 
   // ===========================================================================
@@ -897,15 +941,21 @@ module txg_tb;
       bench::fail($sformatf("payload read latency %0d clocks, above 5", worst));
     end
 
-    // One busy queue against d (L + 12) / 8 clocks per packet, d = 1 and L the longest latency
-    packets = plusarg("packets", 96);
+    // One busy queue against d (L + T) / WINDOW_DEPTH clocks per packet, d = 1, L the longest latency
+    // and T the worst turnaround while the rate is measured
+    packets = plusarg("packets", 12 * txg_pkg::WINDOW_DEPTH);
     // A page-aligned ring, as a driver allocates it, so that every ring read can bring eight entries
     set_throughput_host();
     program_queue(1, 256, 4096, 0);
     enable_queue(1);
     traffic(1, packets, PROFILE_SMALL, 0);
     measure_packets(packets, clocks);
-    bound = real'(THROUGHPUT_LATENCY_MAX + 12) / 8.0;
+    $display("  %0d descriptor reads waited for a response", turnaround_samples);
+    if (turnaround_samples == 0) begin
+      bench::fail("no descriptor read of the busy queue waited for a response, so no turnaround was measured");
+    end
+    $display("FIGURE descriptor_turnaround_clocks %0d", turnaround_worst);
+    bound = real'(THROUGHPUT_LATENCY_MAX + turnaround_worst) / real'(txg_pkg::WINDOW_DEPTH);
     $display("FIGURE single_queue_clocks_per_packet %s", figure(clocks));
     $display("FIGURE single_queue_bound_clocks_per_packet %s", figure(bound));
     if (clocks > bound) begin
@@ -918,10 +968,8 @@ module txg_tb;
     read_latency_max = 40;
     reg_write(REG_BATCH, 32'h00b5_00ff);
     batches = timeout_batches;
-    timeout_strict = 1;
     traffic(1, 24, PROFILE_SMALL, 30);
     wait_quiet(20000);
-    timeout_strict = strict_batches;
     if (timeout_batches - batches < 2) begin
       bench::fail($sformatf("%0d batches ended by their time-out, at least 2 expected", timeout_batches - batches));
     end
@@ -940,14 +988,17 @@ module txg_tb;
     read_latency_min = 16;
     read_latency_max = 64;
     for (int q = 0; q < 8; q++) begin
-      start_queue(q, q == 1 ? 16 : 64);
+      start_queue(q, q == 0 ? 256 : q == 1 ? 16 : 64);
     end
 
-    // Direct chains longer than the window
+    // Direct chains longer than a window of 8, and one longer than a window of 64
     void'(bench::publish(0, bench::chain_of(8, 0)));
     void'(bench::publish(0, bench::chain_of(9, 0)));
     bench::ring(0);
     void'(bench::publish(0, bench::chain_of(19, 0)));
+    bench::ring(0);
+    void'(bench::publish(0, bench::chain_of(20, 0)));
+    void'(bench::publish(0, bench::chain_of(80, 0)));
     bench::ring(0);
 
     // Tables mixed with direct chains across the wrap of a ring of 16
@@ -1036,6 +1087,24 @@ module txg_tb;
     traffic(6, 10, PROFILE_MIXED, 0);
     wait_quiet(40000);
 
+    // Indirect descriptors in the first ring read of several in flight and in a later one, so that
+    // the reads behind each are discarded and read again after its table
+    disable_queue(0);
+    restart_queue(0, 64, 0);
+    read_latency_min = 120;
+    read_latency_max = 200;
+    watch_reads(0);
+    void'(bench::publish(0, bench::chain_of(1, 0)));
+    void'(bench::publish(0, bench::chain_of(9, 1)));
+    for (int i = 0; i < 30; i++) begin
+      void'(bench::publish(0, i == 16 ? bench::chain_of(3, 1) : bench::chain_of($urandom_range(1, 2), 0)));
+    end
+    bench::ring(0);
+    wait_quiet(20000);
+    expect_reads_in_flight(0, 3, "indirect descriptor in the first read");
+    read_latency_min = 16;
+    read_latency_max = 64;
+
     // A 64 KB GSO packet while the stream is stalled and the buffer fills
     tready_stall = 1;
     traffic(4, 16, PROFILE_LARGE, 0);
@@ -1117,6 +1186,7 @@ module txg_tb;
 
   task automatic run_ring();
     int           reads;
+    int           counted;
     logic [127:0] head;
     int           chain;
     layout_t      layout;
@@ -1221,6 +1291,53 @@ module txg_tb;
       bench::write_16(bench::entry_addr(q, chains[late_chain[q]].first_entry), late_head[q]);
     end
     wait_quiet(20000);
+
+    // Doorbells of a few entries each while earlier reads are in flight, so that reads end at the
+    // published offset inside a beat and the next one starts there
+    read_latency_min = 150;
+    read_latency_max = 250;
+    watch_reads(1);
+    counted = reads_to_published[1];
+    for (int i = 0; i < 16; i++) begin
+      repeat ($urandom_range(1, 4)) begin
+        layout = bench::chain_of($urandom_range(1, 2), 0);
+        while (!(bench::free_entries(1) >= bench::layout_entries(layout))) @(posedge clk);
+        void'(bench::publish(1, layout));
+      end
+      bench::ring(1);
+      repeat ($urandom_range(8, 30)) @(posedge clk);
+    end
+    wait_quiet(20000);
+    expect_reads_in_flight(1, 2, "published offset inside a later read");
+    if (READS_PER_QUEUE > 1 && reads_to_published[1] == counted) begin
+      bench::fail("no ring read behind another in flight ended at the published offset inside a beat");
+    end
+
+    // A range across the ring end under one doorbell, read by several reads in flight
+    wrap_across(6, 32 - 5, 20);
+    wrap_across(7, 16 - 3, 14);
+  endtask
+
+  // Moves a queue to a ring position, then publishes entries from there across the ring end
+  task automatic wrap_across(int queue, int position, int entries);
+    int counted;
+    while (bench::position_of(queue, driver_count[queue]) != position) begin
+      while (!(bench::free_entries(queue) >= 1)) @(posedge clk);
+      void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+      bench::ring(queue);
+    end
+    wait_quiet(20000);
+    watch_reads(queue);
+    counted = reads_after_wrap[queue];
+    for (int i = 0; i < entries; i++) begin
+      void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+    end
+    bench::ring(queue);
+    wait_quiet(20000);
+    expect_reads_in_flight(queue, 2, $sformatf("ring wrap on a ring of %0d", ring_size[queue]));
+    if (READS_PER_QUEUE > 1 && reads_after_wrap[queue] == counted) begin
+      bench::fail($sformatf("no read of queue %0d from ring position 0 was issued behind another in flight", queue));
+    end
   endtask
 
   // ===========================================================================
@@ -1352,6 +1469,28 @@ module txg_tb;
     void'(bench::publish(2, bench::chain_of(2, 0)));
     bench::ring(2);
     wait_quiet(20000);
+
+    // A disable with several ring reads of the queue in flight, at the longest latency
+    read_latency_min = THROUGHPUT_LATENCY_MAX;
+    read_latency_max = THROUGHPUT_LATENCY_MAX;
+    restart_queue(5, 256, 0);
+    watch_reads(5);
+    for (int i = 0; i < 40; i++) begin
+      void'(bench::publish(5, bench::split($urandom_range(12, 300), 1)));
+    end
+    bench::ring(5);
+    started = cycle;
+    while (descriptor_reads_open[5] < (READS_PER_QUEUE < 3 ? READS_PER_QUEUE : 3) && cycle < started + 2000) begin
+      @(posedge clk);
+    end
+    expect_reads_in_flight(5, 3, "disable with reads in flight");
+    disable_queue(5);
+    restart_queue(5, 64);
+    for (int i = 0; i < 4; i++) begin
+      void'(bench::publish(5, bench::chain_of($urandom_range(1, 3), 0)));
+    end
+    bench::ring(5);
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
@@ -1390,7 +1529,6 @@ module txg_tb;
     wait_quiet(40000);
 
     // One element per packet against a slow write channel, so that each queue has several in flight
-    check_timeout = 0;
     write_latency = 150;
     awready_percent = 50;
     wready_percent = 50;
@@ -1461,15 +1599,17 @@ module txg_tb;
   // ===========================================================================
 
   task automatic run_stress();
-    int          packets;
-    logic [31:0] expected;
+    int              packets;
+    int              position;
+    longint unsigned base;
+    longint unsigned used;
+    logic [31:0]     expected;
 
     packets = plusarg("packets", 30);
     read_latency_min = 8;
     read_latency_max = 120;
     arready_percent = 60;
     rvalid_percent = 70;
-    check_timeout = 0;
     awready_percent = 50;
     wready_percent = 50;
     bvalid_percent = 60;
@@ -1501,6 +1641,39 @@ module txg_tb;
     expected[ERROR_GUEST] = guest_faults > 0;
     $display("  %0d read errors, %0d write errors, %0d queues restarted", read_errors, write_errors, guest_faults);
     clear_errors(expected, 32'he);
+
+    // An error response on the second of several ring reads in flight. The queue drains from the
+    // error on, so only packets of the first read that started before are sent and returned.
+    read_latency_min = 150;
+    read_latency_max = 250;
+    program_queue(6, 64, 4096, 0);
+    enable_queue(6);
+    watch_reads(6);
+    base = bench::ring_base(6);
+    used = chains_used[6];
+    descriptor_error_read[6] = 2;
+    descriptor_error_addr[6] = 0;
+    for (int i = 0; i < 40; i++) begin
+      void'(bench::publish(6, bench::split($urandom_range(12, 200), 1)));
+    end
+    bench::ring(6);
+    wait_stopped(6, 1);
+    expect_reads_in_flight(6, 3, "error response on the second read");
+    if (descriptor_error_addr[6] < base) begin
+      bench::fail("queue 6 stopped before its second descriptor read");
+    end
+    position = int'((descriptor_error_addr[6] - base) / 16);
+    $display("  queue 6 returned %0d packets before the read error at ring position %0d", chains_used[6] - used,
+             position);
+    if (chains_used[6] - used > position) begin
+      bench::fail($sformatf("queue 6 returned %0d packets, more than the %0d before the read error",
+                            chains_used[6] - used, position));
+    end
+    clear_errors(32'h1 << ERROR_AXI_READ | 32'h1 << ERROR_GUEST, 32'he);
+    restart_queue(6, 64);
+    void'(bench::publish(6, bench::chain_of(2, 0)));
+    bench::ring(6);
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
@@ -1616,7 +1789,6 @@ module txg_tb;
     // Core reset in each cycle of a handshake on every port, with peers holding their outputs
     peer_hold_in_reset = 1;
     arready_percent = 40;
-    check_timeout = 0;
     awready_percent = 40;
     wready_percent = 40;
     tready_percent = 40;
@@ -1781,10 +1953,9 @@ module txg_tb;
       test = "workload";
     end
     trace = $test$plusargs("trace");
-    strict_batches = $test$plusargs("strict_batches");
-    timeout_strict = strict_batches;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+      base_seed = seed;
     end
     power_on();
     check_reset_values(QUEUES - 1);
@@ -1809,7 +1980,7 @@ module txg_tb;
       $display("  %0d batches judged against their time-out", timeout_batches);
     end
     if (batch_late_worst > -1000000) begin
-      $display("  latest batch element %0d clocks past TIMEOUT + 2 x QUEUES from its first completion", batch_late_worst);
+      $display("  latest batch element %0d writer clocks past its time-out bound", batch_late_worst);
     end
     verdict();
   end
@@ -1817,7 +1988,9 @@ module txg_tb;
   // Watchdog
   initial begin
     longint unsigned limit;
-    limit = longint'(plusarg("max_clocks", 100000));
+    string           test;
+    void'($value$plusargs("test=%s", test));
+    limit = longint'(plusarg("max_clocks", test == "workload" ? 250000 : 100000));
     while (!(cycle >= limit)) @(posedge clk);
     bench::fail($sformatf("watchdog: the run did not end in %0d clocks", limit));
     bench::dump_queues();

@@ -64,6 +64,7 @@ module txg_tb_read_slave
     payload_reads_open = 0;
     waiting = 0;
     ar_waiting = 0;
+    bench::slots_reset();
   endfunction
 
   // Next ID to answer among those whose first burst is due
@@ -109,6 +110,7 @@ module txg_tb_read_slave
     int     id;
     int     queue;
     int     region;
+    int     open;
     bit     busy;
 
     if (!rst_n) begin
@@ -140,17 +142,30 @@ module txg_tb_read_slave
         burst.order = order_next++;
         burst.issued = cycle;
         burst.first_beat = NEVER;
-        burst.region = bench::read_request(int'(arid), araddr, int'(arlen), arcache, arprot, ar_since);
+        open = arid < txg_pkg::QUEUES ? descriptor_reads_open[arid[5:0]] : 0;
+        burst.region = bench::read_request(int'(arid), araddr, int'(arlen), arcache, arprot, ar_since, open);
         burst.error = 0;
         if (burst.region >= 0) begin
           bench::payload_started(burst.region);
         end
         if (arid < DESCRIPTOR_IDS) begin
           queue = int'(arid);
-          if (queue < txg_pkg::QUEUES && $urandom_range(0, 99) < descriptor_error_percent
-              && queue_mode[queue] == QUEUE_RUNNING) begin
-            burst.error = 1;
-            queue_mode[queue] = QUEUE_FAULT;
+
+          // Random errors go only to a read issued with none of its queue in flight. A later read may be
+          // discarded, and then its error is not reported.
+          if (queue < txg_pkg::QUEUES && queue_mode[queue] == QUEUE_RUNNING) begin
+            if (descriptor_error_read[queue] > 0) begin
+              descriptor_error_read[queue]--;
+              if (descriptor_error_read[queue] == 0) begin
+                burst.error = 1;
+                descriptor_error_addr[queue] = araddr;
+              end
+            end else if (descriptor_reads_open[queue] == 0 && $urandom_range(0, 99) < descriptor_error_percent) begin
+              burst.error = 1;
+            end
+            if (burst.error) begin
+              queue_mode[queue] = QUEUE_FAULT;
+            end
           end
         end else if (burst.region >= 0 && $urandom_range(0, 99) < payload_error_percent
                      && chains.exists(regions[burst.region].chain)) begin
@@ -170,8 +185,16 @@ module txg_tb_read_slave
         waiting++;
         if (arid < DESCRIPTOR_IDS) begin
           if (arid < txg_pkg::QUEUES) begin
+            if (descriptor_reads_open[arid] >= READS_PER_QUEUE) begin
+              bench::fail($sformatf("descriptor read ID %0d at 0x%0h with %0d reads of the ID in flight, at most %0d",
+                                    arid, araddr, descriptor_reads_open[arid], READS_PER_QUEUE));
+            end
+            bench::slot_taken(int'(arid), ar_since);
             descriptor_reads_open[arid]++;
             descriptor_reads[arid]++;
+            if (descriptor_reads_open[arid] > descriptor_reads_peak[arid]) begin
+              descriptor_reads_peak[arid] = descriptor_reads_open[arid];
+            end
           end
         end else begin
           payload_reads_open++;
@@ -191,7 +214,13 @@ module txg_tb_read_slave
           burst = bursts[beat_id].pop_front();
           waiting--;
           if (beat_id < DESCRIPTOR_IDS) begin
-            if (beat_id < txg_pkg::QUEUES) descriptor_reads_open[beat_id]--;
+            if (beat_id < txg_pkg::QUEUES) begin
+              bench::slot_freed(beat_id);
+              descriptor_reads_open[beat_id]--;
+              if (burst.error) begin
+                fault_seen[beat_id] = cycle;
+              end
+            end
             bench::descriptor_fetched(beat_id, burst.addr, burst.beats, burst.issued, burst.first_beat);
           end else begin
             payload_reads_open--;
