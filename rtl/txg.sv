@@ -210,6 +210,7 @@ module txg
   logic                    window_pop_valid;
   logic [QUEUE_BITS-1:0]   window_pop_queue;
   logic                    window_pop_ready;
+  logic                    window_pop_ends;
   logic                    window_pop_data_valid;
   window_entry_t           window_pop_data;
   logic [QUEUES*WINDOW_COUNT_BITS-1:0] window_count;
@@ -276,6 +277,8 @@ module txg
   // Errors
   logic                    error_doorbell;
   logic                    error_axi_read;
+  logic                    error_axi_read_payload;
+  logic                    error_axi_read_descriptor;
   logic                    error_axi_write;
   logic                    error_guest_valid_sched;
   logic [QUEUE_BITS-1:0]   error_guest_queue_sched;
@@ -394,6 +397,7 @@ module txg
     .busy           (busy_prefetch),
     .error_guest_valid(error_guest_valid_prefetch),
     .error_guest_queue(error_guest_queue_prefetch),
+    .error_axi_read (error_axi_read_descriptor),
     .clock_enable   (prefetch_clock_enable)
   );
 
@@ -410,6 +414,7 @@ module txg
     .pop_valid      (window_pop_valid),
     .pop_queue      (window_pop_queue),
     .pop_ready      (window_pop_ready),
+    .pop_ends       (window_pop_ends),
     .pop_data_valid (window_pop_data_valid),
     .pop_data       (window_pop_data),
     .count          (window_count),
@@ -480,7 +485,7 @@ module txg
     .m_axi_rd_rdata (m_axi_rd_rdata),
     .m_axi_rd_rresp (m_axi_rd_rresp),
     .m_axi_rd_rlast (m_axi_rd_rlast),
-    .error_axi_read (error_axi_read),
+    .error_axi_read (error_axi_read_payload),
     .clock_enable   (rd_master_clock_enable)
   );
 
@@ -532,6 +537,7 @@ module txg
     .window_pop_valid(window_pop_valid),
     .window_pop_queue(window_pop_queue),
     .window_pop_ready(window_pop_ready),
+    .window_pop_ends(window_pop_ends),
     .window_pop_data_valid(window_pop_data_valid),
     .window_pop_data(window_pop_data),
     .pay_ar_valid   (pay_ar_valid),
@@ -648,6 +654,9 @@ module txg
     .core_ack_error (core_ack_error),
     .core_ack_rdata (core_ack_rdata)
   );
+
+  // Descriptor read errors come from the prefetcher, which drops those of discarded beats
+  assign error_axi_read = error_axi_read_payload || error_axi_read_descriptor;
 
   txg_cfg_regs u_cfg_regs (
     .clk            (cfg_regs_clk),

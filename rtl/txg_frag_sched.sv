@@ -16,6 +16,7 @@ module txg_frag_sched
   output logic                               window_pop_valid,
   output logic [QUEUE_BITS-1:0]              window_pop_queue,
   input  logic                               window_pop_ready,
+  input  logic                               window_pop_ends,
   input  logic                               window_pop_data_valid,
   input  window_entry_t                      window_pop_data,
 
@@ -128,6 +129,7 @@ module txg_frag_sched
     .window_pop_valid     (window_pop_valid),
     .window_pop_queue     (window_pop_queue),
     .window_pop_ready     (window_pop_ready),
+    .window_pop_ends      (window_pop_ends),
     .window_pop_data_valid(window_pop_data_valid),
     .window_pop_data      (window_pop_data),
     .record_space         (record_space),

@@ -15,6 +15,7 @@ module txg_frag_sched_intake
   output logic                    window_pop_valid,
   output logic [QUEUE_BITS-1:0]   window_pop_queue,
   input  logic                    window_pop_ready,
+  input  logic                    window_pop_ends,
   input  logic                    window_pop_data_valid,
   input  window_entry_t           window_pop_data,
 
@@ -109,40 +110,60 @@ module txg_frag_sched_intake
   // Open packet and window pops
   // ===========================================================================
 
-  // The pick is a cycle old, so the queue is checked again before it is opened
+  // A packet is open from its pick until the pop of its packet end, and its entries queue up behind
+  // the take. The next packet opens a cycle after that pop, which keeps the packet-end lookup off
+  // the open enables. The pick is a cycle old, so the queue is checked again before it is opened.
+  localparam int ENTRIES = 3;
+
   logic                  open_check;
   logic                  in_open;
   logic                  open_now;
-  logic                  close_now;
+  logic                  pop_fire;
+  logic                  pop_close;
+  logic                  pop_more;
   logic [QUEUE_BITS-1:0] queue_open;
+  logic                  recent_valid;
+  logic [QUEUE_BITS-1:0] recent_queue;
+  logic [1:0]            queued;
+  logic [2:0]            queued_next;
+  logic                  entry_take;
+  logic                  entry_ends;
 
-  assign open_check = pick_valid && eligible[pick_queue];
-  assign open_now   = (!in_open || close_now) && open_check && record_space;
+  // The packet-end bit of a popped slot clears two cycles after the pop, so the queue is not
+  // opened again until then
+  assign open_check = pick_valid && eligible[pick_queue] && !(recent_valid && pick_queue == recent_queue);
 
-  logic entry_take;
-  logic entry_ends;
+  assign pop_fire  = window_pop_valid && window_pop_ready;
+  assign pop_close = pop_fire && window_pop_ends;
+  assign open_now  = !in_open && open_check && record_space;
+  assign pop_more  = open_now || (in_open && !pop_close);
+
+  // Entries held or on their way, so that every popped entry finds room
+  assign queued_next = 3'(queued) + 3'(window_pop_data_valid) - 3'(entry_take) + 3'(pop_fire);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       in_open          <= 1'b0;
       queue_open       <= '0;
       rr_pointer       <= '0;
+      recent_valid     <= 1'b0;
       window_pop_valid <= 1'b0;
     end else begin
       if (open_now) begin
         in_open    <= 1'b1;
         queue_open <= pick_queue;
         rr_pointer <= pick_queue + 1'b1;
-      end else if (close_now) begin
+      end else if (pop_close) begin
         in_open <= 1'b0;
       end
 
-      if (open_now || (entry_take && !entry_ends)) begin
-        window_pop_valid <= 1'b1;
-      end else if (window_pop_ready) begin
-        window_pop_valid <= 1'b0;
-      end
+      recent_valid     <= pop_close;
+      window_pop_valid <= pop_more && queued_next < 3'(ENTRIES);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_queue <= queue_open;
   end
 
   assign window_pop_queue = queue_open;
@@ -153,34 +174,67 @@ module txg_frag_sched_intake
   // Window entry
   // ===========================================================================
 
-  // Pop data comes straight from the window macros and is captured at once
-  window_entry_t entry;
-  logic          entry_valid;
-  logic          entry_data;
-  logic          entry_ring;
-  logic          entry_bad_write;
-  logic          frag_valid;
+  // Pop data comes straight from the window macros and is captured at once, into the first free
+  // place of a short queue whose head is the entry being taken
+  window_entry_t         entry;
+  logic [QUEUE_BITS-1:0] entry_queue;
+  logic                  entry_valid;
+  logic                  entry_data;
+  logic                  entry_ring;
+  logic                  entry_bad_write;
+  logic                  frag_valid;
+  logic                  frag_done;
+  logic                  close_now;
 
+  window_entry_t         spare       [1:ENTRIES-1];
+  logic [QUEUE_BITS-1:0] spare_queue [1:ENTRIES-1];
+  logic [QUEUE_BITS-1:0] pop_queue_delayed;
+
+  assign entry_valid     = queued != 2'd0;
   assign entry_ring      = entry.kind == ENTRY_RING || entry.kind == ENTRY_INDIRECT;
   assign entry_data      = (entry.kind == ENTRY_RING || entry.kind == ENTRY_TABLE) && entry.len != 32'd0;
   assign entry_bad_write = (entry.kind == ENTRY_RING || entry.kind == ENTRY_TABLE) && entry.write;
   assign entry_ends      = entry.last || entry.kind == ENTRY_ERROR;
-  assign entry_take      = entry_valid && (!(entry_data || entry_ends) || !frag_valid);
+  assign entry_take      = entry_valid && (!(entry_data || entry_ends) || !frag_valid || frag_done);
   assign close_now       = entry_take && entry_ends;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      entry_valid <= 1'b0;
-    end else if (window_pop_data_valid) begin
-      entry_valid <= 1'b1;
-    end else if (entry_take) begin
-      entry_valid <= 1'b0;
+      queued <= '0;
+    end else begin
+      queued <= 2'(3'(queued) + 3'(window_pop_data_valid) - 3'(entry_take));
     end
   end
 
   always_ff @(posedge clk) begin
+    if (pop_fire) begin
+      pop_queue_delayed <= queue_open;
+    end
+  end
+
+  // Place k takes place k + 1 on a take, or the arriving entry if it is the first one behind
+  always_ff @(posedge clk) begin
+    logic [1:0] fill;
+    fill = entry_take ? queued - 2'd1 : queued;
+    if (entry_take) begin
+      entry       <= spare[1];
+      entry_queue <= spare_queue[1];
+      for (int k = 1; k < ENTRIES - 1; k++) begin
+        spare[k]       <= spare[k+1];
+        spare_queue[k] <= spare_queue[k+1];
+      end
+    end
     if (window_pop_data_valid) begin
-      entry <= window_pop_data;
+      if (fill == 2'd0) begin
+        entry       <= window_pop_data;
+        entry_queue <= pop_queue_delayed;
+      end
+      for (int k = 1; k < ENTRIES; k++) begin
+        if (fill == 2'(k)) begin
+          spare[k]       <= window_pop_data;
+          spare_queue[k] <= pop_queue_delayed;
+        end
+      end
     end
   end
 
@@ -212,7 +266,7 @@ module txg_frag_sched_intake
       packet_ring_entries <= '0;
       packet_error        <= 1'b0;
       packet_bytes        <= '0;
-    end else if (open_now) begin
+    end else if (close_now) begin
       packet_id           <= '0;
       packet_ring_entries <= '0;
       packet_error        <= 1'b0;
@@ -248,7 +302,7 @@ module txg_frag_sched_intake
       close_error        <= next_error || entry_short;
     end
     if ((entry_take && entry_bad_write) || entry_short) begin
-      error_guest_queue <= queue_open;
+      error_guest_queue <= entry_queue;
     end
   end
 
@@ -265,6 +319,7 @@ module txg_frag_sched_intake
   logic        frag_last;
   logic        frag_emit;
   logic        piece_valid;
+  logic        allocate;
 
   logic [12:0] cut_length;
   logic [12:0] cut_slot_end;
@@ -279,14 +334,15 @@ module txg_frag_sched_intake
   assign cut_length   = frag_last ? frag_remaining[12:0] : frag_room;
   assign cut_slots    = frag_last ? 9'(cut_slot_end >> 4) : 9'd256 - 9'(frag_address[11:4]);
   assign cut_beats    = frag_last ? 7'(cut_beat_end >> 6) : 7'd64 - 7'(frag_address[11:6]);
-  assign frag_emit    = frag_valid && !piece_valid;
+  assign frag_emit    = frag_valid && (!piece_valid || allocate);
+  assign frag_done    = frag_emit && (frag_last || !frag_has_data);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       frag_valid <= 1'b0;
     end else if (entry_take && (entry_data || entry_ends)) begin
       frag_valid <= 1'b1;
-    end else if (frag_emit && (frag_last || !frag_has_data)) begin
+    end else if (frag_done) begin
       frag_valid <= 1'b0;
     end
   end
@@ -315,14 +371,13 @@ module txg_frag_sched_intake
   logic [6:0]  piece_beats;
   logic        piece_has_data;
   logic        piece_ends;
-  logic        allocate;
   logic        allocate_data;
   logic [7:0]  tags_free;
   logic [7:0]  tags_free_next;
   logic [TAG_BITS:0] tag_head;
   logic [11:0] slots_free;
   logic [SLOT_BITS-1:0] slot_head;
-  logic        skid_valid;
+  logic [1:0]  skid_count;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -351,7 +406,8 @@ module txg_frag_sched_intake
   // The unit's clock gate reads whether any tag is held from a register of its own
   assign tags_free_next = tags_free - 8'(allocate_data) + 8'(tag_release);
 
-  assign resources     = tags_free != 8'd0 && slots_free >= 12'(piece_slots) && !skid_valid && !alloc_valid;
+  assign resources     = tags_free != 8'd0 && slots_free >= 12'(piece_slots) &&
+                         3'(skid_count) + 3'(alloc_valid) <= 3'd1;
   assign allocate      = piece_valid && (!piece_has_data || resources);
   assign allocate_data = allocate && piece_has_data;
 
@@ -418,43 +474,55 @@ module txg_frag_sched_intake
   // Payload read requests
   // ===========================================================================
 
-  // A skid entry keeps allocation off the ready path; a request from the allocation register
-  // always finds room, since a piece is allocated only while the skid entry is empty
-  logic [TAG_BITS-1:0] skid_tag;
-  logic [63:0]         skid_addr;
-  logic [7:0]          skid_len;
+  // Two skid entries keep allocation off the ready path. A request from the allocation register
+  // always finds room, since a piece is allocated only while the skid entries and the allocation
+  // register together hold at most one request.
+  logic [TAG_BITS-1:0] skid_tag  [2];
+  logic [63:0]         skid_addr [2];
+  logic [7:0]          skid_len  [2];
   logic                ar_free;
+  logic                skid_shift;
+  logic                skid_push;
+  logic [1:0]          skid_place;
 
-  assign ar_free = !pay_ar_valid || pay_ar_ready;
+  assign ar_free    = !pay_ar_valid || pay_ar_ready;
+  assign skid_shift = ar_free && skid_count != 2'd0;
+  assign skid_push  = alloc_valid && (!ar_free || skid_count != 2'd0);
+  assign skid_place = skid_count - 2'(skid_shift);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pay_ar_valid <= 1'b0;
-      skid_valid   <= 1'b0;
-    end else if (ar_free) begin
-      pay_ar_valid <= skid_valid || alloc_valid;
-      skid_valid   <= skid_valid && alloc_valid;
-    end else if (alloc_valid) begin
-      skid_valid <= 1'b1;
+      skid_count   <= '0;
+    end else begin
+      if (ar_free) begin
+        pay_ar_valid <= skid_count != 2'd0 || alloc_valid;
+      end
+      skid_count <= skid_place + 2'(skid_push);
     end
   end
 
   always_ff @(posedge clk) begin
     if (ar_free) begin
-      if (skid_valid) begin
-        pay_ar_tag  <= skid_tag;
-        pay_ar_addr <= skid_addr;
-        pay_ar_len  <= skid_len;
+      if (skid_count != 2'd0) begin
+        pay_ar_tag  <= skid_tag[0];
+        pay_ar_addr <= skid_addr[0];
+        pay_ar_len  <= skid_len[0];
       end else begin
         pay_ar_tag  <= alloc_tag;
         pay_ar_addr <= alloc_address;
         pay_ar_len  <= 8'(alloc_beats) - 8'd1;
       end
     end
-    if (alloc_valid && (!ar_free || skid_valid)) begin
-      skid_tag  <= alloc_tag;
-      skid_addr <= alloc_address;
-      skid_len  <= 8'(alloc_beats) - 8'd1;
+    if (skid_shift) begin
+      skid_tag[0]  <= skid_tag[1];
+      skid_addr[0] <= skid_addr[1];
+      skid_len[0]  <= skid_len[1];
+    end
+    if (skid_push) begin
+      skid_tag[skid_place[0]]  <= alloc_tag;
+      skid_addr[skid_place[0]] <= alloc_address;
+      skid_len[skid_place[0]]  <= 8'(alloc_beats) - 8'd1;
     end
   end
 
@@ -464,6 +532,6 @@ module txg_frag_sched_intake
 
   // Later stages hold a packet record or a tag, which keep the clock on by themselves. A queue that
   // becomes ready wakes the unit through a register at the top, off the gate's enable path.
-  assign active = pick_valid || in_open;
+  assign active = pick_valid || in_open || entry_valid;
 
 endmodule

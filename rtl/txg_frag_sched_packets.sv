@@ -50,7 +50,8 @@ module txg_frag_sched_packets
   localparam int RECORD_BITS = 6;
 
   // Written in three steps: queue at open, totals when the last entry is taken, end tag when
-  // the last piece is allocated. A record is closed once its end tag is written.
+  // the last piece is allocated. A record is closed once its end tag is written. The next packet
+  // can open before the last entry of the one ahead is taken, so totals keep a pointer of their own.
   logic [QUEUE_BITS-1:0] record_queue       [RECORDS];
   logic [15:0]           record_id          [RECORDS];
   logic [15:0]           record_ring_entries[RECORDS];
@@ -66,7 +67,13 @@ module txg_frag_sched_packets
   logic [RECORD_BITS:0]  release_pointer;
   logic                  release_now;
 
-  assign record_space = open_pointer != {!release_pointer[RECORD_BITS], release_pointer[RECORD_BITS-1:0]};
+  // An open is counted a cycle after the intake decides it, and the intake can open in back-to-back
+  // cycles, so the space check looks one record ahead while an open is on its way
+  logic [RECORD_BITS:0] release_lap;
+
+  assign release_lap  = {!release_pointer[RECORD_BITS], release_pointer[RECORD_BITS-1:0]};
+  assign record_space = open_pointer != release_lap &&
+                        !(open_valid && open_pointer + 1'b1 == release_lap);
   assign release_now  = release_pointer != readout_pointer && release_pointer != complete_pointer;
 
   always_ff @(posedge clk) begin
@@ -79,8 +86,10 @@ module txg_frag_sched_packets
       release_pointer  <= '0;
     end else begin
       if (open_valid) begin
-        open_pointer   <= open_pointer + 1'b1;
-        intake_pointer <= open_pointer[RECORD_BITS-1:0];
+        open_pointer <= open_pointer + 1'b1;
+      end
+      if (close_valid) begin
+        intake_pointer <= intake_pointer + 1'b1;
       end
       if (end_valid) begin
         close_pointer <= close_pointer + 1'b1;

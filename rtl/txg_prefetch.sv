@@ -56,6 +56,7 @@ module txg_prefetch
   output logic [QUEUES-1:0]                     busy,
   output logic                                  error_guest_valid,
   output logic [QUEUE_BITS-1:0]                 error_guest_queue,
+  output logic                                  error_axi_read,
   output logic                                  clock_enable
 );
 
@@ -797,11 +798,10 @@ module txg_prefetch
   logic [LANES-1:0] update_mask;
   fetch_state_t     update_row;
 
-  // A stale response, or a beat behind one that ended the run, is dropped without a trace. An error
-  // response is still a guest error on a discarded beat, unless the queue already has one, because
-  // every failed descriptor read must reach the driver.
+  // A stale response, or a beat behind one that ended the run, is dropped without a trace, even
+  // with an error response. Its entries are read again, and an error then counts.
   assign beat_ignored = r2_stale || r2_discard;
-  assign beat_failed  = !r2_stale && r2_error && !r2_row.error;
+  assign beat_failed  = !beat_ignored && r2_error && !r2_row.error;
 
   for (genvar i = 0; i < LANES; i++) begin : g_update
     logic [1:0] lane_index;
@@ -1028,12 +1028,14 @@ module txg_prefetch
   assign ctx_wr_queue = r3_queue;
   assign ctx_wr_data  = r3_row;
 
-  // Guest error pulse
+  // Guest error pulses
   always_ff @(posedge clk) begin
     if (core_reset) begin
       error_guest_valid <= 1'b0;
+      error_axi_read    <= 1'b0;
     end else begin
       error_guest_valid <= r2_apply && guest_error;
+      error_axi_read    <= r2_apply && beat_failed;
     end
   end
 

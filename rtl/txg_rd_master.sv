@@ -250,7 +250,7 @@ module txg_rd_master
     if (core_reset) begin
       error_axi_read <= 1'b0;
     end else begin
-      error_axi_read <= port_taken && port_beat.error;
+      error_axi_read <= port_taken && port_beat.error && port_beat.id >= AXI_ID_BITS'(PAYLOAD_ID_BASE);
     end
   end
 

@@ -19,6 +19,7 @@ module txg_window
   input  logic                                pop_valid,
   input  logic [QUEUE_BITS-1:0]               pop_queue,
   output logic                                pop_ready,
+  output logic                                pop_ends,
   output logic                                pop_data_valid,
   output window_entry_t                       pop_data,
 
@@ -106,7 +107,8 @@ module txg_window
 
   // The bits are set a cycle after the write is taken and cleared a cycle after the pop, both from
   // registers, which keeps the write handshake and the pop path off the 512 flops. The scheduler
-  // takes a popped entry two cycles after its pop, so it never acts on a bit that is yet to clear.
+  // opens no packet of a queue in the two cycles after it pops that queue's packet end, so it never
+  // acts on a bit that is yet to clear.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ends_valid <= 1'b0;
@@ -146,6 +148,19 @@ module txg_window
   for (genvar q = 0; q < QUEUES; q++) begin : g_complete
     assign complete[q] = |packet_end[q];
   end
+
+  // Packet end of the popped slot, so that the scheduler stops popping at the packet's last entry.
+  // A bit written in the previous cycle is taken from the ends register.
+  logic [WINDOW_DEPTH-1:0] pop_queue_ends;
+  logic                    ends_here_first;
+  logic                    ends_here_second;
+
+  assign pop_queue_ends   = packet_end[pop_queue];
+  assign ends_here_first  = ends_valid && ends_queue == pop_queue && ends_slot == pop_slot;
+  assign ends_here_second = ends_valid && ends_queue == pop_queue && ends_pair &&
+                            ends_slot + WINDOW_SLOT_BITS'(1) == pop_slot;
+  assign pop_ends = ends_here_first  ? ends_first :
+                    ends_here_second ? ends_second : pop_queue_ends[pop_slot];
 
   // ===========================================================================
   // Write hold register

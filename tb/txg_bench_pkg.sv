@@ -228,6 +228,7 @@ package txg_bench_pkg;
   longint          batch_late_worst = -1000000;
 
   int              descriptor_reads_open [QUEUES];
+  longint unsigned descriptor_returned   [QUEUES];
   int              descriptor_reads      [QUEUES];
   int              writes_open           [QUEUES];
 

@@ -151,8 +151,9 @@ module txg_tb_read_slave
         if (arid < DESCRIPTOR_IDS) begin
           queue = int'(arid);
 
-          // Random errors go only to a read issued with none of its queue in flight. A later read may be
-          // discarded, and then its error is not reported.
+          // Random errors go only to a read issued with none of its queue in flight and none returned in
+          // the last 16 clocks. A later read, or one issued while the last response is still being
+          // checked, may be discarded, and then its error is not reported.
           if (queue < txg_pkg::QUEUES && queue_mode[queue] == QUEUE_RUNNING) begin
             if (descriptor_error_read[queue] > 0) begin
               descriptor_error_read[queue]--;
@@ -160,7 +161,8 @@ module txg_tb_read_slave
                 burst.error = 1;
                 descriptor_error_addr[queue] = araddr;
               end
-            end else if (descriptor_reads_open[queue] == 0 && $urandom_range(0, 99) < descriptor_error_percent) begin
+            end else if (descriptor_reads_open[queue] == 0 && cycle > descriptor_returned[queue] + 16
+                         && $urandom_range(0, 99) < descriptor_error_percent) begin
               burst.error = 1;
             end
             if (burst.error) begin
@@ -217,6 +219,7 @@ module txg_tb_read_slave
             if (beat_id < txg_pkg::QUEUES) begin
               bench::slot_freed(beat_id);
               descriptor_reads_open[beat_id]--;
+              descriptor_returned[beat_id] = cycle;
               if (burst.error) begin
                 fault_seen[beat_id] = cycle;
               end
