@@ -851,6 +851,62 @@ with leakage. Both figures come from the routed netlist with the activity of the
 They rest on abstract SRAM models and are reported as estimates. SLVT cells are held to the specification's 32% of the
 cells, and LVT is free. The flow starts from RVT and LVT and adds SLVT only where a path needs it.
 
+11.3 Idle power
+---------------
+
+The idle figures below are estimates on run R13. The routed netlist was simulated with the testbench's runs at seed 1,
+and its power was computed with the layout's extracted parasitics at SS (0.63 V, 100 C) and TT (0.7 V, 25 C). The idle
+window is that of run ``idle``, with every queue enabled and no doorbell, from 484.7 ns to 1,862.7 ns (2,000 core
+clocks). The workload window is the steady part of run ``workload``, large packets on all eight queues from a fifth to
+four fifths of its packets, from 3,366.8 ns to 9,155.1 ns (about 8,400 core clocks, 0.435 beats a clock). The macros
+are abstract SRAM models with a typical view only, so their power (2.6 mW idle and 67.5 mW in the workload) is left
+out of every figure. A net that is high when recording starts may count one toggle too many.
+
+Idle standard-cell power is 5.06% of the workload's at SS and 1.59% at TT, within the 15% of section 11.2. The power
+of each window is split below by clock group. The clock tree holds the 9,278 buffers and gates whose outputs are all
+clocks. Free-running flops are the 207 flops with no clock gate between them and their clock port. Gated flops are
+the other 28,506. Leakage is summed over all groups, and each share is of the window's standard-cell power.
+
++------------------------------------+----------------+----------------+----------------+----------------+
+| Group, mW (share)                  | SS idle        | SS workload    | TT idle        | TT workload    |
++====================================+================+================+================+================+
+| Standard cells                     | 2.170          | 42.853         | 0.824          | 51.835         |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Clock tree, buffers and gates      | 0.703 (32.4%)  | 20.287 (47.3%) | 0.399 (48.4%)  | 25.225 (48.7%) |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Free-running flops (207)           | 0.201 (9.3%)   | 0.201 (0.5%)   | 0.254 (30.8%)  | 0.254 (0.5%)   |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Gated flops (28,506)               | 0.149 (6.9%)   | 10.485 (24.5%) | 0.012 (1.4%)   | 13.082 (25.2%) |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Other cells                        | 1.116 (51.4%)  | 11.882 (27.7%) | 0.160 (19.5%)  | 13.281 (25.6%) |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Leakage of all groups              | 1.679 (77.4%)  | 1.339 (3.1%)   | 0.209 (25.4%)  | 0.168 (0.3%)   |
++------------------------------------+----------------+----------------+----------------+----------------+
+| Idle over workload                 | 5.06%                           | 1.59%                           |
++------------------------------------+---------------------------------+---------------------------------+
+
+All ten root gates stay closed through the idle window, so no gated flop is clocked and the gated flops only leak.
+The idle power is leakage for the most part at SS. Its dynamic part, 0.49 mW at SS and 0.62 mW at TT, comes from the
+trunk of ``clk`` up to the root gates, the branches of both clocks to the free-running flops, and those flops. Leakage
+depends on the states that a window leaves on the nets, so at SS the idle window leaks more than the workload's.
+
+The 207 free-running flops are clocked in every cycle, 119 in the core domain and 88 in the fabric domain. Each of them
+must see an event that arrives while the units' gates are closed, as listed below:
+
+* the registered core reset and the four port enables (5), which sample ``rst_n``
+* the doorbell input register in ``u_doorbell`` (33), whose valid opens ``u_cg_doorbell``. Its data is loaded in every
+  cycle, so that the late ``db_valid`` does not steer it
+* ``window_wake`` (1), which opens ``u_cg_frag_sched`` when a window can be opened, since the scheduler's own registers
+  stop with its clock
+* the core half of ``u_cfg_cdc`` (80), which takes a request from the fabric at any time: the request synchroniser,
+  the handshake state, the held request word (42) and the response (33)
+* the whole fabric domain (88), which is not gated (section 9): ``u_ahb`` (80), the fabric half of ``u_cfg_cdc`` (6)
+  and the fabric reset and port enable (2)
+
+The held request and the response of the crossing are loaded only on a transfer, but synthesis inferred its clock gates
+only below the root gates, so they stay clocked. Section 9 estimates about a hundred clocked flops in the core domain,
+and R13 has 119.
+
 12. Throughput budgets
 ======================
 

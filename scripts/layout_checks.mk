@@ -4,7 +4,7 @@
 
 include tools/power_sim.mk
 
-.PHONY: check-layout check-layout-fails check-idle-power check-idle-power-fails \
+.PHONY: check-layout check-layout-fails check-idle-power check-idle-power-fails power-shares power-shares-fails \
         check-outline check-vt-share check-clock-tree check-clock-slew
 
 # ------------------------------------------------------------------------------
@@ -172,3 +172,27 @@ check-idle-power-fails: $(power_inputs)
 	$(call must_fail,$(POWER_OUT),idle_power,tests/cases/power_idle_busy.txt, \
 	    $(call idle_power,$(POWER_OUT)/fails,tests/cases/power_idle_busy.txt))
 	@if [ -s $(POWER_OUT)/missed ]; then exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Idle power by clock group
+# ------------------------------------------------------------------------------
+
+# Each window of the last idle power check, split by clock group, with a list
+# of the flops clocked in it. The sessions reuse that check's activity files.
+# $(1) folder of the activity files
+power_shares = $(run_check) power_shares $(1) $(foreach run,idle workload,$(foreach corner,$(power_corners), \
+    "$(run)_$(corner)=$(timed_db) SDC=$(call mode_sdc,func) ACTIVITY=$(1) RUN=$(run) CORNER=$(corner) \
+         CORNER_KIND=$(call corner_kind,$(corner)) $(OPEN_LAYOUT) $(CHECKS_DIR)/power_shares.tcl"))
+
+power-shares: $(LAYOUT_OUT)/$(BLOCK).spef
+	@$(call power_shares,$(POWER_OUT)/run)
+
+# Activity of a handful of nets must stop the split, not give a share of zero
+power-shares-fails: $(LAYOUT_OUT)/$(BLOCK).spef
+	@rm -rf $(POWER_OUT)/shares_fails && mkdir -p $(POWER_OUT) && cp -r tests/cases/power_shares $(POWER_OUT)/shares_fails
+	@$(run_check) power_shares $(POWER_OUT)/shares_fails \
+	    "idle_slow=$(timed_db) SDC=$(call mode_sdc,func) ACTIVITY=$(POWER_OUT)/shares_fails RUN=idle CORNER=slow \
+	         CORNER_KIND=SS $(OPEN_LAYOUT) $(CHECKS_DIR)/power_shares.tcl" > $(POWER_OUT)/shares_fails.out 2>&1; \
+	    status=$$?; grep -E 'CHECK (FAILED|CANNOT RUN)' $(POWER_OUT)/shares_fails.out | tail -1; \
+	    if [ $$status -ne 0 ]; then echo "the power split stopped on tests/cases/power_shares/idle.saif, as it must"; \
+	    else echo "the power split did not stop on tests/cases/power_shares/idle.saif"; exit 1; fi

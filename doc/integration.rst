@@ -1,0 +1,360 @@
+.. =============================================================================
+.. integration.rst    Datasheet of txg for chip integration
+.. =============================================================================
+
+===============
+txg Integration
+===============
+
+1. Block
+========
+
+txg is the transmit gather engine of a packed-ring virtio-net device, hardened as one flat block on ASAP7 for the
+host-emulation tile. The chip holds two instances, one for each PCIe x16 host port. Each
+instance takes doorbells from its port's notification path, reads descriptors and payload over its own AXI4 read
+master, returns used elements over its own AXI4 write master, sends packets on its own AXI4-Stream master and is
+configured over its own AHB-Lite slave. Ports, registers and behaviour at the ports are given in *txg Interface*, and
+the design and its budgets in *txg Specification*.
+
+The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accepts 8 to 64 queues, and the block is
+built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
+views below applies to it.
+
+Every figure in this document names the layout it was measured on. R12 is the last layout through the whole
+sign-off. R13 is the layout of the current flow, from the same RTL and netlist as R12. Both were built from the RTL
+with a window of eight descriptors per queue. The window store at its full depth (*txg Specification*, section 1.1)
+reaches the layout with the final run, and these figures will be brought to it then.
+
+The main figures of the block are listed below.
+
++-------------------------------+-----------------------------+-------------------------------------------+
+| Item                          | Value                       | Source                                    |
++===============================+=============================+===========================================+
+| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R12 and R13         |
+|                               | 53,450 um2                  |                                           |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Core                          | 248.508 um x 207.090 um,    | R12 and R13                               |
+|                               | 2.16 um from each die edge  |                                           |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Macros                        | 20 ``fakeram_256x64``       | R12 and R13                               |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Placed cells, cell area       | 111,175, 20,305 um2         | R13 flow                                  |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Setup at SS, func             | +5.8 ps                     | R12 sign-off                              |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Hold, worst of both modes     | +12.3 ps                    | R12 sign-off                              |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Setup at SS, hold at FF       | +13.6 ps, +13.8 ps          | R13 flow, not signed off                  |
++-------------------------------+-----------------------------+-------------------------------------------+
+
+2. Clocks and resets
+====================
+
+The block has two clocks, asynchronous to each other, and one reset in each domain. Both resets are synchronous and
+active low, and are registered inside the block with no synchroniser, so each must be driven from a reset synchroniser
+of its own clock, and each clock must run while its reset is low. The clocks and resets are listed below.
+
++-------------+-------------------------------+---------------+----------------+---------------------------------+
+| Port        | Function                      | func          | shift          | Minimum low time                |
++=============+===============================+===============+================+=================================+
+| ``clk``     | Core clock                    | 1.45 GHz      | 200 MHz        |                                 |
+|             |                               | (689 ps)      | (5 ns)         |                                 |
++-------------+-------------------------------+---------------+----------------+---------------------------------+
+| ``hclk``    | Fabric clock                  | 400 MHz       | 200 MHz        |                                 |
+|             |                               | (2.5 ns)      | (5 ns)         |                                 |
++-------------+-------------------------------+---------------+----------------+---------------------------------+
+| ``rst_n``   | Core reset, on ``clk``        |               | held high      | 11 rising edges of ``clk``      |
++-------------+-------------------------------+---------------+----------------+---------------------------------+
+| ``hresetn`` | Fabric reset, on ``hclk``     |               | held high      | 4 rising edges of ``hclk``      |
++-------------+-------------------------------+---------------+----------------+---------------------------------+
+
+The lengths are derived in *txg Specification*, section 7.4. The core reset must outlast a configuration access in
+flight through the crossing, which sets its 11 clocks. The two resets can be asserted and released in any order, and
+each can be used alone. The doorbell source, the AXI4 interconnect ports and the stream sink must be reset with
+``rst_n``, and the AHB-Lite master with ``hresetn``, because the block abandons transfers in flight at a reset and its
+peers must do the same. After a core reset, STATUS.CORE_RESET falls within three fabric clocks of the core leaving
+reset, and accesses to core registers give ERROR until it falls (*txg Interface*, section 10).
+
+Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside
+the block brings the clock to the registers, on average, at the latencies listed below. The port budgets of section 4
+count from this mean arrival.
+
++-----------+------------------------+---------------------+
+| Clock     | R12 sign-off, SS       | R13 flow, SS        |
++===========+========================+=====================+
+| ``clk``   | 333.7 ps (skew 56 ps)  | 327.3 ps            |
++-----------+------------------------+---------------------+
+| ``hclk``  | 107.3 ps               | 108.6 ps            |
++-----------+------------------------+---------------------+
+
+On R12 the registers at the ports were clocked within 17 ps of the mean arrival.
+
+3. Rules at the ports
+=====================
+
+3.1 Doorbell order
+------------------
+
+The block cannot tell a late doorbell of a stopped queue's old ring from an early doorbell of its new ring. The driver
+and the integration must therefore keep the rule of *txg Interface*, section 9.2:
+
+* doorbells reach ``db_data`` in the order in which the driver sent them
+* after a queue has stopped (STOPPED read as 1, after a disable or a guest error) and before it is enabled again, the
+  driver clears the ring, programs the ring registers and sends one doorbell for the fresh position (offset 0, wrap 1)
+* that doorbell completes its handshake on the doorbell port before the CONTROL write that sets ENABLE takes effect in
+  the core
+
+Doorbells and AHB writes reach the block by different paths, so the tile must not let a doorbell sent before the
+CONTROL write be held back behind it, for instance in a buffer of the notification path that the AHB write bypasses.
+
+3.2 AXI attributes and IDs
+--------------------------
+
+The fixed AXI attributes are not ports, and the tile ties them at the interconnect as listed below (*txg Interface*,
+section 2.8). ARCACHE, ARPROT, AWCACHE and AWPROT are ports, driven from register AXI_ATTR.
+
++------------------------------+--------------+---------------------------------------+
+| Signal                       | Tie-off      | Reason                                |
++==============================+==============+=======================================+
+| ARSIZE                       | 6 (64 bytes) | Every read beat is a whole 64 bytes   |
++------------------------------+--------------+---------------------------------------+
+| ARBURST, AWBURST             | INCR         | Linear bursts                         |
++------------------------------+--------------+---------------------------------------+
+| AWSIZE                       | 4 (16 bytes) | A used element is 16 bytes            |
++------------------------------+--------------+---------------------------------------+
+| AWLEN                        | 0            | A used element is one beat            |
++------------------------------+--------------+---------------------------------------+
+| AWID                         | 0            | One write ID, so BID is not a port    |
++------------------------------+--------------+---------------------------------------+
+| WSTRB                        | All ones     | A used element is written whole       |
++------------------------------+--------------+---------------------------------------+
+| WLAST                        | 1            | Every write is one beat               |
++------------------------------+--------------+---------------------------------------+
+| ARLOCK, AWLOCK               | 0            | No exclusive access                   |
++------------------------------+--------------+---------------------------------------+
+| QOS, REGION and USER signals | 0            | Not used                              |
++------------------------------+--------------+---------------------------------------+
+
+The interconnect must return the bursts of one read ID in the order of their requests, each whole, and may interleave
+beats of different IDs in any way (*txg Interface*, section 3). A queue's descriptor reads share the queue's ID, and
+the block takes them in ring order on that guarantee.
+
+4. Port timing
+==============
+
+Every port is registered at the boundary. A budget is the time that the tile takes outside the block, counted from the
+mean arrival of the port's clock at the block's registers (section 2), not from the clock pin. An input must be valid
+at its pin no later than the budget after that arrival. An output is valid at its pin by the period less the budget,
+which leaves the tile the budget up to the next arrival. The minimum delay is 0 on every port, so the tile must also
+hold each input until the mean arrival. The SDC of each mode names a register near the mean as the reference of every
+budget. The budgets are listed below.
+
++-------------------------------------------+--------+------------------+------------------+-----------+
+| Ports                                     | Clock  | func, input      | func, output     | shift     |
++===========================================+========+==================+==================+===========+
+| ``m_axi_rd_*``, ``m_axi_wr_*``            | clk    | 310 ps           | 310 ps           | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``m_axis_*``                              | clk    | 240 ps           | 240 ps           | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``db_*``                                  | clk    | 380 ps           | 380 ps           | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``s_ahb_*``                               | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``rst_n``                                 | clk    | 344.5 ps         |                  | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``hresetn``                               | hclk   | 1.25 ns          |                  | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``scan_en``, ``scan_in[14:0]``,           | clk    | 344.5 ps         | 344.5 ps         | 2.5 ns    |
+| ``scan_out[14:0]``                        |        |                  |                  |           |
++-------------------------------------------+--------+------------------+------------------+-----------+
+| ``scan_in[15]``, ``scan_out[15]``         | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
++-------------------------------------------+--------+------------------+------------------+-----------+
+
+At the R12 latency, an AXI input must therefore be valid at the pin about 644 ps after the ``clk`` edge at the
+block's clock pin at SS, and held until about 334 ps after it. The tile should balance its own registers on these
+interfaces against the block's mean arrival rather than against its clock pin. The timing models of section 8 carry
+the latency in their arcs.
+
+5. Pins and layers
+==================
+
+The pins stand on the sides listed below, as placed in layout R13. Every pin is a rectangle flush with the die edge,
+0.084 um deep on M4 and M5 and 0.069 um deep on M6 and M7, and neighbouring pins on one layer are at least two tracks
+apart.
+
++-------+-------------------------------------+------+--------------------+-----------------+----------------------+
+| Side  | Ports                               | Pins | Layers (pins)      | Least pitch, um | Along the edge, um   |
++=======+=====================================+======+====================+=================+======================+
+| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (493), M6 (328) | 0.096, 0.128    | y 4.30 to 162.13     |
+|       | ``m_axi_wr_*`` (207)                |      |                    |                 |                      |
++-------+-------------------------------------+------+--------------------+-----------------+----------------------+
+| East  | ``m_axis_*``                        | 682  | M4 (387), M6 (295) | 0.096, 0.128    | y 4.24 to 186.96     |
++-------+-------------------------------------+------+--------------------+-----------------+----------------------+
+| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (72), M7 (51)   | 0.096, 0.128    | x 4.04 to 126.40     |
+|       | ``clk``, ``rst_n``, ``hclk``,       |      |                    |                 |                      |
+|       | ``hresetn``                         |      |                    |                 |                      |
++-------+-------------------------------------+------+--------------------+-----------------+----------------------+
+| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (20), M7 (13)   | 0.096, 0.128    | x 4.04 to 248.75     |
+|       | ``scan_out`` (16)                   |      |                    |                 |                      |
++-------+-------------------------------------+------+--------------------+-----------------+----------------------+
+
+The core clock enters at the middle of the north edge, on M5 at x = 126.396 um, above the fence of the ten root clock
+gates, and the tile's clock should reach it there. Its pin is 0.5 um long. In R12 and R13 it is centred on the die
+edge, so 0.25 um of it lies outside the outline, as the abstract check of R12 found. The flow now places it inside the
+die, from the final layout on.
+
+No routing layer is left free above the block. Signals use M1 to M7, and the power grid uses M8 (the ring and the pads
+of its via stacks) and M9 (the straps). The abstract obstructs the drawn shapes of each layer rather than the whole
+outline, so the tile must block M1 to M9 over the outline itself, and reach the block only through its pins and
+straps. The ring lies in the 2.16 um margin, with its outer sides 0.4 um inside the die edge.
+
+6. Power
+========
+
+The block has one supply, VDD and VSS, with no power domain or switch. Its pins are the M9 straps of its grid, listed
+below from layout R13. A strap of each net stands every 4.32 um over the whole core, and the two nets alternate 2.16 um
+apart.
+
++-----+------------------------+---------------------------+---------------------+---------------------------+
+| Net | Straps                 | Strap centres, um         | Height, um          | Ring sides on M9, x in um |
++=====+========================+===========================+=====================+===========================+
+| VDD | 57 on M9, 0.6 um wide  | x = 6.48 + 4.32 k,        | y 0.40 to 211.01    | 0.40 to 0.88 and          |
+|     |                        | k = 0 to 56               |                     | 251.948 to 252.428        |
++-----+------------------------+---------------------------+---------------------+---------------------------+
+| VSS | 57 on M9, 0.6 um wide  | x = 4.32 + 4.32 k,        | y 1.08 to 210.33    | 1.08 to 1.56 and          |
+|     |                        | k = 0 to 56               |                     | 251.268 to 251.748        |
++-----+------------------------+---------------------------+---------------------+---------------------------+
+
+The straps feed the rails through via stacks down to M1 and M2 and the macros through stacks to their M4 supply
+pins. The tile's grid must meet every strap at these positions and feed it along its length, for instance with vias
+from the layer above M9. The block's drop was taken with every strap fed along its whole length, so a grid that meets
+the straps only at their ends adds the drop along 211 um of M9, which the figures below do not hold.
+
+The static drop budget is 2% on each rail. The block's own share of it is listed below, against the rest, which the
+tile keeps for its grid up to the straps.
+
++-----------------------------------------------+---------------------------+---------------------------+
+| Figure                                        | VDD                       | VSS                       |
++===============================================+===========================+===========================+
+| Block drop, R12 sign-off (0.7 V, 150.4 mW)    | 0.47% (3.3 mV)            | 0.47% (3.3 mV)            |
++-----------------------------------------------+---------------------------+---------------------------+
+| Left to the tile against R12                  | 1.53%                     | 1.53%                     |
++-----------------------------------------------+---------------------------+---------------------------+
+| Block drop, R13 flow estimate (2 mW a macro)  | 0.73%                     | 0.70%                     |
++-----------------------------------------------+---------------------------+---------------------------+
+
+The grid was sized for 2 mW in each of the 20 macros, 40 mW or about 63 mA from the macros alone. The power figures of
+the block are listed below.
+
++------------------------------------------------+--------------------------+-------------------------------+
+| Figure                                         | Value                    | Source                        |
++================================================+==========================+===============================+
+| Workload, whole block at TT                    | 150.4 mW, 2.7 mW leakage | R12 sign-off                  |
++------------------------------------------------+--------------------------+-------------------------------+
+| Workload, standard cells at SS and TT          | 42.9 mW, 51.8 mW         | R13, estimate                 |
++------------------------------------------------+--------------------------+-------------------------------+
+| Idle, standard cells at SS and TT              | 2.17 mW, 0.82 mW         | R13, estimate                 |
++------------------------------------------------+--------------------------+-------------------------------+
+| Idle over workload, standard cells, SS and TT  | 5.06%, 1.59%             | R13, estimate                 |
++------------------------------------------------+--------------------------+-------------------------------+
+
+The R13 figures are split by clock group in *txg Specification*, section 11.3. In idle, with all queues enabled and
+no doorbell, the ten root clock gates are closed and only the 207 flops that no gate drives stay clocked.
+
+7. Scan
+=======
+
+Every flop is a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock. The
+scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R13, whose scan
+shift simulation passed on its routed netlist, are listed below.
+
++------------------------+---------+------------------+------------------------------+
+| Chains                 | Clock   | Flops in a chain | Shift                        |
++========================+=========+==================+==============================+
+| 0, 1, 3, 4, 6, 7, 9,   | clk     | 1,908            | 200 MHz                      |
+| 10, 12, 13             |         |                  |                              |
++------------------------+---------+------------------+------------------------------+
+| 2, 5, 8, 11, 14        | clk     | 1,909            | 200 MHz                      |
++------------------------+---------+------------------+------------------------------+
+| 15                     | hclk    | 88               | 200 MHz                      |
++------------------------+---------+------------------+------------------------------+
+
+The chains hold 28,713 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
+``scan_en`` also opens every clock gate (4,104 in R13), so the chains shift through gated clocks.
+
+``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
+and capture. In R13 it reaches the last of its 32,817 pins 2.90 ns after the port at SS, through a buffer tree built
+for a constant (measured with the shift constraints, the constant removed). The tester must therefore change
+``scan_en`` at least 3 ns before the next edge of either clock, which a 5 ns shift period allows and a functional
+period does not.
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views from the final layout. They were built and read back on a copy of R12 (*Hand-off
+views, built and checked, R12*) and will be built again on the final layout. The corners are SS (0.63 V, 100 C), TT
+(0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| View              | File                            | Corners, modes    | Built from                                |
++===================+=================================+===================+===========================================+
+| Layout            | ``txg.gds``                     |                   | The final DEF streamed with the cells'    |
+|                   |                                 |                   | layouts                                   |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Netlist           | ``txg.v``                       |                   | The routed netlist, scan chains stitched  |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Abstract          | ``txg.lef``                     |                   | The routed database, pins and             |
+|                   |                                 |                   | obstructions                              |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Timing models     | ``txg_slow.lib``,               | SS, TT, FF;       | The routed parasitics, each corner in a   |
+|                   | ``txg_typical.lib``,            | func              | session of its own with that corner alone |
+|                   | ``txg_fast.lib``                |                   | loaded, constraints without the driving   |
+|                   |                                 |                   | cell                                      |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Parasitics        | ``txg.spef``                    | All corners       | The extraction of the finish stage        |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Constraints       | ``txg_func.sdc``,               | func, shift       | Each mode's SDC, with the port budgets    |
+|                   | ``txg_shift.sdc``               |                   | resolved to their reference registers at  |
+|                   |                                 |                   | SS                                        |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+| Macro map         | ``txg_macros.txt``              |                   | The routed database and the sizes of      |
+|                   |                                 |                   | ``txg_pkg``: each macro's array, bits,    |
+|                   |                                 |                   | rows, place and orientation               |
++-------------------+---------------------------------+-------------------+-------------------------------------------+
+
+On R12 the timing models agreed with the block's own timing within 5.3 ps for setup and 0.7 ps for clock to output at
+all three corners, on 372 arcs of 31 sample ports.
+
+9. Limits of the views
+======================
+
+The views leave out the following:
+
+* The macros' Liberty view is typical only. At SS and FF their delays are the typical ones with a 10% derate (late
+  1.10, early 0.90), twice that of the cells, and the block was closed on that. No macro pin is a port, so the derate
+  stays inside the block.
+* The macros' power comes from an abstract SRAM model, the same at every corner. Power figures that include the
+  macros, and the 2 mW a macro that the grid was sized for, are estimates.
+* The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
+* Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
+  derates but no clock uncertainty. On R12 a hold arc asked for up to 15.8 ps more than the block needs
+  (``s_ahb_haddr[10]`` at SS).
+* The models leave out the exceptions given with ``-to`` or ``-through``, which bound only the crossings between the
+  two clocks inside the block.
+* The models hold no power, and the abstract holds no antenna figures.
+* One extraction serves all three corners, because the kit has one set of RC rules.
+
+10. Throughput limits
+=====================
+
+The throughput targets (0.4 beats a clock for packets of 1,024 bytes and more, one 64-byte packet every 6 clocks) are
+met only with direct descriptors. A packet behind an INDIRECT ring entry costs the round trip of its ring read, the
+return of the queue's later reads, which are discarded, and the round trip of its table read (*txg Specification*,
+section 12.3). That is at least about 550 clocks at the shortest host read latency, so each queue sends at most one
+such packet per about 550 clocks and the eight queues one per about 68 clocks. A Linux driver that has negotiated
+indirect descriptors uses a table for every buffer of more than one segment and runs at that rate. The device should
+not offer indirect descriptors where the targets matter.
+
+The tag count and budgets assume a host read latency of 256 to 319 core clocks (*txg Specification*, section 12.4).
+The 192 payload tags cover 384 clocks at three fragments every 6 clocks, so a longer latency lowers the rate of small
+packets of three fragments.
