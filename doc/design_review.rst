@@ -14,6 +14,14 @@ cases through it and reported only faults that they could show, each with its fa
 fixed plan and worked five more cases, which are the rows SR-1 to SR-5. Nothing was run for either review. The plan
 and the specification were changed as the table states, and no fix eases a requirement.
 
+The change of the window store to its full depth, with several descriptor reads in flight per queue, changed the
+architecture after RTL freeze. Its specification was reviewed before the RTL was committed, by a reader who had no
+part in it and had the requirements and the changed sections. The reader worked eight cases through it (a run of
+reads that meets the published offset, an indirect table behind several reads, chains longer than the old and the
+new window, a disable mid-burst, a wrap between reads, an error response mid-burst, the budgets of section 12, and
+interleaved IDs) and reported the rows WR-1 to WR-6. The RTL of the change was written alongside the review and took
+its findings before it was committed, except where the coverage table says otherwise.
+
 The findings are listed below with their fixes. Specification and Interface stand for *txg Specification* and *txg
 Interface*, followed by the section.
 
@@ -115,6 +123,43 @@ Interface*, followed by the section.
 |       | held for a host round trip of 256 to 319       |          |                                                  |
 |       | clocks, and three fragments per 6 clocks need  |          |                                                  |
 |       | about 160 tags.                                |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-1  | The window holds 64 descriptors a queue at 8   | medium   | Recorded as a departure with its reason: eight   |
+|       | queues, where the requirements give eight. The |          | entries a queue cannot meet the small-packet     |
+|       | specification did not record the departure.    |          | target at 8 queues. At the planned 64 queues the |
+|       |                                                |          | depth is 8 (Specification 1, 1.1, 12.3).         |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-2  | A two-beat read with an OKAY beat then an      | medium   | Descriptors of earlier beats are kept, the       |
+|       | error beat: the specification kept the first   |          | failed beat and the rest of the read become the  |
+|       | beat's descriptors, the interface discarded    |          | guest error, and the queue's later reads are     |
+|       | them. An error on a read already being         |          | discarded. A beat of a read that is being        |
+|       | discarded had no rule.                         |          | discarded is dropped with its response, and its  |
+|       |                                                |          | entries are read again (Specification 5.3,       |
+|       |                                                |          | Interface 5.3).                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-3  | A window with one free entry, a read of one    | high     | The ERROR entry takes the slot of the            |
+|       | INDIRECT descriptor with table length 0: the   |          | descriptor that raised the error, which its read |
+|       | ERROR entry needs a second slot, which would   |          | reserved (Specification 3.2, 5.6).               |
+|       | overwrite a packet or stall the R channel and  |          |                                                  |
+|       | hang the block.                                |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-4  | Two-beat reads of two queues back to back      | medium   | The stall is stated as an estimate that the      |
+|       | while the scheduler pops every cycle: pops win |          | figures of run small measure (Specification      |
+|       | their banks, the window writes one entry a     |          | 12.2). Pops keep their priority. Letting a write |
+|       | cycle, and descriptor beats hold payload beats |          | win its bank was proposed and not tried.         |
+|       | beyond one R clock each.                       |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-5  | Linux with indirect descriptors sends each     | medium   | A stated limit: a packet behind an INDIRECT ring |
+|       | multi-segment packet behind an INDIRECT entry: |          | entry costs about 550 clocks a queue at L = 256, |
+|       | ring read, discard of the later reads, table   |          | about one packet per 68 clocks on 8 queues. The  |
+|       | read, about 550 clocks a queue a packet.       |          | targets hold for direct descriptors              |
+|       |                                                |          | (Specification 12.3, *txg Integration*).         |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| WR-6  | The prefetcher model took the wrap and chain   | medium   | The model takes them from the committed row with |
+|       | state from bypass registers, and had neither   |          | the check stalled behind the beat ahead, and     |
+|       | the partial-window rule nor the scheduler's    |          | adds both rules. Two fault settings show a       |
+|       | open rule, so it did not check the pipeline    |          | counterexample each (Specification 14).          |
+|       | that the specification describes.              |          |                                                  |
 +-------+------------------------------------------------+----------+--------------------------------------------------+
 
 2. Coverage

@@ -637,8 +637,9 @@ Where two requests can meet on one address or resource, the outcome is fixed or 
 | guest error on the same     | gives ERROR.                                                                           |
 | queue's CONTROL             |                                                                                        |
 +-----------------------------+----------------------------------------------------------------------------------------+
-| Prefetcher write and        | The window takes up to two writes a cycle, one on each bank. A write wins its bank,    |
-| scheduler pop on one window | and the pop waits one cycle. A pop on a bank that no write uses proceeds.              |
+| Prefetcher write and        | The window takes up to two writes a cycle, one on each bank. A pop wins its bank, and  |
+| scheduler pop on one window | the write on it waits one cycle. A write on the other bank proceeds if it is the       |
+|                             | earlier of the two.                                                                    |
 | bank                        |                                                                                        |
 +-----------------------------+----------------------------------------------------------------------------------------+
 | Read and write on the       | The read is served and the write waits in the R skid buffer. A read covers only bytes  |

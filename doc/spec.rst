@@ -241,12 +241,13 @@ Head, tail and count of each queue are kept in flops, the count with W + 1 bits.
 slot, set for an entry that ends a packet (a last entry or an ERROR entry). The scheduler opens a packet of a queue
 only when one of its packet-end bits is set or its window is full.
 
-The store writes up to two entries a cycle and pops one. The two entries written together are consecutive entries of
-one queue, which lie in different banks. A write wins its bank over a pop, and the pop waits a cycle. The scheduler
-can wait, whereas a descriptor beat that waits for the window holds the payload beats behind it on the R channel
-(section 12.2). Pop data comes out of the macros in the cycle after the pop. Room is reserved when a read is issued
-(section 5.2), and an ERROR entry takes a slot that its read reserved (section 5.6), so a write never meets a full
-queue.
+The store writes up to two entries a cycle and pops one. The two entries written together are consecutive entries of one
+queue, which lie in different banks. A pop wins its bank, and in the cycle of a pop only the entry on the other bank is
+written, if it is the earlier of the two. An entry that cannot be written waits in a hold register of its bank, so the
+write side's ready comes from a register. A waiting descriptor beat holds the payload beats behind it on the R channel,
+which section 12.2 counts. Pop data comes out of the macros in the cycle after the pop. Room is reserved when a read is
+issued (section 5.2), and an ERROR entry takes a slot that its read reserved (section 5.6), so a write never meets a
+full queue.
 
 4. Payload read pipeline
 ========================
@@ -945,10 +946,10 @@ Linux layout with no pairs at all would take 42 port cycles (0.38 beats a clock)
 The R channel carries one beat a clock for descriptor and payload reads together, and a descriptor beat takes one clock
 of it, as a payload beat does. The response path takes a beat a clock into its input register and one more beat register
 while the window writes two entries a cycle, so both beats of a read enter back to back and are written in four cycles
-(section 5.3). A window write wins its bank over a pop (section 3.2), so the path drains one descriptor beat every two
-clocks whatever the scheduler pops. That is about four times the average descriptor rate of the busiest case below, 0.75
-beats in 5.75 clocks. A descriptor beat brings up to four descriptors. The beats per packet and the rates that they
-allow are given below, at the worst offset 63 unless noted.
+(section 5.3). A pop wins its bank (section 3.2), so with the scheduler popping every other cycle the path drains about
+one descriptor beat every 2.7 clocks (estimate), about three times the average descriptor rate of the busiest case
+below, 0.75 beats in 5.75 clocks. A descriptor beat brings up to four descriptors. The beats per packet and the rates
+that they allow are given below, at the worst offset 63 unless noted.
 
 +----------------------------------------------+---------+------------+---------+---------------------------+--------+
 | Case                                         | Payload | Descriptor | R beats | Rate the R channel allows | Target |
@@ -977,13 +978,15 @@ cross. With all three across, at offset 63 for instance, the packet takes 6 payl
 packet per 6.75 clocks. The two-fragment packet takes at most 4.5 beats at any offset, and the Linux layout at 0.4
 beats a clock uses 0.60 of the channel.
 
-The averages leave out one stall. The path holds two beats and drains one every two clocks, so when two-beat reads of
-several queues return back to back, the third descriptor beat in a row waits, and the payload beats behind it in the
-skid buffer wait with it. Each further beat of the run adds about one clock, so a run of k descriptor beats holds the
-R channel for up to about 2k - 2 clocks instead of k (estimate). The reads of two queues back to back then cost up to
-about 2 clocks, and those of all eight queues up to about 14. The 5.75-clock case has a margin of 0.25 clock a packet,
-about 0.67 clock per read of eight descriptors, which covers an occasional pair of reads in a row but not long runs.
-How often the host returns descriptor reads back to back sets the cost, and the figures of run ``small`` measure it.
+The averages leave out one stall. The path holds two beats and drains one every two clocks or more, so when two-beat
+reads of several queues return back to back, the third descriptor beat in a row waits, and the payload beats behind it
+in the skid buffer wait with it. Pops that take banks lengthen the wait. Letting a write win its bank over a pop would
+shorten it, and was not tried. Each further beat of the run adds about one clock, so a run of k descriptor beats holds
+the R channel for up to about 2k - 2 clocks instead of k (estimate). The reads of two queues back to back then cost up
+to about 2 clocks, and those of all eight queues up to about 14. The 5.75-clock case has a margin of 0.25 clock a
+packet, about 0.67 clock per read of eight descriptors, which covers an occasional pair of reads in a row but not long
+runs. How often the host returns descriptor reads back to back sets the cost, and the figures of run ``small`` measure
+it.
 
 12.3 Busy queues
 ----------------
