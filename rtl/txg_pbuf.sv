@@ -54,14 +54,38 @@ module txg_pbuf
   logic [TAG_BITS-1:0]   hold_tag [HOLDS];
   logic [HOLDS-1:0]      hold_last;
   logic [HOLDS-1:0]      hold_error;
+  logic [HOLDS-1:0]      hold_joins;
   logic [511:0]          hold_data [HOLDS];
   placement_t            hold_place [HOLDS];
   logic [HOLDS-1:0]      capture;
   logic                  beat_take;
 
-  assign read_ready  = !core_reset;
+  logic                  write_first;
+  logic                  joins;
+  logic [TAG_BITS-1:0]   previous_tag;
+  logic                  previous_open;
+
+  assign read_ready  = !core_reset && !write_first;
   assign pay_r_ready = !core_reset && hold_valid != '1;
   assign beat_take   = pay_r_valid && pay_r_ready;
+
+  // A beat joins the beat captured before it when both carry one tag and that burst goes on.
+  // Two such beats in consecutive holds can be written together.
+  assign joins = previous_open && pay_r_tag == previous_tag;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      previous_open <= 1'b0;
+    end else if (beat_take) begin
+      previous_open <= !pay_r_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      previous_tag <= pay_r_tag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HOLDS; h++) begin
@@ -69,6 +93,7 @@ module txg_pbuf
         hold_tag[h]   <= pay_r_tag;
         hold_last[h]  <= pay_r_last;
         hold_error[h] <= pay_r_error;
+        hold_joins[h] <= joins;
         hold_data[h]  <= pay_r_data;
       end
     end
@@ -144,6 +169,10 @@ module txg_pbuf
   // The oldest placed beat is written, together with the next one when that is its successor.
   // Nothing that depends on the read command steers the hold registers. oldest_data is a copy of
   // oldest for the wide data selects, which keeps their load off the slot arithmetic.
+  //
+  // A read takes the port ahead of a write unless write_first is set. That flop is set for a
+  // placed beat when the holds are full or its successor waits beside it, which keeps the R
+  // channel moving and the beats in pairs. The output FIFO covers the delayed read.
   logic [HOLDS-1:0]      oldest;
   logic [HOLDS-1:0]      oldest_data;
   logic [HOLDS-1:0]      second;
@@ -154,8 +183,6 @@ module txg_pbuf
   logic                  first_error;
   placement_t            first_place;
   logic [511:0]          first_data;
-  logic                  partner_valid;
-  logic [TAG_BITS-1:0]   partner_tag;
   logic                  partner_last;
   logic                  partner_error;
   logic [511:0]          partner_data;
@@ -163,6 +190,14 @@ module txg_pbuf
   logic                  read_go;
   logic                  write_go;
   logic [HOLDS-1:0]      written;
+  logic [HOLDS-1:0]      write_set;
+  logic [HOLDS-1:0]      placed_in;
+  logic [HOLDS-1:0]      partner_in;
+  logic [HOLDS-1:0]      moved_kept;
+  logic [HOLDS-1:0]      moved_oldest;
+  logic [HOLDS-1:0]      moved_second;
+  logic                  stay_first;
+  logic                  moved_first;
 
   assign second      = {oldest[HOLDS-2:0], oldest[HOLDS-1]};
   assign second_data = {oldest_data[HOLDS-2:0], oldest_data[HOLDS-1]};
@@ -171,13 +206,11 @@ module txg_pbuf
     first_tag     = '0;
     first_place   = '0;
     first_data    = '0;
-    partner_tag   = '0;
     partner_data  = '0;
     for (int h = 0; h < HOLDS; h++) begin
       first_tag    = first_tag | ({TAG_BITS{oldest[h]}} & hold_tag[h]);
       first_place  = first_place | ({$bits(placement_t){oldest[h]}} & hold_place[h]);
       first_data   = first_data | ({512{oldest_data[h]}} & hold_data[h]);
-      partner_tag  = partner_tag | ({TAG_BITS{second[h]}} & hold_tag[h]);
       partner_data = partner_data | ({512{second_data[h]}} & hold_data[h]);
     end
   end
@@ -185,12 +218,24 @@ module txg_pbuf
   assign first_valid   = |(oldest & hold_valid & hold_placed);
   assign first_last    = |(oldest & hold_last);
   assign first_error   = |(oldest & hold_error);
-  assign partner_valid = |(second & hold_valid);
   assign partner_last  = |(second & hold_last);
   assign partner_error = |(second & hold_error);
-  assign pair          = partner_valid && partner_tag == first_tag && !first_last;
+  assign pair          = |(second & hold_valid & hold_joins);
   assign write_go      = first_valid && !read_go;
-  assign written       = write_go ? (pair ? oldest | second : oldest) : '0;
+  assign write_set     = pair ? oldest | second : oldest;
+  assign written       = write_go ? write_set : '0;
+
+  // Next port choice, formed for both outcomes of this one and selected by write_go last, since
+  // write_go waits for the read command. A beat captured at this edge can only be a partner. Its
+  // slot is taken from ~hold_valid rather than pay_r_ready, which keeps that wide load enable out.
+  assign placed_in    = hold_placed | (lookup_valid ? lookup_hold : '0);
+  assign partner_in   = (hold_valid & hold_joins) | (pay_r_valid && joins ? capture & ~hold_valid : '0);
+  assign moved_kept   = hold_valid & ~write_set;
+  assign moved_oldest = pair ? {second[HOLDS-2:0], second[HOLDS-1]} : second;
+  assign moved_second = {moved_oldest[HOLDS-2:0], moved_oldest[HOLDS-1]};
+
+  assign stay_first   = |(oldest & hold_valid & placed_in) && (hold_valid == '1 || |(second & partner_in));
+  assign moved_first  = |(moved_oldest & moved_kept & placed_in) && |(moved_second & partner_in & ~write_set);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -199,16 +244,18 @@ module txg_pbuf
       capture     <= HOLDS'(1);
       oldest      <= HOLDS'(1);
       oldest_data <= HOLDS'(1);
+      write_first <= 1'b0;
     end else begin
       hold_valid  <= (hold_valid & ~written) | (beat_take ? capture : '0);
-      hold_placed <= (hold_placed | (lookup_valid ? lookup_hold : '0)) & ~written;
+      hold_placed <= placed_in & ~written;
       if (beat_take) begin
         capture <= {capture[HOLDS-2:0], capture[HOLDS-1]};
       end
       if (write_go) begin
-        oldest      <= pair ? {second[HOLDS-2:0], second[HOLDS-1]} : second;
+        oldest      <= moved_oldest;
         oldest_data <= pair ? {second_data[HOLDS-2:0], second_data[HOLDS-1]} : second_data;
       end
+      write_first <= write_go ? moved_first : stay_first;
     end
   end
 

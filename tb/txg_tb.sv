@@ -1704,6 +1704,13 @@ module txg_tb;
       if (port == 4 && m_axi_wr_wvalid && !m_axi_wr_wready) break;
       if (port == 5 && m_axi_wr_bvalid) break;
       if (port == 6 && m_axis_tvalid && !m_axis_tready) break;
+
+      // Traffic that ended before the handshake came is started again, so that the port sees one
+      if (traffic_running == 0 && waited % 1000 == 999) begin
+        for (int q = 0; q < reset_queues; q++) begin
+          traffic(q, 6, PROFILE_MIXED, 0);
+        end
+      end
       if (++waited > 20000) begin
         bench::fail($sformatf("no handshake pending on port %0d for the reset", port));
         break;
