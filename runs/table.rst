@@ -40,12 +40,26 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 | R12 | via cut pitch, f2bdc7e | GDS       | +9.6    | 0          | 13.7    | none     | 0         | 117,080 | 20,810  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R13 | scan order, 8e06fa5    | GDS       | +13.6   | 0          | 13.8    | none     | 0         | 111,175 | 20,305  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R14 | window RTL, 2fec5e9    | GDS       | -10.4   | -626       | 13.6    | none     | 0         | 126,095 | 22,286  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R15 | R register ungated     | GDS       | -7.2    | -10        | 29.0    | none     | 0         | 124,175 | 22,089  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R16 | records flag, 1f9710d  | GDS       | +3.5    | 0          | 14.3    | none     | 0         | 123,486 | 22,104  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R17 | scheduler, 404be64     | GDS       | +8.3    | 0          | 10.4    | none     | 0         | 126,914 | 22,515  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R18 | buffer port, 0e9d893   | GDS       | +7.7    | 0          | 14.6    | none     | 0         | 128,614 | 22,644  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
-Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed
-timing*); sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800 gcell
-edges above the 25% adjusted capacity, all with free tracks. The full sign-off runs are in *Sign-off runs*.
+Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed timing*);
+sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800
+gcell edges above the 25% adjusted capacity, all with free tracks. The full sign-off runs are in *Sign-off runs*.
 
 Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout at 8 queues*, *R04, root gate enables*,
 *R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing* and *Sign-off runs*, each in this
-folder. R09 to R12 are described in *Sign-off runs*. R11 repeated R10 with the kit's V1 spacing and showed that the
-23 nm spacing did not cause the lower slack of R09 and R10; results move by about 10 ps from one netlist to the next.
+folder. R09 to R12 are described in *Sign-off runs*, R13 in *R13, cells added by the layout and hold*, and R14 to R18 in
+*R14 to R18, window store at full depth and small packets*; R15's hold is the slow corner's. R11 repeated R10 with the
+kit's V1 spacing and showed that the 23 nm spacing did not cause the lower slack of R09 and R10; results move by about
+10 ps from one netlist to the next.
