@@ -23,7 +23,7 @@ export SDC_FILE  := $(SDC_FUNC)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
-        routed-checks mutants handoff own-checks signoff
+        routed-checks mutants handoff own-checks signoff ci-routed
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -135,20 +135,19 @@ picture: $(BUILD)/final/$(BLOCK).gds
 	    PICTURE_PNG=$(BUILD)/final/$(BLOCK).png $(OPEN_LAYOUT) flow/lib/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 early: $(BUILD)/place/$(BLOCK).odb
-	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def
+	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def -j $(THREADS)
 
 # The routed layout against sign-off's constraint, macro, grid, routing and
-# timing checks; misses pass only where signoff/pending lists them
+# timing checks, for use between layouts. Misses pass only where
+# signoff/pending lists them. These checks take 40 minutes or more and are
+# left out of CI, because the whole sign-off runs them too.
 routed-checks: gds
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only constrained,sdc,exceptions,macros,grid,routing,slack,electrical \
 	    -j $(THREADS) --out $(BUILD)/signoff-routed
 
-# The flow must reach GDS
-flow-ci:
-	$(MAKE) gds
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
+# The flow must reach GDS. The early and floorplan checks read the placed
+# layout, so they run beside the later stages.
+flow-ci: gds early check-floorplan check-floorplan-fails
 	@for stage in place cts groute droute finish; do paste -s -d' ' $(BUILD)/$$stage/figures.txt; done
 
 # The function checks of sign-off; coverage joined them at RTL freeze
@@ -156,10 +155,28 @@ bench:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff-bench
 
 mutants:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff-mutants
 
-ci: bench mutants flow-ci routed-checks equivalence equivalence-routed check-scan check-scan-fails check-four-state \
-    check-four-state-fails
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# CI runs three parts at a time and stays within 15 cores. The mutants take 7
+# of them and run longest, so they start first. Every other part takes THREADS.
+CI_JOBS     := 3
+MUTANT_JOBS := 7
+CI_PARTS    := mutants bench flow-ci equivalence ci-routed check-four-state check-four-state-fails
+
+ci:
+	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going $(CI_PARTS)
+
+# Checks of the routed layout. The early check holds the constraints; these
+# sign-off checks fail on an illegal macro, an unconnected supply, an unrouted
+# net, a router violation or negative slack. The scan checks do not depend on
+# the flow's targets, so they wait for GDS here.
+ci-routed: gds
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only macros,grid,routing,slack -j $(THREADS) --out $(BUILD)/signoff-ci-routed
+	@$(MAKE) --no-print-directory equivalence-routed check-scan check-scan-fails
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks
@@ -167,13 +184,23 @@ ci: bench mutants flow-ci routed-checks equivalence equivalence-routed check-sca
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include scripts/handoff_checks.mk
+include scripts/layout_report.mk
+include scripts/gate_checks.mk
 
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
-            check-idle-power check-idle-power-fails
+            check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
+            handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails
 
-# The whole sign-off, after the project's own checks; one run at a time
-signoff: own-checks
-	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) --out $(BUILD)/signoff
+# The whole sign-off, after the project's own checks, one run at a time. A
+# failing own check does not stop the sign-off run, but fails the target.
+# The sign-off's main process alone reached 32 GB at four jobs.
+SIGNOFF_JOBS := 4
+
+signoff: gds
+	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
+	    $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff; status=$$?; \
+	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; exit $$status
 
 # ------------------------------------------------------------------------------
 # Models, outside CI

@@ -329,9 +329,10 @@ A response other than OKAY on an R beat is an error, with the effects listed bel
 | read        | the failed beats are undefined.                                                                        |
 +-------------+--------------------------------------------------------------------------------------------------------+
 
-Descriptors taken from the earlier beats of a failed read are used as usual. A packet that they complete is sent and
-returned by the drain. The ERROR entry then ends the open packet with the error flag, or gives an empty packet with
-the error flag if none is open (section 7).
+Descriptors taken from the earlier beats of a failed read stay in the window, but the guest error starts the queue's
+drain at once, so those of their packets that the scheduler has not started are discarded with the window (section
+9.1). A packet already started is sent, and ends with the error flag if the scheduler reaches the ERROR entry in it.
+Packets that completed are returned by the drain. No packet after the failed beat is sent.
 
 6. Used elements
 ================

@@ -438,8 +438,11 @@ The guest errors are listed below with the unit that finds them.
 +---------------------------------------------------------------------------------+--------------------+
 
 A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue is
-fetched. When the scheduler reaches that entry, it ends the open packet with the error flag, or sends an empty packet
-with the error flag if none is open, and releases the queue.
+fetched. The error is raised at once, so the queue starts to drain while the entries ahead of the ERROR entry may still
+wait in the window. Packets of the queue that the scheduler has not started are then discarded with the window, as
+for any drain (*txg Interface*, section 9.1). When the scheduler reaches the ERROR entry with a packet of the queue
+open, it ends that packet with the error flag, or sends an empty packet with the error flag if none is open, and
+releases the queue.
 
 The ERROR entry takes the slot of the descriptor that raised the error, in place of that descriptor. For an error
 response it takes the slot of the failed beat's first descriptor inside the read. Either slot was reserved by the read,
@@ -1121,25 +1124,45 @@ from a descriptor read's last beat to the AR of the read that takes its freed ro
 read in flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth
 window, where entries wait in the window for the scheduler and that wait counts in T.
 
-The bench catches 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The survivors are
-listed below with the reason why no test at the ports sees them.
+The mutants were judged in a copy of the project with the limit of run ``small`` raised to 9 clocks, because that run
+misses its three-fragment target with no mutant on, and sign-off's mutants check then judges no mutant (its pending
+row). The bench catches 27 of the 30 mutants drawn over all modules and 18 of the 20 in control logic. Two more
+survivors are caught by the checks beside the bench. Proof ``txg_cfg_regs_guest_first`` (``make check-proofs``) catches
+one, and the clock gate check (``make check-gates``) the other. Each of these checks is shown to fail on its fault by
+``make check-proofs-fails`` and ``make check-gates-fails``.
+
+The survivors are listed below with the test that catches each one, or the reason why no test at the ports sees it.
 
 +------------------------------------------------+-------------------------------------------------------------------+
-| Mutant                                         | Reason                                                            |
+| Mutant                                         | Test or reason                                                    |
 +================================================+===================================================================+
+| Prefetcher guest error lost in the cycle of a  | Proof ``txg_cfg_regs_guest_first``. At the ports it is a one-cycle|
+| register access                                | race, in which an access just before or at the error gives the    |
+|                                                | same answer                                                       |
++------------------------------------------------+-------------------------------------------------------------------+
+| Read master's clock enable held on             | Clock gate check, which finds the read master's gate open on an   |
+|                                                | idle block in every run. It changes power only                    |
++------------------------------------------------+-------------------------------------------------------------------+
 | Prefetcher room check of queue 1 stuck at      | The decide stage still refuses a read that does not fit, so only  |
 | room                                           | arbitration cycles change                                         |
 +------------------------------------------------+-------------------------------------------------------------------+
-| Prefetcher guest error lost in the cycle of a  | A one-cycle race, in which an access just before or at the error  |
-| register access                                | gives the same answer at the ports                                |
+| Window entry popped from the hold register     | No run pops an entry while its write waits in the hold register   |
+| read from the macro instead                    | (none of about 1,350 holds in runs ``workload``, ``chains``,      |
+|                                                | ``ring``, ``fragments`` and ``stress``). A chain of 120 entries   |
+|                                                | of length 0 at a read latency of 200 clocks did not reach it      |
+|                                                | either. Whether the path can be reached is not proved             |
 +------------------------------------------------+-------------------------------------------------------------------+
-| Scheduler's guest error queue register enable  | The open queue cannot change in the cycle before an error, but    |
-| inverted                                       | the proof did not end within its minute                           |
+| Payload buffer's early port grant to a held    | The write then waits one more port cycle, and its data are the    |
+| write with its partner ready never taken       | same. Only throughput changes, which was not measured with this   |
+|                                                | mutant                                                            |
 +------------------------------------------------+-------------------------------------------------------------------+
-| Read master's clock enable held on             | Changes power only                                                |
-+------------------------------------------------+-------------------------------------------------------------------+
-| Queue enable recheck at packet open held on    | A one-cycle lag, which the AHB latency hides                      |
-+------------------------------------------------+-------------------------------------------------------------------+
+
+Run ``ring`` checks that every queue leaves at least the 64-clock back-off between two reads of an unavailable head.
+This check catches a back-off that starts in the wrong cycle of the response pipeline. Proof
+``txg_intake_error_queue`` checks that a guest error found by the scheduler names the queue of the entry that raised
+it. It fails when that register's enable is inverted, because with the scheduler's three-entry queue, the entry taken
+a clock earlier can belong to another queue. Proof ``txg_intake_open_enabled`` fails when the enable recheck at
+packet open is left out.
 
 13.3 Read latency at the ports
 ------------------------------

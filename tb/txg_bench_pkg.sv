@@ -253,6 +253,11 @@ package txg_bench_pkg;
   int              descriptor_error_read [QUEUES];
   longint unsigned descriptor_error_addr [QUEUES];
 
+  // First beat of that read to carry the error response, and whether the read is one that the block
+  // discards, so that its error is dropped and the queue keeps running
+  int              descriptor_error_beat  [QUEUES];
+  bit              descriptor_error_quiet [QUEUES];
+
   // Turnaround inside the block, from a descriptor read's last beat to the AR of its queue that had
   // to wait for it. With READS_PER_QUEUE reads in flight that is the AR that takes its slot, which is
   // also the one that takes its window entries when every read brings eight.
@@ -271,6 +276,7 @@ package txg_bench_pkg;
   longint unsigned read_errors      = 0;
   longint unsigned write_errors     = 0;
   longint unsigned guest_faults     = 0;
+  longint unsigned empty_errors     [QUEUES];
 
   // ===========================================================================
   // Chain building
@@ -520,6 +526,8 @@ package txg_bench_pkg;
       ring_frontier[queue] = 0;
       table_open[queue] = -1;
       descriptor_error_read[queue] = 0;
+      descriptor_error_beat[queue] = 0;
+      descriptor_error_quiet[queue] = 0;
     endfunction
 
     // A new ring is zeroed, so no entry is available at wrap 1
@@ -551,6 +559,7 @@ package txg_bench_pkg;
         ring_generation[q] = 0;
         chains_published[q] = 0;
         chains_used[q] = 0;
+        empty_errors[q] = 0;
         descriptor_reads[q] = 0;
         descriptor_reads_peak[q] = 0;
         reads_to_published[q] = 0;
@@ -1324,6 +1333,7 @@ package txg_bench_pkg;
           && (queue_mode[queue] == QUEUE_FAULT
               || (to_send[queue].size() > 0 && chains[to_send[queue][0]].fault))) begin
         queue_cut[queue] = 1;
+        empty_errors[queue]++;
         stream_packets++;
         return;
       end
@@ -1669,13 +1679,29 @@ package txg_bench_pkg;
       ring(queue);
     endfunction
 
-    // A packet of five bytes, shorter than its header
-    static function automatic void publish_short(int queue);
+    // A one-descriptor packet shorter than its header
+    static function automatic void publish_short(int queue, int length);
       int      chain;
       layout_t layout;
       layout = split(5, 1);
+      layout.lengths = '{length};
       chain = publish(queue, layout);
       chains[chain].fault = 1;
+      ring(queue);
+    endfunction
+
+    // An indirect descriptor whose table length is 0
+    static function automatic void publish_empty_table(int queue);
+      int              chain;
+      longint unsigned addr;
+      logic [127:0]    value;
+      chain = publish(queue, chain_of(1, 1));
+      chains[chain].fault = 1;
+      addr = entry_addr(queue, chains[chain].first_entry);
+      fault_addr[queue] = addr;
+      value = read_16(addr);
+      value[95:64] = '0;
+      write_16(addr, value);
       ring(queue);
     endfunction
 

@@ -984,6 +984,9 @@ module txg_tb;
     int      table_sizes[6] = '{1, 3, 9, 17, 19, 32};
     layout_t layout;
     int      chain;
+    int      waited;
+    longint unsigned used;
+    longint unsigned empty;
 
     read_latency_min = 16;
     read_latency_max = 64;
@@ -1061,8 +1064,11 @@ module txg_tb;
     restart_queue(6, 64);
     reg_expect(control(7), 32'h6, '1);
 
-    // A packet shorter than its header
-    bench::publish_short(6);
+    // A packet shorter than its header, and one with no bytes at all
+    bench::publish_short(6, 5);
+    wait_stopped(6, 1);
+    restart_queue(6, 64);
+    bench::publish_short(6, 0);
     wait_stopped(6, 1);
     restart_queue(6, 64);
     restart_queue(7, 64);
@@ -1122,6 +1128,51 @@ module txg_tb;
     repeat (600) @(posedge clk);
     release_stream();
     wait_quiet(60000);
+
+    // A window one entry short of full with whole packets that the scheduler cannot pop, since it
+    // stays on a 64 KB packet behind a stalled stream, then an indirect descriptor with a table length
+    // of 0. Its read reserves the last slot, which the ERROR entry must take.
+    disable_queue(2);
+    restart_queue(2, 256);
+    used = chains_used[2];
+    empty = empty_errors[2];
+    tready_stall = 1;
+    layout.lengths = '{12, 54};
+    layout.offsets = '{bench::random_offset(), bench::random_offset()};
+    for (int i = 0; i < 16; i++) begin
+      layout.lengths.push_back(4096 - $urandom_range(0, 8));
+      layout.offsets.push_back(bench::random_offset());
+    end
+    void'(bench::publish(3, layout));
+    bench::ring(3);
+    repeat (400) @(posedge clk);
+    for (int i = 0; i < txg_pkg::WINDOW_DEPTH - 1; i++) begin
+      void'(bench::publish(2, bench::split($urandom_range(12, 64), 1)));
+    end
+    bench::ring(2);
+    waited = 0;
+    while (!(doorbells.size() == 0 && descriptor_reads_open[2] == 0 && ring_frontier[2] == published_count[2])
+           && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      bench::fail("queue 2 did not fetch its packets behind the stalled stream");
+    end
+    if (to_send[3].size() == 0) begin
+      bench::fail("the 64 KB packet of queue 3 left before the stream was released");
+    end
+    bench::publish_empty_table(2);
+    repeat (400) @(posedge clk);
+    release_stream();
+    wait_stopped(2, 1);
+    $display("  queue 2 stopped after a table length of 0 in a full window, %0d packets returned, %0d empty error packets",
+             chains_used[2] - used, empty_errors[2] - empty);
+    wait_quiet(60000);
+    clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+    restart_queue(2, 64);
+    traffic(2, 6, PROFILE_MIXED, 0);
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
@@ -1193,6 +1244,10 @@ module txg_tb;
     int           late_chain [QUEUES];
     logic [127:0] late_head  [QUEUES];
     int           late_reads [QUEUES];
+    int           waited;
+    int           late_seen  [QUEUES];
+    longint unsigned late_last [QUEUES];
+    longint unsigned last_read;
 
     read_latency_min = 20;
     read_latency_max = 60;
@@ -1281,14 +1336,60 @@ module txg_tb;
     while (doorbells.size() > 0 || db_valid) @(posedge clk);
     for (int q = 0; q < QUEUES; q++) begin
       late_reads[q] = descriptor_reads[q];
+      late_seen[q] = descriptor_reads[q];
+      late_last[q] = 0;
     end
-    repeat (300) @(posedge clk);
+    repeat (300) begin
+      @(posedge clk);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (descriptor_reads[q] != late_seen[q]) begin
+          if (late_last[q] != 0 && cycle - late_last[q] < 64) begin
+            bench::fail($sformatf("queue %0d read an unavailable head again %0d clocks after the last read, with a back-off of 64",
+                                  q, cycle - late_last[q]));
+          end
+          late_last[q] = cycle;
+          late_seen[q] = descriptor_reads[q];
+        end
+      end
+    end
     for (int q = 0; q < QUEUES; q++) begin
       if (descriptor_reads[q] - late_reads[q] > 300 / 64 + 1) begin
         bench::fail($sformatf("queue %0d read an unavailable head %0d times in 300 clocks, with a back-off of 64", q,
                               descriptor_reads[q] - late_reads[q]));
       end
       bench::write_16(bench::entry_addr(q, chains[late_chain[q]].first_entry), late_head[q]);
+    end
+    wait_quiet(20000);
+
+    // A lone queue backs off from an unavailable head with no other descriptor beat behind it. Its
+    // reads of the head are a back-off apart, and it reads the head again within a back-off once the
+    // head is available.
+    chain = bench::new_chain(6);
+    bench::add_buffer(chain, $urandom_range(12, 200), 4096, bench::random_offset());
+    head = bench::write_direct(chain, 1);
+    bench::commit_chain(chain);
+    bench::ring(6);
+    reads = descriptor_reads[6];
+    last_read = 0;
+    repeat (400) begin
+      @(posedge clk);
+      if (descriptor_reads[6] != reads) begin
+        if (last_read != 0 && cycle - last_read < 64) begin
+          bench::fail($sformatf("queue 6 read an unavailable head again %0d clocks after the last read, with a back-off of 64",
+                                cycle - last_read));
+        end
+        last_read = cycle;
+        reads = descriptor_reads[6];
+      end
+    end
+    bench::write_16(bench::entry_addr(6, chains[chain].first_entry), head);
+    waited = 0;
+    while (descriptor_reads[6] == reads && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (descriptor_reads[6] == reads) begin
+      bench::fail("queue 6 did not read its head again within 200 clocks of it becoming available, with a back-off of 64");
     end
     wait_quiet(20000);
 
@@ -1601,6 +1702,7 @@ module txg_tb;
   task automatic run_stress();
     int              packets;
     int              position;
+    longint unsigned empty;
     longint unsigned base;
     longint unsigned used;
     logic [31:0]     expected;
@@ -1674,6 +1776,63 @@ module txg_tb;
     void'(bench::publish(6, bench::chain_of(2, 0)));
     bench::ring(6);
     wait_quiet(20000);
+
+    // An error response on the second beat of a two-beat ring read of eight one-descriptor packets.
+    // The guest error starts the drain at once, so of the four packets of the first beat only those
+    // already started are sent and returned, and at most one empty packet carries the error flag.
+    disable_queue(6);
+    restart_queue(6, 64, 0);
+    read_latency_min = 40;
+    read_latency_max = 80;
+    used = chains_used[6];
+    empty = empty_errors[6];
+    base = bench::ring_base(6);
+    descriptor_error_read[6] = 1;
+    descriptor_error_beat[6] = 1;
+    descriptor_error_addr[6] = 0;
+    for (int i = 0; i < 8; i++) begin
+      void'(bench::publish(6, bench::split($urandom_range(12, 200), 1)));
+    end
+    bench::ring(6);
+    wait_stopped(6, 1);
+    $display("  queue 6 returned %0d of the 4 packets before an error on the second beat, %0d empty error packets",
+             chains_used[6] - used, empty_errors[6] - empty);
+    if (descriptor_error_addr[6] != base) begin
+      bench::fail($sformatf("queue 6 took the error response on a read at 0x%0h, not at its ring base",
+                            descriptor_error_addr[6]));
+    end
+    if (chains_used[6] - used > 4) begin
+      bench::fail($sformatf("queue 6 returned %0d packets from the beat before its error response, at most 4",
+                            chains_used[6] - used));
+    end
+    if (empty_errors[6] - empty > 1) begin
+      bench::fail($sformatf("queue 6 sent %0d empty packets with the error flag after its error response, at most 1",
+                            empty_errors[6] - empty));
+    end
+    clear_errors(32'h1 << ERROR_AXI_READ | 32'h1 << ERROR_GUEST, 32'he);
+
+    // An error response on the second of several ring reads, which is discarded because the first
+    // ends early at an indirect descriptor. The error sets no register bit, and the entries of the
+    // second read are read again after the table.
+    restart_queue(6, 64, 0);
+    read_latency_min = 150;
+    read_latency_max = 250;
+    watch_reads(6);
+    descriptor_error_read[6] = 2;
+    descriptor_error_quiet[6] = 1;
+    descriptor_error_addr[6] = 0;
+    for (int i = 0; i < 24; i++) begin
+      void'(bench::publish(6, i == 3 ? bench::chain_of(3, 1) : bench::split($urandom_range(12, 200), 1)));
+    end
+    bench::ring(6);
+    wait_quiet(20000);
+    expect_reads_in_flight(6, 2, "error response on a read behind an indirect descriptor");
+    if (descriptor_error_addr[6] != bench::ring_base(6) + 128) begin
+      bench::fail($sformatf("queue 6 took the error response on a read at ring offset 0x%0h, not on the read of entry 8",
+                            descriptor_error_addr[6] - bench::ring_base(6)));
+    end
+    reg_expect(control(6), 32'h1, '1);
+    reg_expect(REG_ERROR, 32'h0, 32'he);
   endtask
 
   // ===========================================================================

@@ -31,6 +31,8 @@ module txg_tb_read_slave
     longint unsigned due;
     longint unsigned order;
     bit              error;
+    int              error_beat;
+    bit              quiet;
     int              region;
     longint unsigned issued;
     longint unsigned first_beat;
@@ -145,6 +147,8 @@ module txg_tb_read_slave
         open = arid < txg_pkg::QUEUES ? descriptor_reads_open[arid[5:0]] : 0;
         burst.region = bench::read_request(int'(arid), araddr, int'(arlen), arcache, arprot, ar_since, open);
         burst.error = 0;
+        burst.error_beat = 0;
+        burst.quiet = 0;
         if (burst.region >= 0) begin
           bench::payload_started(burst.region);
         end
@@ -159,13 +163,15 @@ module txg_tb_read_slave
               descriptor_error_read[queue]--;
               if (descriptor_error_read[queue] == 0) begin
                 burst.error = 1;
+                burst.error_beat = descriptor_error_beat[queue];
+                burst.quiet = descriptor_error_quiet[queue];
                 descriptor_error_addr[queue] = araddr;
               end
             end else if (descriptor_reads_open[queue] == 0 && cycle > descriptor_returned[queue] + 16
                          && $urandom_range(0, 99) < descriptor_error_percent) begin
               burst.error = 1;
             end
-            if (burst.error) begin
+            if (burst.error && !burst.quiet) begin
               queue_mode[queue] = QUEUE_FAULT;
             end
           end
@@ -220,7 +226,7 @@ module txg_tb_read_slave
               bench::slot_freed(beat_id);
               descriptor_reads_open[beat_id]--;
               descriptor_returned[beat_id] = cycle;
-              if (burst.error) begin
+              if (burst.error && !burst.quiet) begin
                 fault_seen[beat_id] = cycle;
               end
             end
@@ -248,7 +254,7 @@ module txg_tb_read_slave
           rvalid <= 1;
           rid <= 8'(id);
           rdata <= bench::read_line((burst.addr & ~64'h3f) + 64 * burst.sent);
-          rresp <= burst.error ? 2'b10 : 2'b00;
+          rresp <= burst.error && burst.sent >= burst.error_beat ? 2'b10 : 2'b00;
           rlast <= burst.sent == burst.beats - 1;
         end else begin
           rvalid <= 0;
