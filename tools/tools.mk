@@ -14,4 +14,5 @@ PROVE      := eqcheck --config
 OPEN_LAYOUT := openroad -no_init -exit
 SIGNOFF     := signoff
 STREAM      := klayout -zz
+FORMAL      := sby -f
 include tools/eqcheck.mk
