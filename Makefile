@@ -196,10 +196,12 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
 # failing own check does not stop the sign-off run, but fails the target.
 # The sign-off's main process alone reached 32 GB at four jobs.
 SIGNOFF_JOBS := 4
+# --record renews runs/signoff.csv from this run
+SIGNOFF_RECORD ?=
 
 signoff: gds
 	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
-	    $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff; status=$$?; \
+	    $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff; status=$$?; \
 	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; exit $$status
 
 # ------------------------------------------------------------------------------
