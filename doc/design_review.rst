@@ -166,9 +166,9 @@ Interface*, followed by the section.
 ===========
 
 A finding is closed when the runs and checks named in its row pass on the RTL as it stands, and stays open otherwise.
-All twelve testbench runs pass. Names such as ``ring`` are testbench runs (``+test=ring``), and files under ``model/``
-are the Murphi models of *txg Specification*, section 14. The figures are those that the runs print. The coverage of
-each finding is listed below.
+Eleven of the twelve testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Names such as ``ring``
+are testbench runs (``+test=ring``), and files under ``model/`` are the Murphi models of *txg Specification*, section
+14. The figures are those that the runs print. The coverage of each finding is listed below.
 
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | No.   | Covered by                                                                                         | Status |
@@ -236,8 +236,34 @@ each finding is listed below.
 |       | doorbell for the fresh position before the enable. ``model/prefetch.m`` gives M-3 with late        |        |
 |       | doorbells and passes when none arrives (Specification 14.3).                                       |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| SR-5  | ``small``: 12 + 32 + 32 byte packets on as many queues as the build has, up to 24. At QUEUES = 8   | closed |
-|       | the run prints small_fragments_clocks_per_packet of 19.943, about 19.9 clocks a packet. Eight      |        |
-|       | queues are fewer than the 20.7 busy queues that one packet per 6 clocks needs (Specification       |        |
-|       | 12.3), so the figure is reported and not judged against a limit.                                   |        |
+| SR-5  | ``small``: 12 + 32 + 32 byte packets on 8 busy queues, judged against one packet per 6 clocks. The | open   |
+|       | eight-entry window gave 19.9 clocks a packet. After the window change (WR rows), the scheduler's   |        |
+|       | pop-ahead and the buffer port's write priority, the run prints small_fragments_clocks_per_packet   |        |
+|       | of 7.029 on RTL 0e9d893 and fails. The buffer port's floor for this layout is 6 port cycles a      |        |
+|       | packet, the target exactly (``signoff/pending``; *R14 to R18, window store at full depth and small |        |
+|       | packets*).                                                                                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-1  | The departure and its reason stand in Specification 1 and 1.1. ``small`` judges one-, two- and     | closed |
+|       | three-fragment packets on 8 queues (5.169 and 5.319 clocks a packet pass; three fragments, SR-5).  |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-2  | ``stress``: an OKAY beat then an error beat in one two-beat read (no packet after the failed beat  | closed |
+|       | is sent, the queue stops with GUEST_ERROR), and an error response on a read discarded behind an    |        |
+|       | INDIRECT descriptor with three reads in flight (no register bit, the queue keeps running, every    |        |
+|       | packet is sent and used).                                                                          |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-3  | ``chains``: 63 whole packets in a queue's window while the scheduler holds a 64 KB packet of       | closed |
+|       | another queue behind a stalled stream, then an INDIRECT descriptor with table length 0. The queue  |        |
+|       | stops with GUEST_ERROR, nothing hangs, and the queue restarts. An overwrite would not show at the  |        |
+|       | ports, since the drain discards the 63 packets; the window's assertion that no write meets a full  |        |
+|       | queue holds in every run.                                                                          |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-4  | ``small`` measures the stall in its figures (two fragments 5.319 clocks a packet). Write priority  | open   |
+|       | at a window bank was not tried.                                                                    |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-5  | A stated limit (Specification 12.3, *txg Integration*). No run measures the rate of indirect       | open   |
+|       | packets; ``chains`` checks their function only.                                                    |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| WR-6  | ``make model``: ``prefetch.m`` with two reads in flight passes, and ``make model-fault`` gives a   | closed |
+|       | counterexample for each fault setting, a flag check that reads the row early and a window without  |        |
+|       | the partial-window rule among them (Specification 14).                                             |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
