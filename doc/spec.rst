@@ -22,13 +22,13 @@ also checked at FF. The memory release withdraws the 256x128 single-port SRAM, s
 at the same depth and read latency. The set-up script of the flow drops the withdrawn shape from the macro list, and
 the build fails if an instance of it is present.
 
-The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter, and is accepted from 8 to 64. The block is built
-at QUEUES = 8, which comes nearest the planned size of about 85,000 placed instances and 20 macros. Trial synthesis
-gave 200,181 cells at 64 queues. At 8 queues, with a window of eight descriptors per queue, the RTL synthesized to
-127,380 cells without inferred clock gates and to 90,897 with them (section 9). The window of 64 descriptors adds
-about 1,900 flops and their logic (estimate), most of them in the packet-end bits of the window, the records of the
-reads in flight and a second descriptor beat register. Most of the logic does not depend on the queue count, so the
-block stays above the planned size at any count.
+The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter, and is accepted from 8 to 64. The block is built at
+QUEUES = 8, which comes nearest the planned size of about 85,000 placed instances and 20 macros. Trial synthesis gave
+200,181 cells at 64 queues. At 8 queues, with a window of eight descriptors per queue, the RTL synthesized to 127,380
+cells without inferred clock gates and to 90,897 with them (section 9). With the window of 64 descriptors, the
+scheduler's pop-ahead queue and the buffer port's write priority, it synthesizes to 104,194 cells (run R18), most of the
+growth in the packet-end bits of the window, the records of the reads in flight and a second descriptor beat register.
+Most of the logic does not depend on the queue count, so the block stays above the planned size at any count.
 
 The results of synthesis, layout and the testbench are kept in the run records. Area, power and timing figures in this
 document that no run has measured are budgets or estimates, and are marked as such where they could be taken for a
@@ -206,8 +206,13 @@ bytes of a slot outside the piece are written with whatever the host beat holds 
 
 A read covers five adjacent slots (80 bytes, 640 bits from ten macros), from which the aligner takes up to 64 bytes at
 any byte offset. A write touches up to eight columns and a read five, so in any cycle the buffer performs either one
-write or one read. Reads have priority. A waiting write holds the R skid buffer, which lowers ``m_axi_rd_rready`` when
-full.
+write or one read. A read has priority unless a waiting write has been granted the port from a register, which happens
+when the three beat holds are full or when the oldest held beat's partner (the next beat of its tag) is held beside it,
+so that the two are written as a pair. Whether two beats pair is recorded when the second is captured. The grant keeps
+the R channel moving, since full holds lower ``m_axi_rd_rready``, and the output FIFO covers the read that waits a
+clock. A read that meets a granted write is issued a clock later, so the five cycles of section 4 count from its issue.
+While unpaired beats keep the holds full, reads wait until the payload reads in flight have landed, which the tags and
+slots bound.
 
 3.2 Window store
 ----------------
@@ -939,9 +944,11 @@ that cannot push the header into the data buffer.
 | 64-byte packet as 12, 32 and 32 bytes         | 6       | 3      | 3     | 6           | 6 clocks a packet  | 6      |
 +-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
 
-The three-fragment small packet meets its budget with no margin. These figures assume that the host returns the beats
-of one burst back to back. Beats of other IDs between them split the pairs, and each split costs one more write. The
-Linux layout with no pairs at all would take 42 port cycles (0.38 beats a clock), below the target.
+The three-fragment small packet meets its budget with no margin. These figures assume that the host returns the beats of
+one burst back to back. Beats of other IDs between them split the pairs, and each split costs one more write. The Linux
+layout with no pairs at all would take 42 port cycles (0.38 beats a clock), below the target. Run ``workload`` measured
+the Linux layout at 0.486 to 0.490 beats a clock over its five seeds on the RTL of run R18, with the port 97.8% busy,
+and the three-fragment packet at 7.03 clocks, above its floor of 6 (section 13.2).
 
 12.2 Host read channel
 ----------------------
@@ -998,34 +1005,33 @@ The specification's throughput targets (0.4 beats a clock for packets of 1,024 b
 every 6 clocks) are aggregate over busy queues. One queue gets at most ``WINDOW_DEPTH`` descriptors per descriptor
 round trip of L + T clocks, because its reads in flight reserve at most its whole window. L is the host read latency
 and T the turnaround inside the block, from a descriptor read's last beat to the next read of the queue that the freed
-room allows. With one read in flight per queue the bench measured about 34 clocks for T (section 13.2). No run has
-measured T with several reads in flight, so T = 34 is used here as an estimate, and run ``latency`` measures it.
+room allows. Run ``latency`` measures T as ``descriptor_turnaround_clocks`` (section 13.2): 88 clocks at the default
+seed on the RTL of run R18, where entries wait in the window for the scheduler. About 34 clocks were measured with one
+read in flight per queue.
 
 A queue with d descriptors per packet therefore sends at most one packet per d (L + T) / ``WINDOW_DEPTH`` clocks.
 Small packets at one per 6 clocks need at least d (L + T) / (6 ``WINDOW_DEPTH``) busy queues, and 1,024-byte packets
 at 0.4 beats a clock, which is 40 clocks a packet, need d (L + T) / (40 ``WINDOW_DEPTH``). The figures at the
-testbench's longest read latency (L = 319), T = 34 (estimate) and ``WINDOW_DEPTH`` = 64 are given below, so they are
-estimates too.
+testbench's longest read latency (L = 319), T = 88 and ``WINDOW_DEPTH`` = 64 are given below.
 
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 | Traffic                                    | d | One queue                | Busy queues needed | Runs use |
 +============================================+===+==========================+====================+==========+
-| 64-byte packets, one descriptor            | 1 | 1 packet per 5.5 clocks  | 0.92               | 8        |
+| 64-byte packets, one descriptor            | 1 | 1 packet per 6.4 clocks  | 1.06               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 64-byte packets, 12 + 64 bytes             | 2 | 1 packet per 11.0 clocks | 1.84               | 8        |
+| 64-byte packets, 12 + 64 bytes             | 2 | 1 packet per 12.7 clocks | 2.12               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 16.5 clocks | 2.76               | 8        |
+| 64-byte packets, 12 + 32 + 32 bytes        | 3 | 1 packet per 19.1 clocks | 3.18               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
-| 1,024-byte packets, up to four descriptors | 4 | 1 packet per 22.1 clocks | 0.55               | 8        |
+| 1,024-byte packets, up to four descriptors | 4 | 1 packet per 25.4 clocks | 0.64               | 8        |
 +--------------------------------------------+---+--------------------------+--------------------+----------+
 
 Every case has more busy queues than it needs at QUEUES = 8, so all of them are judged at 8 queues, the three-fragment
-packets included. The three-fragment packets still need no more than 8 busy queues while T stays below about 700 clocks,
-so the conclusion does not hang on the estimate of T. The issue path takes one read at a time for all queues. At about
-five clocks a read (estimate) and eight descriptors a read, it supplies about 1.6 descriptors a clock, three times the
-0.5 a clock of three-descriptor packets at one per 6 clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has
-one read in flight, a queue sends at most one 64-byte packet per 44 clocks, and the three-fragment packets need about 22
-busy queues.
+packets included. The three-fragment packets still need no more than 8 busy queues while T stays below about 700 clocks.
+The issue path takes one read at a time for all queues. At about five clocks a read (estimate) and eight descriptors a
+read, it supplies about 1.6 descriptors a clock, three times the 0.5 a clock of three-descriptor packets at one per 6
+clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has one read in flight, a queue sends at most one
+64-byte packet per 44 clocks, and the three-fragment packets need about 22 busy queues.
 
 These figures hold for direct descriptors only. A packet behind an INDIRECT ring entry costs the round trip of its ring
 read, the return of the queue's later reads, which are discarded (section 5.5), and the round trip of its table read.
