@@ -816,8 +816,8 @@ module txg_tb;
     start_time = $realtime;
     while (!(stream_packets >= 4 * total / 5)) @(posedge clk);
     rate = real'(stream_beats - start_beats) / real'(cycle - start_cycle);
-    $display("FIGURE workload_start_ns %0.1f", start_time / 1ns);
-    $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE workload_start_ns %0.3f", start_time / 1ns);
+    $display("FIGURE workload_end_ns %0.3f", $realtime / 1ns);
     $display("FIGURE large_beats_per_clock %s", figure(rate));
     if (rate < 0.4) begin
       bench::fail($sformatf("large packets at %0.3f beats a clock, below 0.4", rate));
@@ -2093,9 +2093,9 @@ module txg_tb;
       reg_write(control(q), 32'h1);
     end
     repeat (100) @(posedge clk);
-    $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE idle_start_ns %0.3f", $realtime / 1ns);
     repeat (clocks) @(posedge clk);
-    $display("FIGURE idle_end_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime / 1ns);
     reg_expect(control(0), 32'h1, '1);
   endtask
 
