@@ -2,9 +2,9 @@
 .. handoff_views.rst    Hand-off views of txg and their checks
 .. =============================================================================
 
-======================================
-Hand-off views, built and checked, R12
-======================================
+============================================
+Hand-off views, built and checked, R12, R18
+============================================
 
 1. Views
 ========
@@ -152,6 +152,26 @@ layout (3 bits for each of 8 queues) confirm that the map's RTL is the one that 
     map_payload_column_macros        16
     map_window_bank_macros           4
     MACRO_MAP CHECK PASSED: 20 macros, 16 payload and 4 window, placed as listed; window rows of 8 queues at depth 8
+
+2.4 Checks on R18
+-----------------
+
+``make signoff`` on a clean clone of commit e421ef1 rebuilt layout R18 and ran ``make handoff`` and ``make
+check-handoff`` on it. With ``clk`` now set half its length below the edge, the abstract passed, and the macro map
+gave the full-depth window (rows 32q to 32q + 31 of each bank for queue q). Four timing arcs missed:
+
+::
+
+    ABSTRACT CHECK PASSED: 1659 ports of the netlist are pins of a txg block of the die's size, on their planned sides and layers
+    MISS  slow     m_axi_rd_rdata[0]    setup  rise  model   -103.76  block   -110.02  difference    6.26  allowed  5.00
+    MISS  slow     m_axi_rd_rdata[511]  setup  rise  model   -102.80  block   -110.39  difference    7.59  allowed  5.00
+    MISS  slow     m_axis_tready        setup  rise  model     20.51  block     13.94  difference    6.57  allowed  5.00
+    MISS  typical  m_axi_rd_rdata[511]  setup  rise  model    -86.26  block    -91.60  difference    5.34  allowed  5.00
+    MACRO_MAP CHECK PASSED: 20 macros, 16 payload and 4 window, placed as listed; window rows of 8 queues at depth 64
+
+The read data now enter the R register through enable multiplexers (run R15), and the model asks for 6 to 8 ps less
+setup there than the block's own timing. The cause was not traced further. The miss stands in ``signoff/pending``,
+and the integration notes tell the tile to keep that margin at these ports.
 
 3. Bad inputs
 =============
