@@ -107,7 +107,7 @@ def trace(index):
             net = pins.get("SI", "")
         elif re.match(r"(BUF|HB)", cell):
             net = pins.get("A", "")
-        elif cell.startswith("INV"):
+        elif re.match(r"(INV|CKINVDC)", cell):
             inversions += 1
             net = pins.get("A", "")
         else:
