@@ -20,31 +20,39 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout it was measured on. R12 is the last layout through the whole
-sign-off. R13 is the layout of the current flow, from the same RTL and netlist as R12. Both were built from the RTL
-with a window of eight descriptors per queue. The window store at its full depth (*txg Specification*, section 1.1)
-reaches the layout with the final run, and these figures will be brought to it then.
+Every figure in this document names the layout and the analysis that gave it. R18 is the final layout, built from
+the RTL with the window store at its full depth (*txg Specification*, section 1.1). ``make signoff`` on a clean clone
+of commit e421ef1 rebuilt it exactly, ran the project's checks and the whole sign-off on it, and built and checked the
+views of section 8. Sign-off figures come from that sign-off, and flow figures from the layout flow's own analysis of
+the same database. R18 is not signed off, because one throughput target is missed (section 10). The few figures that
+no analysis of R18 has given yet are taken from the earlier layouts R12 and R13, which were built from the RTL with a
+window of eight descriptors per queue, and are marked with their run.
 
 The main figures of the block are listed below.
 
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Item                          | Value                       | Source                                    |
 +===============================+=============================+===========================================+
-| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R12 and R13         |
+| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R18 outline check   |
 |                               | 53,450 um2                  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Core                          | 248.508 um x 207.090 um,    | R12 and R13                               |
+| Core                          | 248.508 um x 207.090 um,    | R18 outline check                         |
 |                               | 2.16 um from each die edge  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Macros                        | 20 ``fakeram_256x64``       | R12 and R13                               |
+| Macros                        | 20 ``fakeram_256x64``       | R18                                       |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Placed cells, cell area       | 111,175, 20,305 um2         | R13 flow                                  |
+| Synthesized cells             | 104,174, macros excluded    | R18 synthesis                             |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, func             | +5.8 ps                     | R12 sign-off                              |
+| Placed cells, cell area       | 128,614, 22,644 um2         | R18 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Hold, worst of both modes     | +12.3 ps                    | R12 sign-off                              |
+| SLVT and LVT cells            | 9.47% and 16.78% of the     | R18 threshold check                       |
+|                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, hold at FF       | +13.6 ps, +13.8 ps          | R13 flow, not signed off                  |
+| Setup at SS, func             | +10.0 ps                    | R18 sign-off                              |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Hold, worst of both modes     | +14.4 ps                    | R18 sign-off                              |
++-------------------------------+-----------------------------+-------------------------------------------+
+| Setup at SS, hold at FF       | +7.7 ps, +14.6 ps           | R18 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
 
 2. Clocks and resets
@@ -76,18 +84,19 @@ peers must do the same. After a core reset, STATUS.CORE_RESET falls within three
 reset, and accesses to core registers give ERROR until it falls (*txg Interface*, section 10).
 
 Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside
-the block brings the clock to the registers, on average, at the latencies listed below. The port budgets of section 4
-count from this mean arrival.
+the block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R18
+database with its extracted parasitics at SS. The port budgets of section 4 count from the mean arrival at the
+registers.
 
-+-----------+------------------------+---------------------+
-| Clock     | R12 sign-off, SS       | R13 flow, SS        |
-+===========+========================+=====================+
-| ``clk``   | 333.7 ps (skew 56 ps)  | 327.3 ps            |
-+-----------+------------------------+---------------------+
-| ``hclk``  | 107.3 ps               | 108.6 ps            |
-+-----------+------------------------+---------------------+
-
-On R12 the registers at the ports were clocked within 17 ps of the mean arrival.
++---------------------+---------+----------------------+
+| Sinks               | Count   | R18 flow, SS, mean   |
++=====================+=========+======================+
+| ``clk`` registers   | 31,370  | 352.6 ps             |
++---------------------+---------+----------------------+
+| ``clk`` macros      | 20      | 335.5 ps             |
++---------------------+---------+----------------------+
+| ``hclk`` registers  | 88      | 107.9 ps             |
++---------------------+---------+----------------------+
 
 3. Rules at the ports
 =====================
@@ -170,38 +179,37 @@ budget. The budgets are listed below.
 | ``scan_in[15]``, ``scan_out[15]``         | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
 +-------------------------------------------+--------+------------------+------------------+-----------+
 
-At the R12 latency, an AXI input must therefore be valid at the pin about 644 ps after the ``clk`` edge at the
-block's clock pin at SS, and held until about 334 ps after it. The tile should balance its own registers on these
+At the R18 latency, an AXI input must therefore be valid at the pin about 663 ps after the ``clk`` edge at the
+block's clock pin at SS, and held until about 353 ps after it. The tile should balance its own registers on these
 interfaces against the block's mean arrival rather than against its clock pin. The timing models of section 8 carry
 the latency in their arcs.
 
 5. Pins and layers
 ==================
 
-The pins stand on the sides listed below, as placed in layout R13. Every pin is a rectangle flush with the die edge,
-0.084 um deep on M4 and M5 and 0.069 um deep on M6 and M7, and neighbouring pins on one layer are at least two tracks
-apart.
+The pins stand on the sides listed below, as placed in layout R18. Every pin other than ``clk`` is a rectangle flush
+with the die edge, 0.084 um deep on M4 and M5 and 0.069 um deep on M6 and M7, and neighbouring pins on one layer are
+at least two tracks apart.
 
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 | Side  | Ports                               | Pins | Layers (pins)      | Least pitch, um | Along the edge, um   |
 +=======+=====================================+======+====================+=================+======================+
-| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (493), M6 (328) | 0.096, 0.128    | y 4.30 to 162.13     |
+| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (486), M6 (335) | 0.096, 0.128    | y 4.04 to 159.47     |
 |       | ``m_axi_wr_*`` (207)                |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| East  | ``m_axis_*``                        | 682  | M4 (387), M6 (295) | 0.096, 0.128    | y 4.24 to 186.96     |
+| East  | ``m_axis_*``                        | 682  | M4 (414), M6 (268) | 0.096, 0.128    | y 4.30 to 182.48     |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (72), M7 (51)   | 0.096, 0.128    | x 4.04 to 126.40     |
+| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (75), M7 (48)   | 0.096, 0.128    | x 4.04 to 126.40     |
 |       | ``clk``, ``rst_n``, ``hclk``,       |      |                    |                 |                      |
 |       | ``hresetn``                         |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (20), M7 (13)   | 0.096, 0.128    | x 4.04 to 248.75     |
+| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (23), M7 (10)   | 0.096, 0.128    | x 4.04 to 248.75     |
 |       | ``scan_out`` (16)                   |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 
 The core clock enters at the middle of the north edge, on M5 at x = 126.396 um, above the fence of the ten root clock
-gates, and the tile's clock should reach it there. Its pin is 0.5 um long. In R12 and R13 it is centred on the die
-edge, so 0.25 um of it lies outside the outline, as the abstract check of R12 found. The flow now places it inside the
-die, from the final layout on.
+gates, and the tile's clock should reach it there. Its pin is 0.5 um deep and lies wholly inside the die, with its
+outer end on the die edge.
 
 No routing layer is left free above the block. Signals use M1 to M7, and the power grid uses M8 (the ring and the pads
 of its via stacks) and M9 (the straps). The abstract obstructs the drawn shapes of each layer rather than the whole
@@ -212,8 +220,8 @@ straps. The ring lies in the 2.16 um margin, with its outer sides 0.4 um inside 
 ========
 
 The block has one supply, VDD and VSS, with no power domain or switch. Its pins are the M9 straps of its grid, listed
-below from layout R13. A strap of each net stands every 4.32 um over the whole core, and the two nets alternate 2.16 um
-apart.
+below from layout R18, the same as in R13. A strap of each net stands every 4.32 um over the whole core, and the two
+nets alternate 2.16 um apart.
 
 +-----+------------------------+---------------------------+---------------------+---------------------------+
 | Net | Straps                 | Strap centres, um         | Height, um          | Ring sides on M9, x in um |
@@ -231,16 +239,18 @@ from the layer above M9. The block's drop was taken with every strap fed along i
 the straps only at their ends adds the drop along 211 um of M9, which the figures below do not hold.
 
 The static drop budget is 2% on each rail. The block's own share of it is listed below, against the rest, which the
-tile keeps for its grid up to the straps.
+tile keeps for its grid up to the straps. The tile's share is counted against the R18 flow estimate, the larger of
+the two figures.
 
 +-----------------------------------------------+---------------------------+---------------------------+
 | Figure                                        | VDD                       | VSS                       |
 +===============================================+===========================+===========================+
+| Block drop, R18 flow estimate at SS           | 1.05%                     | 0.66%                     |
+| (2 mW a macro)                                |                           |                           |
++-----------------------------------------------+---------------------------+---------------------------+
+| Left to the tile against R18                  | 0.95%                     | 1.34%                     |
++-----------------------------------------------+---------------------------+---------------------------+
 | Block drop, R12 sign-off (0.7 V, 150.4 mW)    | 0.47% (3.3 mV)            | 0.47% (3.3 mV)            |
-+-----------------------------------------------+---------------------------+---------------------------+
-| Left to the tile against R12                  | 1.53%                     | 1.53%                     |
-+-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R13 flow estimate (2 mW a macro)  | 0.73%                     | 0.70%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
 
 The grid was sized for 2 mW in each of the 20 macros, 40 mW or about 63 mA from the macros alone. The power figures of
@@ -258,42 +268,51 @@ the block are listed below.
 | Idle over workload, standard cells, SS and TT  | 5.06%, 1.59%             | R13, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The R13 figures are split by clock group in *txg Specification*, section 11.3. In idle, with all queues enabled and
-no doorbell, the ten root clock gates are closed and only the 207 flops that no gate drives stay clocked.
+The standard-cell figures are those of R13, on the window of eight descriptors, and are split by clock group in *txg
+Specification*, section 11.3. The idle power check on R18 could not run in the sign-off build, because the bench then
+printed its measurement windows to 0.1 ns, and it is being run again. In idle on R13, with all queues enabled and no
+doorbell, the ten root clock gates are closed and only the 207 flops that no gate drives stay clocked.
 
 7. Scan
 =======
 
 Every flop is a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock. The
-scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R13, whose scan
-shift simulation passed on its routed netlist, are listed below.
+scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R18 are listed
+below.
 
 +------------------------+---------+------------------+------------------------------+
 | Chains                 | Clock   | Flops in a chain | Shift                        |
 +========================+=========+==================+==============================+
-| 0, 1, 3, 4, 6, 7, 9,   | clk     | 1,908            | 200 MHz                      |
+| 0, 1, 3, 4, 6, 7, 9,   | clk     | 2,091            | 200 MHz                      |
 | 10, 12, 13             |         |                  |                              |
 +------------------------+---------+------------------+------------------------------+
-| 2, 5, 8, 11, 14        | clk     | 1,909            | 200 MHz                      |
+| 2, 5, 8, 11, 14        | clk     | 2,092            | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 | 15                     | hclk    | 88               | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 
-The chains hold 28,713 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
-``scan_en`` also opens every clock gate (4,104 in R13), so the chains shift through gated clocks.
+The chains hold 31,458 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
+``scan_en`` also opens every clock gate (the ten root gates and the 4,339 gates inferred by synthesis in R18), so the
+chains shift through gated clocks.
+
+In the scan shift simulation of the routed R18 netlist, every chain shifted its pattern with no wrong bit. The scan
+check of that build still failed, because its trace of chain 15 stops at a clock inverter (``CKINVDCx20_ASAP7_75t_R``)
+that the flow's repair inserted on the chain. The structure of chain 15 is therefore
+confirmed by simulation only.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
-and capture. In R13 it reaches the last of its 32,817 pins 2.90 ns after the port at SS, through a buffer tree built
+and capture. In R13 it reached the last of its 32,817 pins 2.90 ns after the port at SS, through a buffer tree built
 for a constant (measured with the shift constraints, the constant removed). The tester must therefore change
 ``scan_en`` at least 3 ns before the next edge of either clock, which a 5 ns shift period allows and a functional
-period does not.
+period does not. This delay has not been measured on R18, where ``scan_en`` reaches 35,797 pins (31,458 flops and
+4,339 gates), 9% more than in R13.
 
 8. Hand-off views
 =================
 
-``make handoff`` writes the views from the final layout. They were built and read back on a copy of R12 (*Hand-off
-views, built and checked, R12*) and will be built again on the final layout. The corners are SS (0.63 V, 100 C), TT
-(0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+``make handoff`` writes the views from the final layout. The views of R18 were built by the sign-off build of commit
+e421ef1 and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18*, section 2.4). The corners
+are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 | View              | File                            | Corners, modes    | Built from                                |
@@ -322,8 +341,20 @@ views, built and checked, R12*) and will be built again on the final layout. The
 |                   |                                 |                   | rows, place and orientation               |
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 
-On R12 the timing models agreed with the block's own timing within 5.3 ps for setup and 0.7 ps for clock to output at
-all three corners, on 372 arcs of 31 sample ports.
+The results of the hand-off checks on R18 are listed below.
+
++-------------------+--------+---------------------------------------------------------------------------------------+
+| Check             | Result | Figures                                                                               |
++===================+========+=======================================================================================+
+| Abstract          | Passed | 252.828 um x 211.410 um, 1,659 signal pins (821 west, 682 east, 123 north, 33 south)  |
+|                   |        | and the two supply pins, each on its planned side and layers                          |
++-------------------+--------+---------------------------------------------------------------------------------------+
+| Macro map         | Passed | 20 macros, 16 payload and 4 window, at the layout's places, with rows 32q to          |
+|                   |        | 32q + 31 of each window bank for queue q                                              |
++-------------------+--------+---------------------------------------------------------------------------------------+
+| Timing models     | Failed | 372 arcs of 31 sample ports at three corners, clock to output within 0.7 ps, four     |
+|                   |        | setup arcs 5.3 ps to 7.6 ps optimistic (section 9)                                    |
++-------------------+--------+---------------------------------------------------------------------------------------+
 
 9. Limits of the views
 ======================
@@ -335,9 +366,12 @@ The views leave out the following:
   stays inside the block.
 * The macros' power comes from an abstract SRAM model, the same at every corner. Power figures that include the
   macros, and the 2 mW a macro that the grid was sized for, are estimates.
+* The setup arcs of the models at ``m_axi_rd_rdata`` and ``m_axis_tready`` ask for less setup than the block's own
+  timing, by 6.3 ps to 7.6 ps at SS and 5.3 ps at TT on R18, beyond the check's 5 ps. The tile must keep 8 ps of setup
+  margin over the models at these ports, on every bit of ``m_axi_rd_rdata`` (bits 0 and 511 were sampled).
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
-  derates but no clock uncertainty. On R12 a hold arc asked for up to 15.8 ps more than the block needs
+  derates but no clock uncertainty. On R18 a hold arc asks for up to 18.8 ps more than the block needs
   (``s_ahb_haddr[10]`` at SS).
 * The models leave out the exceptions given with ``-to`` or ``-through``, which bound only the crossings between the
   two clocks inside the block.
@@ -347,8 +381,13 @@ The views leave out the following:
 10. Throughput limits
 =====================
 
-The throughput targets (0.4 beats a clock for packets of 1,024 bytes and more, one 64-byte packet every 6 clocks) are
-met only with direct descriptors. A packet behind an INDIRECT ring entry costs the round trip of its ring read, the
+The throughput targets are 0.4 beats a clock for packets of 1,024 bytes and more and one 64-byte packet every 6 clocks.
+With direct descriptors the RTL of R18 meets them, except for 64-byte packets of three fragments (12, 32 and 32 bytes).
+These run at 7.04 clocks a packet in the bench of the R18 sign-off, because the single-ported payload buffer needs 6
+port cycles for such a packet, the target exactly, and any idle port cycle misses it (*txg Specification*, section
+12.1). The Linux layout runs at 0.486 to 0.490 beats a clock over five seeds (RTL of R18, run ``workload``).
+
+Indirect descriptors are much slower. A packet behind an INDIRECT ring entry costs the round trip of its ring read, the
 return of the queue's later reads, which are discarded, and the round trip of its table read (*txg Specification*,
 section 12.3). That is at least about 550 clocks at the shortest host read latency, so each queue sends at most one
 such packet per about 550 clocks and the eight queues one per about 68 clocks. A Linux driver that has negotiated
