@@ -1,0 +1,33 @@
+.. =============================================================================
+.. ci_runs.rst    Fresh-clone times of the test command
+.. =============================================================================
+
+=======================
+CI runs from a clone
+=======================
+
+The test command, ``make ci``, ran on a fresh clone with an empty build folder and an empty home folder, as
+``.ci/run`` starts it. A fresh-clone run of the former arrangement (every part one after another, with the routed
+sign-off checks) took 99 minutes, most of it in those checks (74 minutes on the shared machine) and the mutants
+(12.5 minutes at four jobs).
+
+The parts now run three at a time within 15 cores: the mutants at seven jobs, every other part at four. The routed
+constraint, SDC and exception checks moved into ``make signoff``, because the early check holds the constraints on
+the placed layout and the whole sign-off runs them again. The times of the runs from a clone are listed below.
+
++-----------+-------------------------------------------+----------+----------------+--------------------------------+
+| Commit    | Parts                                     | Wall     | Peak memory    | Result                         |
++===========+===========================================+==========+================+================================+
+| 556ae0e   | bench and coverage, mutants, flow to GDS, | 10:01    | 10.0 GB in one | passed                         |
+|           | early, floorplan, both equivalence        |          | process        |                                |
+|           | checks, scan and four-state               |          |                |                                |
++-----------+-------------------------------------------+----------+----------------+--------------------------------+
+| 8d95f03   | the same                                  | 9:44     | 8.2 GB in one  | failed: coverage could not run |
+|           |                                           |          | process        | while two bench runs missed    |
+|           |                                           |          |                | their rates                    |
++-----------+-------------------------------------------+----------+----------------+--------------------------------+
+
+Since then the routed macro, grid, routing and slack checks joined CI, so that it fails on an illegal macro, an
+unconnected supply, an unrouted net, a router violation or negative slack. Run alone on layout R18 they took 20:50
+at four jobs, while other work shared the machine, and they start once the flow reaches GDS at about 7 minutes. The
+whole test command is therefore expected to take about 30 minutes. No fresh-clone run of that arrangement was made.
