@@ -22,7 +22,7 @@ the placed layout and the whole sign-off runs them again. The times of the runs 
 |           | early, floorplan, both equivalence        |          | process        |                                |
 |           | checks, scan and four-state               |          |                |                                |
 +-----------+-------------------------------------------+----------+----------------+--------------------------------+
-| 8d95f03   | the same                                  | 9:44     | 8.2 GB in one  | failed: coverage could not run |
+| 8d95f03   | the same                                  | 9:44     | 10.2 GB in one | failed: coverage could not run |
 |           |                                           |          | process        | while two bench runs missed    |
 |           |                                           |          |                | their rates                    |
 +-----------+-------------------------------------------+----------+----------------+--------------------------------+
