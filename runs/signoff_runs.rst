@@ -88,3 +88,51 @@ The last line of the report was this:
 The rtl check was then run alone on the same layout (``--only rtl``), with nothing else on the machine, and passed
 all six items in 27 minutes. Every check of sign-off has therefore passed on R12, though in two runs and not in one
 whole run ending in SIGNOFF PASS.
+
+3. Run on layout R18
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean clone of commit e421ef1, with its build folder empty and
+nothing else on the machine. It rebuilt layout R18 to the same DEF as the earlier build, ran the project's own
+checks, and started the whole sign-off run at four jobs at about 01:35. A run on R12 during the same session was
+stopped by the kernel for memory after 41 minutes, while other work shared the machine, so this run was left alone.
+The verdicts reported when this record was written are listed below.
+
++-------------+---------+----------------------------------------------------------------------------------------+
+| Check       | Verdict | Figures or cause                                                                       |
++=============+=========+========================================================================================+
+| slack       | pass    | Setup +10.0 ps at SS in func, hold +14.4 ps at FF in both modes                        |
++-------------+---------+----------------------------------------------------------------------------------------+
+| drc         | pass    | No judged marker in 115 of 572 windows                                                 |
++-------------+---------+----------------------------------------------------------------------------------------+
+| bench       | open    | 15 of 16 items; run small misses its three-fragment figure (7.0375 clocks a packet     |
+|             |         | against 6), the pending row                                                            |
++-------------+---------+----------------------------------------------------------------------------------------+
+| coverage,   | open    | Not judged while run small fails, each a pending row; gatesim fails run small on both  |
+| mutants,    |         | netlists and passes the other 22 items                                                 |
+| gatesim     |         |                                                                                        |
++-------------+---------+----------------------------------------------------------------------------------------+
+| others      | pass    | size, placement, structure, design, grid, crossings, lvs, equiv, macros, rtl,          |
+|             |         | electrical, parasitics, corners                                                        |
++-------------+---------+----------------------------------------------------------------------------------------+
+
+The bench's line for the miss was this:
+
+::
+
+    OPEN  bench        15 of 16 items passed, 1414 s
+            fail run/test=small: BENCH FAIL at cycle 16658: 64-byte packets as 12, 32 and 32 bytes every 7.0375
+            clocks, above 6
+
+The timing audit of the constraints (sdc, constrained, exceptions) ran one mode at a time on one thread, about 95
+minutes for mode shift, and the checks after it had not reported when this record was written. The run can end in
+SIGNOFF OPEN at best, since four items stand in ``signoff/pending``.
+
+Of the own checks in that run, two failed on faults of their own and one on a figure. The scan check's chain tracer
+stopped chain 15 at a clock inverter that layout repair had put on it, while the shift simulation found every bit
+of the 16 chains right; the tracer now takes that cell as an inverter. The idle power check could not run, because
+the bench printed its measurement windows to 0.1 ns and the recording ended a picosecond after the rounded end,
+before the bench printed the figure; the bench now prints them to the picosecond. The timing models missed the
+hand-off check at four setup arcs (``signoff/pending``). Every other own check passed: four-state, outline, SLVT
+share, clock tree, clock slew, layout report, abstract, macro map, gate check and the three proofs, each with its
+failing case.
