@@ -125,10 +125,23 @@ The bench's line for the miss was this:
             clocks, above 6
 
 The timing audit of the constraints (sdc, constrained, exceptions) ran one mode at a time on one thread, about 95
-minutes for mode shift, and the checks after it had not reported when this record was written. The run can end in
-SIGNOFF OPEN at best, since four items stand in ``signoff/pending``.
+minutes for mode shift. During the audit of mode func, a second sign-off run was started on the machine by mistake,
+and the kernel stopped this run's main process for memory (33.9 GB) at 3 h 04 min, so the run gave no verdict and no
+report. sdc, constrained, exceptions, power, ir, clocks, routing, goals and record did not report in it. Power, ir,
+clocks and routing were run again alone on the same build afterwards (``--only`` with ``--record``, below). The
+constraint audits were not run again on R18; the early check of CI, which holds the same constraints on the placed
+layout, passed on this layout's placement. Any run can end in SIGNOFF OPEN at best, since four items stand in
+``signoff/pending``.
 
-Of the own checks in that run, two failed on faults of their own and one on a figure. The scan check's chain tracer
+::
+
+    Killed
+    make signoff: an own check failed
+    Maximum resident set size (kbytes): 33950664
+
+Of the own checks in that run, two failed on faults of their own and one on a figure, and the first two passed
+when run again on the same build after their fixes (scan: 16 chains, 31,458 of 31,458 flops; idle power: 5.03% at
+SS and 1.66% at TT, an estimate, with 207 flops clocked while idle). The scan check's chain tracer
 stopped chain 15 at a clock inverter that layout repair had put on it, while the shift simulation found every bit
 of the 16 chains right; the tracer now takes that cell as an inverter. The idle power check could not run, because
 the bench printed its measurement windows to 0.1 ns and the recording ended a picosecond after the rounded end,
