@@ -129,8 +129,8 @@ minutes for mode shift. During the audit of mode func, a second sign-off run was
 and the kernel stopped this run's main process for memory (33.9 GB) at 3 h 04 min, so the run gave no verdict and no
 report. sdc, constrained, exceptions, power, ir, clocks, routing, goals and record did not report in it. Power, ir,
 clocks and routing were run again alone on the same build afterwards (``--only`` with ``--record``, below). The
-constraint audits were not run again on R18; the early check of CI, which holds the same constraints on the placed
-layout, passed on this layout's placement. Any run can end in SIGNOFF OPEN at best, since four items stand in
+constraint audits of the whole run were not run again on R18; the early check, which holds the same constraints on
+the placed layout with ideal clocks, was run on R18's placement (below). Any run can end in SIGNOFF OPEN at best, since four items stand in
 ``signoff/pending``.
 
 ::
@@ -149,3 +149,25 @@ before the bench printed the figure; the bench now prints them to the picosecond
 hand-off check at four setup arcs (``signoff/pending``). Every other own check passed: four-state, outline, SLVT
 share, clock tree, clock slew, layout report, abstract, macro map, gate check and the three proofs, each with its
 failing case.
+
+The checks run again on the same build after the stop are listed below. The early check ran on R18's placed DEF.
+
++-------------------------+---------+----------------------------------------------------------------------------+
+| Check                   | Verdict | Figures                                                                    |
++=========================+=========+============================================================================+
+| power                   | pass    | 168 mW in the workload (an estimate on abstract SRAM power)                |
++-------------------------+---------+----------------------------------------------------------------------------+
+| ir                      | pass    | VDD 0.90% (6.3 mV), VSS 0.61% (4.3 mV), fed over 59 pin shapes on M9 each  |
++-------------------------+---------+----------------------------------------------------------------------------+
+| routing                 | pass    | 6 of 6 items, no router marker, open or short                              |
++-------------------------+---------+----------------------------------------------------------------------------+
+| sdc, constrained,       | pass    | Early check on the placed layout, ideal clocks: 23, 19 and 3 items         |
+| exceptions              |         |                                                                            |
++-------------------------+---------+----------------------------------------------------------------------------+
+| clocks                  | not     | Still running when this record was written                                 |
+|                         | ended   |                                                                            |
++-------------------------+---------+----------------------------------------------------------------------------+
+
+goals, record, levels and faults were not run on R18, and ``runs/signoff.csv`` still holds the figures recorded on
+R12 except those that the partial run renews.
+
