@@ -871,10 +871,13 @@ four fifths of its packets, from 3,366.8 ns to 9,155.1 ns (about 8,400 core cloc
 are abstract SRAM models with a typical view only, so their power (2.6 mW idle and 67.5 mW in the workload) is left
 out of every figure. A net that is high when recording starts may count one toggle too many.
 
-Idle standard-cell power is 5.06% of the workload's at SS and 1.59% at TT, within the 15% of section 11.2. The power
-of each window is split below by clock group. The clock tree holds the 9,278 buffers and gates whose outputs are all
-clocks. Free-running flops are the 207 flops with no clock gate between them and their clock port. Gated flops are
-the other 28,506. Leakage is summed over all groups, and each share is of the window's standard-cell power.
+Idle standard-cell power is 5.06% of the workload's at SS and 1.59% at TT, within the 15% of section 11.2. On the final
+layout R18, with the full-depth window and the workload run's measurement window of 3,303.4 ns to 7,994.1 ns, the same
+check gave 2.74 mW against 54.4 mW at SS (5.03%) and 1.08 mW against 65.3 mW at TT (1.66%), again with 207 flops clocked
+while idle. The power of each R13 window is split below by clock group. The clock tree holds the 9,278 buffers and gates
+whose outputs are all clocks. Free-running flops are the 207 flops with no clock gate between them and their clock port.
+Gated flops are the other 28,506. Leakage is summed over all groups, and each share is of the window's standard-cell
+power.
 
 +------------------------------------+----------------+----------------+----------------+----------------+
 | Group, mW (share)                  | SS idle        | SS workload    | TT idle        | TT workload    |
