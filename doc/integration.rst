@@ -353,7 +353,7 @@ The results of the hand-off checks on R18 are listed below.
 |                   |        | 32q + 31 of each window bank for queue q                                              |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 | Timing models     | Failed | 372 arcs of 31 sample ports at three corners, clock to output within 0.7 ps, four     |
-|                   |        | setup arcs 5.3 ps to 7.6 ps optimistic (section 9)                                    |
+|                   |        | setup arcs 5.3 ps to 7.6 ps pessimistic (section 9)                                   |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 
 9. Limits of the views
@@ -366,9 +366,10 @@ The views leave out the following:
   stays inside the block.
 * The macros' power comes from an abstract SRAM model, the same at every corner. Power figures that include the
   macros, and the 2 mW a macro that the grid was sized for, are estimates.
-* The setup arcs of the models at ``m_axi_rd_rdata`` and ``m_axis_tready`` ask for less setup than the block's own
-  timing, by 6.3 ps to 7.6 ps at SS and 5.3 ps at TT on R18, beyond the check's 5 ps. The tile must keep 8 ps of setup
-  margin over the models at these ports, on every bit of ``m_axi_rd_rdata`` (bits 0 and 511 were sampled).
+* The rising setup arcs of the models at ``m_axi_rd_rdata`` and ``m_axis_tready`` ask for more setup than the
+  block's own timing needs, by 6.3 ps to 7.6 ps at SS and 5.3 ps at TT on R18, beyond the check's 5 ps. Timing at the
+  tile against the models is therefore safe at these ports but up to 8 ps pessimistic there (bits 0 and 511 of
+  ``m_axi_rd_rdata`` were sampled). The cause was not traced.
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
   derates but no clock uncertainty. On R18 a hold arc asks for up to 18.8 ps more than the block needs

@@ -169,8 +169,9 @@ gave the full-depth window (rows 32q to 32q + 31 of each bank for queue q). Four
     MISS  typical  m_axi_rd_rdata[511]  setup  rise  model    -86.26  block    -91.60  difference    5.34  allowed  5.00
     MACRO_MAP CHECK PASSED: 20 macros, 16 payload and 4 window, placed as listed; window rows of 8 queues at depth 64
 
-The read data now enter the R register through enable multiplexers (run R15), and the model asks for 6 to 8 ps less
-setup there than the block's own timing. The cause was not traced further. The miss stands in ``signoff/pending``,
+The read data now enter the R register through enable multiplexers (run R15), and the model asks for 5 to 8 ps more
+setup there than the block's own timing needs: the model's value is the larger (less negative) one, so the arcs are
+pessimistic. Earlier records of this miss called it optimistic, which had the sign the wrong way round. The cause was not traced further. The miss stands in ``signoff/pending``,
 and the integration notes tell the tile to keep that margin at these ports.
 
 3. Bad inputs
