@@ -261,16 +261,15 @@ the block are listed below.
 +================================================+==========================+===============================+
 | Workload, whole block at TT                    | 150.4 mW, 2.7 mW leakage | R12 sign-off                  |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Workload, standard cells at SS and TT          | 42.9 mW, 51.8 mW         | R13, estimate                 |
+| Workload, standard cells at SS and TT          | 54.4 mW, 65.3 mW         | R18, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle, standard cells at SS and TT              | 2.17 mW, 0.82 mW         | R13, estimate                 |
+| Idle, standard cells at SS and TT              | 2.74 mW, 1.08 mW         | R18, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle over workload, standard cells, SS and TT  | 5.06%, 1.59%             | R13, estimate                 |
+| Idle over workload, standard cells, SS and TT  | 5.03%, 1.66%             | R18, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The standard-cell figures are those of R13, on the window of eight descriptors, and are split by clock group in *txg
-Specification*, section 11.3. The idle power check on R18 could not run in the sign-off build, because the bench then
-printed its measurement windows to 0.1 ns, and it is being run again. In idle on R13, with all queues enabled and no
+The standard-cell figures are those of R18, from the own checks of the ``make signoff`` run on a fresh clone of commit
+d03919b, and are split by clock group in *txg Specification*, section 11.3. In idle, with all queues enabled and no
 doorbell, the ten root clock gates are closed and only the 207 flops that no gate drives stay clocked.
 
 7. Scan
@@ -295,10 +294,11 @@ The chains hold 31,458 flops. In shift, ``scan_en`` is 1, both clocks run at 200
 ``scan_en`` also opens every clock gate (the ten root gates and the 4,339 gates inferred by synthesis in R18), so the
 chains shift through gated clocks.
 
-In the scan shift simulation of the routed R18 netlist, every chain shifted its pattern with no wrong bit. The scan
-check of that build still failed, because its trace of chain 15 stops at a clock inverter (``CKINVDCx20_ASAP7_75t_R``)
-that the flow's repair inserted on the chain. The structure of chain 15 is therefore
-confirmed by simulation only.
+In the scan shift simulation of the routed R18 netlist, every chain shifted its pattern with no wrong bit, and the
+scan check's trace found all 31,458 flops on the 16 chains in the ``make signoff`` run on a fresh clone of commit
+d03919b. In the earlier build of commit e421ef1 the trace of chain 15 had stopped at a clock inverter
+(``CKINVDCx20_ASAP7_75t_R``) that the flow's repair inserted on the chain; the trace now takes that cell as an
+inverter.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
 and capture. In R13 it reached the last of its 32,817 pins 2.90 ns after the port at SS, through a buffer tree built

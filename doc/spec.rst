@@ -863,47 +863,47 @@ cells, and LVT is free. The flow starts from RVT and LVT and adds SLVT only wher
 11.3 Idle power
 ---------------
 
-The idle figures below are estimates on run R13. The routed netlist was simulated with the testbench's runs at seed 1,
-and its power was computed with the layout's extracted parasitics at SS (0.63 V, 100 C) and TT (0.7 V, 25 C). The idle
-window is that of run ``idle``, with every queue enabled and no doorbell, from 484.7 ns to 1,862.7 ns (2,000 core
-clocks). The workload window is the steady part of run ``workload``, large packets on all eight queues from a fifth to
-four fifths of its packets, from 3,366.8 ns to 9,155.1 ns (about 8,400 core clocks, 0.435 beats a clock). The macros
-are abstract SRAM models with a typical view only, so their power (2.6 mW idle and 67.5 mW in the workload) is left
-out of every figure. A net that is high when recording starts may count one toggle too many.
+The idle figures below are estimates on the final layout R18, from the own checks of the ``make signoff`` run on a
+fresh clone of commit d03919b (*Sign-off runs*, section 4). The routed netlist was simulated with the testbench's runs
+at seed 1, and its power was computed with the layout's extracted parasitics at SS (0.63 V, 100 C) and TT (0.7 V,
+25 C). The idle window is that of run ``idle``, with every queue enabled and no doorbell, from 484.7 ns to 1,862.7 ns
+(2,000 core clocks). The workload window is the steady part of run ``workload``, large packets on all eight queues from
+a fifth to four fifths of its packets, from 3,303.4 ns to 7,994.1 ns (about 6,800 core clocks). The macros are abstract
+SRAM models with a typical view only, so their power (2.58 mW idle and 67.87 mW in the workload) is left out of every
+figure. A net that is high when recording starts may count one toggle too many.
 
-Idle standard-cell power is 5.06% of the workload's at SS and 1.59% at TT, within the 15% of section 11.2. On the final
-layout R18, with the full-depth window and the workload run's measurement window of 3,303.4 ns to 7,994.1 ns, the same
-check gave 2.74 mW against 54.4 mW at SS (5.03%) and 1.08 mW against 65.3 mW at TT (1.66%), again with 207 flops clocked
-while idle. The power of each R13 window is split below by clock group. The clock tree holds the 9,278 buffers and gates
-whose outputs are all clocks. Free-running flops are the 207 flops with no clock gate between them and their clock port.
-Gated flops are the other 28,506. Leakage is summed over all groups, and each share is of the window's standard-cell
-power.
+Idle standard-cell power is 5.03% of the workload's at SS and 1.66% at TT, within the 15% of section 11.2. On run R13,
+before the window store grew to its full depth, the same check gave 5.06% and 1.59%. The power of each R18 window is
+split below by clock group. The clock tree holds the 10,354 buffers and gates whose outputs are all clocks.
+Free-running flops are the 207 flops with no clock gate between them and their clock port. Gated flops are the other
+31,251. Leakage is summed over all groups, and each share is of the window's standard-cell power.
 
 +------------------------------------+----------------+----------------+----------------+----------------+
 | Group, mW (share)                  | SS idle        | SS workload    | TT idle        | TT workload    |
 +====================================+================+================+================+================+
-| Standard cells                     | 2.170          | 42.853         | 0.824          | 51.835         |
+| Standard cells                     | 2.736          | 54.393         | 1.083          | 65.303         |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Clock tree, buffers and gates      | 0.703 (32.4%)  | 20.287 (47.3%) | 0.399 (48.4%)  | 25.225 (48.7%) |
+| Clock tree, buffers and gates      | 0.925 (33.8%)  | 25.159 (46.3%) | 0.604 (55.8%)  | 31.313 (48.0%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Free-running flops (207)           | 0.201 (9.3%)   | 0.201 (0.5%)   | 0.254 (30.8%)  | 0.254 (0.5%)   |
+| Free-running flops (207)           | 0.202 (7.4%)   | 0.203 (0.4%)   | 0.255 (23.6%)  | 0.255 (0.4%)   |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Gated flops (28,506)               | 0.149 (6.9%)   | 10.485 (24.5%) | 0.012 (1.4%)   | 13.082 (25.2%) |
+| Gated flops (31,251)               | 0.163 (6.0%)   | 13.515 (24.8%) | 0.013 (1.2%)   | 16.880 (25.8%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Other cells                        | 1.116 (51.4%)  | 11.882 (27.7%) | 0.160 (19.5%)  | 13.281 (25.6%) |
+| Other cells                        | 1.445 (52.8%)  | 15.520 (28.5%) | 0.211 (19.5%)  | 16.861 (25.8%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Leakage of all groups              | 1.679 (77.4%)  | 1.339 (3.1%)   | 0.209 (25.4%)  | 0.168 (0.3%)   |
+| Leakage of all groups              | 2.081 (76.1%)  | 1.656 (3.0%)   | 0.267 (24.6%)  | 0.214 (0.3%)   |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Idle over workload                 | 5.06%                           | 1.59%                           |
+| Idle over workload                 | 5.03%                           | 1.66%                           |
 +------------------------------------+---------------------------------+---------------------------------+
 
-All ten root gates stay closed through the idle window, so no gated flop is clocked and the gated flops only leak.
-The idle power is leakage for the most part at SS. Its dynamic part, 0.49 mW at SS and 0.62 mW at TT, comes from the
-trunk of ``clk`` up to the root gates, the branches of both clocks to the free-running flops, and those flops. Leakage
-depends on the states that a window leaves on the nets, so at SS the idle window leaks more than the workload's.
+All ten root gates stay closed through the idle window, so no gated flop is clocked and the gated flops only leak; in
+the workload window 26,454 of them are clocked at least once. The idle power is leakage for the most part at SS. Its
+dynamic part, 0.65 mW at SS and 0.82 mW at TT, comes from the trunk of ``clk`` up to the root gates, the branches of
+both clocks to the free-running flops, and those flops. Leakage depends on the states that a window leaves on the nets,
+so at SS the idle window leaks more than the workload's.
 
-The 207 free-running flops are clocked in every cycle, 119 in the core domain and 88 in the fabric domain. Each of them
-must see an event that arrives while the units' gates are closed, as listed below:
+The 207 free-running flops are clocked in every cycle, 119 in the core domain and 88 in the fabric domain (counted on
+R13). Each of them must see an event that arrives while the units' gates are closed, as listed below:
 
 * the registered core reset and the four port enables (5), which sample ``rst_n``
 * the doorbell input register in ``u_doorbell`` (33), whose valid opens ``u_cg_doorbell``. Its data is loaded in every
@@ -917,7 +917,7 @@ must see an event that arrives while the units' gates are closed, as listed belo
 
 The held request and the response of the crossing are loaded only on a transfer, but synthesis inferred its clock gates
 only below the root gates, so they stay clocked. Section 9 estimates about a hundred clocked flops in the core domain,
-and R13 has 119.
+and R13 has 119. R18 has the same 207 free-running flops in all; its split by domain was not counted again.
 
 12. Throughput budgets
 ======================
