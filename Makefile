@@ -23,7 +23,7 @@ export SDC_FILE  := $(SDC_FUNC)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
-        routed-checks mutants handoff own-checks signoff ci-routed
+        routed-checks mutants handoff own-checks signoff signoff-whole ci-routed
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -192,17 +192,43 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
             check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
             handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails
 
-# The whole sign-off, after the project's own checks, one run at a time. A
-# failing own check does not stop the sign-off run, but fails the target.
-# The sign-off's main process alone reached 32 GB at four jobs.
-SIGNOFF_JOBS := 4
-# --record renews runs/signoff.csv from this run
+# The sign-off, after the project's own checks, one run at a time. A failing
+# own check does not stop the sign-off, but fails the target.
+#
+# A whole run does not fit this 48 GB machine at 128,614 cells: the crossings
+# check holds 32 to 35 GB in sign-off's main process for the rest of the run,
+# and with the rtl check's synthesis (9 to 12 GB) or layout sessions (4 to 6 GB
+# each) beside it the kernel stopped the run for memory at four jobs and at two,
+# with nothing else running. make signoff therefore runs every check in three
+# parts, each with its own folder: the part with crossings alone, then the
+# constraint audits (about three hours on one thread a mode) beside the rest.
+# Each part ends in SIGNOFF PARTIAL at best, so this is no whole run; make
+# signoff-whole runs one, for a machine with more memory.
+SIGNOFF_JOBS   := 2
+SIGNOFF_PART_1 := lock,design,size,structure,crossings,frozen,placement,macros,grid,lvs,equiv,antenna,rebuilt
+SIGNOFF_PART_2 := sdc,constrained,exceptions,clocks
+SIGNOFF_PART_3 := bench,coverage,mutants,gatesim,rtl,electrical,parasitics,slack,corners,power,ir,routing,drc,goals,\
+                  levels,faults,record
+# --record renews runs/signoff.csv from the part that holds the record check
 SIGNOFF_RECORD ?=
+
+signoff_part = $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_PART_$(1)) $(2) \
+               --out $(BUILD)/signoff-part-$(1) > $(BUILD)/signoff-part-$(1).log 2>&1
 
 signoff: gds
 	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
-	    $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff; status=$$?; \
-	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; exit $$status
+	    $(call signoff_part,1); one=$$?; \
+	    ( $(call signoff_part,2) ) & two_pid=$$!; \
+	    $(call signoff_part,3,$(SIGNOFF_RECORD)); three=$$?; wait $$two_pid; two=$$?; \
+	    for part in 1 2 3; do echo "sign-off part $$part:"; grep -E '^(PASS|FAIL|OPEN|N/A) ' $(BUILD)/signoff-part-$$part.log; \
+	        tail -1 $(BUILD)/signoff-part-$$part.log; done; \
+	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; \
+	    if [ $$one -ne 0 ] || [ $$two -ne 0 ] || [ $$three -ne 0 ]; then echo "make signoff: a sign-off part failed"; exit 1; fi
+
+signoff-whole: gds
+	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
+	    $(SIGNOFF) run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff; status=$$?; \
+	    if [ $$own -ne 0 ]; then echo "make signoff-whole: an own check failed"; exit 1; fi; exit $$status
 
 # ------------------------------------------------------------------------------
 # Models, outside CI
