@@ -30,4 +30,5 @@ the placed layout and the whole sign-off runs them again. The times of the runs 
 Since then the routed macro, grid, routing and slack checks joined CI, so that it fails on an illegal macro, an
 unconnected supply, an unrouted net, a router violation or negative slack. Run alone on layout R18 they took 20:50
 at four jobs, while other work shared the machine, and they start once the flow reaches GDS at about 7 minutes. The
-whole test command is therefore expected to take about 30 minutes. No fresh-clone run of that arrangement was made.
+whole test command was therefore expected to take about 30 minutes. The run of ``.ci/run`` on a clean checkout of
+commit d03919b, with this arrangement, passed in 1,711 s (28.5 minutes); its peak memory was not recorded.
