@@ -205,10 +205,11 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
 # Each part ends in SIGNOFF PARTIAL at best, so this is no whole run; make
 # signoff-whole runs one, for a machine with more memory.
 SIGNOFF_JOBS   := 2
-SIGNOFF_PART_1 := lock,design,size,structure,crossings,frozen,placement,macros,grid,lvs,equiv,antenna,rebuilt
+# goals reads figures of bench and placement, so they share its part.
+SIGNOFF_PART_1 := lock,design,size,structure,crossings,frozen,macros,grid,lvs,equiv,antenna,rebuilt
 SIGNOFF_PART_2 := sdc,constrained,exceptions,clocks
-SIGNOFF_PART_3 := bench,coverage,mutants,gatesim,rtl,electrical,parasitics,slack,corners,power,ir,routing,drc,goals,\
-                  levels,faults,record
+SIGNOFF_PART_3 := bench,placement,goals,coverage,mutants,gatesim,rtl,electrical,parasitics,slack,corners,power,ir,\
+                  routing,drc,levels,faults,record
 # --record renews runs/signoff.csv from the part that holds the record check
 SIGNOFF_RECORD ?=
 
