@@ -21,10 +21,11 @@ built and hardened at 8 (register QUEUES reads 8). Another count needs a new syn
 views below applies to it.
 
 Every figure in this document names the layout and the analysis that gave it. R18 is the final layout, built from
-the RTL with the window store at its full depth (*txg Specification*, section 1.1). ``make signoff`` on a clean clone
-of commit e421ef1 rebuilt it exactly, ran the project's checks and the whole sign-off on it, and built and checked the
-views of section 8. Sign-off figures come from that sign-off, and flow figures from the layout flow's own analysis of
-the same database. R18 is not signed off, because one throughput target is missed (section 10). The few figures that
+the RTL with the window store at its full depth (*txg Specification*, section 1.1). ``make signoff`` on a fresh clone
+of commit d03919b rebuilt it to the same DEF, ran the project's checks, built and checked the views of section 8, and
+ran every sign-off check on it in parts, since a whole sign-off run does not fit the 48 GB machine at this size
+(*Sign-off runs*, section 4). Sign-off figures come from those parts, and flow figures from the layout flow's own
+analysis of the same database. R18 is not signed off, because one throughput target is missed (section 10). The few figures that
 no analysis of R18 has given yet are taken from the earlier layouts R12 and R13, which were built from the RTL with a
 window of eight descriptors per queue, and are marked with their run.
 
@@ -250,7 +251,7 @@ the two figures.
 +-----------------------------------------------+---------------------------+---------------------------+
 | Left to the tile against R18                  | 0.95%                     | 1.34%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R12 sign-off (0.7 V, 150.4 mW)    | 0.47% (3.3 mV)            | 0.47% (3.3 mV)            |
+| Block drop, R18 sign-off (0.7 V, 168.3 mW)    | 0.90% (6.3 mV)            | 0.61% (4.3 mV)            |
 +-----------------------------------------------+---------------------------+---------------------------+
 
 The grid was sized for 2 mW in each of the 20 macros, 40 mW or about 63 mA from the macros alone. The power figures of
@@ -259,7 +260,7 @@ the block are listed below.
 +------------------------------------------------+--------------------------+-------------------------------+
 | Figure                                         | Value                    | Source                        |
 +================================================+==========================+===============================+
-| Workload, whole block at TT                    | 150.4 mW, 2.7 mW leakage | R12 sign-off                  |
+| Workload, whole block at TT                    | 168.3 mW, 2.8 mW leakage | R18 sign-off, estimate        |
 +------------------------------------------------+--------------------------+-------------------------------+
 | Workload, standard cells at SS and TT          | 54.4 mW, 65.3 mW         | R18, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
