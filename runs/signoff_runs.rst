@@ -171,3 +171,88 @@ The checks run again on the same build after the stop are listed below. The earl
 goals, record, levels and faults were not run on R18, and ``runs/signoff.csv`` still holds the figures recorded on
 R12 except those that the partial run renews.
 
+
+4. Release run on R18
+=====================
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit d03919b, with an empty build folder and
+nothing else on the machine. It rebuilt layout R18 to the same DEF as the build of section 3 (the GDS file is not the same
+byte for byte, and was not compared further; sign-off found it equal to the database in wires and cells), and ran the project's own checks: all passed, and each failed on its bad input, except the hand-off
+timing check, whose four setup arcs stand in ``signoff/pending`` (below).
+
+Its whole sign-off run, at four jobs, was stopped by the kernel for memory 19 minutes in, while sign-off checked the
+routing: its main process held 32 GB and four layout sessions of 3.8 to 6.1 GB ran beside it. The same run at two jobs,
+on the same build and with nothing else on the machine, was stopped the same way after 34 minutes, with the main
+process at 32.9 GB beside a synthesis of 9.3 GB (the rtl check) and a layout session of 6.5 GB. The main process grows
+to 30 to 35 GB while the routing check runs and keeps that memory to the end of the run, so a whole run does not fit
+the 48 GB machine at 128,614 cells. The stop in section 3 may therefore not have needed the second run to happen.
+
+Every check was then run on the same build in parts, each with ``--only`` and its own folder, at two jobs: the
+constraint audits (sdc, constrained, exceptions, clocks) in one part, beside a second part with the rest of the
+layout, timing and function checks; then the logic and layout checks with crossings; then bench, placement and goals
+together, since goals reads figures of both. Each part ended in SIGNOFF PARTIAL, so this is no whole run, and
+``make signoff`` now runs the same parts. Parts with ``--record`` renewed ``runs/signoff.csv``. The verdicts are listed
+below.
+
++----------------------+---------+---------------------------------------------------------------------------------------+
+| Check                | Verdict | Figures or cause                                                                      |
++======================+=========+=======================================================================================+
+| slack                | pass    | 36 of 36 items: setup +10.0 ps at SS in func (``u_doorbell.wake[2]`` to the prefetch  |
+|                      |         | clock gate's enable), hold +14.4 ps at FF in both modes, shift setup +308 ps at SS    |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| electrical           | pass    | Worst slew 0.245 ns against 0.32, worst capacitance 11.2 fF against 23.0, every port  |
+|                      |         | buffered                                                                              |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| power, ir            | pass    | 168.3 mW in run ``workload`` at TT; drop VDD 0.90% (6.3 mV), VSS 0.61% (4.3 mV)       |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| routing, drc         | pass    | No open, short or rule violation among 130,968 nets; 258 deck rules, no judged marker |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| lvs, equiv, rtl      | pass    | 1,661 ports labelled, 130,970 nets without open or short; 31,460 registers proved     |
+|                      |         | equal to the synthesized netlist; the netlist matches the RTL                         |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| size, structure,     | pass    | 103,680 cells without buffers and ties; no unlisted latch, loop, constant or unread   |
+| crossings            |         | input; the four crossing schemes hold                                                 |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| design, placement,   | pass    | Legal placement, taps within 12.42 um; 20 macros inside the die and on the grid; both |
+| macros, grid,        |         | supplies in one piece; corners span SS (max RC) to FF (min RC); every loaded net      |
+| corners, parasitics  |         | extracted                                                                             |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| bench                | open    | 15 of 16 items; run ``small`` misses its three-fragment figure (7.0375 clocks a       |
+|                      |         | packet against 6), the pending row                                                    |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| coverage, mutants,   | open    | Not judged while run ``small`` fails, each a pending row; gatesim fails run ``small`` |
+| gatesim              |         | on both netlists from every start (7.0375 and 7.0312 clocks a packet) and passes the  |
+|                      |         | other 22 items                                                                        |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| goals                | open    | large 0.538 beats a clock, read latency 5, die 53,450 um2 pass; the small-packet goal |
+|                      |         | has no figure while run ``small`` fails (pending row)                                 |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| sdc, constrained,    | @@      | @@                                                                                    |
+| exceptions, clocks   |         |                                                                                       |
++----------------------+---------+---------------------------------------------------------------------------------------+
+| lock, frozen,        | n/a     | No lock beside the clone (the checkout of the project passes lock, 2 of 2 items);     |
+| antenna, rebuilt,    |         | nothing frozen; no antenna rules in the kit; no rebuilt view; no hardened block; no   |
+| levels, faults,      |         | fault listed; record writes the figures instead of comparing them                     |
+| record               |         |                                                                                       |
++----------------------+---------+---------------------------------------------------------------------------------------+
+
+The bench figures of this run are large packets 0.538 beats a clock, the Linux layout 0.486 to 0.489 over five seeds,
+read latency 5 cycles, a descriptor turnaround of 90 clocks, and a single queue at 5.375 clocks a packet against its
+bound of 6.391. They differ slightly from the figures of section 3 (0.543, 88 clocks), since the bench's draw is not
+the same from run to run. ``runs/signoff.csv`` keeps R12's figures for the small-packet rates and the timed and
+excepted endpoints, which no recorded part measured.
+
+The lines of the report that decided something were these:
+
+::
+
+    OPEN  bench        15 of 16 items passed
+            fail run/test=small: BENCH FAIL at cycle 16658: 64-byte packets as 12, 32 and 32 bytes every 7.0375
+            clocks, above 6, after: FIGURE small_fragments_clocks_per_packet 7.037
+    pass setup/func/SS | 0.010048 ns (at least 0), u_doorbell.wake[2]$_SDFFE_PP0P_/QN to u_cg_prefetch.u_icg/ENA
+    pass hold/func/FF | 0.014353 ns (at least 0), u_frag_sched.u_packets.release_pointer[5]$_SDFF_PP0_/QN to
+            u_frag_sched.u_packets.release_pointer[6]$_SDFF_PP0_/SI
+    pass drop/VDD | 0.89986 % (at most 2), 6.3 mV at clkbuf_2_0_0__032754_ (150.984, 102.87)
+    pass drop/VSS | 0.60943 % (at most 2), 4.27 mV at clkbuf_leaf_131__032754_ (187.866, 90.18)
+    error bench_small_clocks_per_packet | this run measured no figure bench_small_clocks_per_packet
+    pass die_area_um2 | 53450 (at most 53451)

@@ -5,6 +5,10 @@
 include = "signoff/txg.limits.toml"
 design  = "design.json"
 
+# The constraint audit of each mode takes more than an hour on one thread at
+# 128,614 cells, and the default time-out stopped both at 60 minutes
+patience = 6
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
