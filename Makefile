@@ -190,7 +190,8 @@ include scripts/gate_checks.mk
 
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
             check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
-            handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails
+            handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails \
+            scan-enable-report scan-enable-report-fails
 
 # The sign-off, after the project's own checks, one run at a time. A failing
 # own check does not stop the sign-off, but fails the target.

@@ -302,11 +302,11 @@ d03919b. In the earlier build of commit e421ef1 the trace of chain 15 had stoppe
 inverter.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
-and capture. In R13 it reached the last of its 32,817 pins 2.90 ns after the port at SS, through a buffer tree built
-for a constant (measured with the shift constraints, the constant removed). The tester must therefore change
-``scan_en`` at least 3 ns before the next edge of either clock, which a 5 ns shift period allows and a functional
-period does not. This delay has not been measured on R18, where ``scan_en`` reaches 35,797 pins (31,458 flops and
-4,339 gates), 9% more than in R13.
+and capture. On R18 it reaches 35,807 pins (the 31,458 scan flops and 4,349 clock gates) through 2,267 buffers of a
+tree built for a constant, and the last of them, ``u_aligner.store[0][565]``'s scan enable, 3.098 ns after the port
+at SS (``make scan-enable-report`` on the release run's build: the shift constraints with the constant removed, the
+routed parasitics). In R13 it was 2.90 ns to 32,817 pins. The tester must therefore change ``scan_en`` at least
+3.2 ns before the next edge of either clock, which a 5 ns shift period allows and a functional period does not.
 
 8. Hand-off views
 =================

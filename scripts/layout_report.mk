@@ -2,7 +2,7 @@
 # layout_report.mk    Cells added by the layout and clock levels
 # ==============================================================================
 
-.PHONY: layout-report layout-report-fails
+.PHONY: layout-report layout-report-fails scan-enable-report scan-enable-report-fails
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -79,3 +79,32 @@ layout-report-fails:
 	    > $(BUILD)/layout_report_fails/out.txt 2>&1 \
 	    || { cat $(BUILD)/layout_report_fails/out.txt; echo "the layout report failed on its good case"; exit 1; }
 	@echo "the layout report failed on each bad input, as it must, and passed its good case"
+
+# ------------------------------------------------------------------------------
+# Delay of scan_en
+# ------------------------------------------------------------------------------
+
+# scan_en is a constant in each timed mode, so its delay from the port to the
+# last scan flop or clock gate is reported here, with the shift constraints
+# less that constant, at the slow corner on the final layout
+SCAN_ENABLE_OUT := $(REPORT_BUILD)/scan_enable
+
+scan-enable-report:
+	@rm -rf $(SCAN_ENABLE_OUT) && mkdir -p $(SCAN_ENABLE_OUT)
+	$(call report_copy,$(call report_db,finish),$(SCAN_ENABLE_OUT)/finish.odb)
+	$(call report_copy,$(REPORT_SPEF),$(SCAN_ENABLE_OUT)/$(BLOCK).spef)
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(SCAN_ENABLE_OUT)/finish.odb SDC=constraints/$(BLOCK)_shift.sdc \
+	    SPEF=$(SCAN_ENABLE_OUT)/$(BLOCK).spef CORNER=slow PORT=scan_en OUTPUT=$(SCAN_ENABLE_OUT)/figures.txt \
+	    $(LAYOUT) $(REPORT_DIR)/scan_enable.tcl > $(SCAN_ENABLE_OUT)/log 2>&1 \
+	    || { tail -5 $(SCAN_ENABLE_OUT)/log; echo "LAYOUT REPORT CANNOT RUN: scan_en delay"; exit 2; }
+	@grep 'SCAN ENABLE REPORT' $(SCAN_ENABLE_OUT)/log
+
+# The report must refuse a port that the shift constraints do not hold constant
+scan-enable-report-fails:
+	@mkdir -p $(SCAN_ENABLE_OUT)_fails
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(call report_db,finish) SDC=constraints/$(BLOCK)_shift.sdc \
+	    SPEF=$(REPORT_SPEF) CORNER=slow PORT=scan_in OUTPUT=$(SCAN_ENABLE_OUT)_fails/figures.txt \
+	    $(LAYOUT) $(REPORT_DIR)/scan_enable.tcl > $(SCAN_ENABLE_OUT)_fails/log 2>&1; status=$$?; \
+	    grep 'CANNOT RUN' $(SCAN_ENABLE_OUT)_fails/log; \
+	    if [ $$status -ne 2 ]; then echo "the scan_en report did not refuse port scan_in (exit $$status)"; exit 1; fi; \
+	    echo "the scan_en report refused a port with no case analysis, as it must"
