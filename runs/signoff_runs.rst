@@ -227,14 +227,21 @@ below.
 | goals                | open    | large 0.538 beats a clock, read latency 5, die 53,450 um2 pass; the small-packet goal |
 |                      |         | has no figure while run ``small`` fails (pending row)                                 |
 +----------------------+---------+---------------------------------------------------------------------------------------+
-| sdc, constrained,    | @@      | @@                                                                                    |
-| exceptions, clocks   |         |                                                                                       |
+| sdc, constrained,    | error   | Each audit of the constraints, one mode at a time on one thread, was stopped by the   |
+| exceptions, clocks   |         | tool's 60-minute time-out (``openroad had not finished after 60 minutes``), func      |
+|                      |         | after 60 and shift after 60 more, so none of the four checks judged anything. The     |
+|                      |         | early check on R18's placement passes sdc, constrained and exceptions (section 3);    |
+|                      |         | clocks last passed on R12                                                             |
 +----------------------+---------+---------------------------------------------------------------------------------------+
 | lock, frozen,        | n/a     | No lock beside the clone (the checkout of the project passes lock, 2 of 2 items);     |
 | antenna, rebuilt,    |         | nothing frozen; no antenna rules in the kit; no rebuilt view; no hardened block; no   |
 | levels, faults,      |         | fault listed; record writes the figures instead of comparing them                     |
 | record               |         |                                                                                       |
 +----------------------+---------+---------------------------------------------------------------------------------------+
+
+The audits had run one mode at a time for about 95 minutes each in the run of section 3, and the default time-out
+of this version of the sign-off command stops a tool after 60 minutes. The sign-off configuration now sets
+``patience = 6``, which allows 120 minutes, and the four checks were started again on the same build (section 4.1).
 
 The bench figures of this run are large packets 0.538 beats a clock, the Linux layout 0.486 to 0.489 over five seeds,
 read latency 5 cycles, a descriptor turnaround of 90 clocks, and a single queue at 5.375 clocks a packet against its
@@ -256,3 +263,9 @@ The lines of the report that decided something were these:
     pass drop/VSS | 0.60943 % (at most 2), 4.27 mV at clkbuf_leaf_131__032754_ (187.866, 90.18)
     error bench_small_clocks_per_packet | this run measured no figure bench_small_clocks_per_packet
     pass die_area_um2 | 53450 (at most 53451)
+
+4.1 Constraint audits with patience 6
+-------------------------------------
+
+``signoff run signoff/txg.toml -j 2 --only sdc,constrained,exceptions,clocks`` was started again on the release run's
+build with ``patience = 6``. It had not ended when this record was written, and gave no verdict here.
