@@ -31,4 +31,6 @@ Since then the routed macro, grid, routing and slack checks joined CI, so that i
 unconnected supply, an unrouted net, a router violation or negative slack. Run alone on layout R18 they took 20:50
 at four jobs, while other work shared the machine, and they start once the flow reaches GDS at about 7 minutes. The
 whole test command was therefore expected to take about 30 minutes. The run of ``.ci/run`` on a clean checkout of
-commit d03919b, with this arrangement, passed in 1,711 s (28.5 minutes); its peak memory was not recorded.
+commit d03919b, with this arrangement, passed in 1,711 s (28.5 minutes); its peak memory was not recorded. ``make ci``
+on a fresh clone of commit a8fe600, with an empty home folder and a sign-off audit running beside it, passed in 29:31,
+with 11.0 GB at most in one process.
