@@ -370,7 +370,11 @@ The views leave out the following:
 * The rising setup arcs of the models at ``m_axi_rd_rdata`` and ``m_axis_tready`` ask for more setup than the
   block's own timing needs, by 6.3 ps to 7.6 ps at SS and 5.3 ps at TT on R18, beyond the check's 5 ps. Timing at the
   tile against the models is therefore safe at these ports but up to 8 ps pessimistic there (bits 0 and 511 of
-  ``m_axi_rd_rdata`` were sampled). The cause was not traced.
+  ``m_axi_rd_rdata`` were sampled). The models are written by the layout tool. Its own timing of the sample ports, by
+  the check's script, gives the slow model's figures within 0.65 ps at 123 of its 124 arcs (5.9 ps at the falling hold
+  arc of ``m_axi_rd_rvalid``), while the block's figures come from OpenROAD's timing,
+  as sign-off's do; the two timing engines differ by up to 7.6 ps at these arcs, and by up to 19 ps at hold arcs of the
+  fabric port, always with the layout tool's the larger.
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
   derates but no clock uncertainty. On R18 a hold arc asks for up to 18.8 ps more than the block needs
