@@ -176,9 +176,9 @@ model's figures at these arcs (-103.76, -102.80 and 20.51 ps at SS), and within 
 124 arcs (5.9 ps at the falling hold arc of ``m_axi_rd_rvalid``), so the difference lies between the two timing
 engines: the layout tool writes the models, and OpenROAD, like sign-off, times the block. Writing the models with
 OpenROAD instead was tried on the same build: every setup and hold arc of its model lay 22 to 30 ps below the
-block's, as they would without the block's derates (not examined further), and its cell's area line lacked its semicolon, so the models stay the layout tool's.
-The miss stands in ``signoff/pending``,
-and the integration notes tell the tile to keep that margin at these ports.
+block's, as they would without the block's derates (not examined further), and its cell's area line lacked its
+semicolon, so the models stay the layout tool's. The miss stands in ``signoff/pending``, and the integration notes
+state it.
 
 3. Bad inputs
 =============
