@@ -76,7 +76,8 @@
       "+test=stress",
       "+test=resets",
       "+test=random_reset",
-      "+test=idle"
+      "+test=idle",
+      "+test=indirect"
     ]
   },
   "spec": "doc/spec.rst",

@@ -320,7 +320,8 @@ package txg_bench_pkg;
     PROFILE_SMALL_TWO_FRAGMENTS,
     PROFILE_MIXED,
     PROFILE_FRAGMENTS,
-    PROFILE_SINGLE
+    PROFILE_SINGLE,
+    PROFILE_INDIRECT
   } profile_t;
 
   typedef struct {
@@ -1614,6 +1615,16 @@ package txg_bench_pkg;
           if (layout.lengths[0] + layout.lengths[1] < 12) begin
             layout.lengths[1] += 12;
           end
+        end
+        PROFILE_INDIRECT: begin
+          // The Linux layout behind one INDIRECT ring entry. The table lies at a 64-byte offset, as a
+          // 64-byte allocation would, so that it is read in one piece.
+          layout = split(12, 1);
+          layout.lengths = '{12, 66, 479, 479};
+          layout.offsets = '{64 * $urandom_range(0, 62) + 63, 64 * $urandom_range(0, 62) + 63,
+                             64 * $urandom_range(0, 56) + 63, 64 * $urandom_range(0, 56) + 63};
+          layout.indirect = 1;
+          layout.table_offset = 64 * $urandom_range(0, 63);
         end
         default: begin
           layout = split(76, 1);

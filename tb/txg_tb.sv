@@ -34,6 +34,12 @@ module txg_tb;
   // Seeds of run workload's Linux layout, each in a phase of its own
   localparam int  LINUX_SEEDS              = 5;
 
+  // Cost of a packet behind an INDIRECT ring entry to its queue at the shortest latency, txg
+  // Specification, section 12.3
+  localparam real INDIRECT_QUEUE_CLOCKS    = 550.0;
+  localparam int  INDIRECT_LATENCY         = 256;
+  localparam real INDIRECT_MARGIN          = 1.1;
+
 
   // Register map
   localparam int  REG_ID                   = 'h000;
@@ -2100,6 +2106,96 @@ module txg_tb;
   endtask
 
   // ===========================================================================
+  // Run: indirect
+  // ===========================================================================
+
+  // Clock of every packet's last beat, by queue
+  bit              packet_ends_on = 0;
+  longint unsigned packet_ends[QUEUES][$];
+
+  always @(posedge clk) begin
+    if (packet_ends_on && rst_n && m_axis_tvalid && m_axis_tready && m_axis_tlast
+        && int'(m_axis_tuser[101:96]) < QUEUES) begin
+      packet_ends[int'(m_axis_tuser[101:96])].push_back(cycle);
+    end
+  end
+
+  task automatic run_indirect();
+    int  packets;
+    int  first;
+    int  last;
+    real clocks;
+    real queue_clocks;
+    real slowest;
+    real fastest;
+    real bound;
+    real floor;
+
+    packets = plusarg("packets", 20);
+    set_throughput_host();
+    for (int q = 0; q < 8; q++) begin
+      start_queue(q, 256);
+      packet_ends[q].delete();
+    end
+    packet_ends_on = 1;
+    for (int q = 0; q < 8; q++) begin
+      traffic(q, packets, PROFILE_INDIRECT, 0);
+    end
+
+    // All queues together
+    measure_packets(8 * packets, clocks);
+    wait_quiet(40000);
+    packet_ends_on = 0;
+
+    // Each queue over the middle of its own packets
+    first = packets / 5;
+    last = 4 * packets / 5;
+    if (last <= first) begin
+      bench::fail($sformatf("%0d packets a queue are too few to measure", packets));
+      return;
+    end
+    slowest = 0.0;
+    fastest = 0.0;
+    for (int q = 0; q < 8; q++) begin
+      if (packet_ends[q].size() != packets) begin
+        bench::fail($sformatf("queue %0d sent %0d packets of %0d", q, packet_ends[q].size(), packets));
+        return;
+      end
+      queue_clocks = real'(packet_ends[q][last] - packet_ends[q][first]) / real'(last - first);
+      $display("  queue %0d: an indirect packet every %0.1f clocks", q, queue_clocks);
+      if (q == 0 || queue_clocks > slowest) begin
+        slowest = queue_clocks;
+      end
+      if (q == 0 || queue_clocks < fastest) begin
+        fastest = queue_clocks;
+      end
+    end
+
+    // The stated cost is two round trips and a few clocks, so it is scaled from its latency to the
+    // longest one. The margin of 10% covers the rounding of the stated figure. The floor is the two
+    // round trips at the shortest latency, which a queue can beat only if its table read is skipped
+    // or the traffic is not indirect.
+    bound = INDIRECT_QUEUE_CLOCKS * real'(THROUGHPUT_LATENCY_MAX) / real'(INDIRECT_LATENCY) * INDIRECT_MARGIN;
+    floor = 2.0 * real'(THROUGHPUT_LATENCY_MIN);
+    $display("FIGURE indirect_read_latency_min_cycles %0d", THROUGHPUT_LATENCY_MIN);
+    $display("FIGURE indirect_read_latency_max_cycles %0d", THROUGHPUT_LATENCY_MAX);
+    $display("FIGURE indirect_clocks_per_packet %s", figure(clocks));
+    $display("FIGURE indirect_queue_clocks_per_packet %s", figure(slowest));
+    $display("FIGURE indirect_bound_clocks_per_packet %s", figure(bound / 8.0));
+    $display("FIGURE indirect_queue_bound_clocks_per_packet %s", figure(bound));
+    if (clocks > bound / 8.0) begin
+      bench::fail($sformatf("indirect packets on 8 queues every %0.2f clocks, above %0.2f", clocks, bound / 8.0));
+    end
+    if (slowest > bound) begin
+      bench::fail($sformatf("a queue sends an indirect packet every %0.1f clocks, above %0.1f", slowest, bound));
+    end
+    if (clocks < floor / 8.0 || fastest < floor) begin
+      bench::fail($sformatf("packets every %0.2f clocks, %0.1f on the fastest queue, below two round trips of %0d",
+                            clocks, fastest, THROUGHPUT_LATENCY_MIN));
+    end
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -2138,6 +2234,7 @@ module txg_tb;
       "resets":       run_resets();
       "random_reset": run_random_reset();
       "idle":         run_idle();
+      "indirect":     run_indirect();
       default:        bench::fail({"no run named ", test});
     endcase
     $display("  %0d packets, %0d stream beats, %0d used elements in %0d clocks", stream_packets, stream_beats,
