@@ -166,7 +166,7 @@ Interface*, followed by the section.
 ===========
 
 A finding is closed when the runs and checks named in its row pass on the RTL as it stands, and stays open otherwise.
-Eleven of the twelve testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Names such as ``ring``
+Twelve of the thirteen testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Names such as ``ring``
 are testbench runs (``+test=ring``), and files under ``model/`` are the Murphi models of *txg Specification*, section
 14. The figures are those that the runs print. The coverage of each finding is listed below.
 
@@ -260,8 +260,11 @@ are testbench runs (``+test=ring``), and files under ``model/`` are the Murphi m
 | WR-4  | ``small`` measures the stall in its figures (two fragments 5.319 clocks a packet). Write priority  | open   |
 |       | at a window bank was not tried.                                                                    |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| WR-5  | A stated limit (Specification 12.3, *txg Integration*). No run measures the rate of indirect       | open   |
-|       | packets; ``chains`` checks their function only.                                                    |        |
+| WR-5  | ``indirect``: 8 queues of Linux-layout packets behind INDIRECT entries, one packet every 78.0 to   | closed |
+|       | 79.6 clocks over seeds 1 to 3 (614 to 649 a queue), within the stated cost scaled to the longest   |        |
+|       | latency plus 10% (94.2 and 754). Seen to fail on a table that crosses a 4 KB boundary (116.4       |        |
+|       | clocks) and on direct descriptors (below its floor). Tables read in two pieces are not judged      |        |
+|       | (Specification 12.3).                                                                              |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | WR-6  | ``make model``: ``prefetch.m`` with two reads in flight passes, and ``make model-fault`` gives a   | closed |
 |       | counterexample for each fault setting, a flag check that reads the row early and a window without  |        |

@@ -1045,6 +1045,13 @@ beats that a queue's reads bring for an indirect packet are dropped. The through
 direct descriptors, the layouts of section 12.1, and this is a limit of the design. A Linux driver that negotiates
 indirect descriptors uses a table for every buffer of more than one segment, and so runs at this rate.
 
+Run ``indirect`` measures it with the Linux layout behind one INDIRECT entry on each of 8 queues, at read latencies of
+256 to 319 clocks and with each table read in one piece. On the RTL of R18 a queue sent such a packet every 614 to 649
+clocks and the 8 queues one every 78.0 to 79.6 clocks over seeds 1 to 3, about 2% above the stated cost scaled to the
+mean latency. The run fails above that cost scaled to the longest latency with a margin of 10% (754 clocks a queue,
+94.2 clocks a packet on 8 queues), and below two round trips at the shortest latency. A table that crosses a 4 KB
+boundary is read in two pieces and costs another round trip (about 930 clocks a queue), which the run does not cover.
+
 12.4 Tags and buffer space
 --------------------------
 
@@ -1120,18 +1127,21 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``idle``         | Queues enabled and no doorbells, for the idle power ratio                                         |
 +------------------+---------------------------------------------------------------------------------------------------+
+| ``indirect``     | 8 queues of Linux-layout packets, each behind an INDIRECT ring entry, judged against the cost of  |
+|                  | section 12.3                                                                                      |
++------------------+---------------------------------------------------------------------------------------------------+
 
 The protocol models and the reference model are described in section 14.
 
-The bench judges both bounds of the batch time-out in every batch of every run. The lower bound counts from the clock
-at which the batch's first packet has landed in order, and is judged where only the time-out can have ended the
-batch. The upper bound counts from the latest clock at which the walker can have passed that packet under the rules
-of section 6.3, in clocks in which the write channel does not hold the used writer. At the default seed the latest
-element of the twelve runs came 17 of these clocks before its bound (run ``small``), and no run over seeds 1 to 25
-came closer. Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks
-from a descriptor read's last beat to the AR of the read that takes its freed room. It was about 35 clocks with one
-read in flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth
-window, where entries wait in the window for the scheduler and that wait counts in T.
+The bench judges both bounds of the batch time-out in every batch of every run. The lower bound counts from the clock at
+which the batch's first packet has landed in order, and is judged where only the time-out can have ended the batch. The
+upper bound counts from the latest clock at which the walker can have passed that packet under the rules of section 6.3,
+in clocks in which the write channel does not hold the used writer. At the default seed the latest element of the twelve
+runs then in the bench came 17 of these clocks before its bound (run ``small``), and no run over seeds 1 to 25 came
+closer. Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks from a
+descriptor read's last beat to the AR of the read that takes its freed room. It was about 35 clocks with one read in
+flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth window, where
+entries wait in the window for the scheduler and that wait counts in T.
 
 The mutants were judged in a copy of the project with the limit of run ``small`` raised to 9 clocks, because that run
 misses its three-fragment target with no mutant on, and sign-off's mutants check then judges no mutant (its pending

@@ -171,14 +171,14 @@ gave the full-depth window (rows 32q to 32q + 31 of each bank for queue q). Four
 
 The read data now enter the R register through enable multiplexers (run R15), and the model asks for 5 to 8 ps more
 setup there than the block's own timing needs: the model's value is the larger (less negative) one, so the arcs are
-pessimistic. Earlier records of this miss called it optimistic, which had the sign the wrong way round. The check's script, run with the layout tool in place of OpenROAD on the release run's build (R18), gives the
-model's figures at these arcs (-103.76, -102.80 and 20.51 ps at SS), and within 0.65 ps at 123 of the slow model's
-124 arcs (5.9 ps at the falling hold arc of ``m_axi_rd_rvalid``), so the difference lies between the two timing
-engines: the layout tool writes the models, and OpenROAD, like sign-off, times the block. Writing the models with
-OpenROAD instead was tried on the same build: every setup and hold arc of its model lay 22 to 30 ps below the
-block's, as they would without the block's derates (not examined further), and its cell's area line lacked its
-semicolon, so the models stay the layout tool's. The miss stands in ``signoff/pending``, and the integration notes
-state it.
+pessimistic. Earlier records of this miss called it optimistic, which had the sign the wrong way round. The check's
+script, run with the layout tool in place of OpenROAD on the release run's build (R18), gives the model's figures at
+these arcs (-103.76, -102.80 and 20.51 ps at SS), and within 0.65 ps at 123 of the slow model's 124 arcs (5.9 ps at the
+falling hold arc of ``m_axi_rd_rvalid``), so the difference lies between the two timing engines: the layout tool writes
+the models, and OpenROAD, like sign-off, times the block. Writing the models with OpenROAD instead was tried on the same
+build: every setup and hold arc of its model lay 22 to 30 ps below the block's, as they would without the block's
+derates (not examined further), and its cell's area line lacked its semicolon, so the models stay the layout tool's. The
+miss stands in ``signoff/pending``, and the integration notes state it.
 
 3. Bad inputs
 =============

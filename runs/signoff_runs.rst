@@ -175,10 +175,11 @@ R12 except those that the partial run renews.
 4. Release run on R18
 =====================
 
-``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit d03919b, with an empty build folder and
-nothing else on the machine. It rebuilt layout R18 to the same DEF as the build of section 3 (the GDS file is not the same
-byte for byte, and was not compared further; sign-off found it equal to the database in wires and cells), and ran the project's own checks: all passed, and each failed on its bad input, except the hand-off
-timing check, whose four setup arcs stand in ``signoff/pending`` (below).
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit d03919b, with an empty build folder and nothing
+else on the machine. It rebuilt layout R18 to the same DEF as the build of section 3 (the GDS file is not the same byte
+for byte, and was not compared further; sign-off found it equal to the database in wires and cells), and ran the
+project's own checks: all passed, and each failed on its bad input, except the hand-off timing check, whose four setup
+arcs stand in ``signoff/pending`` (below).
 
 Its whole sign-off run, at four jobs, was stopped by the kernel for memory 19 minutes in, while sign-off checked the
 routing: its main process held 32 GB and four layout sessions of 3.8 to 6.1 GB ran beside it. The same run at two jobs,
