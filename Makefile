@@ -165,7 +165,8 @@ mutants:
 # of them and run longest, so they start first. Every other part takes THREADS.
 CI_JOBS     := 3
 MUTANT_JOBS := 7
-CI_PARTS    := mutants bench flow-ci equivalence ci-routed check-four-state check-four-state-fails
+CI_PARTS    := mutants bench flow-ci equivalence ci-routed check-four-state check-four-state-fails check-indirect \
+               check-indirect-fails
 
 ci:
 	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going $(CI_PARTS)
@@ -191,7 +192,7 @@ include scripts/gate_checks.mk
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
             check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
             handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails \
-            scan-enable-report scan-enable-report-fails
+            scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails
 
 # The sign-off, after the project's own checks, one run at a time. A failing
 # own check does not stop the sign-off, but fails the target.

@@ -76,8 +76,7 @@
       "+test=stress",
       "+test=resets",
       "+test=random_reset",
-      "+test=idle",
-      "+test=indirect"
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",

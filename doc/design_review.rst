@@ -166,9 +166,10 @@ Interface*, followed by the section.
 ===========
 
 A finding is closed when the runs and checks named in its row pass on the RTL as it stands, and stays open otherwise.
-Twelve of the thirteen testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Names such as ``ring``
-are testbench runs (``+test=ring``), and files under ``model/`` are the Murphi models of *txg Specification*, section
-14. The figures are those that the runs print. The coverage of each finding is listed below.
+Twelve of the thirteen testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Run ``indirect`` runs
+beside sign-off's bench (``make check-indirect``), since its design check allows twelve runs. Names such as ``ring`` are
+testbench runs (``+test=ring``), and files under ``model/`` are the Murphi models of *txg Specification*, section 14.
+The figures are those that the runs print. The coverage of each finding is listed below.
 
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | No.   | Covered by                                                                                         | Status |

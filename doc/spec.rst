@@ -1045,12 +1045,13 @@ beats that a queue's reads bring for an indirect packet are dropped. The through
 direct descriptors, the layouts of section 12.1, and this is a limit of the design. A Linux driver that negotiates
 indirect descriptors uses a table for every buffer of more than one segment, and so runs at this rate.
 
-Run ``indirect`` measures it with the Linux layout behind one INDIRECT entry on each of 8 queues, at read latencies of
-256 to 319 clocks and with each table read in one piece. On the RTL of R18 a queue sent such a packet every 614 to 649
-clocks and the 8 queues one every 78.0 to 79.6 clocks over seeds 1 to 3, about 2% above the stated cost scaled to the
-mean latency. The run fails above that cost scaled to the longest latency with a margin of 10% (754 clocks a queue,
-94.2 clocks a packet on 8 queues), and below two round trips at the shortest latency. A table that crosses a 4 KB
-boundary is read in two pieces and costs another round trip (about 930 clocks a queue), which the run does not cover.
+Run ``indirect`` (``make check-indirect``, in CI) measures it with the Linux layout behind one INDIRECT entry on each of
+8 queues, at read latencies of 256 to 319 clocks and with each table read in one piece. On the RTL of R18 a queue sent
+such a packet every 614 to 649 clocks and the 8 queues one every 78.0 to 79.6 clocks over seeds 1 to 3, about 2% above
+the stated cost scaled to the mean latency. The run fails above that cost scaled to the longest latency with a margin of
+10% (754 clocks a queue, 94.2 clocks a packet on 8 queues), and below two round trips at the shortest latency. A table
+that crosses a 4 KB boundary is read in two pieces and costs another round trip (about 930 clocks a queue), which the
+run does not cover.
 
 12.4 Tags and buffer space
 --------------------------
@@ -1128,7 +1129,7 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 | ``idle``         | Queues enabled and no doorbells, for the idle power ratio                                         |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``indirect``     | 8 queues of Linux-layout packets, each behind an INDIRECT ring entry, judged against the cost of  |
-|                  | section 12.3                                                                                      |
+|                  | section 12.3. Sign-off's bench takes at most twelve runs, so ``make check-indirect`` runs it      |
 +------------------+---------------------------------------------------------------------------------------------------+
 
 The protocol models and the reference model are described in section 14.

@@ -4,7 +4,7 @@
 
 include tools/sim_checks.mk
 
-.PHONY: check-gates check-gates-fails check-proofs check-proofs-fails
+.PHONY: check-gates check-gates-fails check-indirect check-indirect-fails check-proofs check-proofs-fails
 
 # ------------------------------------------------------------------------------
 # Clock gates closed on an idle block
@@ -61,6 +61,45 @@ check-gates-fails:
 	if [ $$status -eq 1 ] && grep -q '^GATE CHECK FAIL' $(GATE_DIR)/fails.txt; then \
 	    echo "gate_held_open: the gate check failed, as it must"; \
 	else echo "gate_held_open: the gate check did not fail as it must (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Rate of indirect packets
+# ------------------------------------------------------------------------------
+
+# Run indirect judges packets behind INDIRECT ring entries against the cost of
+# Specification 12.3. Sign-off's design check allows twelve bench runs, which
+# the others take, so it runs here on the RTL instead.
+INDIRECT_DIR   := $(BUILD)/checks/indirect
+INDIRECT_FILES  = tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+                  $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                      print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# $(1) folder, $(2) bench edit or nothing. Exit 0 passed, 1 failed, 2 could not run.
+define indirect_check
+( rm -rf $(1) && mkdir -p $(1)/tb && cp tb/*.sv $(1)/tb/; \
+  command -v $(firstword $(SIMULATE)) > /dev/null || { echo "CANNOT CHECK  no simulator $(firstword $(SIMULATE))"; exit 2; }; \
+  if [ -n "$(2)" ]; then python3 $(2) $(1)/tb || { echo "CANNOT CHECK  $(2) failed"; exit 2; }; fi; \
+  for file in $(INDIRECT_FILES); do test -f $$file || { echo "CANNOT CHECK  no $$file"; exit 2; }; done; \
+  printf '%s\n' $(INDIRECT_FILES) | sed "s|^tb/txg_|$(1)/tb/txg_|" > $(1)/files.f; \
+  $(call SIM_CHECK,$(1)/files.f,txg_tb) +test=indirect > $(1)/indirect.log 2>&1; \
+  grep -E '^FIGURE indirect_' $(1)/indirect.log; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/indirect.log | tail -1); \
+  test -n "$$verdict" || { echo "CANNOT CHECK  run indirect gave no verdict, see $(1)/indirect.log"; exit 2; }; \
+  grep -E '^BENCH FAIL' $(1)/indirect.log | head -3; \
+  case "$$verdict" in "BENCH PASS"*) echo "INDIRECT CHECK PASS"; exit 0;; *) echo "INDIRECT CHECK FAIL"; exit 1;; esac )
+endef
+
+check-indirect:
+	@$(call indirect_check,$(INDIRECT_DIR)/run,)
+
+# Tables that cross 4 KB cost another round trip, so the rate must fail
+check-indirect-fails:
+	@mkdir -p $(INDIRECT_DIR); \
+	$(call indirect_check,$(INDIRECT_DIR)/fails,tests/cases/indirect_split_table.py) > $(INDIRECT_DIR)/fails.txt 2>&1; \
+	status=$$?; cat $(INDIRECT_DIR)/fails.txt; \
+	if [ $$status -eq 1 ] && grep -q '^INDIRECT CHECK FAIL' $(INDIRECT_DIR)/fails.txt; then \
+	    echo "indirect_split_table: the indirect check failed, as it must"; \
+	else echo "indirect_split_table: the indirect check did not fail as it must (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Unit proofs
