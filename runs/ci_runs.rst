@@ -33,4 +33,6 @@ at four jobs, while other work shared the machine, and they start once the flow 
 whole test command was therefore expected to take about 30 minutes. The run of ``.ci/run`` on a clean checkout of
 commit d03919b, with this arrangement, passed in 1,711 s (28.5 minutes); its peak memory was not recorded. ``make ci``
 on a fresh clone of commit a8fe600, with an empty home folder and a sign-off audit running beside it, passed in 29:31,
-with 11.0 GB at most in one process.
+with 11.0 GB at most in one process. With the indirect-packet check added as a CI part, a fresh clone of commit
+17f828a passed in 27:07 (11.0 GB). A fresh clone of the commit before it, 56e09fd, had failed: its bench listed a
+thirteenth run, and sign-off's design check allows twelve.
