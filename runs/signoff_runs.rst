@@ -268,5 +268,24 @@ The lines of the report that decided something were these:
 4.1 Constraint audits with patience 6
 -------------------------------------
 
-``signoff run signoff/txg.toml -j 2 --only sdc,constrained,exceptions,clocks`` was started again on the release run's
-build with ``patience = 6``. It had not ended when this record was written, and gave no verdict here.
+``signoff run signoff/txg.toml -j 2 --only sdc,constrained,exceptions,clocks`` ran again on the release run's build
+with ``patience = 6`` and passed all four checks in 2 h 35 min (the audit of mode func took about 105 minutes while
+CI runs shared the machine, that of shift about 50). It ended in SIGNOFF PARTIAL, as a part must. The verdicts are
+listed below.
+
++--------------+---------+-----------------------------------------------------------------------------------------------+
+| Check        | Verdict | Figures                                                                                       |
++==============+=========+===============================================================================================+
+| sdc          | pass    | 23 of 23 items                                                                                |
++--------------+---------+-----------------------------------------------------------------------------------------------+
+| constrained  | pass    | 19 of 19 items, 139,210 timed endpoints                                                       |
++--------------+---------+-----------------------------------------------------------------------------------------------+
+| exceptions   | pass    | 3 of 3 items, 6 exceptions over 320 endpoints, crossings bounded at 0.689 ns                  |
++--------------+---------+-----------------------------------------------------------------------------------------------+
+| clocks       | pass    | 16 of 16 items: 31,478 clock pins on a built tree; clock slew 36.6 ps against 60 at TT; port  |
+|              |         | registers of clk within 11.8 ps of their mean arrival at SS (0.355 ns) against 34.5 ps, those |
+|              |         | of hclk within 0.5 ps                                                                         |
++--------------+---------+-----------------------------------------------------------------------------------------------+
+
+With these, every check of sign-off has reported on R18 in the parts of the release run, and none failed outside
+the pending rows.
