@@ -23,7 +23,7 @@ export SDC_FILE  := $(SDC_FUNC)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
-        routed-checks mutants handoff own-checks signoff signoff-whole ci-routed
+        routed-checks mutants handoff own-checks signoff signoff-parts ci-routed
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -194,44 +194,48 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
             handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails \
             scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails
 
-# The sign-off, after the project's own checks, one run at a time. A failing
-# own check does not stop the sign-off, but fails the target.
+# The sign-off: the project's own checks, then one whole run of every check at a
+# pinned job count, with nothing run beside it. A failing own check does not
+# stop the sign-off, but fails the target.
 #
-# A whole run does not fit this 48 GB machine at 128,614 cells: the crossings
-# check holds 32 to 35 GB in sign-off's main process for the rest of the run,
-# and with the rtl check's synthesis (9 to 12 GB) or layout sessions (4 to 6 GB
-# each) beside it the kernel stopped the run for memory at four jobs and at two,
-# with nothing else running. make signoff therefore runs every check in three
-# parts, each with its own folder: the part with crossings alone, then the
-# constraint audits (about three hours on one thread a mode) beside the rest.
-# Each part ends in SIGNOFF PARTIAL at best, so this is no whole run; make
-# signoff-whole runs one, for a machine with more memory.
-SIGNOFF_JOBS   := 2
-# goals reads figures of bench and placement, so they share its part.
-SIGNOFF_PART_1 := lock,design,size,structure,crossings,frozen,macros,grid,lvs,equiv,antenna,rebuilt
-SIGNOFF_PART_2 := sdc,constrained,exceptions,clocks
-SIGNOFF_PART_3 := bench,placement,goals,coverage,mutants,gatesim,rtl,electrical,parasitics,slack,corners,power,ir,\
-                  routing,drc,levels,faults,record
-# --record renews runs/signoff.csv from the part that holds the record check
+# A whole run's main process grew to about 33 GB in an earlier run of its
+# checks, which with synthesis and the constraint audits beside it took 44.7 GB
+# of this 47 GB machine (Sign-off runs, section 5). Where memory and swap fall
+# short of SIGNOFF_MEMORY_GB, the target first adds a swap file of the missing
+# size under SIGNOFF_SWAP_DIR, and fails plainly where it cannot. The run's
+# memory is sampled every 20 seconds into $(BUILD)/signoff-memory.csv.
+SIGNOFF_JOBS      := 4
+SIGNOFF_MEMORY_GB := 72
+SIGNOFF_SWAP_DIR  := /var/cache/signoff-swap
+# --record renews runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
-
-signoff_part = $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_PART_$(1)) $(2) \
-               --out $(BUILD)/signoff-part-$(1) > $(BUILD)/signoff-part-$(1).log 2>&1
 
 signoff: gds
 	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
-	    $(call signoff_part,1); one=$$?; \
+	    scripts/signoff_memory/prepare_swap.sh $(SIGNOFF_MEMORY_GB) $(SIGNOFF_SWAP_DIR) || exit 1; \
+	    scripts/signoff_memory/record.py $(BUILD)/signoff-memory.csv $(BUILD)/signoff 20 -- \
+	        $(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff; status=$$?; \
+	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; exit $$status
+
+# Between layouts, the checks in three parts, each with its own folder: the part
+# with crossings alone, then the constraint audits (one thread, over two hours)
+# beside the rest. Each part ends in SIGNOFF PARTIAL at best: no sign-off.
+# goals reads figures of bench and placement, so they share a part.
+SIGNOFF_PART_1 := lock,design,size,structure,crossings,frozen,macros,grid,lvs,equiv,antenna,rebuilt
+SIGNOFF_PART_2 := sdc,constrained,exceptions,clocks
+SIGNOFF_PART_3 := bench,placement,goals,coverage,mutants,gatesim,rtl,electrical,parasitics,slack,corners,power,ir,routing,drc,levels,faults,record
+PARTS_JOBS     := 2
+
+signoff_part = $(SIGNOFF) run signoff/$(BLOCK).toml -j $(PARTS_JOBS) --only $(SIGNOFF_PART_$(1)) $(2) \
+               --out $(BUILD)/signoff-part-$(1) > $(BUILD)/signoff-part-$(1).log 2>&1
+
+signoff-parts: gds
+	@$(call signoff_part,1); one=$$?; \
 	    ( $(call signoff_part,2) ) & two_pid=$$!; \
 	    $(call signoff_part,3,$(SIGNOFF_RECORD)); three=$$?; wait $$two_pid; two=$$?; \
-	    for part in 1 2 3; do echo "sign-off part $$part:"; grep -E '^(PASS|FAIL|OPEN|N/A) ' $(BUILD)/signoff-part-$$part.log; \
+	    for part in 1 2 3; do echo "sign-off part $$part:"; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(BUILD)/signoff-part-$$part.log; \
 	        tail -1 $(BUILD)/signoff-part-$$part.log; done; \
-	    if [ $$own -ne 0 ]; then echo "make signoff: an own check failed"; exit 1; fi; \
-	    if [ $$one -ne 0 ] || [ $$two -ne 0 ] || [ $$three -ne 0 ]; then echo "make signoff: a sign-off part failed"; exit 1; fi
-
-signoff-whole: gds
-	@$(MAKE) --no-print-directory --keep-going own-checks; own=$$?; \
-	    $(SIGNOFF) run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff; status=$$?; \
-	    if [ $$own -ne 0 ]; then echo "make signoff-whole: an own check failed"; exit 1; fi; exit $$status
+	    if [ $$one -ne 0 ] || [ $$two -ne 0 ] || [ $$three -ne 0 ]; then echo "make signoff-parts: a part failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Models, outside CI
