@@ -188,6 +188,7 @@ include scripts/layout_checks.mk
 include scripts/handoff_checks.mk
 include scripts/layout_report.mk
 include scripts/gate_checks.mk
+include scripts/bench_counters.mk
 
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
             check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
