@@ -22,6 +22,15 @@ new window, a disable mid-burst, a wrap between reads, an error response mid-bur
 interleaved IDs) and reported the rows WR-1 to WR-6. The RTL of the change was written alongside the review and took
 its findings before it was committed, except where the coverage table says otherwise.
 
+The payload buffer port and the fragment scheduler's read-out were changed after release 1.0, so that a read and a
+write share a cycle on different columns and the pieces of a packet follow each other with no idle clock. The changed
+sections of the specification (3.1, 4, 6.1, 12.1 and 12.2) were reviewed before the RTL was committed, by a reader who
+had no part in the change and had the requirements and those sections. The reader worked nine cases through them (a
+write and a read on one column, a read just after its write, the wrap of the slot ring, beats of one tag split by
+another, an error response mid-burst, a disable and a core reset with writes held, the read latency beside a write,
+the access cycle's timing, and the read-out's refill) and reported the rows PR-1 to PR-13. The RTL took its findings
+before it was committed, PR-12 among them, and the coverage table gives the test or run of each.
+
 The findings are listed below with their fixes. Specification and Interface stand for *txg Specification* and *txg
 Interface*, followed by the section.
 
@@ -143,10 +152,10 @@ Interface*, followed by the section.
 |       | overwrite a packet or stall the R channel and  |          |                                                  |
 |       | hang the block.                                |          |                                                  |
 +-------+------------------------------------------------+----------+--------------------------------------------------+
-| WR-4  | Two-beat reads of two queues back to back      | medium   | The stall is stated as an estimate that the      |
-|       | while the scheduler pops every cycle: pops win |          | figures of run small measure (Specification      |
-|       | their banks, the window writes one entry a     |          | 12.2). Pops keep their priority. Letting a write |
-|       | cycle, and descriptor beats hold payload beats |          | win its bank was proposed and not tried.         |
+| WR-4  | Two-beat reads of two queues back to back      | medium   | The stall is stated and measured (Specification  |
+|       | while the scheduler pops every cycle: pops win |          | 12.2). A trial in which a held write wins its    |
+|       | their banks, the window writes one entry a     |          | bank did not lower it or the packet time, so     |
+|       | cycle, and descriptor beats hold payload beats |          | pops keep their priority.                        |
 |       | beyond one R clock each.                       |          |                                                  |
 +-------+------------------------------------------------+----------+--------------------------------------------------+
 | WR-5  | Linux with indirect descriptors sends each     | medium   | A stated limit: a packet behind an INDIRECT ring |
@@ -161,12 +170,74 @@ Interface*, followed by the section.
 |       | open rule, so it did not check the pipeline    |          | counterexample each (Specification 14).          |
 |       | that the specification describes.              |          |                                                  |
 +-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-1  | A write and a read meet on one column.         | medium   | Interface 11 and Specification 4 and 6.3 give    |
+|       | Interface 11 said that the write waits in the  |          | the granted write, which is performed and holds  |
+|       | R skid buffer, and Specification 6.3 that      |          | any read back a clock.                           |
+|       | reads take the buffer before writes, which a   |          |                                                  |
+|       | granted write contradicts.                     |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-2  | The earliest read of a written slot was given  | low      | Three edges at the pins, edges 4 and 7 of the    |
+|       | as two cycles after the write, counted at the  |          | latency table (Specification 3.1, 13.3).         |
+|       | command rather than at the pins.               |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-3  | A read or a write across column 7 to 0 at row  | low      | The next row is (r + 1) mod 256 (Specification   |
+|       | 255: the next row was not given modulo 256.    |          | 3.1).                                            |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-4  | Beats A1, B1, A2 of two tags: what pairs and   | medium   | Pairs are beats of one tag captured on           |
+|       | which write is granted were not stated. A      |          | consecutive handshakes. Held beats are written   |
+|       | younger write issued beside a read ahead of an |          | in capture order (Specification 3.1).            |
+|       | older one would land first and let the         |          |                                                  |
+|       | read-out read unwritten bytes.                 |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-5  | An error response on a middle beat: nothing    | medium   | An error beat is written and counted like any    |
+|       | said that the beat is written and counted as   |          | other, its bytes undefined (Specification 3.1).  |
+|       | landed. Dropped, the piece would never land    |          |                                                  |
+|       | and the queue would hang.                      |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-6  | A core reset with the beat holds full: the new | low      | The chip enables at the payload macro pins are   |
+|       | per-column enables were not named among the    |          | cleared by the core reset (Specification 7.3).   |
+|       | state that the reset clears.                   |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-7  | The five-cycle read latency with a write       | low      | Reads that share their issue cycle or wait       |
+|       | sharing the issue cycle is not measured: the   |          | behind a grant are judged by the port checker    |
+|       | latency figure is taken on an idle block.      |          | (Specification 13.3).                            |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-8  | The per-column selection and the compare of    | medium   | The issue cycle is judged by the layout timing,  |
+|       | column sets sit in the issue cycle, which has  |          | reported by column with the access paths         |
+|       | no budget, in front of the pins of 16 macros.  |          | (Specification 4).                               |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-9  | A piece that ends inside a beat while the      | medium   | The command that ends a piece waits until the    |
+|       | packet record is still open: whether the last  |          | next piece is issued or the record closes, and   |
+|       | command waits, and what the refill takes, were |          | the refill takes that piece when it has arrived  |
+|       | not stated.                                    |          | (Specification 6.1).                             |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-10 | A descriptor of zero length at the start,      | low      | None needed. A piece is never empty              |
+|       | middle or end of a packet.                     |          | (Specification 6.1).                             |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-11 | A pair is granted the port in the clock it can | medium   | Port cycles lie between W + R - S and W + R,     |
+|       | first be written, and a granted write takes    |          | with S the single beats. The table and the       |
+|       | its cycle alone, so only single beats can      |          | binding limits are restated (Specification       |
+|       | share. The table's best figures (17 port       |          | 12.1).                                           |
+|       | cycles for 1,024-byte packets) cannot be       |          |                                                  |
+|       | reached.                                       |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-12 | Slots were freed when the read-out cut a       | high     | Slots are freed when the buffer takes the        |
+|       | piece's last command. While that command waits |          | command that ends the piece (Specification 3.1,  |
+|       | behind granted writes, a later piece can take  |          | 6.1). The RTL changed with the specification.    |
+|       | the slots and write them first, and the read   |          |                                                  |
+|       | returns its bytes.                             |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
+| PR-13 | The breakdown of the measured three-fragment   | low      | The waits are stated to overlap the idle clocks, |
+|       | figure does not add up, and the R channel      |          | and the R channel figure counts descriptor beats |
+|       | figure did not say whether it counts           |          | (Specification 12.1).                            |
+|       | descriptor beats.                              |          |                                                  |
++-------+------------------------------------------------+----------+--------------------------------------------------+
 
 2. Coverage
 ===========
 
 A finding is closed when the runs and checks named in its row pass on the RTL as it stands, and stays open otherwise.
-Twelve of the thirteen testbench runs pass, and ``small`` fails its three-fragment figure (SR-5). Run ``indirect`` runs
+All thirteen testbench runs pass on the RTL of the port and read-out change. Run ``indirect`` runs
 beside sign-off's bench (``make check-indirect``), since its design check allows twelve runs. Names such as ``ring`` are
 testbench runs (``+test=ring``), and files under ``model/`` are the Murphi models of *txg Specification*, section 14.
 The figures are those that the runs print. The coverage of each finding is listed below.
@@ -237,12 +308,12 @@ The figures are those that the runs print. The coverage of each finding is liste
 |       | doorbell for the fresh position before the enable. ``model/prefetch.m`` gives M-3 with late        |        |
 |       | doorbells and passes when none arrives (Specification 14.3).                                       |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| SR-5  | ``small``: 12 + 32 + 32 byte packets on 8 busy queues, judged against one packet per 6 clocks. The | open   |
-|       | eight-entry window gave 19.9 clocks a packet. After the window change (WR rows), the scheduler's   |        |
-|       | pop-ahead and the buffer port's write priority, the run prints small_fragments_clocks_per_packet   |        |
-|       | of 7.029 on RTL 0e9d893 and fails. The buffer port's floor for this layout is 6 port cycles a      |        |
-|       | packet, the target exactly (``signoff/pending``; *R14 to R18, window store at full depth and small |        |
-|       | packets*).                                                                                         |        |
+| SR-5  | ``small``: 12 + 32 + 32 byte packets on 8 busy queues, judged against one packet per 6 clocks. The | closed |
+|       | eight-entry window gave 19.9 clocks a packet, and the window change, the scheduler's pop-ahead and |        |
+|       | the port's write grant 7.029 (RTL 0e9d893), where the port took 6 cycles a packet and the read-out |        |
+|       | 7 clocks. With writes beside reads on other columns and the read-out's refill (PR rows), the run   |        |
+|       | passes at 5.948 clocks a packet at seed 1 and 5.633 to 5.948 over seeds 1 to 5 (*R19, payload      |        |
+|       | buffer port and read-out*). Sign-off has not yet judged a layout of this RTL.                      |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | WR-1  | The departure and its reason stand in Specification 1 and 1.1. ``small`` judges one-, two- and     | closed |
 |       | three-fragment packets on 8 queues (5.169 and 5.319 clocks a packet pass; three fragments, SR-5).  |        |
@@ -258,8 +329,11 @@ The figures are those that the runs print. The coverage of each finding is liste
 |       | ports, since the drain discards the 63 packets; the window's assertion that no write meets a full  |        |
 |       | queue holds in every run.                                                                          |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| WR-4  | ``small`` measures the stall in its figures (two fragments 5.319 clocks a packet). Write priority  | open   |
-|       | at a window bank was not tried.                                                                    |        |
+| WR-4  | ``make port-counters``: descriptor beats wait 64 clocks of 2,855 in the three-fragment window of   | closed |
+|       | ``small`` at seed 1. ``make trial-window-write-wins`` (a held window write wins its bank over a    |        |
+|       | pop): 5.883, 5.871 and 5.885 clocks a packet at seeds 1 to 3 against 5.948, 5.840 and 5.858        |        |
+|       | without it, the same mean, and 78 clocks of descriptor stall at seed 1. The stall is not the       |        |
+|       | binding limit, so the pop keeps its bank (Specification 12.2).                                     |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | WR-5  | ``indirect``: 8 queues of Linux-layout packets behind INDIRECT entries, one packet every 78.0 to   | closed |
 |       | 79.6 clocks over seeds 1 to 3 (614 to 649 a queue), within the stated cost scaled to the longest   |        |
@@ -270,4 +344,50 @@ The figures are those that the runs print. The coverage of each finding is liste
 | WR-6  | ``make model``: ``prefetch.m`` with two reads in flight passes, and ``make model-fault`` gives a   | closed |
 |       | counterexample for each fault setting, a flag check that reads the row early and a window without  |        |
 |       | the partial-window rule among them (Specification 14).                                             |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-1  | ``make check-port-cases`` (runs ``small``, ``fragments``, ``stress``, ``drain`` and ``resets``     | closed |
+|       | with a checker bound into the buffer): 1,805 reads beside a write and 2,960 writes held by a read, |        |
+|       | each read's pins checked against its columns and rows, and no column ever taken by both. ``make    |        |
+|       | check-port-cases-fails`` shows the check failing on a copy of the RTL that issues a write beside a |        |
+|       | read on a shared column (129 overlap errors).                                                      |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-2  | ``make check-port-cases``: every read of a slot comes at least three cycles after its last write   | closed |
+|       | at the pins, and the check fails on a copy that reports landing a clock early (395 slot_gap errors |        |
+|       | in ``small``).                                                                                     |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-3  | ``make check-port-cases``: 4,290 reads and 4,357 writes across column 7 to 0, 13 and 12 of them    | closed |
+|       | across row 255 to 0, with every slot read compared with a shadow of the writes at the pins.        |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-4  | ``make check-port-cases``: 2,830 beats of one tag split by a beat of another (``fragments``,       | closed |
+|       | ``stress``, ``drain``, ``resets``), with every packet compared byte for byte by the bench and      |        |
+|       | every slot read by the shadow.                                                                     |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-5  | ``make check-port-cases``: 466 error beats that are not the last of their burst (``fragments``,    | closed |
+|       | ``stress``). Every run passes, so no queue hung.                                                   |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-6  | ``make check-port-cases``: 15 core resets with beats held (``resets``), with the pins checked for  | closed |
+|       | no access after each. ``drain`` disables queues with reads in flight.                              |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-7  | ``make check-port-cases``: 859 reads that shared their issue cycle with a write reached the output | closed |
+|       | stage, every one five cycles after issue, as did every lone read.                                  |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-8  | The layout's timing of the new RTL, reported by column, closes this row (*R19, payload buffer port | open   |
+|       | and read-out*, section 4).                                                                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-9  | ``chains`` (zero-length descriptors, chains longer than the window, guest errors in an open        | closed |
+|       | packet) and ``fragments`` pass on the changed read-out, with tlast, tkeep and errors compared with |        |
+|       | the reference.                                                                                     |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-10 | ``chains`` with zero-length descriptors passes.                                                    | closed |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-11 | Pairs never share a cycle: a probe of runs ``small`` and ``workload`` at seed 1 counted 2,552 and  | closed |
+|       | 19,306 pairs, all granted, and 798 and 3,128 single beats beside a read. ``make port-counters``    |        |
+|       | gives 5.21 and 5.22 port cycles a three-fragment packet at seeds 1 and 2, within 5 to 6.           |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-12 | ``make check-port-cases``: no slot is written while a read of it waits for the port. ``make        | closed |
+|       | check-port-cases-fails`` shows the check failing on a copy that frees slots at the cut and takes a |        |
+|       | read command one clock in 512 (8 write_under_read errors in ``workload``).                         |        |
++-------+----------------------------------------------------------------------------------------------------+--------+
+| PR-13 | Specification 12.1 gives the figures of ``make port-counters`` with the overlap and the descriptor | closed |
+|       | beats stated.                                                                                      |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+

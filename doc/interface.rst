@@ -643,9 +643,12 @@ Where two requests can meet on one address or resource, the outcome is fixed or 
 |                             | earlier of the two.                                                                    |
 | bank                        |                                                                                        |
 +-----------------------------+----------------------------------------------------------------------------------------+
-| Read and write on the       | The read is served and the write waits in the R skid buffer. A read covers only bytes  |
-| payload buffer              | that have landed, and a slot is reused only after its bytes are read, so no read and   |
-|                             | write meet on one slot.                                                                |
+| Read and write on the       | A read and a write on different columns are both performed in the cycle. Where they    |
+| payload buffer              | share a column, the read is performed and the write waits in the beat holds, unless    |
+|                             | the write was granted a clock earlier (three holds full, or a pair held). A granted    |
+|                             | write is performed and holds any read back one clock. A read covers only bytes that    |
+|                             | have landed, and a slot is freed only when the read of its last bytes has been taken,  |
+|                             | so no read and write meet on one slot.                                                 |
 +-----------------------------+----------------------------------------------------------------------------------------+
 | R beats of several IDs      | Accepted in any interleaving and routed by ID. Two consecutive beats of one payload    |
 | interleaved                 | tag are written together, and a split pair is written as two writes. The data are the  |

@@ -205,14 +205,33 @@ allocation, so the first and last writes of a piece touch fewer columns and leav
 bytes of a slot outside the piece are written with whatever the host beat holds and are not read.
 
 A read covers five adjacent slots (80 bytes, 640 bits from ten macros), from which the aligner takes up to 64 bytes at
-any byte offset. A write touches up to eight columns and a read five, so in any cycle the buffer performs either one
-write or one read. A read has priority unless a waiting write has been granted the port from a register, which happens
-when the three beat holds are full or when the oldest held beat's partner (the next beat of its tag) is held beside it,
-so that the two are written as a pair. Whether two beats pair is recorded when the second is captured. The grant keeps
-the R channel moving, since full holds lower ``m_axi_rd_rready``, and the output FIFO covers the read that waits a
-clock. A read that meets a granted write is issued a clock later, so the five cycles of section 4 count from its issue.
-While unpaired beats keep the holds full, reads wait until the payload reads in flight have landed, which the tags and
-slots bound.
+any byte offset. It enables only the columns of the slots that hold its bytes, ceil((offset + count) / 16) of them, one
+to five. A write enables the columns of the slots inside its piece, one to eight. Each column has its own row, chip
+enable and write enable, registered at its macro pins in the issue cycle, and columns below the first column of a read
+or a write take the next row, (r + 1) mod 256. Write data are registered at the pins as well, one register of 128 bits
+per column. A read and a write are therefore issued in the same cycle when none of the write's columns
+is one of the read's: each of the read's columns performs the read and each of the write's columns the write. No column
+ever takes both in one cycle.
+
+Where their columns meet, the read has the port and the write waits, unless a waiting write has been granted the port
+from a register, which happens when the three beat holds are full or when the oldest held beat's partner (the next beat
+of its tag) is held beside it, so that the two are written as a pair. A granted write holds the read back for a clock
+whether or not their columns meet, because the read's ready comes from that register and not from the columns. Whether
+two beats pair is recorded when the second is captured: two beats pair only when they are of one tag and were
+captured on consecutive R handshakes. Held beats are written in the order of capture, so a younger write never passes
+an older one, even where only the younger misses the read's columns. A beat with an error response is written and
+counted as landed like any other, alone or in a pair, and its bytes are undefined. The grant keeps the R channel moving, since full holds lower
+``m_axi_rd_rready``, and the output FIFO covers the read that waits a clock. A read that waits is issued a clock later,
+so the five cycles of section 4 count from its issue, and a write beside it changes nothing in them. While unpaired
+beats keep the holds full, reads wait until the payload reads in flight have landed, which the tags and slots bound.
+
+A read never meets the write of its own slots. A write is reported landed in the cycle after its issue, the read-out
+counts the landed beats into its piece at the next edge and registers its command at the edge after, so the earliest
+read of a written slot is registered at the pins three edges after the write (edges 4 and 7 of section 13.3) and
+reaches the macro two edges after the write was performed. The slots that a write fills
+belong to a piece whose bytes have not all landed, and a read names only landed bytes, so no read in flight or issued
+beside the write names them. A slot is freed only when the buffer takes the command that reads its last bytes (section
+6.1), so a later piece never writes a slot whose read still waits for the port.
 
 3.2 Window store
 ----------------
@@ -263,7 +282,9 @@ The stages are listed below.
 +-------+-------------+------------------------------------------------------------------------------------------------+
 | Cycle | Stage       | Work                                                                                           |
 +=======+=============+================================================================================================+
-| 0     | Issue       | Row and chip enable of the five columns are registered at the macro pins                       |
+| 0     | Issue       | Each column's row, chip enable and write enable are registered at its macro pins: the read's   |
+|       |             | for the columns of its slots, else those of a write that meets none of them, or of a granted   |
+|       |             | write, which holds the read back a clock (section 3.1)                                         |
 +-------+-------------+------------------------------------------------------------------------------------------------+
 | 1     | Access      | Macro access, wire to the channel, column select (slot k takes column (c0 + k) mod 8), 640     |
 |       |             | bits registered in the channels                                                                |
@@ -277,7 +298,13 @@ The stages are listed below.
 | 4     | Output      | The output FIFO register drives the stream ports                                               |
 +-------+-------------+------------------------------------------------------------------------------------------------+
 
-The access cycle is the critical one. Its budget at the SS corner, 0.63 V and 100 C is derived below.
+The access cycle is the critical one. The choice between a read and a write is made per column in the issue cycle,
+in front of the pin registers, so nothing of it reaches the access cycle. The issue cycle then holds the read's column
+set from the command register (offset, count and first column), its compare with the write's column set, and the row
+select of each column, in front of 16 pin registers of one column pair each. It has no budget of its own and is judged
+by the layout's timing, which reports the paths to the pin registers and from the macros by column. The access cycle's
+budget at the SS corner, 0.63 V and 100 C
+is derived below.
 
 +------------------------------------------------------------------------+------+
 | Item                                                                   | ps   |
@@ -485,6 +512,16 @@ or bytes that have not landed. A full beat is emitted only when the scheduler kn
 follows, so that tlast falls on the right beat. A packet larger than the buffer passes through in cut-through order,
 since slots are freed as their bytes leave.
 
+The read-out that cuts these commands holds one piece at a time and issues at most one command a clock. The command
+that ends a piece waits until the scheduler knows whether another piece of the packet follows, either because the
+packet's record has closed or because a later piece has been issued. The read-out then takes that next piece in the
+clock that issues the last command of the current one, if the piece has reached it, so the pieces of a packet follow
+each other with no idle clock. A piece is never empty. The slots of a piece are freed when the buffer takes the command
+that ends the piece, not when it is cut, since a command can wait for the port behind granted writes. Between packets it spends two clocks with no command: the clock after the last
+command of a packet, in which the packet's record is passed on, and the clock in which the first piece of the next
+packet is taken. The read-out therefore sends at most one packet per R + 2 clocks, with R the packet's buffer reads
+(section 12.1).
+
 6.2 Completion and payload errors
 ---------------------------------
 
@@ -515,9 +552,9 @@ handshake of the last payload beat of the packet and of every packet started bef
 of n pieces no later than the later of the following clocks.
 
 * The landing in order plus 6 + n + R clocks. R is the number of buffer reads still to come of the packet and of
-  every earlier packet whose last beat has not yet left the stream, plus 10. Buffer reads take the buffer before
-  writes (*txg Interface*, section 11), so the packet's last beat can wait at the buffer's input while they are
-  made. Up to five beats wait ahead of it there, each taking a write and at most one more read, which gives the 10.
+  every earlier packet whose last beat has not yet left the stream, plus 10. A buffer read takes its columns before a
+  write that has not been granted (section 3.1), so the packet's last beat can wait at the buffer's input while they
+  are made. Up to five beats wait ahead of it there, each taking a write and at most one more read, which gives the 10.
 * The pass of the packet started before it plus n + 2 clocks, and at least 4 clocks. The walker takes one piece a
   clock, and the used writer accepts one completion every four clocks while batches are open. The empty packet that
   a guest error sends takes 4 clocks in the same way.
@@ -608,7 +645,8 @@ A core reset alone has the following effects.
 * Every core flop with a reset returns to its reset value. All queues are stopped with their published, fetch and used
   positions at offset 0 and wrap 1, windows are empty, tags and slots are free and open batches are discarded.
 * The configuration registers return to their reset values.
-* Macro contents are kept but not used, because every valid bit lives in flops.
+* Macro contents are kept but not used, because every valid bit lives in flops. The chip enables at the payload
+  buffer's macro pins are cleared by the core reset, so no access follows it.
 * A packet in flight on the stream is cut without tlast, and reads and writes in flight are abandoned. The AXI4 and
   AXI4-Stream peers share the core reset, so no response to them arrives after it.
 * The fabric side sees STATUS.CORE_RESET = 1 within three fabric clocks and answers accesses to core registers with
@@ -925,33 +963,72 @@ and R13 has 119. R18 has the same 207 free-running flops in all; its split by do
 12.1 Buffer port per fragment
 -----------------------------
 
-The throughput follows from the single port of the payload buffer, counted per fragment. A fragment of n bytes at host
-offset h arrives in b = ceil(((h mod 64) + n) / 64) beats and takes ceil(b / 2) writes, since two consecutive beats of
-one tag are written together. Reads are one per output beat, one for the header, and one more for each fragment
-boundary that falls inside an output beat or the header. The cases that set the budget are listed below, at the worst
-offset 63. The two-fragment small packet, a 12-byte header descriptor and 64 bytes of data, is the layout of a driver
-that cannot push the header into the data buffer.
+The throughput follows from three resources, counted per fragment: the single port of the payload buffer, the
+read-out that cuts its reads (section 6.1), and the R channel (section 12.2). A fragment of n bytes at host offset h
+arrives in b = ceil(((h mod 64) + n) / 64) beats and takes ceil(b / 2) writes, since two consecutive beats of one tag
+are written together: floor(b / 2) pairs and, for odd b, one single beat. Reads are one per output beat, one for the
+header, and one more for each fragment boundary that falls inside an output beat or the header. A read and a write
+share a port cycle when their columns differ (section 3.1), but a pair is granted the port in the clock it can first
+be written, and a granted write takes its cycle alone. Only single beats share, so a packet of W writes, S of them
+single beats, and R reads takes between W + R - S port cycles, with every single beside a read, and W + R, with none.
+Where it falls between them follows from the places of the slots in the ring, which decide how often a single's
+columns miss those of the read beside it, and is measured rather than derived. The read-out takes R + 2 clocks a
+packet.
 
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
-| Case                                          | R beats | Writes | Reads | Port cycles | Result             | Target |
-+===============================================+=========+========+=======+=============+====================+========+
-| 1,024-byte packet in one buffer with its      | 18      | 9      | 17    | 26          | 0.62 beats a clock | 0.40   |
-| header                                        |         |        |       |             |                    |        |
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
-| Linux layout 12, 66, 479, 479 bytes           | 23      | 13     | 19    | 32          | 0.50 beats a clock | 0.40   |
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
-| 64-byte packet (76 bytes) in one buffer       | 3       | 2      | 2     | 4           | 4 clocks a packet  | 6      |
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
-| 64-byte packet as 12 and 64 bytes             | 4       | 2      | 2     | 4           | 4 clocks a packet  | 6      |
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
-| 64-byte packet as 12, 32 and 32 bytes         | 6       | 3      | 3     | 6           | 6 clocks a packet  | 6      |
-+-----------------------------------------------+---------+--------+-------+-------------+--------------------+--------+
+The cases that set the budget are listed below, at the worst offset 63 unless noted, with the host returning the beats
+of one burst back to back. The two-fragment small packet, a 12-byte header descriptor and 64 bytes of data, is the
+layout of a driver that cannot push the header into the data buffer. The bound is the largest of the R channel's
+clocks (section 12.2), the port cycles and the read-out clocks, and beats a clock count 16 beats of 64 bytes a packet.
 
-The three-fragment small packet meets its budget with no margin. These figures assume that the host returns the beats of
-one burst back to back. Beats of other IDs between them split the pairs, and each split costs one more write. The Linux
-layout with no pairs at all would take 42 port cycles (0.38 beats a clock), below the target. Run ``workload`` measured
-the Linux layout at 0.486 to 0.490 beats a clock over its five seeds on the RTL of run R18, with the port 97.8% busy,
-and the three-fragment packet at 7.03 clocks, above its floor of 6 (section 13.2).
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| Case                       | R beats | Pairs | Singles | Reads | Port     | Read-out | Bound              | Target |
+|                            |         |       |         |       | cycles   | clocks   |                    |        |
++============================+=========+=======+=========+=======+==========+==========+====================+========+
+| 1,024-byte packet in one   | 18      | 9     | 0       | 17    | 26       | 19       | 0.62 beats a clock | 0.40   |
+| buffer with its header     |         |       |         |       |          |          |                    |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| Linux layout 12, 66, 479,  | 23      | 10    | 3       | 19    | 29 to 32 | 21       | 0.50 to 0.55 beats | 0.40   |
+| 479 bytes                  |         |       |         |       |          |          | a clock            |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| 64-byte packet (76 bytes)  | 3       | 1     | 1       | 2     | 3 to 4   | 4        | 4 clocks a packet  | 6      |
+| in one buffer              |         |       |         |       |          |          |                    |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| 64-byte packet as 12 and   | 4       | 2     | 0       | 2     | 4        | 4        | 4.5 clocks a       | 6      |
+| 64 bytes                   |         |       |         |       |          |          | packet (R channel) |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| 64-byte packet as 12, 32   | 5       | 2     | 1       | 3     | 5 to 6   | 5        | 5.75 to 6 clocks a | 6      |
+| and 32 bytes, two          |         |       |         |       |          |          | packet (R channel, |        |
+| fragments across a 64-byte |         |       |         |       |          |          | then the port)     |        |
+| boundary                   |         |       |         |       |          |          |                    |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+| 64-byte packet as 12, 32   | 6       | 3     | 0       | 3     | 6        | 5        | 6.75 clocks a      | 6      |
+| and 32 bytes, all three    |         |       |         |       |          |          | packet (R channel) |        |
+| across a 64-byte boundary  |         |       |         |       |          |          |                    |        |
++----------------------------+---------+-------+---------+-------+----------+----------+--------------------+--------+
+
+At the offsets that the bench judges, where at most two of the three fragments cross a 64-byte boundary, the packet
+brings two pairs and one single. The R channel binds at 5.75 clocks a packet as long as the port takes no more than
+5.75 cycles, that is as long as the single shares its cycle with a read in at least a quarter of the packets. The
+read-out follows at 5 clocks, and the port lies between 5 and 6 cycles. With all three fragments across, the R channel
+alone takes 6.75 clocks and the target is missed at any port figure (section 12.2). Beats of other IDs between the
+beats of a burst split the pairs, and each split costs one more write, which may then share. The Linux layout with no
+pairs at all would take 42 port cycles with no sharing (0.38 beats a clock), below the target.
+
+Before the port shared its cycles, every packet took W + R port cycles, 6 for the three-fragment packet, the target
+exactly, and the read-out spent an idle clock before each piece, 7 clocks for three pieces. Counters bound into the
+bench (``make port-counters``) measured the three-fragment packet at 7.03 clocks on the RTL of run R18, with the port
+at 6.04 cycles a packet and 86% busy while the read-out waited for pieces in 57% of clocks. Each change alone left the
+packet above 6: port sharing alone gave 7.03 clocks (the read-out's 7 bind), and the read-out's change alone 6.63 to
+6.82 clocks over seeds 1 to 3 (the port's 6.03 to 6.10 cycles bind).
+
+With both, run ``small`` measures the three-fragment packet at 5.63 to 5.95 clocks over seeds 1 to 5. At seed 1 the
+port takes 5.22 cycles a packet and is 88% busy, with 389 of 1,448 writes beside a read. The R channel carries 4.81
+beats a packet, 0.74 of them descriptor beats, and is 81% busy, since the bench's offsets bring fewer beats than the
+judged worst. The read-out spends 2 clocks a packet with no piece and 0.54 with a piece whose bytes have not landed,
+and its command waits for the port in 0.60 clocks a packet, partly in those same clocks. No resource is fully busy
+there: the read-out's 5 clocks and its waits for landing and for the port make the figure. Run ``workload`` measures
+the Linux layout at 0.520 to 0.525 beats a clock over its five seeds and large packets at 0.565 (section 13.2 and
+*R19, payload buffer port and read-out*).
 
 12.2 Host read channel
 ----------------------
@@ -993,13 +1070,18 @@ beats a clock uses 0.60 of the channel.
 
 The averages leave out one stall. The path holds two beats and drains one every two clocks or more, so when two-beat
 reads of several queues return back to back, the third descriptor beat in a row waits, and the payload beats behind it
-in the skid buffer wait with it. Pops that take banks lengthen the wait. Letting a write win its bank over a pop would
-shorten it, and was not tried. Each further beat of the run adds about one clock, so a run of k descriptor beats holds
+in the skid buffer wait with it. Pops that take banks lengthen the wait. Each further beat of the run adds about one clock, so a run of k descriptor beats holds
 the R channel for up to about 2k - 2 clocks instead of k (estimate). The reads of two queues back to back then cost up
 to about 2 clocks, and those of all eight queues up to about 14. The 5.75-clock case has a margin of 0.25 clock a
 packet, about 0.67 clock per read of eight descriptors, which covers an occasional pair of reads in a row but not long
 runs. How often the host returns descriptor reads back to back sets the cost, and the figures of run ``small`` measure
-it.
+it. In its three-fragment window at seed 1, descriptor beats waited 64 of 2,855 clocks (``make port-counters``).
+
+A trial let a held window write win its bank over a pop, the pop waiting a clock (``make trial-window-write-wins``).
+The three-fragment packet then took 5.883, 5.871 and 5.885 clocks at seeds 1 to 3 of run ``small``, against 5.948,
+5.840 and 5.858 without it, the same mean of 5.88 clocks, and descriptor beats waited 78 clocks at seed 1 instead of
+64. The stall is about 2% of the R channel there, which is not the binding limit, and the trial moves the hold bits
+into the scheduler's pop handshake, so a pop keeps its bank.
 
 12.3 Busy queues
 ----------------
@@ -1217,6 +1299,10 @@ specification's limit for payload read issue to stream output.
 +------+------------------+-------------------------------------------------------------------------------------------+
 
 The first stream beat is then sampled at edge 12, five cycles after the issue.
+
+This measurement is taken on an idle block, where no write shares the read's issue cycle. Reads that share it, and
+reads that a granted write held back a clock, are judged by the port checker in bench runs (``make
+check-port-cases``), which requires five cycles from issue to output for every read.
 
 14. Protocol models
 ===================
