@@ -276,9 +276,22 @@ module txg_frag_sched_readout
   logic              snapshot_closed;
   logic [TAG_BITS:0] snapshot_end;
 
+  // The next piece of the open packet is taken in the cycle that issues the last read of the
+  // current one, so that pieces follow each other with no idle cycle. h_last is clear, so the
+  // piece after the current one belongs to this packet (h_more), and N holds it if valid.
+  logic              refill;
+  logic [6:0]        end_gap;
+  logic [6:0]        room_after_piece;
+  logic [TAG_BITS:0] taken_tag;
+
+  assign refill           = piece_done && !h_last;
+  assign end_gap          = 7'(h_beat_end - h_end);
+  assign room_after_piece = end_gap == 7'd0 ? 7'd64 : end_gap;
+
   assign record_ok  = !record_pass_q && snapshot_exists;
   assign zero_piece = fresh && record_ok && snapshot_closed && snapshot_end == done_tag;
-  assign h_take     = !h_valid && !short_pending && !zero_piece && record_ok && n_valid;
+  assign h_take     = (!h_valid || refill) && !short_pending && !zero_piece && record_ok && n_valid;
+  assign taken_tag  = h_valid ? tag_after(done_tag) : done_tag;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -320,7 +333,7 @@ module txg_frag_sched_readout
       h_slots      <= n_slots;
       h_end        <= n_end;
       h_pos        <= 13'(n_address_low);
-      h_beat_end   <= 13'(n_address_low) + 13'(room);
+      h_beat_end   <= 13'(n_address_low) + 13'(h_valid ? room_after_piece : room);
       h_landed     <= take_landed;
       h_remaining  <= take_remaining;
       h_full       <= take_remaining == 7'd0;
@@ -376,7 +389,7 @@ module txg_frag_sched_readout
   // A piece is taken only into its own packet
   always_ff @(posedge clk) begin
     if (!core_reset && h_take && record_closed) begin
-      assert (done_tag != record_end);
+      assert (taken_tag != record_end);
     end
   end
 
@@ -452,18 +465,33 @@ module txg_frag_sched_readout
     end
   end
 
-  // Slots are free once their bytes have been read
+  // A piece's slots are freed when the command that ends it is taken by the buffer, whose macro
+  // pins then hold the read. Freed at the cut, they could be written again by a later piece while
+  // that read still waits behind granted writes.
+  logic       command_releases;
+  logic [8:0] command_slots;
+  logic       command_taken;
+
+  assign command_taken = read_valid && read_ready && command_releases;
+
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      slot_release_valid <= 1'b0;
-    end else begin
-      slot_release_valid <= piece_done;
+    if (issue_piece || issue_short) begin
+      command_releases <= piece_done;
+      command_slots    <= h_slots;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (piece_done) begin
-      slot_release_count <= h_slots;
+    if (core_reset) begin
+      slot_release_valid <= 1'b0;
+    end else begin
+      slot_release_valid <= command_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_taken) begin
+      slot_release_count <= command_slots;
     end
   end
 

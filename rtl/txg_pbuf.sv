@@ -170,9 +170,11 @@ module txg_pbuf
   // Nothing that depends on the read command steers the hold registers. oldest_data is a copy of
   // oldest for the wide data selects, which keeps their load off the slot arithmetic.
   //
-  // A read takes the port ahead of a write unless write_first is set. That flop is set for a
+  // A read takes its columns ahead of a write unless write_first is set. That flop is set for a
   // placed beat when the holds are full or its successor waits beside it, which keeps the R
-  // channel moving and the beats in pairs. The output FIFO covers the delayed read.
+  // channel moving and the beats in pairs. The output FIFO covers the delayed read. A write is
+  // issued in the same cycle as a read when none of its columns is one of the read's, since each
+  // column has its own row, chip enable and write enable at the macro pins.
   logic [HOLDS-1:0]      oldest;
   logic [HOLDS-1:0]      oldest_data;
   logic [HOLDS-1:0]      second;
@@ -189,6 +191,7 @@ module txg_pbuf
   logic                  pair;
   logic                  read_go;
   logic                  write_go;
+  logic                  write_blocked;
   logic [HOLDS-1:0]      written;
   logic [HOLDS-1:0]      write_set;
   logic [HOLDS-1:0]      placed_in;
@@ -221,7 +224,7 @@ module txg_pbuf
   assign partner_last  = |(second & hold_last);
   assign partner_error = |(second & hold_error);
   assign pair          = |(second & hold_valid & hold_joins);
-  assign write_go      = first_valid && !read_go;
+  assign write_go      = first_valid && !write_blocked;
   assign write_set     = pair ? oldest | second : oldest;
   assign written       = write_go ? write_set : '0;
 
@@ -317,6 +320,17 @@ module txg_pbuf
   // Columns below the window's first column hold its slots of the next row
   assign read_wrap      = 8'((9'd1 << read_column) - 9'd1);
 
+  // Columns of the read and of the oldest write, and whether they meet
+  logic [COLUMNS-1:0]   read_columns;
+  logic [COLUMNS-1:0]   write_columns;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_meet
+    assign read_columns[c]  = 3'(3'(c) - read_column) <= read_last_slot;
+    assign write_columns[c] = chunk_enable[3'(3'(c) - write_rotate)];
+  end
+
+  assign write_blocked = read_go && |(read_columns & write_columns);
+
   // Command at the macro pins, then during the access
   logic                 issue_valid;
   logic                 issue_access;
@@ -368,24 +382,23 @@ module txg_pbuf
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
 
-    logic [2:0]   read_slot;
     logic         read_enable;
     logic [7:0]   read_row;
     logic [2:0]   write_chunk;
     logic         write_enable;
     logic [7:0]   write_row;
 
-    // Read: window slot held by this column and its row
-    assign read_slot   = 3'(c) - read_column;
-    assign read_enable = read_slot <= read_last_slot;
+    // Read: whether this column holds a slot of the read, and its row
+    assign read_enable = read_go && read_columns[c];
     assign read_row    = read_wrap[c] ? read_command.slot[10:3] + 8'd1 : read_command.slot[10:3];
 
     // Write: chunk rotated onto this column and its row
     assign write_chunk  = 3'(c) - write_rotate;
-    assign write_enable = chunk_enable[write_chunk];
+    assign write_enable = write_columns[c];
     assign write_row    = write_wrap[c] ? write_row_next : write_slot[10:3];
 
-    // Macro pins, a read before a write
+    // Macro pins: a read of this column, else a write of it. A write is issued only where it
+    // meets none of the read's columns, so a column never takes both.
     logic         enable;
     logic         write;
     logic [7:0]   address;
@@ -394,17 +407,13 @@ module txg_pbuf
     always_ff @(posedge clk) begin
       if (core_reset) begin
         enable <= 1'b0;
-      end else if (read_go) begin
-        enable <= read_enable;
-      end else if (write_go) begin
-        enable <= write_enable;
       end else begin
-        enable <= 1'b0;
+        enable <= read_enable || (write_go && write_enable);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_go) begin
+      if (read_enable) begin
         write   <= 1'b0;
         address <= read_row;
       end else if (first_valid) begin
@@ -490,6 +499,13 @@ module txg_pbuf
   // ===========================================================================
   // Checks
   // ===========================================================================
+
+  // A read and a write issued together never share a column
+  always_ff @(posedge clk) begin
+    if (!core_reset && read_go && write_go) begin
+      assert ((read_columns & write_columns) == '0);
+    end
+  end
 
   // The burst's last beat must be the piece's last beat, since the tail enables rest on it
   logic [6:0] piece_last_beat;
