@@ -166,7 +166,7 @@ mutants:
 CI_JOBS     := 3
 MUTANT_JOBS := 7
 CI_PARTS    := mutants bench flow-ci equivalence ci-routed check-four-state check-four-state-fails check-indirect \
-               check-indirect-fails
+               check-indirect-fails check-port-cases check-port-cases-fails
 
 ci:
 	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going $(CI_PARTS)
@@ -189,11 +189,13 @@ include scripts/handoff_checks.mk
 include scripts/layout_report.mk
 include scripts/gate_checks.mk
 include scripts/bench_counters.mk
+include scripts/port_cases.mk
 
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
             check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
             handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails \
-            scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails
+            scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails check-port-cases \
+            check-port-cases-fails
 
 # The sign-off: the project's own checks, then one whole run of every check at a
 # pinned job count, with nothing run beside it. A failing own check does not
