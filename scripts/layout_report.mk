@@ -2,7 +2,7 @@
 # layout_report.mk    Cells added by the layout and clock levels
 # ==============================================================================
 
-.PHONY: layout-report layout-report-fails scan-enable-report scan-enable-report-fails
+.PHONY: layout-report layout-report-fails scan-enable-report scan-enable-report-fails port-paths port-paths-fails
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -108,3 +108,31 @@ scan-enable-report-fails:
 	    grep 'CANNOT RUN' $(SCAN_ENABLE_OUT)_fails/log; \
 	    if [ $$status -ne 2 ]; then echo "the scan_en report did not refuse port scan_in (exit $$status)"; exit 1; fi; \
 	    echo "the scan_en report refused a port with no case analysis, as it must"
+
+# ------------------------------------------------------------------------------
+# Payload buffer paths by column
+# ------------------------------------------------------------------------------
+
+# Worst setup slack at SS of the access paths from each column's macros and of
+# the issue paths into its pin registers, on the final layout
+PORT_PATHS_OUT := $(REPORT_BUILD)/port_paths
+
+port-paths:
+	@rm -rf $(PORT_PATHS_OUT) && mkdir -p $(PORT_PATHS_OUT)
+	$(call report_copy,$(call report_db,finish),$(PORT_PATHS_OUT)/finish.odb)
+	$(call report_copy,$(REPORT_SPEF),$(PORT_PATHS_OUT)/$(BLOCK).spef)
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(PORT_PATHS_OUT)/finish.odb SDC=$(SDC_FUNC) \
+	    SPEF=$(PORT_PATHS_OUT)/$(BLOCK).spef CORNER=slow OUTPUT=$(PORT_PATHS_OUT)/paths.txt \
+	    $(LAYOUT) $(REPORT_DIR)/port_paths.tcl > $(PORT_PATHS_OUT)/log 2>&1 \
+	    || { tail -5 $(PORT_PATHS_OUT)/log; echo "LAYOUT REPORT CANNOT RUN: port paths"; exit 2; }
+	@cat $(PORT_PATHS_OUT)/paths.txt
+
+# The report must refuse a layout whose parasitics it cannot read
+port-paths-fails:
+	@mkdir -p $(PORT_PATHS_OUT)_fails && printf 'not a parasitics file\n' > $(PORT_PATHS_OUT)_fails/bad.spef
+	@BLOCK_DIR=flow/$(BLOCK) THREADS=$(THREADS) STAGE_DB=$(call report_db,finish) SDC=$(SDC_FUNC) \
+	    SPEF=$(PORT_PATHS_OUT)_fails/bad.spef CORNER=slow OUTPUT=$(PORT_PATHS_OUT)_fails/paths.txt \
+	    $(LAYOUT) $(REPORT_DIR)/port_paths.tcl > $(PORT_PATHS_OUT)_fails/log 2>&1; status=$$?; \
+	    grep 'CANNOT RUN' $(PORT_PATHS_OUT)_fails/log; \
+	    if [ $$status -ne 2 ]; then echo "the port paths report did not refuse a bad parasitics file (exit $$status)"; exit 1; fi; \
+	    echo "the port paths report refused a bad parasitics file, as it must"
