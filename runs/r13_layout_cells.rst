@@ -93,9 +93,11 @@ R08    +13.9       +9.7            4.2
 R12    +13.7       +12.3           1.4
 =====  ==========  ==============  ======
 
-Flat timing at a top has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone. A block that
-keeps the top's hold met must therefore be repaired to 4.2 + 6 = 10.2 ps in the flow, and the margin is set at
-11 ps (it was 12 ps). The same margin serves every stage, because the routed stages decide the final hold.
+The sign-off command's notes on closing (*closing: tool traps between a stock flow and sign-off*, section *asap7, at
+20,000 cells and more*) report that flat timing at a top read hold inside an ASAP7 block 4 to 6 ps worse than the
+block alone. No run of this project has measured that figure, since no top has been built. Taken as given, a block
+that keeps the top's hold met must be repaired to 4.2 + 6 = 10.2 ps in the flow, and the margin is set at 11 ps (it
+was 12 ps). The project's own correlation above covers only the 4.2 ps. The same margin serves every stage, because the routed stages decide the final hold.
 
 4. Causes and fixes
 ===================

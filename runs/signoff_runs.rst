@@ -191,9 +191,16 @@ the 48 GB machine at 128,614 cells. The stop in section 3 may therefore not have
 Every check was then run on the same build in parts, each with ``--only`` and its own folder, at two jobs: the
 constraint audits (sdc, constrained, exceptions, clocks) in one part, beside a second part with the rest of the
 layout, timing and function checks; then the logic and layout checks with crossings; then bench, placement and goals
-together, since goals reads figures of both. Each part ended in SIGNOFF PARTIAL, so this is no whole run, and
-``make signoff`` now runs the same parts. Parts with ``--record`` renewed ``runs/signoff.csv``. The verdicts are listed
-below.
+together, since goals reads figures of both. These parts were started by hand with ``signoff run --only``. Each
+part ended in SIGNOFF PARTIAL, so this is no whole run. Parts with ``--record`` renewed ``runs/signoff.csv``. The
+verdicts are listed below.
+
+``make signoff`` was then changed to run the same three parts (commit e3c1a8b), but its third list was continued on a
+second line of the Makefile, and make passed it to the sign-off command as two arguments, which the command refused.
+No run of that target ever ran the third part (bench, goals, coverage, mutants, gatesim, rtl, electrical,
+parasitics, slack, corners, power, ir, routing, drc, levels, faults and record); every figure of this section and of
+section 4.1 comes from the parts run by hand. ``make signoff`` now runs one whole run (section 5), and the parts stand
+as ``make signoff-parts`` with the list on one line.
 
 +----------------------+---------+---------------------------------------------------------------------------------------+
 | Check                | Verdict | Figures or cause                                                                      |
