@@ -1226,12 +1226,13 @@ descriptor read's last beat to the AR of the read that takes its freed room. It 
 flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth window, where
 entries wait in the window for the scheduler and that wait counts in T.
 
-The mutants were judged in a copy of the project with the limit of run ``small`` raised to 9 clocks, because that run
-misses its three-fragment target with no mutant on, and sign-off's mutants check then judges no mutant (its pending
-row). The bench catches 27 of the 30 mutants drawn over all modules and 18 of the 20 in control logic. Two more
-survivors are caught by the checks beside the bench. Proof ``txg_cfg_regs_guest_first`` (``make check-proofs``) catches
-one, and the clock gate check (``make check-gates``) the other. Each of these checks is shown to fail on its fault by
-``make check-proofs-fails`` and ``make check-gates-fails``.
+Sign-off's mutants check judged the bench on the RTL of commit 908a9ab, where run ``small`` passes: it catches 27 of
+the 30 mutants drawn over all modules and 19 of the 20 in control logic (``make mutants``). Two survivors are caught
+by the checks beside the bench. Proof ``txg_cfg_regs_guest_first`` (``make check-proofs``) catches one, and the clock
+gate check (``make check-gates``) the other. Each of these checks is shown to fail on its fault by ``make
+check-proofs-fails`` and ``make check-gates-fails``. On earlier RTL, where run ``small`` failed, the mutants were
+judged in a copy with that limit raised, and the payload buffer's early port grant survived there. It is not among the
+survivors of this draw.
 
 The survivors are listed below with the test that catches each one, or the reason why no test at the ports sees it.
 
@@ -1254,9 +1255,10 @@ The survivors are listed below with the test that catches each one, or the reaso
 |                                                | of length 0 at a read latency of 200 clocks did not reach it      |
 |                                                | either. Whether the path can be reached is not proved             |
 +------------------------------------------------+-------------------------------------------------------------------+
-| Payload buffer's early port grant to a held    | The write then waits one more port cycle, and its data are the    |
-| write with its partner ready never taken       | same. Only throughput changes, which was not measured with this   |
-|                                                | mutant                                                            |
+| Payload buffer's early port grant to a held    | Survived the earlier draw on RTL 0e9d893 and is not drawn on      |
+| write with its partner ready never taken       | 908a9ab. The write then waits one more port cycle, and its data   |
+|                                                | are the same. Only throughput changes, which was not measured     |
+|                                                | with this mutant                                                  |
 +------------------------------------------------+-------------------------------------------------------------------+
 
 Run ``ring`` checks that every queue leaves at least the 64-clock back-off between two reads of an unavailable head.

@@ -52,6 +52,8 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 | R18 | buffer port, 0e9d893   | GDS       | +7.7    | 0          | 14.6    | none     | 0         | 128,614 | 22,644  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R19 | port sharing, abb9f23  | GDS       | +6.6    | 0          | 14.7    | none     | 0         | 127,776 | 22,729  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
 Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed timing*);
 sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800
@@ -60,6 +62,7 @@ gcell edges above the 25% adjusted capacity, all with free tracks. The full sign
 Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout at 8 queues*, *R04, root gate enables*,
 *R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing* and *Sign-off runs*, each in this
 folder. R09 to R12 are described in *Sign-off runs*, R13 in *R13, cells added by the layout and hold*, and R14 to R18 in
-*R14 to R18, window store at full depth and small packets*; R15's hold is the slow corner's. R11 repeated R10 with the
+*R14 to R18, window store at full depth and small packets*, and R19 in *R19, payload buffer port and read-out*; R15's
+hold is the slow corner's. R11 repeated R10 with the
 kit's V1 spacing and showed that the 23 nm spacing did not cause the lower slack of R09 and R10; results move by about
 10 ps from one netlist to the next.
