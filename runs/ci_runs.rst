@@ -36,3 +36,9 @@ on a fresh clone of commit a8fe600, with an empty home folder and a sign-off aud
 with 11.0 GB at most in one process. With the indirect-packet check added as a CI part, a fresh clone of commit
 17f828a passed in 27:07 (11.0 GB). A fresh clone of the commit before it, 56e09fd, had failed: its bench listed a
 thirteenth run, and sign-off's design check allows twelve.
+
+With the buffer port checker (``make check-port-cases`` and its three failing cases) added as a CI part, and the RTL
+and flow of layout R19, ``make ci`` on a fresh clone of commit 9347f5e, with an empty home folder, passed in 23:30 with
+10.3 GB at most in one process. The project's own checks of a ``make signoff`` run shared the machine for the whole of
+it. Its bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (27 of 30, 19 of 20), and the routed macro,
+grid, slack and routing checks passed on R19.
