@@ -210,7 +210,9 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
 SIGNOFF_JOBS      := 4
 SIGNOFF_MEMORY_GB := 72
 SIGNOFF_SWAP_DIR  := /var/cache/signoff-swap
-# --record renews runs/signoff.csv from the run
+# --record renews runs/signoff.csv from the run. The sign-off command refuses it
+# beside --release, which compares the figures with that record, so a release
+# run is a run of its own (SIGNOFF_RECORD=--release) after a recorded one.
 SIGNOFF_RECORD ?=
 
 signoff: gds

@@ -901,42 +901,42 @@ cells, and LVT is free. The flow starts from RVT and LVT and adds SLVT only wher
 11.3 Idle power
 ---------------
 
-The idle figures below are estimates on the final layout R18, from the own checks of the ``make signoff`` run on a
-fresh clone of commit d03919b (*Sign-off runs*, section 4). The routed netlist was simulated with the testbench's runs
-at seed 1, and its power was computed with the layout's extracted parasitics at SS (0.63 V, 100 C) and TT (0.7 V,
-25 C). The idle window is that of run ``idle``, with every queue enabled and no doorbell, from 484.7 ns to 1,862.7 ns
-(2,000 core clocks). The workload window is the steady part of run ``workload``, large packets on all eight queues from
-a fifth to four fifths of its packets, from 3,303.4 ns to 7,994.1 ns (about 6,800 core clocks). The macros are abstract
-SRAM models with a typical view only, so their power (2.58 mW idle and 67.87 mW in the workload) is left out of every
+The idle figures below are estimates on layout R19, from the own checks of the ``make signoff`` run on a clone of
+commit 1a24a72 (*Sign-off runs*, section 5). The routed netlist was simulated with the testbench's runs at seed 1, and
+its power was computed with the layout's extracted parasitics at SS (0.63 V, 100 C) and TT (0.7 V, 25 C). The idle
+window is that of run ``idle``, with every queue enabled and no doorbell, from 484.7 ns to 1,862.7 ns (2,000 core
+clocks). The workload window is the steady part of run ``workload``, large packets on all eight queues from a fifth
+to four fifths of its packets, from 3,206.9 ns to 7,679.9 ns (about 6,500 core clocks). The macros are abstract SRAM
+models with a typical view only, so their power (2.58 mW idle and 67.89 mW in the workload) is left out of every
 figure. A net that is high when recording starts may count one toggle too many.
 
-Idle standard-cell power is 5.03% of the workload's at SS and 1.66% at TT, within the 15% of section 11.2. On run R13,
-before the window store grew to its full depth, the same check gave 5.06% and 1.59%. The power of each R18 window is
-split below by clock group. The clock tree holds the 10,354 buffers and gates whose outputs are all clocks.
-Free-running flops are the 207 flops with no clock gate between them and their clock port. Gated flops are the other
-31,251. Leakage is summed over all groups, and each share is of the window's standard-cell power.
+Idle standard-cell power is 5.11% of the workload's at SS and 1.63% at TT, within the 15% of section 11.2. On R18,
+before the port and read-out change, the same check gave 5.03% and 1.66%. The power of each R19 window is split below
+by clock group. The clock tree holds the 10,419 buffers and gates whose outputs are all clocks. Free-running flops are
+the 207 flops with no clock gate between them and their clock port. Gated flops are the other 31,261. Leakage is summed
+over all groups, and each share is of the window's standard-cell power.
 
 +------------------------------------+----------------+----------------+----------------+----------------+
 | Group, mW (share)                  | SS idle        | SS workload    | TT idle        | TT workload    |
 +====================================+================+================+================+================+
-| Standard cells                     | 2.736          | 54.393         | 1.083          | 65.303         |
+| Standard cells                     | 2.696          | 52.755         | 1.035          | 63.578         |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Clock tree, buffers and gates      | 0.925 (33.8%)  | 25.159 (46.3%) | 0.604 (55.8%)  | 31.313 (48.0%) |
+| Clock tree, buffers and gates      | 0.887 (32.9%)  | 22.955 (43.5%) | 0.559 (54.0%)  | 28.507 (44.8%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Free-running flops (207)           | 0.202 (7.4%)   | 0.203 (0.4%)   | 0.255 (23.6%)  | 0.255 (0.4%)   |
+| Free-running flops (207)           | 0.201 (7.5%)   | 0.201 (0.4%)   | 0.254 (24.5%)  | 0.254 (0.4%)   |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Gated flops (31,251)               | 0.163 (6.0%)   | 13.515 (24.8%) | 0.013 (1.2%)   | 16.880 (25.8%) |
+| Gated flops (31,261)               | 0.162 (6.0%)   | 14.179 (26.9%) | 0.013 (1.2%)   | 17.714 (27.9%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Other cells                        | 1.445 (52.8%)  | 15.520 (28.5%) | 0.211 (19.5%)  | 16.861 (25.8%) |
+| Other cells                        | 1.444 (53.6%)  | 15.428 (29.2%) | 0.210 (20.3%)  | 17.109 (26.9%) |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Leakage of all groups              | 2.081 (76.1%)  | 1.656 (3.0%)   | 0.267 (24.6%)  | 0.214 (0.3%)   |
+| Leakage of all groups              | 2.078 (77.1%)  | 1.725 (3.3%)   | 0.265 (25.6%)  | 0.221 (0.3%)   |
 +------------------------------------+----------------+----------------+----------------+----------------+
-| Idle over workload                 | 5.03%                           | 1.66%                           |
+| Idle over workload                 | 5.11%                           | 1.63%                           |
 +------------------------------------+---------------------------------+---------------------------------+
 
 All ten root gates stay closed through the idle window, so no gated flop is clocked and the gated flops only leak; in
-the workload window 26,454 of them are clocked at least once. The idle power is leakage for the most part at SS. Its
-dynamic part, 0.65 mW at SS and 0.82 mW at TT, comes from the trunk of ``clk`` up to the root gates, the branches of
+the workload window 26,544 of them are clocked at least once. The idle power is leakage for the most part at SS. Its
+dynamic part, 0.62 mW at SS and 0.77 mW at TT, comes from the trunk of ``clk`` up to the root gates, the branches of
 both clocks to the free-running flops, and those flops. Leakage depends on the states that a window leaves on the nets,
 so at SS the idle window leaks more than the workload's.
 
@@ -955,7 +955,8 @@ R13). Each of them must see an event that arrives while the units' gates are clo
 
 The held request and the response of the crossing are loaded only on a transfer, but synthesis inferred its clock gates
 only below the root gates, so they stay clocked. Section 9 estimates about a hundred clocked flops in the core domain,
-and R13 has 119. R18 has the same 207 free-running flops in all; its split by domain was not counted again.
+and R13 has 119. R18 and R19 have the same 207 free-running flops in all; their split by domain was not counted
+again.
 
 12. Throughput budgets
 ======================
