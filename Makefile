@@ -201,12 +201,13 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
 # pinned job count, with nothing run beside it. A failing own check does not
 # stop the sign-off, but fails the target.
 #
-# A whole run's main process grew to about 33 GB in an earlier run of its
-# checks, which with synthesis and the constraint audits beside it took 44.7 GB
-# of this 47 GB machine (Sign-off runs, section 5). Where memory and swap fall
-# short of SIGNOFF_MEMORY_GB, the target first adds a swap file of the missing
-# size under SIGNOFF_SWAP_DIR, and fails plainly where it cannot. The run's
-# memory is sampled every 20 seconds into $(BUILD)/signoff-memory.csv.
+# The whole run on R19 took 2.9 hours. Its main process held about 32 GB from
+# ten minutes in, and with the rtl check's synthesis beside it the machine had
+# 45.1 GB of its 47 GB in use and 1.0 GB in swap (Sign-off runs, section 5).
+# Where memory and swap fall short of SIGNOFF_MEMORY_GB, that peak with 27 GB in
+# hand, the target first adds a swap file of the missing size under
+# SIGNOFF_SWAP_DIR, and fails plainly where it cannot. The run's memory is
+# sampled every 20 seconds into $(BUILD)/signoff-memory.csv.
 SIGNOFF_JOBS      := 4
 SIGNOFF_MEMORY_GB := 72
 SIGNOFF_SWAP_DIR  := /var/cache/signoff-swap

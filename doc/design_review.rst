@@ -313,7 +313,8 @@ The figures are those that the runs print. The coverage of each finding is liste
 |       | the port's write grant 7.029 (RTL 0e9d893), where the port took 6 cycles a packet and the read-out |        |
 |       | 7 clocks. With writes beside reads on other columns and the read-out's refill (PR rows), the run   |        |
 |       | passes at 5.948 clocks a packet at seed 1 and 5.633 to 5.948 over seeds 1 to 5 (*R19, payload      |        |
-|       | buffer port and read-out*). Sign-off has not yet judged a layout of this RTL.                      |        |
+|       | buffer port and read-out*), and at 5.798 in the bench of the whole sign-off run on R19, which      |        |
+|       | ended in SIGNOFF PASS (*Sign-off runs*, section 5).                                                |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | WR-1  | The departure and its reason stand in Specification 1 and 1.1. ``small`` judges one-, two- and     | closed |
 |       | three-fragment packets on 8 queues (5.169 and 5.319 clocks a packet pass; three fragments, SR-5).  |        |
@@ -371,8 +372,10 @@ The figures are those that the runs print. The coverage of each finding is liste
 | PR-7  | ``make check-port-cases``: 859 reads that shared their issue cycle with a write reached the output | closed |
 |       | stage, every one five cycles after issue, as did every lone read.                                  |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
-| PR-8  | The layout's timing of the new RTL, reported by column, closes this row (*R19, payload buffer port | open   |
-|       | and read-out*, section 4).                                                                         |        |
+| PR-8  | ``make port-paths`` on layout R19 at SS: the issue paths into each column's pin registers keep 30  | closed |
+|       | to 56 ps (42 to 76 on R18) and the access paths 214 to 280 ps (152 to 262 on R18), by column       |        |
+|       | (*R19, payload buffer port and read-out*, section 4). Sign-off's whole run on R19 passed setup at  |        |
+|       | SS with +5.7 ps, on a path outside the buffer.                                                     |        |
 +-------+----------------------------------------------------------------------------------------------------+--------+
 | PR-9  | ``chains`` (zero-length descriptors, chains longer than the window, guest errors in an open        | closed |
 |       | packet) and ``fragments`` pass on the changed read-out, with tlast, tkeep and errors compared with |        |

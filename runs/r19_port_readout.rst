@@ -145,3 +145,15 @@ Column  Access R18, ps   Access R19, ps   Issue R18, ps    Issue R19, ps
 6       213.1            279.9            42.2             35.1
 7       153.4            233.1            58.0             30.3
 ======  ===============  ===============  ===============  ===============
+
+5. Sign-off and what was not run
+================================
+
+``make signoff`` on a clone of commit 1a24a72 rebuilt R19 to the same DEF (sha256 fc089b0d...), passed the project's
+own checks apart from the listed hand-off timing row, and its whole sign-off run ended in SIGNOFF PASS, with every
+figure of section 4 confirmed or better (*Sign-off runs*, section 5). The three-fragment packet ran at 5.798 clocks a
+packet in that run's bench.
+
+Not run: the release run with ``--release``, which must follow the recorded run as a run of its own, and a second
+``make signoff`` from a fresh clone. The copies of the RTL with one change taken back (section 3) are not kept, so
+their two columns cannot be rebuilt from committed files.
