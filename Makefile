@@ -202,8 +202,9 @@ own-checks: check-scan check-scan-fails check-four-state check-four-state-fails 
 # stop the sign-off, but fails the target.
 #
 # The whole run on R19 took 2.9 hours. Its main process held about 32 GB from
-# ten minutes in, and with the rtl check's synthesis beside it the machine had
-# 45.1 GB of its 47 GB in use and 1.0 GB in swap (Sign-off runs, section 5).
+# ten minutes in, most of it taken by the rtl check's comparison, and with that
+# check's synthesis beside it the machine had 45.1 GB of its 47 GB in use and
+# 1.0 GB in swap (Sign-off runs, section 5).
 # Where memory and swap fall short of SIGNOFF_MEMORY_GB, that peak with 27 GB in
 # hand, the target first adds a swap file of the missing size under
 # SIGNOFF_SWAP_DIR, and fails plainly where it cannot. The run's memory is

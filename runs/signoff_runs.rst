@@ -296,3 +296,116 @@ listed below.
 
 With these, every check of sign-off has reported on R18 in the parts of the release run, and none failed outside
 the pending rows.
+
+5. Whole run on R19
+===================
+
+``make signoff`` ran on a clone of commit 1a24a72 with an empty build folder. It built layout R19 to the DEF of the
+run record (sha256 fc089b0d...), ran the project's own checks, and added a swap file of 25 GB under
+``/var/cache/signoff-swap``, since the machine's 47 GB of memory fell short of the 72 GB that the target asks for. Its
+whole run was then refused at once, because the run was started with ``--release --record`` and the sign-off command
+writes the record only in a run of its own. The whole run was started again by the target's own commands, with
+``--record`` alone: ``signoff run signoff/txg.toml -j 4 --record --out build/txg/signoff`` under the memory record, on
+the same build. Nothing else ran on the machine beside it, apart from reading its logs.
+
+The own checks passed, each failing on its bad input, except the hand-off timing check, whose one arc over tolerance
+stands in ``signoff/pending``. Their figures on R19: 16 scan chains of 31,468 flops flushed, SLVT 9.26% and LVT 18.03%
+of 127,776 cells, idle standard-cell power 5.11% at SS and 1.63% at TT, ``scan_en`` reaching its last pin 3.713 ns
+after the port at SS, and the port checker and run ``indirect`` passing.
+
+The whole run ended in **SIGNOFF PASS** after 10,314 s (2.87 hours): 28 checks passed and six had nothing to judge.
+It is the first whole run of this project to end, and the first sign-off of the block at every target. Its figures
+were written to ``runs/signoff.csv``. It is not the release run: that run, with ``--release``, compares its figures
+with this record and has not been made. The verdicts are listed below.
+
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| Check                    | Verdict | Figures                                                                           |
++==========================+=========+===================================================================================+
+| slack                    | pass    | 36 of 36 items: setup +5.7 ps at SS in func (``m_axi_rd_rvalid`` to the read      |
+|                          |         | master's beat register), hold +14.3 ps at FF in both modes, shift setup +296 ps   |
+|                          |         | at SS                                                                             |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| electrical               | pass    | Worst slew 0.242 ns against 0.32, worst capacitance 17.3 fF against 23.0          |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| power, ir                | pass    | 166.9 mW in run ``workload`` at TT (macros 106.5 mW by their views); drop VDD     |
+|                          |         | 0.41% (2.87 mV), VSS 0.49% (3.42 mV)                                              |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| routing, drc             | pass    | No open, short or router violation; 1,572,126 vias; no judged marker in the 115   |
+|                          |         | windows of the deck                                                               |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| lvs, equiv, rtl          | pass    | The GDS traced to the cells' pins; 31,468 registers proved equal; the netlist     |
+|                          |         | matches the RTL                                                                   |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| bench, coverage          | pass    | 16 of 16 items, lines 100%, branches 99.75% with three points left out and their  |
+|                          |         | reasons                                                                           |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| mutants, gatesim         | pass    | 27 of 30 mutants (90%) and 19 of 20 in control logic (95%); 24 of 24 gate-level   |
+|                          |         | items on both netlists                                                            |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| goals                    | pass    | Large packets 0.562 beats a clock, one-fragment small packets 5.167 clocks, read  |
+|                          |         | latency 5, die 53,450 um2                                                         |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| sdc, constrained,        | pass    | 23, 19, 3 and 16 items; 139,262 timed endpoints; clk port registers within 12.1   |
+| exceptions, clocks       |         | ps of their mean arrival at SS (0.360 ns) against 34.5 ps; clock slew 38.5 ps     |
+|                          |         | against 60                                                                        |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| size, structure,         | pass    | 104,000 synthesized and 127,776 placed cells; 80 crossings in their schemes;      |
+| crossings, design,       |         | taps, macros and both supplies as required                                        |
+| placement, macros, grid, |         |                                                                                   |
+| corners, parasitics,     |         |                                                                                   |
+| lock                     |         |                                                                                   |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+| frozen, antenna,         | n/a     | Nothing frozen; no antenna rules in the kit; no rebuilt view; no hardened block;  |
+| rebuilt, levels, faults, |         | no fault listed; record wrote 31 figures to ``runs/signoff.csv`` instead of       |
+| record                   |         | comparing them                                                                    |
++--------------------------+---------+-----------------------------------------------------------------------------------+
+
+The three-fragment small packet ran at 5.798 clocks a packet in this run's bench, the two-fragment one at 5.221 and the
+Linux layout at 0.521 to 0.523 beats a clock over five seeds. The lines of the report that decided something were
+these:
+
+::
+
+    PASS  bench        16 of 16 items passed, 1304 s
+    pass setup/func/SS | 0.005681 ns (at least 0), m_axi_rd_rvalid to u_rd_master.beat[220]$_DFFE_PP_/D
+    pass hold/func/FF | 0.014317 ns (at least 0), u_aligner.m_axis_tkeep[51]$_SDFFE_PP0P_/QN to
+            u_aligner.m_axis_tuser[45]$_SDFFE_PP0P_/SI
+    pass drop/VSS | 0.48914 % (at most 2), 3.42 mV at clkbuf_leaf_33__032764_ (139.86, 96.12)
+    PASS  routing      6 of 6 items passed, 10234 s
+    SIGNOFF PASS txg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+
+5.1 Memory
+----------
+
+The run's memory was sampled every 20 seconds (``build/txg/signoff-memory.csv`` of the run, 515 rows). Its figures
+are listed below.
+
+=============================================  ==============================
+Figure                                         Value
+=============================================  ==============================
+Wall time                                      10,314 s (2 h 52 min)
+Main process, peak of resident and swapped     32.0 GB, at 2,042 s
+Main process, resident at the end              31.6 GB
+Memory in use on the machine, peak             45.1 GB, at 841 s
+Swap in use, peak                              1.0 GB, at 841 s
+=============================================  ==============================
+
+The main process held about 7 GB after the crossings, LVS and equivalence checks (190 to 520 s), so none of them fills
+it, and the Makefile's comment that named crossings was wrong. It grew from 14.5 GB to 24.1 GB between 580 and 640 s,
+just after the rtl check's synthesis (9.4 GB, from about 220 s), reached 30.7 GB by 820 s, and kept that memory until
+the run's last minute. The routing check wrote nothing in that time and finished 2.6 hours later with no further
+growth, so section 4's statement that the main process grows while the routing check runs was wrong too.
+
+To name the check, ten checks were then run alone on the same build, each with ``--only``, its own folder and the same
+memory record, several at a time. The peaks of the main process were 0.7 GB for bench and for coverage, 1.2 to 1.5 GB
+for gatesim, mutants, power and ir, 1.0 GB for slack, electrical, parasitics and corners, 4.6 GB for drc (stopped after
+27 minutes) and 5.6 GB for routing. The rtl check alone held 1.1 GB while its synthesis ran (12 GB, to 530 s), then
+grew to 12.7 GB at 590 s and 25.6 GB at 890 s as it compared the netlist with the RTL in the main process; it was
+stopped at 1,010 s, still at 25.4 GB, and did not reach its verdict there. The rtl check's comparison is therefore what
+fills the main process, and the remaining 6 GB of the whole run's peak is the other checks' share.
+
+The peak in use, 45.1 GB of the machine's 47 GB, came at 841 s with synthesis of the rtl check (9.4 GB) beside the
+main process, and took 1.0 GB of swap. Without the swap file the kernel would have had under 2 GB in hand, as in the
+runs it stopped before. The target's 72 GB leaves 27 GB above this peak.
+
