@@ -42,3 +42,6 @@ and flow of layout R19, ``make ci`` on a fresh clone of commit 9347f5e, with an 
 10.3 GB at most in one process. The project's own checks of a ``make signoff`` run shared the machine for the whole of
 it. Its bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (27 of 30, 19 of 20), and the routed macro,
 grid, slack and routing checks passed on R19.
+
+With the records of the whole sign-off run on R19 (``runs/signoff.csv`` written by it), ``make ci`` on a fresh clone of
+commit 1d27710 passed in 22:55 with 10.3 GB at most in one process, alone on the machine.
