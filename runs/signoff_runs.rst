@@ -409,3 +409,58 @@ The peak in use, 45.1 GB of the machine's 47 GB, came at 841 s with synthesis of
 main process, and took 1.0 GB of swap. Without the swap file the kernel would have had under 2 GB in hand, as in the
 runs it stopped before. The target's 72 GB leaves 27 GB above this peak.
 
+6. Release run on R19
+=====================
+
+The release run was ``make signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit c5fc146 with an empty build
+folder, started at 00:30 UTC on 26 December 2026 and ended at 04:19 UTC with nothing else running on the machine
+apart from reading its logs and editing documents. It rebuilt layout R19 from the committed files to the DEF of the record (sha256
+fc089b0d...) in about six minutes, ran the project's own checks, and its swap step reported 47 GB of memory and 24 GB of
+active swap (the file added in section 5) against the 72 GB that a whole run needs and added nothing. It then ran
+``signoff run signoff/txg.toml -j 4 --release --out build/txg/signoff`` under the memory record.
+
+The own checks passed, each failing on its bad input, except the hand-off timing check, whose one arc over tolerance
+stands in ``signoff/pending``; so ``make signoff`` ended with exit 2 and the line ``make signoff: an own check
+failed``, as it must while that row is open. Every figure of the own checks equalled that of section 5: 16 scan chains
+of 31,468 flops flushed, SLVT 9.26% and LVT 18.03% of 127,776 cells, idle standard-cell power 5.11% at SS and 1.63% at
+TT, ``scan_en`` reaching its last pin 3.713 ns after the port at SS, the same model timing report line for line, and
+the port checker and run ``indirect`` passing.
+
+The whole run with the release bars ended in **SIGNOFF PASS** after 11,072 s: 29 checks passed and five had nothing
+to judge (frozen, antenna, rebuilt, levels and faults, for the reasons of section 5). The record check, which wrote
+the record in section 5, now compared: all 31 recorded figures were measured again and lay within their tolerance,
+each equal to its record, and no figure was missing from the record. Of the run's figures, only the RTL simulation's
+time differed from section 5's run (2.62 s against 2.65 s). The verdicts and figures of every check are those of
+section 5's table. The lines of the report that decided something were these:
+
+::
+
+    PASS  bench        16 of 16 items passed, 1082 s
+    pass setup/func/SS | 0.005681 ns (at least 0), m_axi_rd_rvalid to u_rd_master.beat[220]$_DFFE_PP_/D
+    pass hold/func/FF | 0.014317 ns (at least 0), u_aligner.m_axis_tkeep[51]$_SDFFE_PP0P_/QN to
+            u_aligner.m_axis_tuser[45]$_SDFFE_PP0P_/SI
+    pass drop/VSS | 0.48914 % (at most 2), 3.42 mV at clkbuf_leaf_33__032764_ (139.86, 96.12)
+    PASS  routing      6 of 6 items passed, 11001 s
+    pass bench_small_fragments_clocks_per_packet 5.798, recorded as 5.798 (within 0.116)
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS txg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The memory record (``build/txg/signoff-memory.csv`` of the run, 552 rows at 20 s) is summed up below.
+
++----------------------------------------------------------+--------------------------+
+| Figure                                                   | Value                    |
++==========================================================+==========================+
+| Wall time of the whole run                               | 11,072 s (3 h 5 min)     |
++----------------------------------------------------------+--------------------------+
+| Wall time of make signoff, flow and own checks included  | 13,740 s (3 h 49 min)    |
++----------------------------------------------------------+--------------------------+
+| Main process, peak of resident and swapped               | 31.5 GB, at 2,002 s      |
++----------------------------------------------------------+--------------------------+
+| Memory in use on the machine, peak                       | 41.0 GB, at 6,968 s      |
++----------------------------------------------------------+--------------------------+
+| Swap in use, peak                                        | 0.0 GB                   |
++----------------------------------------------------------+--------------------------+
+
+The main process again held about 31 GB from the rtl check's comparison onward. With no second synthesis beside it at
+its peak, the machine stayed 6 GB below section 5's peak and used no swap. The run took 758 s longer than section 5's;
+the routing check, the last to end, took 11,001 s against 10,234 s, and the constraint audits about 10,680 s.
