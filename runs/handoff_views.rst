@@ -2,9 +2,9 @@
 .. handoff_views.rst    Hand-off views of txg and their checks
 .. =============================================================================
 
-============================================
-Hand-off views, built and checked, R12, R18
-============================================
+=================================================
+Hand-off views, built and checked, R12, R18, R19
+=================================================
 
 1. Views
 ========
@@ -179,6 +179,28 @@ the models, and OpenROAD, like sign-off, times the block. Writing the models wit
 build: every setup and hold arc of its model lay 22 to 30 ps below the block's, as they would without the block's
 derates (not examined further), and its cell's area line lacked its semicolon, so the models stay the layout tool's. The
 miss stands in ``signoff/pending``, and the integration notes state it.
+
+2.5 Checks on R19
+-----------------
+
+The release run, ``make signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit c5fc146, rebuilt layout R19
+and ran ``make handoff`` and ``make check-handoff`` on it in its own checks. The abstract and the macro map passed
+with the same figures as on R18, since the outline, the sides and layers of the pins and the macros' places did not
+change. One timing arc of the 372 missed, against four on R18:
+
+::
+
+    ABSTRACT CHECK PASSED: 1659 ports of the netlist are pins of a txg block of the die's size, on their planned sides and layers
+    MISS  slow     m_axi_rd_rdata[511]  setup  rise  model    -92.81  block    -97.96  difference    5.15  allowed  5.00
+    MODEL_TIMING CHECK FAILED: 1 misses, the first: slow     m_axi_rd_rdata[511]  setup  rise  model    -92.81  block    -97.96  difference    5.15  allowed  5.00
+    MACRO_MAP CHECK PASSED: 20 macros, 16 payload and 4 window, placed as listed; window rows of 8 queues at depth 64
+
+The model is again the larger (less negative) figure, so the arc is pessimistic. Clock to output agreed within 0.65
+ps at every sampled arc. The check lists a hold arc that asks for more than the block needs beyond its tolerance as a
+note, not a miss, since it hides no miss at the tile: 16.08, 11.10 and 8.05 ps at the falling hold arc of
+``s_ahb_haddr[10]`` at SS, TT and FF (18.8 ps at SS on R18), and 9.21 and 6.04 ps at the rising hold arc of
+``m_axi_rd_arready`` at SS and TT. The layout tool's own timing of the sample ports was not run on R19. The miss
+stands in ``signoff/pending``.
 
 3. Bad inputs
 =============
