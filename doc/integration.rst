@@ -20,40 +20,41 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout and the analysis that gave it. R18 is the final layout, built from
-the RTL with the window store at its full depth (*txg Specification*, section 1.1). ``make signoff`` on a fresh clone
-of commit d03919b rebuilt it to the same DEF, ran the project's checks, built and checked the views of section 8, and
-ran every sign-off check on it in parts, since a whole sign-off run does not fit the 48 GB machine at this size
-(*Sign-off runs*, section 4). Sign-off figures come from those parts, and flow figures from the layout flow's own
-analysis of the same database. R18 is not signed off, because one throughput target is missed (section 10). The few figures that
-no analysis of R18 has given yet are taken from the earlier layouts R12 and R13, which were built from the RTL with a
-window of eight descriptors per queue, and are marked with their run.
+Every figure in this document names the layout and the analysis that gave it. This document describes release 1.1,
+layout R19: the flow of commit abb9f23 on the RTL of commit 908a9ab, with the window store at its full depth (*txg
+Specification*, section 1.1) and the payload buffer's port shared between a read and a write on different columns
+(*txg Specification*, section 4). The release run, ``make signoff SIGNOFF_RECORD=--release`` on a fresh clone of
+commit c5fc146 with nothing else on the machine, rebuilt R19 to the same DEF as the recorded whole run, ran the
+project's checks, built and checked the views of section 8, and ran every sign-off check in one whole run with the
+release bars (*Sign-off runs*, section 6). Sign-off figures come from that run, the figures of the project's checks
+from its own checks, and flow figures from the layout flow's own analysis of the same database. R19 is signed off. The
+few figures that no analysis of R19 has given are taken from earlier layouts and are marked with their run.
 
 The main figures of the block are listed below.
 
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Item                          | Value                       | Source                                    |
 +===============================+=============================+===========================================+
-| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R18 outline check   |
+| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R19 outline check   |
 |                               | 53,450 um2                  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Core                          | 248.508 um x 207.090 um,    | R18 outline check                         |
+| Core                          | 248.508 um x 207.090 um,    | R19 outline check                         |
 |                               | 2.16 um from each die edge  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Macros                        | 20 ``fakeram_256x64``       | R18                                       |
+| Macros                        | 20 ``fakeram_256x64``       | R19                                       |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Synthesized cells             | 104,174, macros excluded    | R18 synthesis                             |
+| Synthesized cells             | 104,000, macros excluded    | R19 synthesis                             |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Placed cells, cell area       | 128,614, 22,644 um2         | R18 flow                                  |
+| Placed cells, cell area       | 127,776, 22,729 um2         | R19 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| SLVT and LVT cells            | 9.47% and 16.78% of the     | R18 threshold check                       |
+| SLVT and LVT cells            | 9.26% and 18.03% of the     | R19 threshold check                       |
 |                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, func             | +10.0 ps                    | R18 sign-off                              |
+| Setup at SS, func             | +5.7 ps                     | R19 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Hold, worst of both modes     | +14.4 ps                    | R18 sign-off                              |
+| Hold, worst of both modes     | +14.3 ps, at FF             | R19 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, hold at FF       | +7.7 ps, +14.6 ps           | R18 flow                                  |
+| Setup at SS, hold at FF       | +6.6 ps, +14.7 ps           | R19 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
 
 2. Clocks and resets
@@ -84,19 +85,19 @@ each can be used alone. The doorbell source, the AXI4 interconnect ports and the
 peers must do the same. After a core reset, STATUS.CORE_RESET falls within three fabric clocks of the core leaving
 reset, and accesses to core registers give ERROR until it falls (*txg Interface*, section 10).
 
-Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside
-the block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R18
-database with its extracted parasitics at SS. The port budgets of section 4 count from the mean arrival at the
-registers.
+Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside the
+block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R19
+database with its extracted parasitics at SS by the layout report of the release run's own checks. The port budgets of
+section 4 count from the mean arrival at the registers.
 
 +---------------------+---------+----------------------+
-| Sinks               | Count   | R18 flow, SS, mean   |
+| Sinks               | Count   | R19, SS, mean        |
 +=====================+=========+======================+
-| ``clk`` registers   | 31,370  | 352.6 ps             |
+| ``clk`` registers   | 31,380  | 357.7 ps             |
 +---------------------+---------+----------------------+
-| ``clk`` macros      | 20      | 335.5 ps             |
+| ``clk`` macros      | 20      | 328.4 ps             |
 +---------------------+---------+----------------------+
-| ``hclk`` registers  | 88      | 107.9 ps             |
+| ``hclk`` registers  | 88      | 79.0 ps              |
 +---------------------+---------+----------------------+
 
 3. Rules at the ports
@@ -180,31 +181,32 @@ budget. The budgets are listed below.
 | ``scan_in[15]``, ``scan_out[15]``         | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
 +-------------------------------------------+--------+------------------+------------------+-----------+
 
-At the R18 latency, an AXI input must therefore be valid at the pin about 663 ps after the ``clk`` edge at the
-block's clock pin at SS, and held until about 353 ps after it. The tile should balance its own registers on these
+At the R19 latency, an AXI input must therefore be valid at the pin about 668 ps after the ``clk`` edge at the
+block's clock pin at SS, and held until about 358 ps after it. The tile should balance its own registers on these
 interfaces against the block's mean arrival rather than against its clock pin. The timing models of section 8 carry
 the latency in their arcs.
 
 5. Pins and layers
 ==================
 
-The pins stand on the sides listed below, as placed in layout R18. Every pin other than ``clk`` is a rectangle flush
-with the die edge, 0.084 um deep on M4 and M5 and 0.069 um deep on M6 and M7, and neighbouring pins on one layer are
-at least two tracks apart.
+The pins stand on the sides listed below, as placed in layout R19. Each layout places the pins again within their sides
+and layers, so their order along a side is that of the abstract of R19, not of earlier layouts. Every pin other than
+``clk`` is a rectangle flush with the die edge, 0.084 um deep on M4 and M5 and 0.069 um deep on M6 and M7, and
+neighbouring pins on one layer are at least two tracks apart.
 
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 | Side  | Ports                               | Pins | Layers (pins)      | Least pitch, um | Along the edge, um   |
 +=======+=====================================+======+====================+=================+======================+
-| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (486), M6 (335) | 0.096, 0.128    | y 4.04 to 159.47     |
+| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (486), M6 (335) | 0.096, 0.128    | y 4.04 to 159.66     |
 |       | ``m_axi_wr_*`` (207)                |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| East  | ``m_axis_*``                        | 682  | M4 (414), M6 (268) | 0.096, 0.128    | y 4.30 to 182.48     |
+| East  | ``m_axis_*``                        | 682  | M4 (394), M6 (288) | 0.096, 0.128    | y 4.04 to 179.72     |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (75), M7 (48)   | 0.096, 0.128    | x 4.04 to 126.40     |
+| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (74), M7 (49)   | 0.096, 0.128    | x 4.04 to 126.40     |
 |       | ``clk``, ``rst_n``, ``hclk``,       |      |                    |                 |                      |
 |       | ``hresetn``                         |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (23), M7 (10)   | 0.096, 0.128    | x 4.04 to 248.75     |
+| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (21), M7 (12)   | 0.096, 0.128    | x 4.04 to 248.75     |
 |       | ``scan_out`` (16)                   |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 
@@ -221,8 +223,8 @@ straps. The ring lies in the 2.16 um margin, with its outer sides 0.4 um inside 
 ========
 
 The block has one supply, VDD and VSS, with no power domain or switch. Its pins are the M9 straps of its grid, listed
-below from layout R18, the same as in R13. A strap of each net stands every 4.32 um over the whole core, and the two
-nets alternate 2.16 um apart.
+below from layout R19, the same as in R13 and R18. A strap of each net stands every 4.32 um over the whole core, and the
+two nets alternate 2.16 um apart.
 
 +-----+------------------------+---------------------------+---------------------+---------------------------+
 | Net | Straps                 | Strap centres, um         | Height, um          | Ring sides on M9, x in um |
@@ -240,18 +242,18 @@ from the layer above M9. The block's drop was taken with every strap fed along i
 the straps only at their ends adds the drop along 211 um of M9, which the figures below do not hold.
 
 The static drop budget is 2% on each rail. The block's own share of it is listed below, against the rest, which the
-tile keeps for its grid up to the straps. The tile's share is counted against the R18 flow estimate, the larger of
+tile keeps for its grid up to the straps. The tile's share is counted against the R19 flow estimate, the larger of
 the two figures.
 
 +-----------------------------------------------+---------------------------+---------------------------+
 | Figure                                        | VDD                       | VSS                       |
 +===============================================+===========================+===========================+
-| Block drop, R18 flow estimate at SS           | 1.05%                     | 0.66%                     |
-| (2 mW a macro)                                |                           |                           |
+| Block drop, R19 flow estimate at SS (2 mW a   | 0.70%                     | 0.65%                     |
+| macro)                                        |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Left to the tile against R18                  | 0.95%                     | 1.34%                     |
+| Left to the tile against R19                  | 1.30%                     | 1.35%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R18 sign-off (0.7 V, 168.3 mW)    | 0.90% (6.3 mV)            | 0.61% (4.3 mV)            |
+| Block drop, R19 release run (0.7 V, 166.9 mW) | 0.41% (2.9 mV)            | 0.49% (3.4 mV)            |
 +-----------------------------------------------+---------------------------+---------------------------+
 
 The grid was sized for 2 mW in each of the 20 macros, 40 mW or about 63 mA from the macros alone. The power figures of
@@ -260,59 +262,55 @@ the block are listed below.
 +------------------------------------------------+--------------------------+-------------------------------+
 | Figure                                         | Value                    | Source                        |
 +================================================+==========================+===============================+
-| Workload, whole block at TT                    | 168.3 mW, 2.8 mW leakage | R18 sign-off, estimate        |
+| Workload, whole block at TT                    | 166.9 mW, 2.8 mW leakage | R19 release run, estimate     |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Workload, standard cells at SS and TT          | 54.4 mW, 65.3 mW         | R18, estimate                 |
+| Workload, standard cells at SS and TT          | 52.8 mW, 63.6 mW         | R19, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle, standard cells at SS and TT              | 2.74 mW, 1.08 mW         | R18, estimate                 |
+| Idle, standard cells at SS and TT              | 2.70 mW, 1.03 mW         | R19, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle over workload, standard cells, SS and TT  | 5.03%, 1.66%             | R18, estimate                 |
+| Idle over workload, standard cells, SS and TT  | 5.11%, 1.63%             | R19, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The standard-cell figures are those of R18, from the own checks of the ``make signoff`` run on a fresh clone of commit
-d03919b, and are split by clock group in *txg Specification*, section 11.3. In idle, with all queues enabled and no
-doorbell, the ten root clock gates are closed and only the 207 flops that no gate drives stay clocked.
+The standard-cell figures are those of R19, from the own checks of the release run, and are split by clock group in *txg
+Specification*, section 11.3. In idle, with all queues enabled and no doorbell, the ten root clock gates are closed and
+only the 207 flops that no gate drives stay clocked.
 
 7. Scan
 =======
 
 Every flop is a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock. The
-scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R18 are listed
+scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R19 are listed
 below.
 
 +------------------------+---------+------------------+------------------------------+
 | Chains                 | Clock   | Flops in a chain | Shift                        |
 +========================+=========+==================+==============================+
-| 0, 1, 3, 4, 6, 7, 9,   | clk     | 2,091            | 200 MHz                      |
-| 10, 12, 13             |         |                  |                              |
-+------------------------+---------+------------------+------------------------------+
-| 2, 5, 8, 11, 14        | clk     | 2,092            | 200 MHz                      |
+| 0 to 14                | clk     | 2,092            | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 | 15                     | hclk    | 88               | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 
-The chains hold 31,458 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
-``scan_en`` also opens every clock gate (the ten root gates and the 4,339 gates inferred by synthesis in R18), so the
+The chains hold 31,468 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
+``scan_en`` also opens every clock gate (the ten root gates and the 4,345 gates inferred by synthesis in R19), so the
 chains shift through gated clocks.
 
-In the scan shift simulation of the routed R18 netlist, every chain shifted its pattern with no wrong bit, and the
-scan check's trace found all 31,458 flops on the 16 chains in the ``make signoff`` run on a fresh clone of commit
-d03919b. In the earlier build of commit e421ef1 the trace of chain 15 had stopped at a clock inverter
-(``CKINVDCx20_ASAP7_75t_R``) that the flow's repair inserted on the chain; the trace now takes that cell as an
-inverter.
+In the scan shift simulation of the routed R19 netlist in the release run's own checks, every chain shifted its
+pattern with no wrong bit, and the scan check's trace found all 31,468 flops on the 16 chains.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
-and capture. On R18 it reaches 35,807 pins (the 31,458 scan flops and 4,349 clock gates) through 2,267 buffers of a
-tree built for a constant, and the last of them, ``u_aligner.store[0][565]``'s scan enable, 3.098 ns after the port
-at SS (``make scan-enable-report`` on the release run's build: the shift constraints with the constant removed, the
-routed parasitics). In R13 it was 2.90 ns to 32,817 pins. The tester must therefore change ``scan_en`` at least
-3.2 ns before the next edge of either clock, which a 5 ns shift period allows and a functional period does not.
+and capture. On R19 it reaches 35,823 pins (the 31,468 scan flops and 4,355 clock gates) through 1,719 buffers of a
+tree built for a constant, and the last of them, ``u_pbuf.g_column[4].write_data[34]``'s scan enable, 3.713 ns after
+the port at SS (``make scan-enable-report`` in the release run's own checks: the shift constraints with the constant
+removed, the routed parasitics). On R18 it was 3.098 ns to 35,807 pins through 2,267 buffers, and on R13 2.90 ns to
+32,817 pins. The tester must therefore change ``scan_en`` at least 3.8 ns before the next edge of either clock, which a
+5 ns shift period allows and a functional period does not.
 
 8. Hand-off views
 =================
 
-``make handoff`` writes the views from the final layout. The views of R18 were built by the sign-off build of commit
-e421ef1 and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18*, section 2.4). The corners
+``make handoff`` writes the views from the final layout. The views of R19 were built by the own checks of the release
+run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19*, section
+2.5). The corners
 are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
@@ -342,7 +340,7 @@ are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are lis
 |                   |                                 |                   | rows, place and orientation               |
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 
-The results of the hand-off checks on R18 are listed below.
+The results of the hand-off checks on R19 are listed below.
 
 +-------------------+--------+---------------------------------------------------------------------------------------+
 | Check             | Result | Figures                                                                               |
@@ -350,11 +348,11 @@ The results of the hand-off checks on R18 are listed below.
 | Abstract          | Passed | 252.828 um x 211.410 um, 1,659 signal pins (821 west, 682 east, 123 north, 33 south)  |
 |                   |        | and the two supply pins, each on its planned side and layers                          |
 +-------------------+--------+---------------------------------------------------------------------------------------+
-| Macro map         | Passed | 20 macros, 16 payload and 4 window, at the layout's places, with rows 32q to          |
-|                   |        | 32q + 31 of each window bank for queue q                                              |
+| Macro map         | Passed | 20 macros, 16 payload and 4 window, at the layout's places, with rows 32q to 32q + 31 |
+|                   |        | of each window bank for queue q                                                       |
 +-------------------+--------+---------------------------------------------------------------------------------------+
-| Timing models     | Failed | 372 arcs of 31 sample ports at three corners, clock to output within 0.7 ps, four     |
-|                   |        | setup arcs 5.3 ps to 7.6 ps pessimistic (section 9)                                   |
+| Timing models     | Failed | 372 arcs of 31 sample ports at three corners, clock to output within 0.65 ps, one     |
+|                   |        | setup arc 5.15 ps pessimistic (section 9)                                             |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 
 9. Limits of the views
@@ -367,18 +365,19 @@ The views leave out the following:
   stays inside the block.
 * The macros' power comes from an abstract SRAM model, the same at every corner. Power figures that include the
   macros, and the 2 mW a macro that the grid was sized for, are estimates.
-* The rising setup arcs of the models at ``m_axi_rd_rdata`` and ``m_axis_tready`` ask for more setup than the
-  block's own timing needs, by 6.3 ps to 7.6 ps at SS and 5.3 ps at TT on R18, beyond the check's 5 ps. Timing at the
-  tile against the models is therefore safe at these ports but up to 8 ps pessimistic there (bits 0 and 511 of
-  ``m_axi_rd_rdata`` were sampled). The models are written by the layout tool. Its own timing of the sample ports, by
-  the check's script, gives the slow model's figures within 0.65 ps at 123 of its 124 arcs (5.9 ps at the falling hold
-  arc of ``m_axi_rd_rvalid``), while the block's figures come from OpenROAD's timing,
-  as sign-off's do; the two timing engines differ by up to 7.6 ps at these arcs, and by up to 19 ps at hold arcs of the
-  fabric port, always with the layout tool's the larger.
+* The rising setup arc of the slow model at ``m_axi_rd_rdata[511]`` asks for 5.15 ps more setup than the block's own
+  timing needs on R19 (model -92.81 ps, block -97.96 ps), beyond the check's 5 ps; every other arc sampled is within
+  its tolerance. On R18 four rising setup arcs at ``m_axi_rd_rdata`` and ``m_axis_tready`` were 5.3 ps to 7.6 ps over.
+  Timing at the tile against the models is therefore safe at these ports but up to about 5 ps pessimistic there (bits
+  0 and 511 of ``m_axi_rd_rdata`` were sampled). The models are written by the layout tool. On R18 its own timing of
+  the sample ports, by the check's script, gave the slow model's figures within 0.65 ps at 123 of its 124 arcs (5.9 ps
+  at the falling hold arc of ``m_axi_rd_rvalid``), while the block's figures come from OpenROAD's timing, as
+  sign-off's do; the two timing engines differed by up to 7.6 ps at these arcs, and by up to 19 ps at hold arcs of the
+  fabric port, always with the layout tool's the larger. That comparison was not repeated on R19.
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
-  derates but no clock uncertainty. On R18 a hold arc asks for up to 18.8 ps more than the block needs
-  (``s_ahb_haddr[10]`` at SS).
+  derates but no clock uncertainty. On R19 a hold arc asks for up to 16.1 ps more than the block needs
+  (``s_ahb_haddr[10]`` at SS; 18.8 ps on R18).
 * The models leave out the exceptions given with ``-to`` or ``-through``, which bound only the crossings between the
   two clocks inside the block.
 * The models hold no power, and the abstract holds no antenna figures.
@@ -388,10 +387,12 @@ The views leave out the following:
 =====================
 
 The throughput targets are 0.4 beats a clock for packets of 1,024 bytes and more and one 64-byte packet every 6 clocks.
-With direct descriptors the RTL of R18 meets them, except for 64-byte packets of three fragments (12, 32 and 32 bytes).
-These run at 7.04 clocks a packet in the bench of the R18 sign-off, because the single-ported payload buffer needs 6
-port cycles for such a packet, the target exactly, and any idle port cycle misses it (*txg Specification*, section
-12.1). The Linux layout runs at 0.486 to 0.490 beats a clock over five seeds (RTL of R18, run ``workload``).
+With direct descriptors the RTL of R19 meets every one of them in the release run's bench: 64-byte packets of one,
+two and three fragments run at 5.167, 5.221 and 5.798 clocks a packet, packets of 1,024 bytes at 0.562 beats a clock,
+and the Linux layout at 0.521 to 0.523 beats a clock over five seeds. The three-fragment packet (12, 32 and 32 bytes)
+has the least margin, about 3%: the payload buffer issues a write beside a read on other columns, and no resource is
+fully busy, so its rate rests on the read-out's waits for landing and for the port (*txg Specification*, section
+12.1). Back-pressure on ``m_axis_tready``, or a host read latency outside the range given below, lowers it.
 
 Indirect descriptors are much slower. A packet behind an INDIRECT ring entry costs the round trip of its ring read, the
 return of the queue's later reads, which are discarded, and the round trip of its table read (*txg Specification*,

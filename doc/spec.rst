@@ -26,9 +26,11 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter, and is accept
 QUEUES = 8, which comes nearest the planned size of about 85,000 placed instances and 20 macros. Trial synthesis gave
 200,181 cells at 64 queues. At 8 queues, with a window of eight descriptors per queue, the RTL synthesized to 127,380
 cells without inferred clock gates and to 90,897 with them (section 9). With the window of 64 descriptors, the
-scheduler's pop-ahead queue and the buffer port's write priority, it synthesizes to 104,194 cells (run R18), most of the
+scheduler's pop-ahead queue and the buffer port's write priority, it synthesized to 104,194 cells (run R18), most of the
 growth in the packet-end bits of the window, the records of the reads in flight and a second descriptor beat register.
-Most of the logic does not depend on the queue count, so the block stays above the planned size at any count.
+With the buffer port shared by a read and a write on different columns (section 4), it synthesizes to 104,000 cells, and
+the routed layout of release 1.1 (run R19) has 127,776 (the release run of *Sign-off runs*, section 6). Most of the
+logic does not depend on the queue count, so the block stays above the planned size at any count.
 
 The results of synthesis, layout and the testbench are kept in the run records. Area, power and timing figures in this
 document that no run has measured are budgets or estimates, and are marked as such where they could be taken for a
