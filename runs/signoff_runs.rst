@@ -316,7 +316,7 @@ after the port at SS, and the port checker and run ``indirect`` passing.
 The whole run ended in **SIGNOFF PASS** after 10,314 s (2.87 hours): 28 checks passed and six had nothing to judge.
 It is the first whole run of this project to end, and the first sign-off of the block at every target. Its figures
 were written to ``runs/signoff.csv``. It is not the release run: that run, with ``--release``, compares its figures
-with this record and has not been made. The verdicts are listed below.
+with this record and followed in section 6. The verdicts are listed below.
 
 +--------------------------+---------+-----------------------------------------------------------------------------------+
 | Check                    | Verdict | Figures                                                                           |
