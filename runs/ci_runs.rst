@@ -45,3 +45,6 @@ grid, slack and routing checks passed on R19.
 
 With the records of the whole sign-off run on R19 (``runs/signoff.csv`` written by it), ``make ci`` on a fresh clone of
 commit 1d27710 passed in 22:55 with 10.3 GB at most in one process, alone on the machine.
+
+After the release run, with only documents changed since, ``.ci/run`` on a fresh clone of commit 1f68902, with an
+empty home folder and alone on the machine, passed in 1,466 s (24:26); its peak memory was not recorded.
