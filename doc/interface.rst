@@ -390,8 +390,8 @@ Lanes whose tkeep bit is 0 carry no data and are not checked. The special packet
 | Shorter than 12 bytes (a guest  | One beat with tkeep = 0, tlast = 1 and error = 1. Header bytes beyond the packet's |
 | error)                          | length are zero.                                                                   |
 +---------------------------------+------------------------------------------------------------------------------------+
-| Guest error with no packet open | One beat with tkeep = 0, tlast = 1, error = 1 and a zero header, queue number in   |
-|                                 | tuser                                                                              |
+| Guest error with no packet open | Nothing, or one beat with tkeep = 0, tlast = 1, error = 1 and a zero header, queue |
+|                                 | number in tuser, if the scheduler had picked the queue before the drain began      |
 +---------------------------------+------------------------------------------------------------------------------------+
 | Guest error in an open packet   | The bytes gathered so far, with error = 1 on the last beat                         |
 +---------------------------------+------------------------------------------------------------------------------------+
@@ -555,7 +555,8 @@ A draining queue behaves as follows.
 When all of this is done, the queue's window is flushed, its published, fetch and used positions are reset to offset 0
 and wrap 1, and STOPPED rises. Descriptors in the window that no started packet needed are discarded, and are neither
 sent nor returned as used. After STOPPED is read as 1, no read or write of the queue's old ring follows, and a new
-ring can be programmed and enabled.
+ring can be programmed and enabled. STOPPED can rise while up to the output FIFO's 8 beats of the queue's packets wait
+for ``m_axis_tready``. They leave whole and in order after it.
 
 9.2 Doorbells around a stop
 ---------------------------

@@ -477,8 +477,9 @@ A guest error found by the prefetcher writes an ERROR entry into the queue's win
 fetched. The error is raised at once, so the queue starts to drain while the entries ahead of the ERROR entry may still
 wait in the window. Packets of the queue that the scheduler has not started are then discarded with the window, as
 for any drain (*txg Interface*, section 9.1). When the scheduler reaches the ERROR entry with a packet of the queue
-open, it ends that packet with the error flag, or sends an empty packet with the error flag if none is open, and
-releases the queue.
+open, it ends that packet with the error flag and releases the queue. With none open, it sends an empty packet with
+the error flag only if it had picked the queue before the drain began. Otherwise the ERROR entry is discarded with the
+window and nothing is sent.
 
 The ERROR entry takes the slot of the descriptor that raised the error, in place of that descriptor. For an error
 response it takes the slot of the failed beat's first descriptor inside the read. Either slot was reserved by the read,
