@@ -28,9 +28,9 @@ proc outputs_of {pattern} { get_ports $pattern -filter "direction == output" }
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# Registers of the given clock on the receiving side of a crossing: the
-# synchronisers, the handshake and the register files that take the held
-# configuration words
+# Registers of the given clock that receive from the other clock: the first
+# stages of the synchronisers, the captured request words, and the fabric's
+# transfer state and read data, which take the response and its error flag
 proc crossing_registers {clock patterns} {
     set found {}
     foreach cell [all_registers -cells -clock $clock] {
@@ -45,12 +45,18 @@ proc crossing_registers {clock patterns} {
 # The handshake holds its data stable until the request has passed two stages,
 # and the reset status is synchronised, so a crossing needs only a bound on its
 # wire and no hold check. One core period keeps each below a sampling interval.
-set core_receivers [crossing_registers clk {*u_cfg_cdc* *u_sync* *u_cfg_regs*}]
+set core_receivers [crossing_registers clk {
+    *u_cfg_cdc.u_sync_request.first_stage* *u_cfg_cdc.core_req_write* *u_cfg_cdc.core_req_addr*
+    *u_cfg_cdc.core_req_wdata*
+}]
 set_max_delay -ignore_clock_latency 689 -from [get_clocks hclk] -to $core_receivers
 set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
 # The acknowledge, the response and the core reset status into the fabric
 # domain, as above
-set fabric_receivers [crossing_registers hclk {*u_cfg_cdc* *u_sync* *u_ahb*}]
+set fabric_receivers [crossing_registers hclk {
+    *u_cfg_cdc.u_sync_acknowledge.first_stage* *u_cfg_cdc.u_sync_core_reset.first_stage* *u_ahb.rdata* *u_ahb.state*
+    *u_ahb.ready* *u_ahb.error*
+}]
 set_max_delay -ignore_clock_latency 689 -from [get_clocks clk] -to $fabric_receivers
 set_false_path -hold -from [get_clocks clk] -to $fabric_receivers
