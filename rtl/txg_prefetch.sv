@@ -343,7 +343,7 @@ module txg_prefetch
 
   logic [20:4]   sum_ring_low;
   logic [15:0]   sum_to_end;
-  logic [14:0]   sum_to_published;
+  logic [15:0]   sum_to_published;
   logic          sum_published_ahead;
 
   logic          calc_carry;
@@ -466,13 +466,21 @@ module txg_prefetch
   end
 
   // Sums of the next read. The ring address is added in two steps: the low 16 bits here and the
-  // carry into the rest when the request is registered.
+  // carry into the rest when the request is registered. A published offset of 0 in the next lap is
+  // the ring end, so the read that ends there also ends at the published position.
+  logic published_same_lap;
+  logic published_at_end;
+
+  assign published_same_lap = issue_published[15] == issue_wrap;
+  assign published_at_end   = !published_same_lap && issue_published[14:0] == 15'd0;
+
   always_ff @(posedge clk) begin
     if (issue_state == ISSUE_SUM) begin
       sum_ring_low        <= {1'b0, issue_base[19:4]} + 17'(issue_offset);
       sum_to_end          <= issue_size - {1'b0, issue_offset};
-      sum_to_published    <= issue_published[14:0] - issue_offset;
-      sum_published_ahead <= issue_published[15] == issue_wrap && issue_published[14:0] > issue_offset;
+      sum_to_published    <= (published_same_lap ? {1'b0, issue_published[14:0]} : issue_size) -
+                             {1'b0, issue_offset};
+      sum_published_ahead <= (published_same_lap && issue_published[14:0] > issue_offset) || published_at_end;
     end
   end
 
@@ -493,7 +501,7 @@ module txg_prefetch
   assign page_end           = &next_low[11:6];
   assign beat_room          = (page_end ? 4'd4 : 4'd8) - {2'b00, next_low[5:4]};
   assign to_end_limit       = sum_to_end > 16'd8 ? NO_LIMIT : sum_to_end[3:0];
-  assign to_published_limit = !sum_published_ahead || sum_to_published > 15'd8 ? NO_LIMIT : sum_to_published[3:0];
+  assign to_published_limit = !sum_published_ahead || sum_to_published > 16'd8 ? NO_LIMIT : sum_to_published[3:0];
   assign remaining_limit    = issue_remaining > 16'd8 ? NO_LIMIT : issue_remaining[3:0];
   assign ring_limit         = to_end_limit < to_published_limit ? to_end_limit : to_published_limit;
   assign read_limit         = issue_in_table ? remaining_limit : ring_limit;
