@@ -190,6 +190,7 @@ module txg_prefetch
   logic [QUEUES-1:0]        has_work;
   logic [QUEUES-1:0]        unfinished;
   logic [QUEUES-1:0]        open_here;
+  logic [QUEUES-1:0]        open_unfetched;
   logic [QUEUES-1:0]        active;
   logic [QUEUES-1:0]        has_room;
   logic [QUEUES-1:0]        can_read;
@@ -199,24 +200,27 @@ module txg_prefetch
   logic [QUEUES-1:0]        waits_for_reads;
 
   // A ring read starts where the reads in flight end, or at the committed fetch position when none is
-  // in flight. Entries reserved by reads in flight count as taken.
+  // in flight. Entries reserved by reads in flight count as taken. A draining queue reads on for the
+  // open packet only while its window holds no packet end. Once it holds one, the open packet's last
+  // descriptor is in the window, and an open chain in the row belongs to a packet behind it.
   for (genvar q = 0; q < QUEUES; q++) begin : g_eligible
     assign next_position[q] = in_flight[q] ? issue_position[q] : {row[q].wrap, row[q].offset};
     assign occupied[q]      = OCCUPIED_BITS'(entries[q]) + OCCUPIED_BITS'(reserved[q]);
 
-    assign at_published[q] = {row[q].wrap, row[q].offset} == published_position[q];
-    assign has_work[q]     = row[q].in_table || next_position[q] != published_position[q];
-    assign unfinished[q]   = (row[q].chain_open || row[q].in_table) && !row[q].error;
-    assign open_here[q]    = sched_open_valid && sched_open_queue == QUEUE_BITS'(q);
-    assign active[q]       = queue_enable[q] || (open_here[q] && unfinished[q]);
-    assign has_room[q]     = occupied[q] <= OCCUPIED_BITS'(count_limit[q]) ||
-                             (!window_complete[q] && occupied[q] < OCCUPIED_BITS'(WINDOW_DEPTH));
-    assign can_read[q]     = reads_out[q] != FLIGHT_BITS'(READS_PER_QUEUE) && !run_ended[q] &&
-                             !(row[q].in_table && in_flight[q]);
-    assign in_issue[q]     = (issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q)) ||
-                             (desc_ar_valid && desc_ar_queue == QUEUE_BITS'(q));
-    assign eligible[q]     = active[q] && has_work[q] && has_room[q] && can_read[q] && !held[q] &&
-                             !row[q].error && !in_issue[q];
+    assign at_published[q]   = {row[q].wrap, row[q].offset} == published_position[q];
+    assign has_work[q]       = row[q].in_table || next_position[q] != published_position[q];
+    assign unfinished[q]     = (row[q].chain_open || row[q].in_table) && !row[q].error;
+    assign open_here[q]      = sched_open_valid && sched_open_queue == QUEUE_BITS'(q);
+    assign open_unfetched[q] = open_here[q] && unfinished[q] && !window_complete[q];
+    assign active[q]         = queue_enable[q] || open_unfetched[q];
+    assign has_room[q]       = occupied[q] <= OCCUPIED_BITS'(count_limit[q]) ||
+                               (!window_complete[q] && occupied[q] < OCCUPIED_BITS'(WINDOW_DEPTH));
+    assign can_read[q]       = reads_out[q] != FLIGHT_BITS'(READS_PER_QUEUE) && !run_ended[q] &&
+                               !(row[q].in_table && in_flight[q]);
+    assign in_issue[q]       = (issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q)) ||
+                               (desc_ar_valid && desc_ar_queue == QUEUE_BITS'(q));
+    assign eligible[q]       = active[q] && has_work[q] && has_room[q] && can_read[q] && !held[q] &&
+                               !row[q].error && !in_issue[q];
 
     assign idle_now[q]     = entries[q] == '0 && !in_flight[q] && !(r3_valid && r3_queue == QUEUE_BITS'(q)) &&
                              at_published[q] && !row[q].in_table;
@@ -527,9 +531,7 @@ module txg_prefetch
       calc_table        <= issue_in_table;
       calc_room         <= issue_room;
       calc_partial      <= !window_complete[issue_queue];
-      calc_still        <= (queue_enable[issue_queue] ||
-                            (sched_open_valid && sched_open_queue == issue_queue && unfinished[issue_queue])) &&
-                           has_work[issue_queue];
+      calc_still        <= (queue_enable[issue_queue] || open_unfetched[issue_queue]) && has_work[issue_queue];
     end
   end
 
@@ -1221,7 +1223,7 @@ module txg_prefetch
                      (r1_valid && r1_queue == QUEUE_BITS'(q)) ||
                      (r2_valid && r2_queue == QUEUE_BITS'(q)) ||
                      (r3_valid && r3_queue == QUEUE_BITS'(q)) ||
-                     (!queue_enable[q] && open_here[q] && unfinished[q]);
+                     (!queue_enable[q] && open_unfetched[q]);
   end
 
   // The root gate sees the clock ahead of the flops, so its enable comes from registers and one
