@@ -461,9 +461,12 @@ module txg_prefetch
     end
   end
 
+  // Eligibility sees a hold a cycle after it starts, and the run that started it is over in that same
+  // cycle, so a queue picked in either cycle is void here.
   always_ff @(posedge clk) begin
     if (issue_state == ISSUE_READ) begin
-      issue_void <= run_ended[issue_queue] || (r3_first && r3_run_end && r3_queue == issue_queue);
+      issue_void <= run_ended[issue_queue] || held[issue_queue] ||
+                    (r3_first && r3_run_end && r3_queue == issue_queue);
     end else begin
       issue_void <= issue_void_now;
     end
