@@ -146,6 +146,30 @@ module txg_prefetch
     assign entries[q]            = window_count[q*WINDOW_COUNT_BITS +: WINDOW_COUNT_BITS];
   end
 
+  // The window counts a write at once but sets its packet-end bits a cycle later, so a packet end
+  // written in the last cycle counts here until its bit is set
+  logic                  end_written;
+  logic [QUEUE_BITS-1:0] end_written_queue;
+  logic [QUEUES-1:0]     holds_packet;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      end_written <= 1'b0;
+    end else begin
+      end_written <= window_wr_valid && window_wr_ready &&
+                     (window_wr_first.last || window_wr_first.kind == ENTRY_ERROR ||
+                      (window_wr_pair && (window_wr_second.last || window_wr_second.kind == ENTRY_ERROR)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_written_queue <= window_wr_queue;
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_holds
+    assign holds_packet[q] = window_complete[q] || (end_written && end_written_queue == QUEUE_BITS'(q));
+  end
+
   // ===========================================================================
   // Per-queue state
   // ===========================================================================
@@ -211,10 +235,10 @@ module txg_prefetch
     assign has_work[q]       = row[q].in_table || next_position[q] != published_position[q];
     assign unfinished[q]     = (row[q].chain_open || row[q].in_table) && !row[q].error;
     assign open_here[q]      = sched_open_valid && sched_open_queue == QUEUE_BITS'(q);
-    assign open_unfetched[q] = open_here[q] && unfinished[q] && !window_complete[q];
+    assign open_unfetched[q] = open_here[q] && unfinished[q] && !holds_packet[q];
     assign active[q]         = queue_enable[q] || open_unfetched[q];
     assign has_room[q]       = occupied[q] <= OCCUPIED_BITS'(count_limit[q]) ||
-                               (!window_complete[q] && occupied[q] < OCCUPIED_BITS'(WINDOW_DEPTH));
+                               (!holds_packet[q] && occupied[q] < OCCUPIED_BITS'(WINDOW_DEPTH));
     assign can_read[q]       = reads_out[q] != FLIGHT_BITS'(READS_PER_QUEUE) && !run_ended[q] &&
                                !(row[q].in_table && in_flight[q]);
     assign in_issue[q]       = (issue_state != ISSUE_IDLE && issue_queue == QUEUE_BITS'(q)) ||
@@ -533,7 +557,7 @@ module txg_prefetch
       calc_read_count   <= read_limit < beat_room ? read_limit : beat_room;
       calc_table        <= issue_in_table;
       calc_room         <= issue_room;
-      calc_partial      <= !window_complete[issue_queue];
+      calc_partial      <= !holds_packet[issue_queue];
       calc_still        <= (queue_enable[issue_queue] || open_unfetched[issue_queue]) && has_work[issue_queue];
     end
   end
