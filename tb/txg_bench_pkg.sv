@@ -321,7 +321,9 @@ package txg_bench_pkg;
     PROFILE_MIXED,
     PROFILE_FRAGMENTS,
     PROFILE_SINGLE,
-    PROFILE_INDIRECT
+    PROFILE_INDIRECT,
+    PROFILE_SMALL_TWO_ACROSS,
+    PROFILE_SMALL_THREE_ACROSS
   } profile_t;
 
   typedef struct {
@@ -1555,6 +1557,12 @@ package txg_bench_pkg;
       return layout.offsets[index] % 64 + layout.lengths[index] > 64;
     endfunction
 
+    // Offset in a 4 KB page at which a buffer of length bytes does or does not cross a 64-byte
+    // boundary. The page's last line is left out, so the buffer never reaches the next page.
+    static function automatic int line_offset(int length, bit across);
+      return 64 * $urandom_range(0, 62) + (across ? $urandom_range(65 - length, 63) : $urandom_range(0, 64 - length));
+    endfunction
+
     static function automatic layout_t choose_layout(profile_t profile);
       layout_t layout;
       int      count;
@@ -1588,6 +1596,21 @@ package txg_bench_pkg;
           do begin
             layout.offsets = '{random_offset(), random_offset(), random_offset()};
           end while (crosses_line(layout, 0) && crosses_line(layout, 1) && crosses_line(layout, 2));
+        end
+        PROFILE_SMALL_TWO_ACROSS: begin
+          int contained;
+          layout = split(12, 1);
+          layout.lengths = '{12, 32, 32};
+          contained = $urandom_range(0, 2);
+          layout.offsets.delete();
+          for (int i = 0; i < 3; i++) begin
+            layout.offsets.push_back(line_offset(layout.lengths[i], i != contained));
+          end
+        end
+        PROFILE_SMALL_THREE_ACROSS: begin
+          layout = split(12, 1);
+          layout.lengths = '{12, 32, 32};
+          layout.offsets = '{line_offset(12, 1), line_offset(32, 1), line_offset(32, 1)};
         end
         PROFILE_MIXED: begin
           int index;

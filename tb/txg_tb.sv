@@ -880,22 +880,24 @@ module txg_tb;
     clocks_per_packet = real'(cycle - start_cycle) / real'(stream_packets - start_packets);
   endtask
 
-  // 64-byte packets of one layout on 8 busy queues, against one packet every 6 clocks
-  task automatic small_packets(string name, string layout, profile_t profile, int packets);
+  // 64-byte packets of one layout on the first queues busy, against a bound in clocks a packet
+  task automatic small_packets(string name, string layout, profile_t profile, int packets, int queues = 8,
+                               real bound = 6.0);
     real clocks;
-    for (int q = 0; q < 8; q++) begin
+    for (int q = 0; q < queues; q++) begin
       traffic(q, packets, profile, 0);
     end
-    measure_packets(8 * packets, clocks);
+    measure_packets(queues * packets, clocks);
     $display("FIGURE %s %s", name, figure(clocks));
-    if (clocks > 6.0) begin
-      bench::fail($sformatf("64-byte packets %s every %0.4f clocks, above 6", layout, clocks));
+    if (clocks > bound) begin
+      bench::fail($sformatf("64-byte packets %s every %0.4f clocks, above %0g", layout, clocks, bound));
     end
     wait_quiet(20000);
   endtask
 
   task automatic run_small();
     int packets;
+    int each;
 
     packets = plusarg("packets", 100);
     set_throughput_host();
@@ -906,6 +908,19 @@ module txg_tb;
     small_packets("small_two_fragments_clocks_per_packet", "as a header and 64 bytes", PROFILE_SMALL_TWO_FRAGMENTS,
                   packets);
     small_packets("small_fragments_clocks_per_packet", "as 12, 32 and 32 bytes", PROFILE_SMALL_FRAGMENTS, packets);
+
+    // 12, 32 and 32 bytes at the offsets that bound the R channel, on every queue. At 64 queues a queue
+    // keeps at least 32 packets, so that none runs dry before the measured window ends. The host answers
+    // the oldest ready burst first, so that the R channel and not the order of landing sets the figure.
+    for (int q = 8; q < QUEUES; q++) begin
+      start_queue(q, 256);
+    end
+    read_order = ORDER_OLDEST;
+    each = packets * 8 / QUEUES > 32 ? packets * 8 / QUEUES : 32;
+    small_packets("small_fragments_two_across_clocks_per_packet", "as 12, 32 and 32 bytes, two across a line",
+                  PROFILE_SMALL_TWO_ACROSS, each, QUEUES, 6.0);
+    small_packets("small_fragments_three_across_clocks_per_packet", "as 12, 32 and 32 bytes, three across a line",
+                  PROFILE_SMALL_THREE_ACROSS, each, QUEUES, 6.75);
   endtask
 
   // ===========================================================================
