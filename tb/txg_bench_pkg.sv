@@ -103,6 +103,7 @@ package txg_bench_pkg;
     int              table_region;
     bit              expect_error;
     bit              fault;
+    bit              barred;
     bit              sent;
     bit              used;
     bit              cut;
@@ -582,6 +583,7 @@ package txg_bench_pkg;
       chains[handle].table_region = -1;
       chains[handle].expect_error = 0;
       chains[handle].fault = 0;
+      chains[handle].barred = 0;
       chains[handle].sent = 0;
       chains[handle].used = 0;
       chains[handle].cut = 0;
@@ -1021,6 +1023,10 @@ package txg_bench_pkg;
         chains[chain].started = 1;
         started_chains.push_back(chain);
         queue = chains[chain].queue;
+        if (chains[chain].barred) begin
+          fail($sformatf("queue %0d chain ID %0d started behind a packet that ends with a guest error", queue,
+                         chains[chain].id));
+        end
         if (queue_mode[queue] == QUEUE_DRAIN && chains[chain].buffers[0] == region
             && disable_cycle[queue] != NEVER && cycle > disable_cycle[queue] + START_LAG) begin
           fail($sformatf("queue %0d chain ID %0d started %0d clocks after the queue was disabled", queue,
@@ -1721,6 +1727,27 @@ package txg_bench_pkg;
       layout.lengths = '{length};
       chain = publish(queue, layout);
       chains[chain].fault = 1;
+      ring(queue);
+    endfunction
+
+    // A packet of fragments that add up to less than its header, and packets of 40 bytes behind it under
+    // the same doorbell. The scheduler finds the error before the next packet can open, so none of those
+    // behind may start.
+    static function automatic void publish_short_ahead(int queue, int lengths[$], int behind);
+      int      chain;
+      layout_t layout;
+      layout = split(5, 1);
+      layout.lengths = lengths;
+      layout.offsets.delete();
+      foreach (lengths[i]) begin
+        layout.offsets.push_back(random_offset());
+      end
+      chain = publish(queue, layout);
+      chains[chain].fault = 1;
+      for (int i = 0; i < behind; i++) begin
+        chain = publish(queue, split(40, 1));
+        chains[chain].barred = 1;
+      end
       ring(queue);
     endfunction
 

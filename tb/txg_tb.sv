@@ -1194,6 +1194,33 @@ module txg_tb;
     restart_queue(2, 64);
     traffic(2, 6, PROFILE_MIXED, 0);
     wait_quiet(20000);
+
+    // Packets shorter than their header with two packets behind them under the same doorbell, every
+    // other one behind a whole packet, while another queue runs
+    read_latency_min = 1;
+    read_latency_max = 20;
+    disable_queue(6);
+    traffic(4, 20, PROFILE_MIXED, 0);
+    for (int i = 0; i < 7; i++) begin
+      int lengths[$];
+      case (i)
+        0:       lengths = '{11};
+        1:       lengths = '{0};
+        2:       lengths = '{1};
+        3:       lengths = '{8};
+        4:       lengths = '{5, 3};
+        5:       lengths = '{8, 0};
+        default: lengths = '{0, 0};
+      endcase
+      restart_queue(6, 64);
+      if (i % 2 == 1) begin
+        void'(bench::publish(6, bench::split(40, 1)));
+      end
+      bench::publish_short_ahead(6, lengths, 2);
+      wait_stopped(6, 1);
+      clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+    end
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
