@@ -1700,6 +1700,22 @@ package txg_bench_pkg;
       ring_at(queue, chains[chain].first_entry + 2);
     endfunction
 
+    // A chain whose last entry carries NEXT as well, published up to that entry
+    static function automatic int publish_next_open(int queue, int count);
+      int              chain;
+      longint unsigned addr;
+      logic [127:0]    value;
+      chain = publish(queue, chain_of(count, 0));
+      chains[chain].fault = 1;
+      addr = entry_addr(queue, chains[chain].first_entry + count - 1);
+      fault_addr[queue] = addr;
+      value = read_16(addr);
+      value[127:112] = value[127:112] | DESC_NEXT;
+      write_16(addr, value);
+      ring(queue);
+      return chain;
+    endfunction
+
     // A chain of two with WRITE on its second ring entry, or a table with WRITE on one entry
     static function automatic void publish_write_flag(int queue, bit in_table);
       int              chain;

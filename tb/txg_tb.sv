@@ -1465,6 +1465,61 @@ module txg_tb;
     // A range across the ring end under one doorbell, read by several reads in flight
     wrap_across(6, 32 - 5, 20);
     wrap_across(7, 16 - 3, 14);
+
+    // NEXT on the ring's last entry when the published offset is the ring end
+    read_latency_min = 1;
+    read_latency_max = 20;
+    disable_queue(5);
+    next_at_ring_end(5, 8, 3);
+    next_at_ring_end(5, 7, 1);
+    next_at_ring_end(5, 13, 4);
+    next_through_ring(4, 1);
+  endtask
+
+  // A ring of single packets that ends in a chain with NEXT on its last entry, all under one doorbell
+  // that publishes up to the ring end. Later the driver fills entry 0 of the next lap and rings again,
+  // and by then the queue must have stopped with its guest error, fetching nothing more.
+  task automatic next_at_ring_end(int queue, int size, int chain_entries);
+    int chain;
+    restart_queue(queue, size);
+    traffic(3, 10, PROFILE_SMALL, 0);
+    for (int i = 0; i < size - chain_entries; i++) begin
+      void'(bench::publish(queue, bench::split(20, 1)));
+    end
+    void'(bench::publish_next_open(queue, chain_entries));
+    repeat (1500) @(posedge clk);
+    chain = bench::publish(queue, bench::split(40, 1));
+    chains[chain].barred = 1;
+    bench::ring(queue);
+    wait_stopped(queue, 1);
+    clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+    wait_quiet(20000);
+  endtask
+
+  // One chain over a whole ring longer than the window, with NEXT on every entry and published up to
+  // the ring end. A single packet of another queue must still leave. If it does not, the block is
+  // taken out of the hang by a core reset.
+  task automatic next_through_ring(int queue, int other);
+    int              chain;
+    longint unsigned started;
+    disable_queue(queue);
+    restart_queue(queue, txg_pkg::WINDOW_DEPTH + 4);
+    void'(bench::publish_next_open(queue, txg_pkg::WINDOW_DEPTH + 4));
+    repeat (3000) @(posedge clk);
+    chain = bench::publish(other, bench::split(60, 1));
+    bench::ring(other);
+    started = cycle;
+    while (chains.exists(chain) && !chains[chain].sent && cycle < started + 6000) @(posedge clk);
+    if (chains.exists(chain) && !chains[chain].sent) begin
+      bench::fail($sformatf("queue %0d packet not sent %0d clocks after its doorbell, behind a chain of queue %0d over its whole ring",
+                            other, cycle - started, queue));
+      core_reset(CORE_RESET_CLOCKS);
+      wait_core_ready();
+      return;
+    end
+    wait_stopped(queue, 1);
+    clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+    wait_quiet(20000);
   endtask
 
   // Moves a queue to a ring position, then publishes entries from there across the ring end
