@@ -247,6 +247,9 @@ package txg_bench_pkg;
   // First ring entry past the latest ring read of each queue, as far as its beats reach
   longint unsigned ring_frontier         [QUEUES];
 
+  // Queues that must issue no further descriptor read until they stop
+  bit              reads_closed          [QUEUES];
+
   // Table region whose reads have begun and whose last entry has not yet returned, or -1
   int              table_open            [QUEUES];
 
@@ -529,6 +532,7 @@ package txg_bench_pkg;
       fault_seen[queue] = NEVER;
       ring_frontier[queue] = 0;
       table_open[queue] = -1;
+      reads_closed[queue] = 0;
       descriptor_error_read[queue] = 0;
       descriptor_error_beat[queue] = 0;
       descriptor_error_quiet[queue] = 0;
@@ -863,6 +867,9 @@ package txg_bench_pkg;
         if (queue_mode[queue] == QUEUE_STOPPED || queue_mode[queue] == QUEUE_OFF) begin
           fail({where, ": descriptor read of a stopped queue"});
           return -1;
+        end
+        if (reads_closed[queue]) begin
+          fail({where, ": descriptor read of a draining queue whose open packet's last descriptor is in the window"});
         end
         if (fault_seen[queue] != NEVER && cycle > fault_seen[queue] + FAULT_LAG) begin
           fail($sformatf("%s: read %0d clocks after the read that ended fetching by a guest error returned", where,

@@ -1695,6 +1695,51 @@ module txg_tb;
     end
     bench::ring(5);
     wait_quiet(20000);
+
+    // A drain while the scheduler holds a packet open whose last descriptor is in the window, with the
+    // head of the next chain behind it
+    drain_open_packet(7, 2);
+    drain_open_packet(7, 1);
+    drain_open_packet(7, 3);
+  endtask
+
+  // The window fills with packet P and the first entries of a chain C of four behind it, followed by
+  // three single packets. P's first fragment is larger than the payload buffer, so P stays open behind
+  // a stalled stream and the window stays full. Once the queue is disabled, P's last descriptor is
+  // already in the window, so no ring read of the queue may follow.
+  task automatic drain_open_packet(int queue, int chain_head);
+    layout_t layout;
+    int      packet;
+    read_latency_min = $urandom_range(20, 60);
+    read_latency_max = read_latency_min;
+    program_queue(queue, 256, 4096, 0);
+    enable_queue(queue);
+    tready_stall = 1;
+    layout = bench::split(12, 1);
+    layout.lengths = '{$urandom_range(36864, 40960)};
+    for (int i = 1; i < txg_pkg::WINDOW_DEPTH - chain_head; i++) begin
+      layout.lengths.push_back($urandom_range(12, 100));
+      layout.offsets.push_back(bench::random_offset());
+    end
+    packet = bench::publish(queue, layout);
+    layout = bench::split(12, 1);
+    layout.lengths = '{$urandom_range(12, 60), $urandom_range(12, 60), $urandom_range(12, 60), $urandom_range(12, 60)};
+    layout.offsets = '{bench::random_offset(), bench::random_offset(), bench::random_offset(), bench::random_offset()};
+    void'(bench::publish(queue, layout));
+    for (int i = 0; i < 3; i++) begin
+      void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+    end
+    bench::ring(queue);
+    while (!(chains[packet].started)) @(posedge clk);
+    repeat (800) @(posedge clk);
+
+    reads_closed[queue] = 1;
+    queue_mode[queue] = QUEUE_DRAIN;
+    reg_write(control(queue), 32'h0);
+    disable_cycle[queue] = cycle;
+    tready_stall = 0;
+    wait_stopped(queue, 0);
+    wait_quiet(20000);
   endtask
 
   // ===========================================================================
