@@ -38,6 +38,9 @@ package txg_bench_pkg;
   // Clocks from a doorbell handshake to its position being stored
   localparam int DOORBELL_LAG   = 4;
 
+  // Back-off from an unavailable head, txg Specification, section 5.3
+  localparam int BACKOFF_CLOCKS = 64;
+
   // Batch time-out, txg Specification, section 6.3. A packet that has landed in order is in the buffer
   // LAND_STAGES clocks later, plus one clock for each buffer read still to come of the packets not yet
   // sent, since reads take the buffer before writes. Up to HELD_BEATS beats wait ahead of its last
@@ -246,6 +249,15 @@ package txg_bench_pkg;
 
   // First ring entry past the latest ring read of each queue, as far as its beats reach
   longint unsigned ring_frontier         [QUEUES];
+
+  // Ring entry that reads find unavailable, or NEVER. Reads that start at it keep the back-off from the
+  // last beat of the latest read that covered it. The AR handshake, beats and last beat of the first
+  // such read are kept for the test's timing.
+  longint unsigned backoff_addr          [QUEUES];
+  longint unsigned backoff_issued        [QUEUES];
+  int              backoff_beats         [QUEUES];
+  longint unsigned backoff_first         [QUEUES];
+  longint unsigned backoff_returned      [QUEUES];
 
   // Queues that must issue no further descriptor read until they stop
   bit              reads_closed          [QUEUES];
@@ -533,6 +545,7 @@ package txg_bench_pkg;
       ring_frontier[queue] = 0;
       table_open[queue] = -1;
       reads_closed[queue] = 0;
+      backoff_addr[queue] = NEVER;
       descriptor_error_read[queue] = 0;
       descriptor_error_beat[queue] = 0;
       descriptor_error_quiet[queue] = 0;
@@ -894,6 +907,18 @@ package txg_bench_pkg;
                            position, published_count[queue], used_count[queue]));
             return -1;
           end
+          if (backoff_addr[queue] != NEVER) begin
+            if (addr == backoff_addr[queue] && backoff_returned[queue] != NEVER
+                && first_valid < backoff_returned[queue] + BACKOFF_CLOCKS) begin
+              fail($sformatf("%s: unavailable entry read again %0d clocks after the last beat of the read that found it, with a back-off of %0d",
+                             where, first_valid - backoff_returned[queue], BACKOFF_CLOCKS));
+            end
+            if (backoff_issued[queue] == NEVER && addr <= backoff_addr[queue]
+                && backoff_addr[queue] < line_start + 64 * beats) begin
+              backoff_issued[queue] = cycle;
+              backoff_beats[queue] = beats;
+            end
+          end
           ahead = published_ahead(queue, entry);
           lane = int'((addr >> 4) & 3);
           most = (lane + (ahead < 8 ? ahead : 8) + 3) / 4;
@@ -963,6 +988,12 @@ package txg_bench_pkg;
       line_end = line_start + 64 * beats;
       if (fault_seen[queue] == NEVER && addr <= fault_addr[queue] && fault_addr[queue] < line_end) begin
         fault_seen[queue] = cycle;
+      end
+      if (backoff_addr[queue] != NEVER && addr <= backoff_addr[queue] && backoff_addr[queue] < line_end) begin
+        if (backoff_first[queue] == NEVER) begin
+          backoff_first[queue] = cycle;
+        end
+        backoff_returned[queue] = cycle;
       end
       if (table_open[queue] >= 0) begin
         last = regions[table_open[queue]].addr + regions[table_open[queue]].length - 16;

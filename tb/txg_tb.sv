@@ -995,6 +995,58 @@ module txg_tb;
       bench::fail($sformatf("%0d batches ended by their time-out, at least 2 expected", timeout_batches - batches));
     end
     reg_write(REG_BATCH, BATCH_RESET);
+
+    // Doorbells around the start of a back-off, from before the last beat of the read that finds the
+    // head unavailable to past the clocks in which the hold starts
+    read_latency_min = 24;
+    read_latency_max = 24;
+    start_queue(2, 64);
+    doorbells_seen.delete();
+    for (int delay = 18; delay <= 54; delay++) begin
+      doorbell_in_backoff(2, delay);
+    end
+    for (int offset = -6; offset <= 26; offset++) begin
+      if (!doorbells_seen.exists(offset)) begin
+        bench::fail($sformatf("no doorbell came %0d clocks after the last beat of a read that found a head unavailable",
+                              offset));
+      end
+    end
+  endtask
+
+  // Offsets of the doorbells of doorbell_in_backoff from the last beat of the first read of the head
+  bit doorbells_seen[int];
+
+  // A single packet and behind it a head not yet available, under one doorbell. A second doorbell for
+  // three more packets is rung a delay after the AR of the read that holds the head, counted from its
+  // last beat's place in the burst, and the head is made available 100 clocks after that read returns.
+  // Reads that start at the head are checked against the back-off at their AR.
+  task automatic doorbell_in_backoff(int queue, int delay);
+    int              chain;
+    int              later;
+    logic [127:0]    head;
+    void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+    chain = bench::new_chain(queue);
+    bench::add_buffer(chain, $urandom_range(12, 100), 4096, bench::random_offset());
+    head = bench::write_direct(chain, 1);
+    bench::commit_chain(chain);
+    backoff_addr[queue] = bench::entry_addr(queue, chains[chain].first_entry);
+    backoff_issued[queue] = NEVER;
+    backoff_first[queue] = NEVER;
+    backoff_returned[queue] = NEVER;
+    bench::ring(queue);
+    while (backoff_issued[queue] == NEVER) @(posedge clk);
+    while (cycle < backoff_issued[queue] + backoff_beats[queue] - 1 + delay) @(posedge clk);
+
+    later = bench::publish(queue, bench::split($urandom_range(12, 100), 1));
+    void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+    void'(bench::publish(queue, bench::split($urandom_range(12, 100), 1)));
+    bench::ring(queue);
+    while (backoff_first[queue] == NEVER || chains[later].rung == NEVER) @(posedge clk);
+    doorbells_seen[int'(longint'(chains[later].rung) - longint'(backoff_first[queue]))] = 1;
+    while (cycle < backoff_first[queue] + 100) @(posedge clk);
+    bench::write_16(backoff_addr[queue], head);
+    wait_quiet(5000);
+    backoff_addr[queue] = NEVER;
   endtask
 
   // ===========================================================================
