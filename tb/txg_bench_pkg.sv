@@ -41,6 +41,10 @@ package txg_bench_pkg;
   // Back-off from an unavailable head, txg Specification, section 5.3
   localparam int BACKOFF_CLOCKS = 64;
 
+  // Clocks before a ring read's ARVALID from which its published position is taken, with margin for the
+  // wait of its request at the read master
+  localparam int DOORBELL_QUIET = 64;
+
   // Batch time-out, txg Specification, section 6.3. A packet that has landed in order is in the buffer
   // LAND_STAGES clocks later, plus one clock for each buffer read still to come of the packets not yet
   // sent, since reads take the buffer before writes. Up to HELD_BEATS beats wait ahead of its last
@@ -258,6 +262,18 @@ package txg_bench_pkg;
   int              backoff_beats         [QUEUES];
   longint unsigned backoff_first         [QUEUES];
   longint unsigned backoff_returned      [QUEUES];
+
+  // Ring reads of a watched queue whose packets are all single descriptors are judged for their length,
+  // each from where the next read starts. At most WINDOW_DEPTH / 8 reads of a queue are in flight, of at
+  // most eight entries each, so a read is decided beside at most WINDOW_DEPTH - 8 reserved entries. Its
+  // room is below eight only while the window holds an entry, which is then a whole packet, and so it
+  // must bring the least of the last four terms of txg Specification, section 5.2. The published term is
+  // known where no doorbell of the queue came shortly before the read.
+  bit              length_watch          [QUEUES];
+  longint unsigned doorbell_taken        [QUEUES];
+  int              length_position       [QUEUES];
+  int              length_expected       [QUEUES];
+  int              length_judged         = 0;
 
   // Queues that must issue no further descriptor read until they stop
   bit              reads_closed          [QUEUES];
@@ -546,6 +562,9 @@ package txg_bench_pkg;
       table_open[queue] = -1;
       reads_closed[queue] = 0;
       backoff_addr[queue] = NEVER;
+      length_watch[queue] = 0;
+      length_position[queue] = -1;
+      length_expected[queue] = 0;
       descriptor_error_read[queue] = 0;
       descriptor_error_beat[queue] = 0;
       descriptor_error_quiet[queue] = 0;
@@ -586,6 +605,7 @@ package txg_bench_pkg;
         reads_to_published[q] = 0;
         reads_after_wrap[q] = 0;
         disable_cycle[q] = NEVER;
+        doorbell_taken[q] = NEVER;
       end
       forget_queues();
     endfunction
@@ -919,8 +939,11 @@ package txg_bench_pkg;
               backoff_beats[queue] = beats;
             end
           end
-          ahead = published_ahead(queue, entry);
           lane = int'((addr >> 4) & 3);
+          if (length_watch[queue]) begin
+            judge_length(queue, addr, position, entry, lane, first_valid);
+          end
+          ahead = published_ahead(queue, entry);
           most = (lane + (ahead < 8 ? ahead : 8) + 3) / 4;
           if (beats > most) begin
             fail($sformatf("%s: ring read past the published offset or the ring end (%0d entries ahead)",
@@ -971,6 +994,36 @@ package txg_bench_pkg;
         fail({where, ": payload read past its buffer"});
       end
       return region;
+    endfunction
+
+    static function automatic void judge_length(int queue, longint unsigned addr, int position, longint unsigned entry,
+                                                int lane, longint unsigned first_valid);
+      int brought;
+      int most;
+      int ahead;
+
+      // The read before, from where this one starts
+      if (length_position[queue] >= 0) begin
+        brought = (position - length_position[queue] + ring_size[queue]) % ring_size[queue];
+        if (length_expected[queue] > 0) begin
+          length_judged++;
+          if (brought < length_expected[queue]) begin
+            fail($sformatf("queue %0d: ring read at position %0d brought %0d descriptors, %0d to bring",
+                           queue, length_position[queue], brought, length_expected[queue]));
+          end
+        end
+      end
+
+      length_position[queue] = position;
+      length_expected[queue] = 0;
+      if (doorbell_taken[queue] == NEVER || first_valid > doorbell_taken[queue] + DOORBELL_QUIET) begin
+        most = 8 - lane;
+        if (ring_size[queue] - position < most) most = ring_size[queue] - position;
+        if (int'((4096 - addr % 4096) / 16) < most) most = int'((4096 - addr % 4096) / 16);
+        ahead = published_ahead(queue, entry);
+        if (ahead < most) most = ahead;
+        length_expected[queue] = most;
+      end
     endfunction
 
     // A descriptor read whose first beat arrived at a cycle brings the last entry of the chains it covers.

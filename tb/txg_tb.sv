@@ -376,6 +376,7 @@ module txg_tb;
         queue = int'(doorbell_current.value[15:0]);
         if (queue < QUEUES && doorbell_current.generation == ring_generation[queue]) begin
           published_count[queue] = doorbell_current.count;
+          doorbell_taken[queue] = cycle;
           foreach (to_use[queue][i]) begin
             if (chains[to_use[queue][i]].rung == NEVER
                 && chains[to_use[queue][i]].first_entry + chains[to_use[queue][i]].entries <= doorbell_current.count) begin
@@ -1348,6 +1349,7 @@ module txg_tb;
     int           late_seen  [QUEUES];
     longint unsigned late_last [QUEUES];
     longint unsigned last_read;
+    int           judged;
 
     read_latency_min = 20;
     read_latency_max = 60;
@@ -1518,6 +1520,30 @@ module txg_tb;
     wrap_across(6, 32 - 5, 20);
     wrap_across(7, 16 - 3, 14);
 
+    // Ring reads of single-descriptor packets judged for their length, the second read's response let
+    // through at each delay after the first one's, so that one of them lands as the window drains
+    read_latency_min = 20;
+    read_latency_max = 20;
+    read_order = ORDER_OLDEST;
+    read_interleave = 0;
+    disable_queue(4);
+    program_queue(4, 512, 4096, 0);
+    enable_queue(4);
+    bench::ring(4);
+    length_watch[4] = 1;
+    judged = length_judged;
+    for (int delay = 16; delay <= 48; delay++) begin
+      response_at_drain(4, delay);
+    end
+    $display("  %0d ring reads of queue 4 judged for their length", length_judged - judged);
+    if (length_judged - judged < 33) begin
+      bench::fail($sformatf("only %0d ring reads of queue 4 could be judged for their length, one a delay wanted",
+                            length_judged - judged));
+    end
+    length_watch[4] = 0;
+    read_order = ORDER_RANDOM;
+    read_interleave = 1;
+
     // NEXT on the ring's last entry when the published offset is the ring end
     read_latency_min = 1;
     read_latency_max = 20;
@@ -1571,6 +1597,39 @@ module txg_tb;
     end
     wait_stopped(queue, 1);
     clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+    wait_quiet(20000);
+  endtask
+
+  // Eighty single-descriptor packets of one beat under one doorbell on a ring at a 4 KB boundary, so
+  // that every read brings eight, while the R channel is held. The queue's reads then reserve the whole
+  // window. The first read's two beats are let through and its eight packets drain from the window,
+  // one pop every few clocks, and a delay after the first read the second one's two beats follow. The
+  // rest is then let through.
+  task automatic response_at_drain(int queue, int delay);
+    layout_t layout;
+    @(negedge clk);
+    rvalid_percent = 0;
+    for (int i = 0; i < 80; i++) begin
+      layout = bench::split($urandom_range(60, 64), 1);
+      layout.offsets[0] = 64 * $urandom_range(0, 62);
+      void'(bench::publish(queue, layout));
+    end
+    bench::ring(queue);
+    while (descriptor_reads_open[queue] < READS_PER_QUEUE) @(posedge clk);
+    repeat (30) @(posedge clk);
+
+    // The host samples its valid percentage at the rising edge, so it is changed at falling edges and
+    // held for exactly two beats
+    @(negedge clk);
+    rvalid_percent = 100;
+    repeat (2) @(negedge clk);
+    rvalid_percent = 0;
+    repeat (delay - 2) @(negedge clk);
+    rvalid_percent = 100;
+    repeat (2) @(negedge clk);
+    rvalid_percent = 0;
+    repeat (40) @(posedge clk);
+    rvalid_percent = 100;
     wait_quiet(20000);
   endtask
 
