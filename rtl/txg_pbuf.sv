@@ -32,7 +32,7 @@ module txg_pbuf
   output logic                               clock_enable
 );
 
-  localparam int HOLDS = 3;
+  localparam int HOLDS = 4;
 
   // Where a held beat goes in the buffer, looked up from its piece
   typedef struct packed {
@@ -46,7 +46,7 @@ module txg_pbuf
   // Beat intake
   // ===========================================================================
 
-  // Beats wait in three hold registers in arrival order and never move. A beat is captured as it
+  // Beats wait in four hold registers in arrival order and never move. A beat is captured as it
   // arrives and placed from its piece in the next cycle, since the read master sits across the
   // die. The hold loads whenever ready, so that the handshake itself drives one flop.
   logic [HOLDS-1:0]      hold_valid;
@@ -207,12 +207,10 @@ module txg_pbuf
 
   always_comb begin
     first_tag     = '0;
-    first_place   = '0;
     first_data    = '0;
     partner_data  = '0;
     for (int h = 0; h < HOLDS; h++) begin
       first_tag    = first_tag | ({TAG_BITS{oldest[h]}} & hold_tag[h]);
-      first_place  = first_place | ({$bits(placement_t){oldest[h]}} & hold_place[h]);
       first_data   = first_data | ({512{oldest_data[h]}} & hold_data[h]);
       partner_data = partner_data | ({512{second_data[h]}} & hold_data[h]);
     end
@@ -239,6 +237,30 @@ module txg_pbuf
 
   assign stay_first   = |(oldest & hold_valid & placed_in) && (hold_valid == '1 || |(second & partner_in));
   assign moved_first  = |(moved_oldest & moved_kept & placed_in) && |(moved_second & partner_in & ~write_set);
+
+  // The oldest beat's placement has a register of its own, loaded as that beat is placed or becomes
+  // the oldest, so that the slot arithmetic of a write starts at flops and not behind the hold select
+  placement_t            moved_place;
+  logic                  stay_placed;
+  logic                  moved_placed;
+
+  always_comb begin
+    moved_place = '0;
+    for (int h = 0; h < HOLDS; h++) begin
+      moved_place = moved_place | ({$bits(placement_t){moved_oldest[h]}} & hold_place[h]);
+    end
+  end
+
+  assign stay_placed  = lookup_valid && |(lookup_hold & oldest);
+  assign moved_placed = lookup_valid && |(lookup_hold & moved_oldest);
+
+  always_ff @(posedge clk) begin
+    if (write_go) begin
+      first_place <= moved_placed ? placement : moved_place;
+    end else if (stay_placed) begin
+      first_place <= placement;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
