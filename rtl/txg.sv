@@ -273,6 +273,7 @@ module txg
   // Open packet of the fragment scheduler
   logic                    sched_open_valid;
   logic [QUEUE_BITS-1:0]   sched_open_queue;
+  logic                    sched_records_full;
 
   // Errors
   logic                    error_doorbell;
@@ -393,6 +394,7 @@ module txg
     .desc_r_error   (desc_r_error),
     .sched_open_valid(sched_open_valid),
     .sched_open_queue(sched_open_queue),
+    .sched_records_full(sched_records_full),
     .queue_idle     (queue_idle),
     .busy           (busy_prefetch),
     .error_guest_valid(error_guest_valid_prefetch),
@@ -559,6 +561,7 @@ module txg
     .done           (done),
     .sched_open_valid(sched_open_valid),
     .sched_open_queue(sched_open_queue),
+    .sched_records_full(sched_records_full),
     .busy           (busy_sched),
     .error_guest_valid(error_guest_valid_sched),
     .error_guest_queue(error_guest_queue_sched),

@@ -46,6 +46,7 @@ module txg_frag_sched
   // Queue state
   output logic                               sched_open_valid,
   output logic [QUEUE_BITS-1:0]              sched_open_queue,
+  output logic                               sched_records_full,
   output logic [QUEUES-1:0]                  busy,
   output logic                               error_guest_valid,
   output logic [QUEUE_BITS-1:0]              error_guest_queue,
@@ -260,6 +261,9 @@ module txg_frag_sched
     .done                 (done),
     .active               (complete_active)
   );
+
+  // Every packet record in use, for the prefetcher's read sizes
+  assign sched_records_full = !record_space;
 
   // ===========================================================================
   // Tag release

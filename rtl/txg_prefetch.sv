@@ -51,6 +51,7 @@ module txg_prefetch
 
   input  logic                                  sched_open_valid,
   input  logic [QUEUE_BITS-1:0]                 sched_open_queue,
+  input  logic                                  sched_records_full,
 
   output logic [QUEUES-1:0]                     queue_idle,
   output logic [QUEUES-1:0]                     busy,
@@ -383,6 +384,8 @@ module txg_prefetch
   logic [3:0]    calc_read_count;
   logic          calc_table;
   logic [3:0]    calc_room;
+  logic [1:0]    calc_past_beat;
+  logic          calc_records_full;
   logic          calc_partial;
   logic          calc_still;
 
@@ -557,6 +560,8 @@ module txg_prefetch
       calc_read_count   <= read_limit < beat_room ? read_limit : beat_room;
       calc_table        <= issue_in_table;
       calc_room         <= issue_room;
+      calc_past_beat    <= next_low[5:4] - issue_occupied[1:0];
+      calc_records_full <= sched_records_full;
       calc_partial      <= !holds_packet[issue_queue];
       calc_still        <= (queue_enable[issue_queue] || open_unfetched[issue_queue]) && has_work[issue_queue];
     end
@@ -564,8 +569,13 @@ module txg_prefetch
 
   // A window that holds no whole packet takes what fits, since the scheduler waits for the rest of
   // the chain; otherwise a read waits until all of it fits, so that a busy queue brings a full read
-  // per round trip.
-  assign decide_count = calc_partial && calc_room < calc_read_count ? calc_room : calc_read_count;
+  // per round trip. While the scheduler has no free packet record, descriptors do not limit the
+  // stream, and what fits is cut back to the last beat boundary, so that the queue's next read
+  // starts on one and fetches no beat a second time.
+  logic [3:0] room_to_beat;
+
+  assign room_to_beat = calc_records_full && calc_room > 4'(calc_past_beat) ? calc_room - 4'(calc_past_beat) : calc_room;
+  assign decide_count = calc_partial && calc_room < calc_read_count ? room_to_beat : calc_read_count;
   assign decide_fits  = decide_count <= calc_room && decide_count != 4'd0;
   assign decide_still = calc_still && !issue_void_now;
 
