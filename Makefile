@@ -192,10 +192,10 @@ include scripts/bench_counters.mk
 include scripts/port_cases.mk
 
 own-checks: check-scan check-scan-fails check-four-state check-four-state-fails check-layout check-layout-fails \
-            check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report layout-report-fails \
-            handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs check-proofs-fails \
-            scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails check-port-cases \
-            check-port-cases-fails port-paths port-paths-fails
+            check-idle-power check-idle-power-fails power-shares power-shares-fails layout-report \
+            layout-report-fails handoff check-handoff check-handoff-fails check-gates check-gates-fails check-proofs \
+            check-proofs-fails scan-enable-report scan-enable-report-fails check-indirect check-indirect-fails \
+            check-three-across check-port-cases check-port-cases-fails port-paths port-paths-fails
 
 # The sign-off: the project's own checks, then one whole run of every check at a
 # pinned job count, with nothing run beside it. A failing own check does not

@@ -4,7 +4,8 @@
 
 include tools/sim_checks.mk
 
-.PHONY: check-gates check-gates-fails check-indirect check-indirect-fails check-proofs check-proofs-fails
+.PHONY: check-gates check-gates-fails check-indirect check-indirect-fails check-three-across check-proofs \
+        check-proofs-fails
 
 # ------------------------------------------------------------------------------
 # Clock gates closed on an idle block
@@ -74,20 +75,23 @@ INDIRECT_FILES  = tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
                   $(shell python3 -c 'import json; d = json.load(open("design.json")); \
                       print(" ".join(d["files"] + d["bench"]["files"]))')
 
-# $(1) folder, $(2) bench edit or nothing. Exit 0 passed, 1 failed, 2 could not run.
-define indirect_check
+# $(1) folder, $(2) bench edit or nothing, $(3) run, $(4) figure prefix, $(5) check name. Exit 0 passed,
+# 1 failed, 2 could not run.
+define bench_run_check
 ( rm -rf $(1) && mkdir -p $(1)/tb && cp tb/*.sv $(1)/tb/; \
   command -v $(firstword $(SIMULATE)) > /dev/null || { echo "CANNOT CHECK  no simulator $(firstword $(SIMULATE))"; exit 2; }; \
   if [ -n "$(2)" ]; then python3 $(2) $(1)/tb || { echo "CANNOT CHECK  $(2) failed"; exit 2; }; fi; \
   for file in $(INDIRECT_FILES); do test -f $$file || { echo "CANNOT CHECK  no $$file"; exit 2; }; done; \
   printf '%s\n' $(INDIRECT_FILES) | sed "s|^tb/txg_|$(1)/tb/txg_|" > $(1)/files.f; \
-  $(call SIM_CHECK,$(1)/files.f,txg_tb) +test=indirect > $(1)/indirect.log 2>&1; \
-  grep -E '^FIGURE indirect_' $(1)/indirect.log; \
-  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/indirect.log | tail -1); \
-  test -n "$$verdict" || { echo "CANNOT CHECK  run indirect gave no verdict, see $(1)/indirect.log"; exit 2; }; \
-  grep -E '^BENCH FAIL' $(1)/indirect.log | head -3; \
-  case "$$verdict" in "BENCH PASS"*) echo "INDIRECT CHECK PASS"; exit 0;; *) echo "INDIRECT CHECK FAIL"; exit 1;; esac )
+  $(call SIM_CHECK,$(1)/files.f,txg_tb) +test=$(3) > $(1)/$(3).log 2>&1; \
+  grep -E '^FIGURE $(4)' $(1)/$(3).log; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(3).log | tail -1); \
+  test -n "$$verdict" || { echo "CANNOT CHECK  run $(3) gave no verdict, see $(1)/$(3).log"; exit 2; }; \
+  grep -E '^BENCH FAIL' $(1)/$(3).log | head -3; \
+  case "$$verdict" in "BENCH PASS"*) echo "$(5) CHECK PASS"; exit 0;; *) echo "$(5) CHECK FAIL"; exit 1;; esac )
 endef
+
+indirect_check = $(call bench_run_check,$(1),$(2),indirect,indirect_,INDIRECT)
 
 check-indirect:
 	@$(call indirect_check,$(INDIRECT_DIR)/run,)
@@ -100,6 +104,18 @@ check-indirect-fails:
 	if [ $$status -eq 1 ] && grep -q '^INDIRECT CHECK FAIL' $(INDIRECT_DIR)/fails.txt; then \
 	    echo "indirect_split_table: the indirect check failed, as it must"; \
 	else echo "indirect_split_table: the indirect check did not fail as it must (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Rate of small packets with three fragments across a line
+# ------------------------------------------------------------------------------
+
+# Run three_across is judged against the R channel's floor of 6.75 clocks a
+# packet (Specification 12.1). It misses it and the requirements' 6, as
+# signoff/pending lists, so it runs in the sign-off's own checks and not in CI.
+THREE_ACROSS_DIR := $(BUILD)/checks/three_across
+
+check-three-across:
+	@$(call bench_run_check,$(THREE_ACROSS_DIR)/run,,three_across,small_fragments_three_across,THREE ACROSS)
 
 # ------------------------------------------------------------------------------
 # Unit proofs

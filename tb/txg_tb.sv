@@ -920,6 +920,26 @@ module txg_tb;
     each = packets * 8 / QUEUES > 32 ? packets * 8 / QUEUES : 32;
     small_packets("small_fragments_two_across_clocks_per_packet", "as 12, 32 and 32 bytes, two across a line",
                   PROFILE_SMALL_TWO_ACROSS, each, QUEUES, 6.0);
+  endtask
+
+  // ===========================================================================
+  // Run: three fragments across
+  // ===========================================================================
+
+  // The layout of run small with all three fragments across a line brings six payload beats and three
+  // quarters of a descriptor beat a packet, so the R channel alone takes 6.75 clocks, and one packet every
+  // 6 clocks is out of reach. The run is judged against that floor.
+  task automatic run_three_across();
+    int packets;
+    int each;
+
+    packets = plusarg("packets", 100);
+    set_throughput_host();
+    for (int q = 0; q < QUEUES; q++) begin
+      start_queue(q, 256);
+    end
+    read_order = ORDER_OLDEST;
+    each = packets * 8 / QUEUES > 32 ? packets * 8 / QUEUES : 32;
     small_packets("small_fragments_three_across_clocks_per_packet", "as 12, 32 and 32 bytes, three across a line",
                   PROFILE_SMALL_THREE_ACROSS, each, QUEUES, 6.75);
   endtask
@@ -2488,6 +2508,7 @@ module txg_tb;
       "random_reset": run_random_reset();
       "idle":         run_idle();
       "indirect":     run_indirect();
+      "three_across": run_three_across();
       default:        bench::fail({"no run named ", test});
     endcase
     $display("  %0d packets, %0d stream beats, %0d used elements in %0d clocks", stream_packets, stream_beats,
