@@ -80,7 +80,10 @@ module txg_frag_sched_intake
 
   logic [QUEUES-1:0]     openable;
   logic [QUEUES-1:0]     eligible;
-  logic [QUEUES-1:0]     eligible_upper;
+  logic [QUEUES-1:0]     held;
+  logic [QUEUES-1:0]     stopping;
+  logic [QUEUES-1:0]     candidate;
+  logic [QUEUES-1:0]     candidate_upper;
   logic [QUEUE_BITS-1:0] rr_pointer;
   logic                  pick_valid;
   logic [QUEUE_BITS-1:0] pick_queue;
@@ -94,15 +97,16 @@ module txg_frag_sched_intake
     end
   end
 
-  assign eligible_upper = eligible & ({QUEUES{1'b1}} << rr_pointer);
+  assign candidate       = eligible & ~stopping;
+  assign candidate_upper = candidate & ({QUEUES{1'b1}} << rr_pointer);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pick_valid <= 1'b0;
       pick_queue <= '0;
     end else begin
-      pick_valid <= |eligible;
-      pick_queue <= |eligible_upper ? lowest_set(eligible_upper) : lowest_set(eligible);
+      pick_valid <= |candidate;
+      pick_queue <= |candidate_upper ? lowest_set(candidate_upper) : lowest_set(candidate);
     end
   end
 
@@ -122,16 +126,12 @@ module txg_frag_sched_intake
   logic                  pop_close;
   logic                  pop_more;
   logic [QUEUE_BITS-1:0] queue_open;
-  logic                  recent_valid;
-  logic [QUEUE_BITS-1:0] recent_queue;
   logic [1:0]            queued;
   logic [2:0]            queued_next;
   logic                  entry_take;
   logic                  entry_ends;
 
-  // The packet-end bit of a popped slot clears two cycles after the pop, so the queue is not
-  // opened again until then
-  assign open_check = pick_valid && eligible[pick_queue] && !(recent_valid && pick_queue == recent_queue);
+  assign open_check = pick_valid && eligible[pick_queue] && !held[pick_queue];
 
   assign pop_fire  = window_pop_valid && window_pop_ready;
   assign pop_close = pop_fire && window_pop_ends;
@@ -146,7 +146,6 @@ module txg_frag_sched_intake
       in_open          <= 1'b0;
       queue_open       <= '0;
       rr_pointer       <= '0;
-      recent_valid     <= 1'b0;
       window_pop_valid <= 1'b0;
     end else begin
       if (open_now) begin
@@ -157,13 +156,8 @@ module txg_frag_sched_intake
         in_open <= 1'b0;
       end
 
-      recent_valid     <= pop_close;
       window_pop_valid <= pop_more && queued_next < 3'(ENTRIES);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    recent_queue <= queue_open;
   end
 
   assign window_pop_queue = queue_open;
@@ -305,6 +299,48 @@ module txg_frag_sched_intake
       error_guest_queue <= entry_queue;
     end
   end
+
+  // ===========================================================================
+  // Queue holds
+  // ===========================================================================
+
+  // A queue is not opened again until the last entry of its packet has been taken, because the
+  // length check is made only then, and this also covers the two cycles in which the popped slot still
+  // reads as a packet end. After a guest error found here it stays closed until its ENABLE has fallen
+  // through port A. The error hold is set by the take itself, in the edge that ends the closing hold,
+  // and a closing queue stays in the pick, so it can open in the cycle after the take.
+  logic [QUEUES-1:0] closing;
+  logic [QUEUES-1:0] stopping_next;
+  logic              stopping_any;
+  logic              guest_error;
+
+  assign guest_error = (entry_take && entry_bad_write) || entry_short;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      stopping_next[q] = (guest_error && entry_queue == QUEUE_BITS'(q)) || (stopping[q] && queue_enable[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      closing      <= '0;
+      stopping     <= '0;
+      stopping_any <= 1'b0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (pop_close && queue_open == QUEUE_BITS'(q)) begin
+          closing[q] <= 1'b1;
+        end else if (close_now && entry_queue == QUEUE_BITS'(q)) begin
+          closing[q] <= 1'b0;
+        end
+      end
+      stopping     <= stopping_next;
+      stopping_any <= guest_error || |(stopping & queue_enable);
+    end
+  end
+
+  assign held = closing | stopping;
 
   // ===========================================================================
   // Fragment cutter
@@ -531,7 +567,8 @@ module txg_frag_sched_intake
   // ===========================================================================
 
   // Later stages hold a packet record or a tag, which keep the clock on by themselves. A queue that
-  // becomes ready wakes the unit through a register at the top, off the gate's enable path.
-  assign active = pick_valid || in_open || entry_valid;
+  // becomes ready wakes the unit through a register at the top, off the gate's enable path. A held
+  // guest error keeps the clock on until ENABLE falls, or the hold could outlast the drain.
+  assign active = pick_valid || in_open || entry_valid || stopping_any;
 
 endmodule
