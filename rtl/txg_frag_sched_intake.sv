@@ -80,7 +80,7 @@ module txg_frag_sched_intake
 
   logic [QUEUES-1:0]     openable;
   logic [QUEUES-1:0]     eligible;
-  logic [QUEUES-1:0]     held;
+  logic [QUEUES-1:0]     closing;
   logic [QUEUES-1:0]     stopping;
   logic [QUEUES-1:0]     candidate;
   logic [QUEUES-1:0]     candidate_upper;
@@ -131,7 +131,12 @@ module txg_frag_sched_intake
   logic                  entry_take;
   logic                  entry_ends;
 
-  assign open_check = pick_valid && eligible[pick_queue] && !held[pick_queue];
+  logic                  freed_recent;
+  logic [QUEUE_BITS-1:0] freed_queue;
+
+  // A packet end that arrived sound in the cycle before frees its queue ahead of the closing bit
+  assign open_check = pick_valid && eligible[pick_queue] && !stopping[pick_queue] &&
+                      !(closing[pick_queue] && !(freed_recent && freed_queue == pick_queue));
 
   assign pop_fire  = window_pop_valid && window_pop_ready;
   assign pop_close = pop_fire && window_pop_ends;
@@ -180,8 +185,12 @@ module txg_frag_sched_intake
   logic                  frag_done;
   logic                  close_now;
 
+  logic                  entry_freed;
+  logic                  arrival_sound;
+
   window_entry_t         spare       [1:ENTRIES-1];
   logic [QUEUE_BITS-1:0] spare_queue [1:ENTRIES-1];
+  logic                  spare_freed [1:ENTRIES-1];
   logic [QUEUE_BITS-1:0] pop_queue_delayed;
 
   assign entry_valid     = queued != 2'd0;
@@ -213,20 +222,24 @@ module txg_frag_sched_intake
     if (entry_take) begin
       entry       <= spare[1];
       entry_queue <= spare_queue[1];
+      entry_freed <= spare_freed[1];
       for (int k = 1; k < ENTRIES - 1; k++) begin
         spare[k]       <= spare[k+1];
         spare_queue[k] <= spare_queue[k+1];
+        spare_freed[k] <= spare_freed[k+1];
       end
     end
     if (window_pop_data_valid) begin
       if (fill == 2'd0) begin
         entry       <= window_pop_data;
         entry_queue <= pop_queue_delayed;
+        entry_freed <= arrival_sound;
       end
       for (int k = 1; k < ENTRIES; k++) begin
         if (fill == 2'(k)) begin
           spare[k]       <= window_pop_data;
           spare_queue[k] <= pop_queue_delayed;
+          spare_freed[k] <= arrival_sound;
         end
       end
     end
@@ -304,17 +317,55 @@ module txg_frag_sched_intake
   // Queue holds
   // ===========================================================================
 
-  // A queue is not opened again until the last entry of its packet has been taken, because the
-  // length check is made only then, and this also covers the two cycles in which the popped slot still
-  // reads as a packet end. After a guest error found here it stays closed until its ENABLE has fallen
-  // through port A. The error hold is set by the take itself, in the edge that ends the closing hold,
-  // and a closing queue stays in the pick, so it can open in the cycle after the take.
-  logic [QUEUES-1:0] closing;
+  // A queue is not opened again until its packet end is known to pass the length and WRITE checks,
+  // or has been taken, and this also covers the cycle in which the popped slot still reads as a packet
+  // end. After a guest error found here it stays closed until its ENABLE has fallen through port A.
+  // The error hold is set by the take itself, in the edge that ends the closing hold, and a closing
+  // queue stays in the pick, so it can open in the cycle after the take.
   logic [QUEUES-1:0] stopping_next;
   logic              stopping_any;
   logic              guest_error;
 
   assign guest_error = (entry_take && entry_bad_write) || entry_short;
+
+  // Arrival check
+  logic       arrival_kind;
+  logic       arrival_enough;
+  logic [3:0] arrival_need;
+  logic       arrival_write;
+
+  // The checks are also made on the pop data as it arrives, in pop order, so that a packet end that
+  // will pass them frees its queue a cycle after its arrival, as early as the pop alone allowed. The
+  // bytes still needed for the header are kept instead of a sum, to keep the macro output path short.
+  // An entry freed here does not free its queue again at its take, when a later packet of the queue
+  // may be closing.
+  assign arrival_kind   = window_pop_data.kind == ENTRY_RING || window_pop_data.kind == ENTRY_TABLE;
+  assign arrival_enough = |window_pop_data.len[31:4] || window_pop_data.len[3:0] >= arrival_need;
+  assign arrival_sound  = window_pop_data_valid && window_pop_data.last && arrival_kind && !window_pop_data.write &&
+                          !arrival_write && arrival_enough;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      arrival_need  <= 4'd12;
+      arrival_write <= 1'b0;
+      freed_recent  <= 1'b0;
+    end else begin
+      if (window_pop_data_valid) begin
+        if (window_pop_data.last || window_pop_data.kind == ENTRY_ERROR) begin
+          arrival_need  <= 4'd12;
+          arrival_write <= 1'b0;
+        end else if (arrival_kind) begin
+          arrival_need  <= arrival_enough ? 4'd0 : arrival_need - window_pop_data.len[3:0];
+          arrival_write <= arrival_write || window_pop_data.write;
+        end
+      end
+      freed_recent <= arrival_sound;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_queue <= pop_queue_delayed;
+  end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -331,7 +382,8 @@ module txg_frag_sched_intake
       for (int q = 0; q < QUEUES; q++) begin
         if (pop_close && queue_open == QUEUE_BITS'(q)) begin
           closing[q] <= 1'b1;
-        end else if (close_now && entry_queue == QUEUE_BITS'(q)) begin
+        end else if ((close_now && !entry_freed && entry_queue == QUEUE_BITS'(q)) ||
+                     (freed_recent && freed_queue == QUEUE_BITS'(q))) begin
           closing[q] <= 1'b0;
         end
       end
@@ -339,8 +391,6 @@ module txg_frag_sched_intake
       stopping_any <= guest_error || |(stopping & queue_enable);
     end
   end
-
-  assign held = closing | stopping;
 
   // ===========================================================================
   // Fragment cutter
