@@ -13,7 +13,7 @@ module txg_port_cases
   input  logic [TAG_BITS-1:0]         pay_r_tag,
   input  logic                        pay_r_last,
   input  logic                        pay_r_error,
-  input  logic [2:0]                  hold_valid,
+  input  logic [3:0]                  hold_valid,
 
   input  logic                        read_valid,
   input  logic                        read_ready,
