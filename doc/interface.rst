@@ -646,7 +646,7 @@ Where two requests can meet on one address or resource, the outcome is fixed or 
 +-----------------------------+----------------------------------------------------------------------------------------+
 | Read and write on the       | A read and a write on different columns are both performed in the cycle. Where they    |
 | payload buffer              | share a column, the read is performed and the write waits in the beat holds, unless    |
-|                             | the write was granted a clock earlier (three holds full, or a pair held). A granted    |
+|                             | the write was granted a clock earlier (four holds full, or a pair held). A granted     |
 |                             | write is performed and holds any read back one clock. A read covers only bytes that    |
 |                             | have landed, and a slot is freed only when the read of its last bytes has been taken,  |
 |                             | so no read and write meet on one slot.                                                 |

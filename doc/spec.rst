@@ -218,14 +218,16 @@ is one of the read's: each of the read's columns performs the read and each of t
 ever takes both in one cycle.
 
 Where their columns meet, the read has the port and the write waits, unless a waiting write has been granted the port
-from a register, which happens when the three beat holds are full or when the oldest held beat's partner (the next beat
+from a register, which happens when the four beat holds are full or when the oldest held beat's partner (the next beat
 of its tag) is held beside it, so that the two are written as a pair. A granted write holds the read back for a clock
 whether or not their columns meet, because the read's ready comes from that register and not from the columns. Whether
 two beats pair is recorded when the second is captured: two beats pair only when they are of one tag and were
 captured on consecutive R handshakes. Held beats are written in the order of capture, so a younger write never passes
 an older one, even where only the younger misses the read's columns. A beat with an error response is written and
-counted as landed like any other, alone or in a pair, and its bytes are undefined. The grant keeps the R channel moving, since full holds lower
-``m_axi_rd_rready``, and the output FIFO covers the read that waits a clock. A read that waits is issued a clock later,
+counted as landed like any other, alone or in a pair, and its bytes are undefined. The grant keeps the R channel
+moving, since full holds lower ``m_axi_rd_rready``, and the output FIFO covers the read that waits a clock. The capture
+and placement cycles of a steady beat stream keep two holds busy, and a write that waits a clock behind a read takes a
+third, so the fourth keeps ``m_axi_rd_rready`` high in that clock. A read that waits is issued a clock later,
 so the five cycles of section 4 count from its issue, and a write beside it changes nothing in them. While unpaired
 beats keep the holds full, reads wait until the payload reads in flight have landed, which the tags and slots bound.
 
