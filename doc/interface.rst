@@ -545,9 +545,10 @@ the configuration port.
 
 A draining queue behaves as follows.
 
-* No new packet of the queue is started and no new ring read is issued. If the scheduler has a packet of the queue
-  open, the prefetcher goes on fetching until that packet's last descriptor (end of chain or of indirect table) is in
-  the window.
+* No new packet of the queue is started and no new ring read is issued. A ring read decided before the drain began
+  is still issued. If the scheduler has a packet of the queue open, the prefetcher goes on fetching for it only while
+  the window holds no packet end, that is until that packet's last descriptor (end of chain or of indirect table) is
+  in the window.
 * Descriptor reads in flight complete, and their data is written to the window or discarded.
 * Payload reads of started packets complete, and the packets are sent whole on the stream.
 * The open batch is written as a used element after its last packet, and each write of the queue gets its B response.

@@ -370,16 +370,22 @@ The fetch address a is the ring base plus 16 times the issue position. A ring re
 n is the least of:
 
 * the entries of the queue's window that are neither filled nor reserved by a read in flight
-* the entries from the issue position up to the published offset, counted around the ring
+* the entries from the issue position up to the published offset, counted around the ring, where a published offset
+  of 0 in the next lap counts as the ring end
 * the entries up to the ring end
 * 8 - ((a / 16) mod 4), so that a read is at most two beats
 * the entries up to the next 4 KB boundary
 
 A ring read is issued only when the window has room for the least of the last four terms, so each read of a busy queue
-brings as many descriptors as it can. A window that holds no whole packet takes what fits, since the scheduler waits
-for the rest of the chain. The read reserves its n entries when it is issued, and the issue position advances by n.
-A read never crosses the ring end, and the issue position wraps between reads. The read has ARID = queue, ARADDR = a
-and the length below.
+brings as many descriptors as it can. A window that holds no whole packet takes what fits, since the scheduler waits for
+the rest of the chain. While every packet record of the scheduler is in use, such a read is cut back to the last beat
+boundary inside it, keeping at least one entry, because descriptors then do not limit the stream and a read that ends
+inside a beat makes the queue's next read fetch that beat again. A packet end written to the window counts from the
+clock in which its entries do. For one clock after the pop of a queue's last whole packet the window still counts that
+packet, so a read decided in that clock waits for room for the least of the last four terms and is decided again a few
+clocks later. This delays the read and never makes it shorter. The read reserves its n entries when it is issued, and
+the issue position advances by n. A read never crosses the ring end, and the issue position wraps between reads. The
+read has ARID = queue, ARADDR = a and the length below.
 
    ARLEN = ceil((((a / 16) mod 4) + n) / 4) - 1
 
@@ -424,10 +430,14 @@ then a guest error.
 
 An unavailable descriptor that would start a chain holds the queue in back-off. The back-off starts once the
 discarded reads have returned and lasts 64 clocks, after which the entry is read again. This is the normal case of a
-driver whose flag write has not yet reached memory. An unavailable descriptor inside a chain is a guest error
-(section 5.6).
+driver whose flag write has not yet reached memory. A read of the queue picked in the clock in which its back-off
+starts is voided at the issue path, so the 64 clocks are always kept. An unavailable descriptor inside a chain is a
+guest error (section 5.6).
 
-A queue that drains stops only after every read in flight has returned (*txg Interface*, section 9.1).
+A queue that drains stops only after every read in flight has returned (*txg Interface*, section 9.1). It reads on
+for its open packet only while its window holds no packet end. The window holds entries in ring order from the open
+packet, so a packet end there is that packet's last descriptor. A ring read decided before the drain began in the
+core is still issued.
 
 5.4 Chains
 ----------
@@ -462,7 +472,8 @@ The guest errors are listed below with the unit that finds them.
 +=================================================================================+====================+
 | An unavailable descriptor after one with NEXT                                   | Prefetcher         |
 +---------------------------------------------------------------------------------+--------------------+
-| NEXT on the last descriptor before the published offset                         | Prefetcher         |
+| NEXT on the last descriptor before the published offset, also where that offset | Prefetcher         |
+| is 0 in the next lap and the descriptor is the ring's last                      |                    |
 +---------------------------------------------------------------------------------+--------------------+
 | INDIRECT together with NEXT, or an INDIRECT descriptor inside a chain           | Prefetcher         |
 +---------------------------------------------------------------------------------+--------------------+
@@ -1598,6 +1609,8 @@ The models leave out the following, which is left to the testbench:
   pop), back-pressure on the stream and the write channel, and more than one used write in flight in ``prefetch.m``
 * the time-out of a batch in ``prefetch.m``, resets, and the configuration crossing (a CONTROL write reaches the
   context row after any number of cycles)
+* the cut of a read that takes what fits back to a beat boundary while every packet record is in use (section 5.2).
+  The cut always keeps at least one entry, so finding M-7 still holds
 
 14.6 Testbench cases
 --------------------
