@@ -515,6 +515,11 @@ drain as usual. Other queues are not affected.
 
 The scheduler keeps one open packet and stays on its queue until the packet's last descriptor, so the beats of a
 packet are contiguous on the stream. Between packets it picks the next queue with window entries in round robin.
+A queue is picked again only once the packet end popped for it is known to pass the length check (12 bytes) and the
+WRITE check, which the scheduler makes on the pop data as it arrives. A packet end that fails either check, and an
+ERROR entry, keep the queue closed until they are taken, and after a guest error found by the scheduler the queue
+stays closed until its ENABLE has fallen. No packet behind a short one is started, and no used element is written at
+a wrong position.
 
 Each fragment (a RING or TABLE entry with a length above 0) is read in pieces of at most 4 KB that do not cross a 4 KB
 boundary. Each piece takes one of 192 tags (ARID = 64 + tag) and ceil(((address mod 16) + length) / 16) slots from the
@@ -530,15 +535,15 @@ or bytes that have not landed. A full beat is emitted only when the scheduler kn
 follows, so that tlast falls on the right beat. A packet larger than the buffer passes through in cut-through order,
 since slots are freed as their bytes leave.
 
-The read-out that cuts these commands holds one piece at a time and issues at most one command a clock. The command
-that ends a piece waits until the scheduler knows whether another piece of the packet follows, either because the
-packet's record has closed or because a later piece has been issued. The read-out then takes that next piece in the
-clock that issues the last command of the current one, if the piece has reached it, so the pieces of a packet follow
-each other with no idle clock. A piece is never empty. The slots of a piece are freed when the buffer takes the command
-that ends the piece, not when it is cut, since a command can wait for the port behind granted writes. Between packets it spends two clocks with no command: the clock after the last
-command of a packet, in which the packet's record is passed on, and the clock in which the first piece of the next
-packet is taken. The read-out therefore sends at most one packet per R + 2 clocks, with R the packet's buffer reads
-(section 12.1).
+The read-out that cuts these commands holds one piece at a time and issues at most one command a clock. The command that
+ends a piece waits until the scheduler knows whether another piece of the packet follows, either because the packet's
+record has closed or because a later piece has been issued. The read-out then takes that next piece in the clock that
+issues the last command of the current one, if the piece has reached it, so the pieces of a packet follow each other
+with no idle clock. A piece is never empty. The slots of a piece are freed when the buffer takes the command that ends
+the piece, not when it is cut, since a command can wait for the port behind granted writes. Between packets it spends
+two clocks with no command: the clock after the last command of a packet, in which the packet's record is passed on, and
+the clock in which the first piece of the next packet is taken. The read-out therefore sends at most one packet per
+R + 2 clocks, with R the packet's buffer reads (section 12.1).
 
 6.2 Completion and payload errors
 ---------------------------------
@@ -565,9 +570,19 @@ rises no later than TIMEOUT + 4 x QUEUES + 9 clocks after it (TIMEOUT + 41 as bu
 open batch at least once in 4 x QUEUES clocks, since checks and completions take turns, one operation every two
 clocks.
 
-At the ports the pass follows the clock at which the packet has landed in order, which is the clock of the R
-handshake of the last payload beat of the packet and of every packet started before it. The walker passes a packet
-of n pieces no later than the later of the following clocks.
+At the ports the pass follows the clock at which the packet has landed in order. A packet cannot complete before its
+last descriptor has been taken, so it counts as landed at the later of the R handshake of its last payload beat and D
+clocks after the R handshake of the beat that brings its last descriptor. It has landed in order once it and every
+packet started before it have landed. D is at most 27 clocks. On an idle block it is 7 clocks, through the R register,
+the input register, the flag check and position update, the window write of the first pair, the pop, the capture and the
+take. Beats queued ahead in the response pipeline add up to 13 clocks, because a beat passes the flag check at most
+every 2 clocks, every 3 for beats of one queue, and the issue path's context read blocks the check for one clock per
+planned ring read. Each zero-length descriptor of the same packet ahead of the last one in the same read adds one clock,
+up to 7. Run ``chains`` measures 7 to 12 clocks over seeds 1 to 5, and a loaded directed case up to 15. The last
+descriptor can come after the last payload beat only for a packet that the scheduler opened on a full window (a chain or
+table longer than the window), since a packet opened on a packet-end bit has its last descriptor in the window.
+
+The walker passes a packet of n pieces no later than the later of the following clocks.
 
 * The landing in order plus 6 + n + R clocks. R is the number of buffer reads still to come of the packet and of
   every earlier packet whose last beat has not yet left the stream, plus 10. A buffer read takes its columns before a
@@ -1298,9 +1313,13 @@ The protocol models and the reference model are described in section 14.
 The bench judges both bounds of the batch time-out in every batch of every run. The lower bound counts from the clock at
 which the batch's first packet has landed in order, and is judged where only the time-out can have ended the batch. The
 upper bound counts from the latest clock at which the walker can have passed that packet under the rules of section 6.3,
-in clocks in which the write channel does not hold the used writer. At the default seed the latest element of the twelve
-runs then in the bench came 17 of these clocks before its bound (run ``small``), and no run over seeds 1 to 25 came
-closer. Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks from a
+in clocks in which the write channel does not hold the used writer. The bench counts the landing in order from the
+payload beats alone, which leaves out a last descriptor taken after the last payload beat and so makes the upper bound
+stricter. The bound held in every run, and a late last descriptor occurs only in run ``chains``. At the default seed the
+latest element of the twelve runs of the bench came 77 of these clocks before its bound (run ``stress``), and over seeds
+1 to 25 the latest came 48 clocks before it (run ``stress``).
+
+Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks from a
 descriptor read's last beat to the AR of the read that takes its freed room. It was about 35 clocks with one read in
 flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth window, where
 entries wait in the window for the scheduler and that wait counts in T.
