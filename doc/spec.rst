@@ -1108,21 +1108,29 @@ alone takes 6.75 clocks and the target is missed at any port figure (section 12.
 beats of a burst split the pairs, and each split costs one more write, which may then share. The Linux layout with no
 pairs at all would take 42 port cycles with no sharing (0.38 beats a clock), below the target.
 
-Before the port shared its cycles, every packet took W + R port cycles, 6 for the three-fragment packet, the target
-exactly, and the read-out spent an idle clock before each piece, 7 clocks for three pieces. Counters bound into the
-bench (``make port-counters``) measured the three-fragment packet at 7.03 clocks on the RTL of run R18, with the port
-at 6.04 cycles a packet and 86% busy while the read-out waited for pieces in 57% of clocks. Each change alone left the
-packet above 6: port sharing alone gave 7.03 clocks (the read-out's 7 bind), and the read-out's change alone 6.63 to
-6.82 clocks over seeds 1 to 3 (the port's 6.03 to 6.10 cycles bind).
+Before the port shared its cycles, every packet took W + R port cycles, and the read-out spent an idle clock before
+each piece. On the RTL of run R18 the three-fragment packet at the bench's offsets took 7.03 clocks, with the port at
+6.04 cycles a packet (``make port-counters``), and each of the two changes alone left it above 6.
 
-With both, run ``small`` measures the three-fragment packet at 5.63 to 5.95 clocks over seeds 1 to 5. At seed 1 the
-port takes 5.22 cycles a packet and is 88% busy, with 389 of 1,448 writes beside a read. The R channel carries 4.81
-beats a packet, 0.74 of them descriptor beats, and is 81% busy, since the bench's offsets bring fewer beats than the
-judged worst. The read-out spends 2 clocks a packet with no piece and 0.54 with a piece whose bytes have not landed,
-and its command waits for the port in 0.60 clocks a packet, partly in those same clocks. No resource is fully busy
-there: the read-out's 5 clocks and its waits for landing and for the port make the figure. Run ``workload`` measures
-the Linux layout at 0.520 to 0.525 beats a clock over its five seeds and large packets at 0.565 (section 13.2 and
-*R19, payload buffer port and read-out*).
+On the RTL of commit c2cd44e, in the simulator at 8 queues and the default seed, run ``small`` measures the
+three-fragment packet at 5.723 clocks at the bench's offsets and at 5.890 clocks with exactly two fragments across
+(5.840 to 5.881 over seeds 1 to 4, and 5.867 to 5.877 at 64 queues), against 6. Run ``three_across`` measures 6.771
+clocks with all three across (6.769 to 6.773 over seeds 1 to 4, and 6.753 to 6.760 at 64 queues), against the R
+channel's floor of 6.75 and the target of 6. This miss is listed in the sign-off's open items under
+``make check-three-across``. Run ``workload`` measures the Linux layout at 0.523 to 0.525 beats a clock over its five
+seeds and large packets at 0.566 (section 13.2).
+
+With exactly two fragments across, the R channel carries 5.84 beats a packet, 0.76 of them descriptor beats, and is busy
+on 99% of clocks, so it sets the figure. At the bench's offsets it is 85% busy, and the port takes 5.18 cycles a packet
+and is 90% busy, with 420 of 1,456 writes beside a read. The read-out there spends 2 clocks a packet with no piece and
+0.26 with a piece whose bytes have not landed. These counts come from the counters of ``make port-counters``, bound into
+run ``small`` at the default seed.
+
+On the RTL of commit f9181ec, before the fourth beat hold of section 3.1 and the beat-boundary cut of section 5.2, two
+across ran at 6.04 clocks a packet at 8 queues and 6.24 at 64, and three across at 6.77 and 6.99. With them, clocks with
+``m_axi_rd_rready`` low while ``m_axi_rd_rvalid`` was high fell from 114 to 30 in the two-across window at seed 1 and 8
+queues, and from 283 to 47 at 64 queues. At 64 queues the three-across window took 924 descriptor beats for 1,229
+packets instead of 1,213.
 
 12.2 Host read channel
 ----------------------
@@ -1164,18 +1172,20 @@ beats a clock uses 0.60 of the channel.
 
 The averages leave out one stall. The path holds two beats and drains one every two clocks or more, so when two-beat
 reads of several queues return back to back, the third descriptor beat in a row waits, and the payload beats behind it
-in the skid buffer wait with it. Pops that take banks lengthen the wait. Each further beat of the run adds about one clock, so a run of k descriptor beats holds
-the R channel for up to about 2k - 2 clocks instead of k (estimate). The reads of two queues back to back then cost up
-to about 2 clocks, and those of all eight queues up to about 14. The 5.75-clock case has a margin of 0.25 clock a
-packet, about 0.67 clock per read of eight descriptors, which covers an occasional pair of reads in a row but not long
-runs. How often the host returns descriptor reads back to back sets the cost, and the figures of run ``small`` measure
-it. In its three-fragment window at seed 1, descriptor beats waited 64 of 2,855 clocks (``make port-counters``).
+in the skid buffer wait with it. Pops that take banks lengthen the wait. Each further beat of the run adds about one
+clock, so a run of k descriptor beats holds the R channel for up to about 2k - 2 clocks instead of k (estimate). The
+reads of two queues back to back then cost up to about 2 clocks, and those of all eight queues up to about 14. The
+5.75-clock case has a margin of 0.25 clock a packet, about 0.67 clock per read of eight descriptors, which covers an
+occasional pair of reads in a row but not long runs. How often the host returns descriptor reads back to back sets the
+cost, and the figures of run ``small`` measure it. At the default seed descriptor beats waited 69 of 2,747 clocks at the
+bench's offsets and 5 of 2,827 clocks with exactly two fragments across, where the host answers the oldest ready burst
+first (counters of section 12.1).
 
-A trial let a held window write win its bank over a pop, the pop waiting a clock (``make trial-window-write-wins``).
-The three-fragment packet then took 5.883, 5.871 and 5.885 clocks at seeds 1 to 3 of run ``small``, against 5.948,
-5.840 and 5.858 without it, the same mean of 5.88 clocks, and descriptor beats waited 78 clocks at seed 1 instead of
-64. The stall is about 2% of the R channel there, which is not the binding limit, and the trial moves the hold bits
-into the scheduler's pop handshake, so a pop keeps its bank.
+On the RTL of run R19 a trial let a held window write win its bank over a pop, the pop waiting a clock
+(``make trial-window-write-wins``). The three-fragment packet at the bench's offsets then took 5.883, 5.871 and 5.885
+clocks at seeds 1 to 3 of run ``small``, against 5.948, 5.840 and 5.858 without it, the same mean of 5.88 clocks, and
+descriptor beats waited 78 clocks at seed 1 instead of 64. The stall was about 2% of the R channel there, which was not
+the binding limit, and the trial moved the hold bits into the scheduler's pop handshake, so a pop keeps its bank.
 
 12.3 Busy queues
 ----------------
@@ -1222,10 +1232,12 @@ direct descriptors, the layouts of section 12.1, and this is a limit of the desi
 indirect descriptors uses a table for every buffer of more than one segment, and so runs at this rate.
 
 Run ``indirect`` (``make check-indirect``, in CI) measures it with the Linux layout behind one INDIRECT entry on each of
-8 queues, at read latencies of 256 to 319 clocks and with each table read in one piece. On the RTL of R18 a queue sent
-such a packet every 614 to 649 clocks and the 8 queues one every 78.0 to 79.6 clocks over seeds 1 to 3, about 2% above
-the stated cost scaled to the mean latency. The run fails above that cost scaled to the longest latency with a margin of
-10% (754 clocks a queue, 94.2 clocks a packet on 8 queues), and below two round trips at the shortest latency. A table
+8 queues, at read latencies of 256 to 319 clocks and with each table read in one piece. On the RTL of commit c2cd44e,
+in the simulator at the default seed, a queue sends such a packet every 632.75 clocks and the 8 queues one every 78.646
+clocks, 0.20 beats a clock against the target of 0.4. Over seeds 1 to 3 the figures are 635.9 to 657.0 clocks a queue
+and 78.979 to 80.906 clocks a packet. The run fails above the stated cost scaled to the longest latency with a margin of
+10% (753.9 clocks a queue, 94.2 clocks a packet on 8 queues), and below two round trips at the shortest latency. The
+miss of the target is listed in the sign-off's open items under the key of ``make check-indirect``. A table
 that crosses a 4 KB boundary is read in two pieces and costs another round trip (about 930 clocks a queue), which the
 run does not cover.
 
@@ -1262,7 +1274,9 @@ rate, so it is not the limit. With 64 tags the three-fragment case would be held
 
 The testbench's host memory answers a read 256 to 319 core clocks after its AR handshake (the first R beat) and a
 write 64 clocks after its last W beat (the B response) in the throughput runs, with other latencies in other runs. In
-the throughput runs the beats of one burst are returned back to back.
+the throughput runs the beats of one burst are returned back to back. In the layouts with fragments across a 64-byte
+boundary (the last layout of run ``small`` and run ``three_across``) the host answers the oldest ready burst first, so
+that the R channel and not the order of landing sets the figure.
 
 13.2 Runs
 ---------
@@ -1276,21 +1290,31 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 |                  | then the Linux layout alone at five seeds, prints ``linux_beats_per_clock``, each against 0.4     |
 |                  | beats a clock, and gives the activity for power                                                   |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``small``        | 64-byte packets on 8 busy queues in three layouts, each against one packet per 6 clocks: one      |
+| ``small``        | 64-byte packets in four layouts, each against one packet per 6 clocks. On 8 busy queues: one      |
 |                  | fragment, prints ``small_clocks_per_packet``, 12 + 64 bytes, prints                               |
 |                  | ``small_two_fragments_clocks_per_packet``, and 12 + 32 + 32 bytes at offsets where at most two    |
-|                  | fragments cross a 64-byte boundary, prints ``small_fragments_clocks_per_packet``                  |
+|                  | fragments cross a 64-byte boundary, prints ``small_fragments_clocks_per_packet``. Then on every   |
+|                  | queue, each with its ring of 256 kept full, 12 + 32 + 32 bytes with exactly two fragments across, |
+|                  | prints ``small_fragments_two_across_clocks_per_packet``                                           |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``latency``      | An unloaded read, prints ``read_latency_cycles``, and one busy queue against the bound of section |
-|                  | 12.3 at d = 1, one packet per (L + T) / ``WINDOW_DEPTH`` clocks                                   |
+| ``latency``      | An unloaded read, prints ``read_latency_cycles``, one busy queue against the bound of section     |
+|                  | 12.3 at d = 1, one packet per (L + T) / ``WINDOW_DEPTH`` clocks, and doorbells at every offset    |
+|                  | from -6 to +26 clocks around the start of a back-off, which must keep its 64 clocks               |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``chains``       | Direct chains longer than the window, indirect tables as Linux writes them, guest errors          |
+| ``chains``       | Direct chains longer than the window, indirect tables as Linux writes them, guest errors, and     |
+|                  | packets shorter than 12 bytes (11, 0, 1, 8, 5 + 3, 8 + 0 and 0 + 0 bytes) with two 40-byte        |
+|                  | packets behind each under one doorbell, of which none may start and none may get an element       |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``fragments``    | Back-to-back fragments at unaligned offsets with reordered read IDs and toggling ready            |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``ring``         | Ring wrap and one doorbell publishing up to a whole ring, with no later doorbell                  |
+| ``ring``         | Ring wrap and one doorbell publishing up to a whole ring, with no later doorbell. NEXT on the     |
+|                  | ring's last entry with the published offset at the ring end, also in a chain over a whole ring of |
+|                  | ``WINDOW_DEPTH`` + 4 entries, after which another queue's packet must leave within 6,000 clocks.  |
+|                  | Every ring read of a busy queue must bring the least of the last four terms of section 5.2,       |
+|                  | judged from the AR requests alone                                                                 |
 +------------------+---------------------------------------------------------------------------------------------------+
-| ``drain``        | Disable and re-enable with transfers in flight, and doorbells before enable                       |
+| ``drain``        | Disable and re-enable with transfers in flight, and doorbells before enable. No ring read once a  |
+|                  | draining queue's open packet is whole in the window                                               |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``config``       | Registers rewritten during traffic, and AHB error responses                                       |
 +------------------+---------------------------------------------------------------------------------------------------+
@@ -1307,6 +1331,11 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 | ``indirect``     | 8 queues of Linux-layout packets, each behind an INDIRECT ring entry, judged against the cost of  |
 |                  | section 12.3. Sign-off's bench takes at most twelve runs, so ``make check-indirect`` runs it      |
 +------------------+---------------------------------------------------------------------------------------------------+
+| ``three_across`` | 64-byte packets of 12 + 32 + 32 bytes with all three fragments across a 64-byte boundary on every |
+|                  | queue, prints ``small_fragments_three_across_clocks_per_packet`` against the R channel's floor of |
+|                  | 6.75 clocks (section 12.1). A miss fails the run, and sign-off's bench takes at most twelve runs, |
+|                  | so ``make check-three-across`` runs it in the sign-off's own checks and not in CI                 |
++------------------+---------------------------------------------------------------------------------------------------+
 
 The protocol models and the reference model are described in section 14.
 
@@ -1321,7 +1350,7 @@ latest element of the twelve runs of the bench came 77 of these clocks before it
 
 Run ``latency`` prints the turnaround T of section 12.3 as ``descriptor_turnaround_clocks``, the clocks from a
 descriptor read's last beat to the AR of the read that takes its freed room. It was about 35 clocks with one read in
-flight per queue, and is 77 clocks at the default seed (71 to 98 over seeds 0 to 9) with the full-depth window, where
+flight per queue, and is 79 clocks at the default seed (79 to 103 over seeds 0 to 9) with the full-depth window, where
 entries wait in the window for the scheduler and that wait counts in T.
 
 Sign-off's mutants check judged the bench on the RTL of commit 908a9ab, where run ``small`` passes: it catches 27 of
