@@ -5,12 +5,13 @@
 #
 # Usage: summary.py LOG ...   (logs of run small with the counters bound in)
 #
-# Exits 2 when a log has no verdict or not the three windows of counters.
+# Exits 2 when a log has no verdict or not the three or four windows of counters
+# (run small has the two-across layout as a fourth window from commit fc70496).
 
 import re
 import sys
 
-LAYOUTS = ['one fragment', '12 + 64', '12 + 32 + 32']
+LAYOUTS = ['one fragment', '12 + 64', '12 + 32 + 32', 'two across']
 FIELDS = ['clocks_per_packet', 'port_cycles_per_packet', 'port_busy', 'r_beats_per_packet', 'r_busy']
 HEADS = ['clocks', 'port cycles', 'port busy', 'R beats', 'R busy']
 
@@ -37,11 +38,11 @@ def main():
     for path in sys.argv[1:]:
         verdict, windows = parse(path)
         name = re.sub(r'.*/', '', path).replace('.log', '')
-        if verdict is None or sorted(windows) != [1, 2, 3]:
+        if verdict is None or sorted(windows) not in ([1, 2, 3], [1, 2, 3, 4]):
             print(f'{name:<16} CANNOT READ: verdict {verdict}, windows {sorted(windows)}')
             status = 2
             continue
-        for index, layout in enumerate(LAYOUTS, start=1):
+        for index, layout in enumerate(LAYOUTS[:len(windows)], start=1):
             w = windows[index]
             try:
                 packets = int(w['packets'])
