@@ -74,7 +74,7 @@ window within one round trip.
 
 The requirements ask for a window of eight descriptors per queue. That figure is met at the planned 64 queues, where
 ``WINDOW_DEPTH`` is 8. At 8 queues the store's full depth is used instead, because eight entries hold a queue to
-eight descriptors per round trip, and the three-fragment small packets would then need about 22 busy queues where
+eight descriptors per round trip, and the three-fragment small packets would then need about 30 busy queues where
 the build has 8 (section 12.3). The macro count is the same either way.
 
 The ports, registers and the behaviour seen at them are given in *txg Interface*.
@@ -585,9 +585,10 @@ table longer than the window), since a packet opened on a packet-end bit has its
 The walker passes a packet of n pieces no later than the later of the following clocks.
 
 * The landing in order plus 6 + n + R clocks. R is the number of buffer reads still to come of the packet and of
-  every earlier packet whose last beat has not yet left the stream, plus 10. A buffer read takes its columns before a
+  every earlier packet whose last beat has not yet left the stream, plus 12. A buffer read takes its columns before a
   write that has not been granted (section 3.1), so the packet's last beat can wait at the buffer's input while they
-  are made. Up to five beats wait ahead of it there, each taking a write and at most one more read, which gives the 10.
+  are made. Up to six beats wait ahead of it there, in the read master's R register and skid entry and in the four
+  beat holds, each taking a write and at most one more read, which gives the 12.
 * The pass of the packet started before it plus n + 2 clocks, and at least 4 clocks. The walker takes one piece a
   clock, and the used writer accepts one completion every four clocks while batches are open. The empty packet that
   a guest error sends takes 4 clocks in the same way.
@@ -605,7 +606,7 @@ packets that have not yet been sent.
 +================================================================================+=================+
 | From the landing in order to the buffer                                        | 6               |
 +--------------------------------------------------------------------------------+-----------------+
-| Beats held at the buffer's input, a write and a read each                      | 10              |
+| Beats held at the buffer's input, a write and a read each                      | 12              |
 +--------------------------------------------------------------------------------+-----------------+
 | Buffer reads of unsent packets: 64 headers, 576 output beats, 192 piece ends   | 832             |
 +--------------------------------------------------------------------------------+-----------------+
@@ -613,10 +614,10 @@ packets that have not yet been sent.
 +--------------------------------------------------------------------------------+-----------------+
 | Used writer after the pass, beyond TIMEOUT, 4 x QUEUES + 9                     | 41              |
 +--------------------------------------------------------------------------------+-----------------+
-| Total beyond TIMEOUT                                                           | 1,333           |
+| Total beyond TIMEOUT                                                           | 1,335           |
 +--------------------------------------------------------------------------------+-----------------+
 
-So an element comes at most TIMEOUT + 1,333 clocks (TIMEOUT + 0.92 us) after its first packet has landed in order,
+So an element comes at most TIMEOUT + 1,335 clocks (TIMEOUT + 0.92 us) after its first packet has landed in order,
 besides the clocks in which the write channel holds the used writer. Bursts rarely come near this bound. The
 testbench judges the bound of the two rules above in every batch (section 13.2).
 
@@ -1220,7 +1221,11 @@ packets included. The three-fragment packets still need no more than 8 busy queu
 The issue path takes one read at a time for all queues. At about five clocks a read (estimate) and eight descriptors a
 read, it supplies about 1.6 descriptors a clock, three times the 0.5 a clock of three-descriptor packets at one per 6
 clocks. At QUEUES = 64, where ``WINDOW_DEPTH`` is 8 and a queue has one read in flight, a queue sends at most one
-64-byte packet per 44 clocks, and the three-fragment packets need about 22 busy queues.
+64-byte packet per 44 clocks. A window of eight entries holds two whole three-descriptor packets, and the scheduler
+opens only a queue that holds a whole packet, so a queue brings about two such packets a round trip rather than 8/3, and
+the three-fragment packets need about 30 busy queues. In copies of run ``small`` at QUEUES = 64 with more queues busy
+(default seed), they took 6.14 clocks a packet with 28 busy queues and 5.83 with 32, and one packet every 5.71 clocks
+with all 64.
 
 These figures hold for direct descriptors only. A packet behind an INDIRECT ring entry costs the round trip of its ring
 read, the return of the queue's later reads, which are discarded (section 5.5), and the round trip of its table read.
@@ -1343,8 +1348,9 @@ The bench judges both bounds of the batch time-out in every batch of every run. 
 which the batch's first packet has landed in order, and is judged where only the time-out can have ended the batch. The
 upper bound counts from the latest clock at which the walker can have passed that packet under the rules of section 6.3,
 in clocks in which the write channel does not hold the used writer. The bench counts the landing in order from the
-payload beats alone, which leaves out a last descriptor taken after the last payload beat and so makes the upper bound
-stricter. The bound held in every run, and a late last descriptor occurs only in run ``chains``. At the default seed the
+payload beats alone, which leaves out a last descriptor taken after the last payload beat, and it counts five beats
+held at the buffer's input where six can wait. Both make its upper bound stricter than that of section 6.3. The bound
+held in every run, and a late last descriptor occurs only in run ``chains``. At the default seed the
 latest element of the twelve runs of the bench came 77 of these clocks before its bound (run ``stress``), and over seeds
 1 to 25 the latest came 48 clocks before it (run ``stress``).
 
