@@ -57,3 +57,10 @@ slack checks, both equivalence checks and the scan check passed on it.
 After the release run of R24, with only documents changed since the flow's last change, ``.ci/run`` on a fresh clone of
 commit 691ca17, with an empty home folder and alone on the machine, passed in 1,546 s (25:46); its peak memory was not
 recorded.
+
+With the RTL, tests and constraints of layout R26 (*R25 and R26, guest-error, drain, back-off and ring-read faults*),
+``make ci`` on a fresh clone of commit 69332e4, with an empty home folder and a clean environment, passed in 1,944 s
+(32:24) while the own checks of the recorded ``make signoff`` of R26 shared the machine; its peak memory was not
+recorded. The flow built R26, its bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (26 of 30, 18 of 20),
+and the routed macro, grid, routing and slack checks, both equivalence checks, the scan checks, the four-state checks,
+run ``indirect`` and the buffer port checker passed, each failing case failing as it must.
