@@ -2,9 +2,9 @@
 .. handoff_views.rst    Hand-off views of txg and their checks
 .. =============================================================================
 
-==========================================================
-Hand-off views, built and checked, R12, R18, R19 and R24
-==========================================================
+===============================================================
+Hand-off views, built and checked, R12, R18, R19, R24 and R26
+===============================================================
 
 1. Views
 ========
@@ -396,6 +396,34 @@ in ps, stand before and after this record.
 ``make check-handoff-fails`` still ended with every check failing on its bad input. ``make handoff`` took 49 s with
 the GDS stream, ``make check-handoff`` 6 min 26 s and ``make check-handoff-fails`` 2 s, with THREADS=4. The survey
 took 14 minutes. As before, the check reads each table at zero slews only.
+
+2.8 Checks on R26
+-----------------
+
+Layout R26 (*R25 and R26, guest-error, drain, back-off and ring-read faults*) was built by the recorded ``make
+signoff`` on a fresh clone of commit 69332e4, and its own checks ran ``make handoff`` and ``make check-handoff`` on it.
+Every check passed: the abstract, with 1,659 ports of the netlist as pins on their planned sides and layers, the macro
+map, with 16 payload and 4 window macros and window rows of 8 queues at depth 64, and the timing models, whose 372
+sampled arcs agree with the block's own timing at all three corners. The largest differences were 0.63 ps at slow,
+0.77 ps at typical and 0.37 ps at fast. The setup arcs at ``m_axis_tready``, which missed on R24, are listed below in
+ps.
+
++---------+------+--------+--------+------------+---------+
+| Corner  | Edge | Block  | Model  | Difference | Allowed |
++=========+======+========+========+============+=========+
+| slow    | rise | 23.12  | 23.05  | -0.07      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| slow    | fall | 23.10  | 23.02  | -0.08      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| typical | rise | 8.42   | 8.36   | -0.06      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| typical | fall | 9.35   | 9.26   | -0.09      | 5.00    |
++---------+------+--------+--------+------------+---------+
+
+The model writer was not changed, and it still leaves out the output-to-output arcs of FAx1 and HAxp5 (section 2.7).
+On R26 no sampled arc's binding path crosses one, so the row of ``signoff/pending`` was removed. A later layout whose
+binding path at a port crosses such an arc would make the models optimistic there again, and the check would show it.
+``make check-handoff-fails`` ended with every check failing on its bad input.
 
 3. Bad inputs
 =============
