@@ -1294,6 +1294,28 @@ module txg_tb;
       clear_errors(32'h1 << ERROR_GUEST, 32'hf);
     end
     wait_quiet(20000);
+
+    // The same on every queue in turn, each sending whole packets again once it is enabled on a new ring
+    for (int q = 0; q < QUEUES; q++) begin
+      int lengths[$];
+      case (q % 3)
+        0:       lengths = '{11};
+        1:       lengths = '{5, 3};
+        default: lengths = '{0};
+      endcase
+      if (queue_mode[q] != QUEUE_RUNNING) begin
+        restart_queue(q, 64);
+      end
+      if (q % 2 == 1) begin
+        void'(bench::publish(q, bench::split(40, 1)));
+      end
+      bench::publish_short_ahead(q, lengths, 2);
+      wait_stopped(q, 1);
+      clear_errors(32'h1 << ERROR_GUEST, 32'hf);
+      restart_queue(q, 64);
+      traffic(q, 3, PROFILE_MIXED, 0);
+      wait_quiet(20000);
+    end
   endtask
 
   // ===========================================================================
