@@ -1308,7 +1308,8 @@ The testbench runs are listed below. Each prints ``BENCH PASS`` only when every 
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``chains``       | Direct chains longer than the window, indirect tables as Linux writes them, guest errors, and     |
 |                  | packets shorter than 12 bytes (11, 0, 1, 8, 5 + 3, 8 + 0 and 0 + 0 bytes) with two 40-byte        |
-|                  | packets behind each under one doorbell, of which none may start and none may get an element       |
+|                  | packets behind each under one doorbell, of which none may start and none may get an element, then |
+|                  | such a packet on every queue in turn, each queue sending whole packets again after its restart    |
 +------------------+---------------------------------------------------------------------------------------------------+
 | ``fragments``    | Back-to-back fragments at unaligned offsets with reordered read IDs and toggling ready            |
 +------------------+---------------------------------------------------------------------------------------------------+
@@ -1359,13 +1360,14 @@ descriptor read's last beat to the AR of the read that takes its freed room. It 
 flight per queue, and is 79 clocks at the default seed (79 to 103 over seeds 0 to 9) with the full-depth window, where
 entries wait in the window for the scheduler and that wait counts in T.
 
-Sign-off's mutants check judged the bench on the RTL of commit 908a9ab, where run ``small`` passes: it catches 27 of
-the 30 mutants drawn over all modules and 19 of the 20 in control logic (``make mutants``). Two survivors are caught
-by the checks beside the bench. Proof ``txg_cfg_regs_guest_first`` (``make check-proofs``) catches one, and the clock
-gate check (``make check-gates``) the other. Each of these checks is shown to fail on its fault by ``make
-check-proofs-fails`` and ``make check-gates-fails``. On earlier RTL, where run ``small`` failed, the mutants were
-judged in a copy with that limit raised, and the payload buffer's early port grant survived there. It is not among the
-survivors of this draw.
+Sign-off's mutants check judged the bench on the RTL of layout R26 (commit c2cd44e) in the CI run of commit 69332e4 (*CI
+runs*): it caught 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic (``make mutants``). Two
+of the survivors closed a queue's intake for too short a time after a packet end, and run ``chains`` now catches both
+with a packet shorter than 12 bytes on every queue in turn, which gives 28 of 30 with that run. Of the others, proof
+``txg_cfg_regs_guest_first`` (``make check-proofs``) catches one and the clock gate check (``make check-gates``)
+another. Each of these checks is shown to fail on its fault by ``make check-proofs-fails`` and ``make
+check-gates-fails``. The window's hold register and the payload buffer's grant survive with the reasons below. Earlier
+draws, on the RTL of commits 0e9d893 and 908a9ab, left the other survivors in the table.
 
 The survivors are listed below with the test that catches each one, or the reason why no test at the ports sees it.
 
@@ -1387,6 +1389,12 @@ The survivors are listed below with the test that catches each one, or the reaso
 |                                                | ``ring``, ``fragments`` and ``stress``). A chain of 120 entries   |
 |                                                | of length 0 at a read latency of 200 clocks did not reach it      |
 |                                                | either. Whether the path can be reached is not proved             |
++------------------------------------------------+-------------------------------------------------------------------+
+| Payload buffer's grant to the next held write, | The write waits at most one port cycle behind a read, after which |
+| whose partner is held beside it, never set     | its own grant is set, and its data and landing are the same. Only |
+| after a write (R26)                            | throughput changes: in run ``small`` over seeds 1 to 5 the        |
+|                                                | two-across figure was 5.787 to 5.812 clocks a packet with the     |
+|                                                | mutant against 5.840 to 5.890                                     |
 +------------------------------------------------+-------------------------------------------------------------------+
 | Payload buffer's early port grant to a held    | Survived the earlier draw on RTL 0e9d893 and is not drawn on      |
 | write with its partner ready never taken       | 908a9ab. The write then waits one more port cycle, and its data   |
