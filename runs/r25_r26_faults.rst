@@ -134,3 +134,57 @@ clocks, and it is busy in every clock of the measured window but the few in whic
 No change inside the block goes below that floor, and the requirements' one packet every 6 clocks is out of reach for
 this layout. Run ``three_across`` measures it beside the bench (``make check-three-across``), fails, and
 ``signoff/pending`` lists the miss.
+
+3. Crossing exceptions
+======================
+
+The bound of 689 ps and the hold waiver on the crossings named every register of the configuration crossing, of the
+core register file and of the AHB slave. Since the request words are captured in the crossing, no path from ``hclk``
+reaches the register file, and in the AHB slave only the transfer state, ready, error and read data registers take the
+response. The lists now name the first stages of the three synchronisers, the captured request words, and those four
+registers of the slave. Timing of the synthesized netlist in both modes found 43 endpoints from ``hclk`` and 37 from
+``clk``, each inside the narrowed lists, and sign-off's crossings check passed on the layout of R24 with them. Stages
+of the flow from the clock tree on, run again with the narrowed lists on R24's placement, gave R24's DEF again, and
+sign-off's exceptions, constrained and sdc checks passed on R26 in CI (*CI runs*) and in its whole run.
+
+4. Layouts
+==========
+
+Both layouts were made to GDS at four threads from an empty build, with the flow of commit adcbb37 unchanged. Setup is
+at SS and hold at FF, in the flow's own figures after fill, in ps.
+
++-----+---------------------------------------+-------+------+---------+------------+
+| Run | RTL                                   | Setup | Hold | Cells   | Area um2   |
++=====+=======================================+=======+======+=========+============+
+| R24 | release 1.2, 908a9ab                  | +4.6  | 12.5 | 121,051 | 20,986     |
++-----+---------------------------------------+-------+------+---------+------------+
+| R25 | every mend but the scheduler's        | +3.8  | 13.5 | 121,556 | 21,394     |
++-----+---------------------------------------+-------+------+---------+------------+
+| R26 | every mend, c2cd44e                   | +9.5  | 14.5 | 121,444 | 21,294     |
++-----+---------------------------------------+-------+------+---------+------------+
+
+Detailed routing ended with no violation in both. R25 was not signed off. Sign-off's slack and electrical checks on R26
+(``--only slack,electrical``) passed, and the recorded whole run of R26 followed (*Sign-off runs*, section 9). The
+scheduler's check of a packet end on arrival adds a few gates behind the window macro's output, and R26 closed with
+more setup slack than R25, so it was kept. The worst setup path at SS is now a scan input into a scheduler tag
+register in the functional mode (+9.9 ps), and the worst hold path is a shift path between two stream registers of
+the aligner (+14.2 ps at FF in both modes).
+
+5. Open and unchecked
+=====================
+
+The following stand after these changes.
+
+- All three fragments across a 64-byte boundary: 6.771 clocks a packet at the default seed against the R channel's
+  floor of 6.75 and the requirements' 6, listed in ``signoff/pending`` (``make check-three-across`` fails).
+- The scheduler's check of a packet end on arrival has no unit proof, since the proof was undecided after 600 s. The
+  bench and the mutants of section 13.2 of *txg Specification* cover it.
+- For one clock after the pop of a queue's last whole packet, the window still counts it, so a ring read decided then
+  waits and is decided again a few clocks later (0 to 3 times a run). Masking the popped bit would put logic on the
+  scheduler's open path, and it was left.
+- A ring read decided in the clock or two before a drain begins is still issued. *txg Interface*, section 9.1, says so.
+- The test of item 4 cannot show the fault at QUEUES = 64, where a queue has one read in flight.
+- At QUEUES = 64, runs ``stress`` and ``small`` fail on f9181ec and on c2cd44e alike. A case of run ``stress`` expects a
+  second ring read in flight, which a queue with a window of eight entries never has, so the read that it fails is the
+  table read, whose error is a guest error. Run ``small`` keeps 8 queues busy, and 64-byte packets of two and three
+  fragments need more at that count. Both were traced to the bench, in copies of the tree, and were not changed.

@@ -54,6 +54,10 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 | R19 | port sharing, abb9f23  | GDS       | +6.6    | 0          | 14.7    | none     | 0         | 127,776 | 22,729  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R25 | faults, 67ad421        | GDS       | +3.8    | 0          | 13.5    | not read | 0         | 121,556 | 21,394  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R26 | faults, c2cd44e        | GDS       | +9.5    | 0          | 14.5    | not read | 0         | 121,444 | 21,294  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
 Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed timing*);
 sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800
@@ -62,7 +66,8 @@ gcell edges above the 25% adjusted capacity, all with free tracks. The full sign
 Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout at 8 queues*, *R04, root gate enables*,
 *R05, layout with inferred clock gates*, *R06 to R08, SLVT repair and routed timing* and *Sign-off runs*, each in this
 folder. R09 to R12 are described in *Sign-off runs*, R13 in *R13, cells added by the layout and hold*, and R14 to R18 in
-*R14 to R18, window store at full depth and small packets*, and R19 in *R19, payload buffer port and read-out*; R15's
-hold is the slow corner's. R11 repeated R10 with the
-kit's V1 spacing and showed that the 23 nm spacing did not cause the lower slack of R09 and R10; results move by about
-10 ps from one netlist to the next.
+*R14 to R18, window store at full depth and small packets*, R19 in *R19, payload buffer port and read-out*, R20 to R24
+in *R20 to R24, clock tree recovery*, and R25 and R26 in *R25 and R26, guest-error, drain, back-off and ring-read
+faults*, whose overflow against the real track capacity was not read; R15's hold is the slow corner's. R11 repeated R10
+with the kit's V1 spacing and showed that the 23 nm spacing did not cause the lower slack of R09 and R10; results move
+by about 10 ps from one netlist to the next.
