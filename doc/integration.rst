@@ -20,42 +20,45 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout and the analysis that gave it. This document describes release 1.2,
-layout R24: the flow of commit adcbb37 on the RTL of commit 908a9ab, with the window store at its full depth (*txg
-Specification*, section 1.1), the payload buffer's port shared between a read and a write on different columns (*txg
-Specification*, section 4) and the clock structure of *txg Specification*, sections 8 and 9. The release run, ``make
-signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit 550c8ac with nothing else on the machine, rebuilt R24 to
-the same DEF as the recorded whole run, ran the project's checks, built and checked the views of section 8, and ran
-every sign-off check in one whole run with the release bars (*Sign-off runs*, section 8). Sign-off figures come from
-that run, the figures of the project's checks from its own checks, and flow figures from the layout flow's own
-analysis of the same database. R24 is signed off. Release 1.1 (layout R19) is described by this document at commit
-c5fc146.
+Every figure in this document names the layout and the analysis that gave it. This document describes release 1.3,
+layout R26: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
+mends faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor
+read at a beat boundary while every packet record is in use. The crossing exceptions name only the registers that
+receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps
+its full depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on
+different columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8
+and 9. The figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit
+69332e4, which built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off
+check in one whole run (*Sign-off runs*, section 9). Sign-off figures come from that run, the figures of the project's
+checks from its own checks, and flow figures from the layout flow's own analysis of the same database. The release run
+of R26 will follow and must give the same figures. Release 1.2 (layout R24) is described by this document at commit
+f9181ec, and release 1.1 (layout R19) at commit c5fc146.
 
 The main figures of the block are listed below.
 
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Item                          | Value                       | Source                                    |
 +===============================+=============================+===========================================+
-| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R24 outline check   |
+| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R26 outline check   |
 |                               | 53,450 um2                  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Core                          | 248.508 um x 207.090 um,    | R24 outline check                         |
+| Core                          | 248.508 um x 207.090 um,    | R26 outline check                         |
 |                               | 2.16 um from each die edge  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Macros                        | 20 ``fakeram_256x64``       | R24                                       |
+| Macros                        | 20 ``fakeram_256x64``       | R26                                       |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Synthesized cells             | 104,187, macros excluded    | R24 synthesis                             |
+| Synthesized cells             | 102,828, macros excluded    | R26 synthesis                             |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Placed cells, cell area       | 121,051, 20,986 um2         | R24 flow                                  |
+| Placed cells, cell area       | 121,444, 21,294 um2         | R26 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| SLVT and LVT cells            | 7.79% and 17.29% of the     | R24 threshold check                       |
+| SLVT and LVT cells            | 8.64% and 15.97% of the     | R26 threshold check                       |
 |                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Setup at SS, func             | +9.6 ps                     | R24 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Hold, worst of both modes     | +9.4 ps, at FF              | R24 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, hold at FF       | +4.6 ps, +12.5 ps           | R24 flow                                  |
+| Setup at SS, hold at FF       | +9.5 ps, +14.5 ps           | R26 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
 
 2. Clocks and resets
@@ -87,18 +90,18 @@ peers must do the same. After a core reset, STATUS.CORE_RESET falls within three
 reset, and accesses to core registers give ERROR until it falls (*txg Interface*, section 10).
 
 Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside the
-block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R24
-database with its extracted parasitics at SS by the layout report of the release run's own checks. The port budgets of
-section 4 count from the mean arrival at the registers.
+block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R26
+database with its extracted parasitics at SS by the layout report of the recorded whole run's own checks. The port
+budgets of section 4 count from the mean arrival at the registers.
 
 +---------------------+---------+----------------------+
-| Sinks               | Count   | R24, SS, mean        |
+| Sinks               | Count   | R26, SS, mean        |
 +=====================+=========+======================+
-| ``clk`` registers   | 31,380  | 345.5 ps             |
+| ``clk`` registers   | 31,979  | 355.5 ps             |
 +---------------------+---------+----------------------+
-| ``clk`` macros      | 20      | 315.9 ps             |
+| ``clk`` macros      | 20      | 319.1 ps             |
 +---------------------+---------+----------------------+
-| ``hclk`` registers  | 88      | 105.2 ps             |
+| ``hclk`` registers  | 88      | 127.6 ps             |
 +---------------------+---------+----------------------+
 
 3. Rules at the ports
@@ -182,32 +185,32 @@ budget. The budgets are listed below.
 | ``scan_in[15]``, ``scan_out[15]``         | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
 +-------------------------------------------+--------+------------------+------------------+-----------+
 
-At the R24 latency, an AXI input must therefore be valid at the pin about 656 ps after the ``clk`` edge at the block's
-clock pin at SS, and held until about 346 ps after it. On R19 these were 668 ps and 358 ps. The tile should balance its
-own registers on these interfaces against the block's mean arrival rather than against its clock pin. The timing models
-of section 8 carry the latency in their arcs.
+At the R26 latency, an AXI input must therefore be valid at the pin about 666 ps after the ``clk`` edge at the block's
+clock pin at SS, and held until about 356 ps after it. The tile should balance its own registers on these interfaces
+against the block's mean arrival rather than against its clock pin. The timing models of section 8 carry the latency in
+their arcs.
 
 5. Pins and layers
 ==================
 
-The pins stand on the sides listed below, as placed in layout R24. Each layout places the pins again within their sides
-and layers, so their order along a side is that of the abstract of R24, not of earlier layouts, and most pins moved
-between R19 and R24. Every pin other than ``clk`` is a rectangle flush with the die edge, 0.084 um deep on M4 and M5 and
-0.069 um deep on M6 and M7, and neighbouring pins on one layer are at least two tracks apart.
+The pins stand on the sides listed below, as placed in layout R26. Each layout places the pins again within their sides
+and layers, so their order along a side is that of the abstract of R26, and the places of earlier layouts do not apply.
+Every pin other than ``clk`` is a rectangle flush with the die edge, 0.084 um deep on M4 and M5 and 0.069 um deep on M6
+and M7, and neighbouring pins on one layer are at least two tracks apart.
 
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 | Side  | Ports                               | Pins | Layers (pins)      | Least pitch, um | Along the edge, um   |
 +=======+=====================================+======+====================+=================+======================+
-| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (490), M6 (331) | 0.096, 0.128    | y 4.04 to 145.07     |
+| West  | ``m_axi_rd_*`` (614),               | 821  | M4 (479), M6 (342) | 0.096, 0.128    | y 4.04 to 177.71     |
 |       | ``m_axi_wr_*`` (207)                |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| East  | ``m_axis_*``                        | 682  | M4 (403), M6 (279) | 0.096, 0.128    | y 5.00 to 167.12     |
+| East  | ``m_axis_*``                        | 682  | M4 (431), M6 (251) | 0.096, 0.128    | y 5.97 to 175.44     |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (78), M7 (45)   | 0.096, 0.128    | x 4.04 to 126.40     |
+| North | ``db_*`` (34), ``s_ahb_*`` (85),    | 123  | M5 (84), M7 (39)   | 0.096, 0.128    | x 4.04 to 126.40     |
 |       | ``clk``, ``rst_n``, ``hclk``,       |      |                    |                 |                      |
 |       | ``hresetn``                         |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
-| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (18), M7 (15)   | 0.096, 0.128    | x 4.04 to 248.75     |
+| South | ``scan_en``, ``scan_in`` (16),      | 33   | M5 (19), M7 (14)   | 0.096, 0.128    | x 4.04 to 248.75     |
 |       | ``scan_out`` (16)                   |      |                    |                 |                      |
 +-------+-------------------------------------+------+--------------------+-----------------+----------------------+
 
@@ -224,8 +227,8 @@ straps. The ring lies in the 2.16 um margin, with its outer sides 0.4 um inside 
 ========
 
 The block has one supply, VDD and VSS, with no power domain or switch. Its pins are the M9 straps of its grid, listed
-below from layout R24, the same as in R13, R18 and R19. A strap of each net stands every 4.32 um over the whole core,
-and the two nets alternate 2.16 um apart.
+below from layout R26, the same as in R13, R18, R19 and R24. A strap of each net stands every 4.32 um over the whole
+core, and the two nets alternate 2.16 um apart.
 
 +-----+------------------------+---------------------------+---------------------+---------------------------+
 | Net | Straps                 | Strap centres, um         | Height, um          | Ring sides on M9, x in um |
@@ -233,7 +236,7 @@ and the two nets alternate 2.16 um apart.
 | VDD | 57 on M9, 0.6 um wide  | x = 6.48 + 4.32 k,        | y 0.40 to 211.01    | 0.40 to 0.88 and          |
 |     |                        | k = 0 to 56               |                     | 251.948 to 252.428        |
 +-----+------------------------+---------------------------+---------------------+---------------------------+
-| VSS | 57 on M9, 0.6 um wide  | x = 4.32 + 4.32 k,        | y 1.08 to 210.33    | 1.08 to 1.56 and          |
+| VSS | 57 on M9, 0.6 um wide  | x = 4.32 + 4.32 k,        | y 0.40 to 211.01    | 1.08 to 1.56 and          |
 |     |                        | k = 0 to 56               |                     | 251.268 to 251.748        |
 +-----+------------------------+---------------------------+---------------------+---------------------------+
 
@@ -243,16 +246,16 @@ from the layer above M9. The block's drop was taken with every strap fed along i
 the straps only at their ends adds the drop along 211 um of M9, which the figures below do not hold.
 
 The static drop budget is 2% on each rail. The block's own share of it is listed below, against the rest, which the
-tile keeps for its grid up to the straps. The tile's share is counted against the R24 flow estimate, the larger of
+tile keeps for its grid up to the straps. The tile's share is counted against the R26 flow estimate, the larger of
 the two figures.
 
 +-----------------------------------------------+---------------------------+---------------------------+
 | Figure                                        | VDD                       | VSS                       |
 +===============================================+===========================+===========================+
-| Block drop, R24 flow estimate at SS (2 mW a   | 1.28%                     | 1.35%                     |
+| Block drop, R26 flow estimate at SS (2 mW a   | 0.95%                     | 0.67%                     |
 | macro)                                        |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Left to the tile against R24                  | 0.72%                     | 0.65%                     |
+| Left to the tile against R26                  | 1.05%                     | 1.33%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
 | Block drop, R24 release run (0.7 V, 157.4 mW) | 0.49% (3.4 mV)            | 0.49% (3.4 mV)            |
 +-----------------------------------------------+---------------------------+---------------------------+
@@ -265,55 +268,56 @@ the block are listed below.
 +================================================+==========================+===============================+
 | Workload, whole block at TT                    | 157.4 mW, 2.7 mW leakage | R24 release run, estimate     |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Workload, standard cells at SS and TT          | 44.0 mW, 53.4 mW         | R24, estimate                 |
+| Workload, standard cells at SS and TT          | 43.6 mW, 52.5 mW         | R26, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle, standard cells at SS and TT              | 1.99 mW, 0.85 mW         | R24, estimate                 |
+| Idle, standard cells at SS and TT              | 2.13 mW, 0.84 mW         | R26, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle over workload, standard cells, SS and TT  | 4.52%, 1.59%             | R24, estimate                 |
+| Idle over workload, standard cells, SS and TT  | 4.89%, 1.60%             | R26, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The standard-cell figures are those of R24, from the own checks of the release run, and are split by clock group in *txg
-Specification*, section 11.3. In idle, with all queues enabled and no doorbell, the ten root clock gates are closed and
-only the 207 flops that no gate drives stay clocked.
+The standard-cell figures are those of R26, from the own checks of the recorded whole run, and their split by clock
+group is described in *txg Specification*, section 11.3. In idle, with all queues enabled and no doorbell, the ten root
+clock gates are closed and only the 164 flops that no gate drives stay clocked.
 
 7. Scan
 =======
 
 Every flop is a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock. The
-scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R24 are listed
+scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R26 are listed
 below.
 
 +------------------------+---------+------------------+------------------------------+
 | Chains                 | Clock   | Flops in a chain | Shift                        |
 +========================+=========+==================+==============================+
-| 0 to 14                | clk     | 2,092            | 200 MHz                      |
+| 0                      | clk     | 2,131            | 200 MHz                      |
++------------------------+---------+------------------+------------------------------+
+| 1 to 14                | clk     | 2,132            | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 | 15                     | hclk    | 88               | 200 MHz                      |
 +------------------------+---------+------------------+------------------------------+
 
-The chains hold 31,468 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
-``scan_en`` also opens every clock gate (the ten root gates and the 1,739 gates inferred by synthesis in R24), so the
-chains shift through gated clocks. The chains of R24 take the flops in the order of the clock tree (*txg
-Specification*, section 9.3), so every chain holds other flops than on R19.
+The chains hold 32,067 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
+``scan_en`` also opens every clock gate (the ten root gates, the context file's eight row gates and the 1,872 gates
+inferred by synthesis in R26), so the chains shift through gated clocks. The chains take the flops in the order of the
+clock tree (*txg Specification*, section 9.3).
 
-In the scan shift simulation of the routed R24 netlist in the release run's own checks, every chain shifted its
-pattern with no wrong bit, and the scan check's trace found all 31,468 flops on the 16 chains.
+In the scan shift simulation of the routed R26 netlist in the recorded whole run's own checks, every chain shifted its
+pattern with no wrong bit, and the scan check's trace found all 32,067 flops on the 16 chains.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
-and capture. On R24 it reaches 33,217 pins (the 31,468 scan flops and 1,749 clock gates) through 1,893 buffers of a
-tree built for a constant, and the last of them, ``u_aligner.store[5][592]``'s scan enable, 2.800 ns after the port at
-SS (``make scan-enable-report`` in the release run's own checks: the shift constraints with the constant removed, the
-routed parasitics). On R19 it was 3.713 ns to 35,823 pins through 1,719 buffers. The tester must change ``scan_en`` at
-least 3.8 ns before the next edge of either clock, as for release 1.1, which the report checks and which a
-5 ns shift period allows and a functional period does not.
+and capture. On R26 it reaches 33,957 pins (the 32,067 scan flops and 1,890 clock gates) through 1,959 buffers of a
+tree built for a constant, and the last of them, ``u_aligner.store[3][165]``'s scan enable, 2.557 ns after the port at
+SS (``make scan-enable-report`` in the recorded whole run's own checks: the shift constraints with the constant
+removed, the routed parasitics). The tester must change ``scan_en`` at least 3.8 ns before the next edge of either
+clock, as for the earlier releases, which the report checks and which a 5 ns shift period allows and a functional
+period does not.
 
 8. Hand-off views
 =================
 
-``make handoff`` writes the views from the final layout. The views of R24 were built by the own checks of the release
-run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19 and R24*, section
-2.7). The corners
-are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+``make handoff`` writes the views from the final layout. The views of R26 were built by the own checks of the recorded
+whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19 and R24*, section 2).
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 | View              | File                            | Corners, modes    | Built from                                |
@@ -342,7 +346,7 @@ are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are lis
 |                   |                                 |                   | rows, place and orientation               |
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 
-The results of the hand-off checks on R24 are listed below.
+The results of the hand-off checks on R26 are listed below.
 
 +-------------------+--------+---------------------------------------------------------------------------------------+
 | Check             | Result | Figures                                                                               |
@@ -353,9 +357,9 @@ The results of the hand-off checks on R24 are listed below.
 | Macro map         | Passed | 20 macros, 16 payload and 4 window, at the layout's places, with rows 32q to 32q + 31 |
 |                   |        | of each window bank for queue q                                                       |
 +-------------------+--------+---------------------------------------------------------------------------------------+
-| Timing models     | Failed | 372 arcs of 31 sample ports at three corners; three setup arcs of ``m_axis_tready``   |
-|                   |        | optimistic by up to 15.85 ps at SS and 5.11 ps at TT, the other 369 within tolerance  |
-|                   |        | (section 9)                                                                           |
+| Timing models     | Passed | 372 arcs of 31 sample ports at three corners, each within the larger of 5 ps and 3%   |
+|                   |        | of the block's figure; largest differences 0.63 ps at SS, 0.77 ps at TT and 0.37 ps   |
+|                   |        | at FF                                                                                 |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 
 9. Limits of the views
@@ -368,13 +372,10 @@ The views leave out the following:
   stays inside the block.
 * The macros' power comes from an abstract SRAM model, the same at every corner. Power figures that include the
   macros, and the 2 mW a macro that the grid was sized for, are estimates.
-* The setup arcs of ``m_axis_tready`` in the slow and typical models ask for up to 15.85 ps (SS) and 5.11 ps (TT)
-  less setup than the block needs on R24, so they are optimistic there. The block's binding path from that port
-  crosses an arc between two outputs of a full adder (FAx1, CON to SN), which the layout tool's model writer leaves
-  out while both timers follow it. The tile must time ``m_axis_tready`` with the netlist and SPEF, or keep 16 ps more
-  setup at that port than the slow model asks for and 6 ps more than the typical one. Every other arc sampled is within
-  its tolerance, now that the models time tied gate inputs one at a time as the block's timing does (on R19 the slow
-  model asked 5.15 ps more at ``m_axi_rd_rdata[511]``).
+* The layout tool's model writer leaves out timing arcs between two outputs of one cell, such as CON to SN of the full
+  adder FAx1, which the block's timing follows. A port whose binding path crosses such an arc gets a setup arc that
+  asks for less setup than the block needs. On R26 every arc sampled agrees with the block within 0.77 ps,
+  ``m_axis_tready`` included, and the ports outside the sample were not surveyed.
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
   derates but no clock uncertainty.
@@ -387,20 +388,52 @@ The views leave out the following:
 =====================
 
 The throughput targets are 0.4 beats a clock for packets of 1,024 bytes and more and one 64-byte packet every 6 clocks.
-With direct descriptors the RTL of R19 and R24 meets every one of them in the release run's bench: 64-byte packets of
-one, two and three fragments run at 5.167, 5.221 and 5.798 clocks a packet, packets of 1,024 bytes at 0.562 beats a
-clock, and the Linux layout at 0.521 to 0.523 beats a clock over five seeds. The three-fragment packet (12, 32 and 32
-bytes) has the least margin, about 3%: the payload buffer issues a write beside a read on other columns, and no resource
-is fully busy, so its rate rests on the read-out's waits for landing and for the port (*txg Specification*, section
-12.1). Back-pressure on ``m_axis_tready``, or a host read latency outside the range given below, lowers it.
+The figures of the RTL of R26 are listed below. The met cases come from the bench of the recorded whole run, and the
+two misses from its own checks (``make check-three-across`` and ``make check-indirect``), all at the default seed
+unless noted.
 
-Indirect descriptors are much slower. A packet behind an INDIRECT ring entry costs the round trip of its ring read, the
-return of the queue's later reads, which are discarded, and the round trip of its table read (*txg Specification*,
-section 12.3). That is at least about 550 clocks at the shortest host read latency, so each queue sends at most one
-such packet per about 550 clocks and the eight queues one per about 68 clocks. A Linux driver that has negotiated
-indirect descriptors uses a table for every buffer of more than one segment and runs at that rate. The device should
-not offer indirect descriptors where the targets matter.
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| Traffic                                             | Figure                     | Target            | Result |
++=====================================================+============================+===================+========+
+| 64-byte packets, one fragment                       | 5.160 clocks a packet      | 6 clocks a packet | Met    |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| 64-byte packets, 12 + 64 bytes                      | 5.287 clocks a packet      | 6 clocks a packet | Met    |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| 64-byte packets, 12 + 32 + 32 bytes, at the bench's | 5.727 clocks a packet      | 6 clocks a packet | Met    |
+| offsets (at most two fragments across a 64-byte     |                            |                   |        |
+| boundary)                                           |                            |                   |        |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| 64-byte packets, 12 + 32 + 32 bytes, exactly two    | 5.906 clocks a packet      | 6 clocks a packet | Met    |
+| fragments across                                    |                            |                   |        |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| 64-byte packets, 12 + 32 + 32 bytes, all three      | 6.771 clocks a packet      | 6 clocks a packet | Missed |
+| fragments across (run ``three_across``)             |                            |                   |        |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| 1,024-byte packets                                  | 0.564 beats a clock        | 0.4 beats a clock | Met    |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| Linux layout (12, 66, 479 and 479 bytes), seeds 1   | 0.522 to 0.526 beats a     | 0.4 beats a clock | Met    |
+| to 5                                                | clock                      |                   |        |
++-----------------------------------------------------+----------------------------+-------------------+--------+
+| Linux layout behind one INDIRECT entry on each of 8 | 78.6 clocks a packet, 0.20 | 0.4 beats a clock | Missed |
+| queues (run ``indirect``)                           | beats a clock              |                   |        |
++-----------------------------------------------------+----------------------------+-------------------+--------+
 
-The tag count and budgets assume a host read latency of 256 to 319 core clocks (*txg Specification*, section 12.4).
-The 192 payload tags cover 384 clocks at three fragments every 6 clocks, so a longer latency lowers the rate of small
-packets of three fragments.
+Of the met cases, the three-fragment packet with exactly two fragments across has the least margin, 1.6%. There
+the R channel carries 5.75 beats a packet, 0.75 of them descriptor beats, and sets the rate (*txg Specification*,
+sections 12.1 and 12.2).
+
+With all three fragments across a 64-byte boundary, a 12 + 32 + 32-byte packet brings six payload beats and 0.75
+descriptor beats, so the R channel alone takes 6.75 clocks a packet and no change inside the block reaches 6. The
+block runs at 6.771 clocks a packet, 0.3% above that floor.
+
+A packet behind an INDIRECT ring entry costs the round trip of its ring read, the return of the queue's later reads,
+which are discarded, and the round trip of its table read (*txg Specification*, section 12.3). That is at least about
+550 clocks at the shortest host read latency, so each queue sends at most one such packet per about 550 clocks. Run
+``indirect`` measures 632.75 clocks a packet on each queue and 78.6 clocks a packet on the eight. A Linux driver that
+has negotiated indirect descriptors uses a table for every buffer of more than one segment and runs at that rate, so
+the device should not offer indirect descriptors where the targets matter. Both misses are listed in the sign-off's
+open items (``signoff/pending``).
+
+Every throughput figure holds at a host read latency of 256 to 319 core clocks (*txg Specification*, section 13.1). A
+longer latency lowers the rate of small packets, because the 192 payload tags cover 384 clocks of round trip at three
+fragments every 6 clocks (*txg Specification*, section 12.4). Back-pressure on ``m_axis_tready`` lowers every rate.
