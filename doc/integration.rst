@@ -21,18 +21,19 @@ built and hardened at 8 (register QUEUES reads 8). Another count needs a new syn
 views below applies to it.
 
 Every figure in this document names the layout and the analysis that gave it. This document describes release 1.3,
-layout R26: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
-mends faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor
-read at a beat boundary while every packet record is in use. The crossing exceptions name only the registers that
-receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps
-its full depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on
-different columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8
-and 9. The figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit
-69332e4, which built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off
-check in one whole run (*Sign-off runs*, section 9). Sign-off figures come from that run, the figures of the project's
-checks from its own checks, and flow figures from the layout flow's own analysis of the same database. The release run
-of R26 will follow and must give the same figures. Release 1.2 (layout R24) is described by this document at commit
-f9181ec, and release 1.1 (layout R19) at commit c5fc146.
+layout R26: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL mends
+faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor read at
+a beat boundary while every packet record is in use. The crossing exceptions name only the registers that receive from
+the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps its full
+depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on different
+columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8 and 9. The
+figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit 69332e4, which
+built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off check in one whole
+run (*Sign-off runs*, section 9). Sign-off figures that name R26 come from that run, the figures of the project's checks
+from its own checks, and flow figures from the layout flow's own analysis of the same database. The sign-off slack, drop
+and whole-block power are still those of the release run of R24, and name it. The release run of R26 will follow and
+must give the same figures. Release 1.2 (layout R24) is described by this document at commit f9181ec, and release 1.1
+(layout R19) at commit c5fc146.
 
 The main figures of the block are listed below.
 
