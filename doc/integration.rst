@@ -20,20 +20,21 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout and the analysis that gave it. This document describes release 1.3,
-layout R26: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL mends
-faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor read at
-a beat boundary while every packet record is in use. The crossing exceptions name only the registers that receive from
-the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps its full
-depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on different
-columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8 and 9. The
-figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit 69332e4, which
-built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off check in one whole
-run (*Sign-off runs*, section 9). Sign-off figures that name R26 come from that run, the figures of the project's checks
-from its own checks, and flow figures from the layout flow's own analysis of the same database. The sign-off slack, drop
-and whole-block power are still those of the release run of R24, and name it. The release run of R26 will follow and
-must give the same figures. Release 1.2 (layout R24) is described by this document at commit f9181ec, and release 1.1
-(layout R19) at commit c5fc146.
+Every figure in this document names the layout and the analysis that gave it. This document describes layout R26, made
+for release 1.3: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
+mends faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor
+read at a beat boundary while every packet record is in use. The crossing exceptions name only the registers that
+receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps
+its full depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on
+different columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8
+and 9. The figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit
+69332e4, which built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off
+check in one whole run (*Sign-off runs*, section 9). Sign-off figures come from that run, the figures of the project's
+checks from its own checks, and flow figures from the layout flow's own analysis of the same database. That run passed
+every check but one item: the clock slew at TT reaches 61.268 ps against 60 ps at two register clock pins, so R26 is not
+signed off, and ``signoff/pending`` lists the miss. Release 1.3 follows once the tree is repaired and a whole run and a
+release run pass. Release 1.2 (layout R24) is described by this document at commit f9181ec, and release 1.1 (layout R19)
+at commit c5fc146.
 
 The main figures of the block are listed below.
 
@@ -55,9 +56,9 @@ The main figures of the block are listed below.
 | SLVT and LVT cells            | 8.64% and 15.97% of the     | R26 threshold check                       |
 |                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, func             | +9.6 ps                     | R24 release run                           |
+| Setup at SS, func             | +9.9 ps                     | R26 recorded run                          |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Hold, worst of both modes     | +9.4 ps, at FF              | R24 release run                           |
+| Hold, worst of both modes     | +14.2 ps, at FF             | R26 recorded run                          |
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Setup at SS, hold at FF       | +9.5 ps, +14.5 ps           | R26 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
@@ -258,7 +259,8 @@ the two figures.
 +-----------------------------------------------+---------------------------+---------------------------+
 | Left to the tile against R26                  | 1.05%                     | 1.33%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R24 release run (0.7 V, 157.4 mW) | 0.49% (3.4 mV)            | 0.49% (3.4 mV)            |
+| Block drop, R26 recorded run (0.7 V, 156.7    | 0.62% (4.3 mV)            | 0.49% (3.5 mV)            |
+| mW)                                           |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
 
 The grid was sized for 2 mW in each of the 20 macros, 40 mW or about 63 mA from the macros alone. The power figures of
@@ -267,7 +269,7 @@ the block are listed below.
 +------------------------------------------------+--------------------------+-------------------------------+
 | Figure                                         | Value                    | Source                        |
 +================================================+==========================+===============================+
-| Workload, whole block at TT                    | 157.4 mW, 2.7 mW leakage | R24 release run, estimate     |
+| Workload, whole block at TT                    | 156.7 mW, 2.8 mW leakage | R26 recorded run, estimate    |
 +------------------------------------------------+--------------------------+-------------------------------+
 | Workload, standard cells at SS and TT          | 43.6 mW, 52.5 mW         | R26, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
@@ -317,8 +319,8 @@ period does not.
 =================
 
 ``make handoff`` writes the views from the final layout. The views of R26 were built by the own checks of the recorded
-whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19 and R24*, section 2).
-The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24 and R26*, section
+2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 | View              | File                            | Corners, modes    | Built from                                |
