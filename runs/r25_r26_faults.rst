@@ -188,3 +188,10 @@ The following stand after these changes.
   second ring read in flight, which a queue with a window of eight entries never has, so the read that it fails is the
   table read, whose error is a guest error. Run ``small`` keeps 8 queues busy, and 64-byte packets of two and three
   fragments need more at that count. Both were traced to the bench, in copies of the tree, and were not changed.
+- The recorded whole run of R26 failed one item: the clock slew at TT reaches 61.268 ps against 60 ps at two register
+  clock pins (*Sign-off runs*, section 9). In the flow's own extraction at TT, the worst pin,
+  ``u_frag_sched.u_tags.piece[34][11]``, hangs on the leaf net of ``clkbuf_0__033722_``, a BUFx12f behind the inner
+  gate ``clockgate$_357`` that drives 15 sinks and 31 fF. Its slew is 28 ps at the driver and 61 ps at the far pin, so
+  the wire sets it, and a larger driver would not mend it. Splitting that leaf with a buffer near its far sinks, by a
+  scripted ECO on the routed database, or giving the tree stage a clock-path transition target with margin, is the
+  next step. Either changes the layout, which then needs a whole run and a release run.
