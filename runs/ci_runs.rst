@@ -64,3 +64,9 @@ With the RTL, tests and constraints of layout R26 (*R25 and R26, guest-error, dr
 recorded. The flow built R26, its bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (26 of 30, 18 of 20),
 and the routed macro, grid, routing and slack checks, both equivalence checks, the scan checks, the four-state checks,
 run ``indirect`` and the buffer port checker passed, each failing case failing as it must.
+
+With the recorded run of R26 written and run ``chains`` extended, ``make ci`` on a fresh clone of commit 9883ae3, with
+an empty home folder and a clean environment, passed in 2,235 s (37:15), alone on the machine apart from short timing
+reports; its peak memory was not recorded. The bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (28 of
+30, 18 of 20), and the flow rebuilt R26, on which the routed macro, grid, routing and slack checks, both equivalence
+checks and the scan checks passed.
