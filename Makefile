@@ -22,7 +22,7 @@ export SDC_FILE  := $(SDC_FUNC)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: FORCE ci bench synth floorplan place cts groute droute finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
+.PHONY: FORCE ci bench synth floorplan place cts groute droute leaf_eco finish flow flow-ci check-floorplan check-floorplan-fails early gds picture \
         routed-checks mutants handoff own-checks signoff signoff-parts ci-routed
 
 # ------------------------------------------------------------------------------
@@ -40,7 +40,9 @@ cts_inputs       := $(BUILD)/place/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow
                     flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 groute_inputs    := $(BUILD)/cts/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/groute.tcl flow/$(BLOCK)/eco.tcl
 droute_inputs    := $(BUILD)/groute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/droute.tcl flow/$(BLOCK)/eco.tcl
-finish_inputs    := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl
+leaf_eco_inputs  := $(BUILD)/droute/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/leaf_eco.tcl flow/$(BLOCK)/leaves.tcl \
+                    flow/$(BLOCK)/eco.tcl
+finish_inputs    := $(BUILD)/leaf_eco/$(BLOCK).odb $(setup_files) $(SDC_FILES) flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl
 
 $(BUILD)/%/inputs.sha256: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -73,8 +75,11 @@ $(BUILD)/groute/$(BLOCK).odb: $(BUILD)/groute/inputs.sha256
 $(BUILD)/droute/$(BLOCK).odb: $(BUILD)/droute/inputs.sha256
 	$(call layout_stage,droute,groute)
 
+$(BUILD)/leaf_eco/$(BLOCK).odb: $(BUILD)/leaf_eco/inputs.sha256
+	$(call layout_stage,leaf_eco,droute)
+
 $(BUILD)/finish/$(BLOCK).odb: $(BUILD)/finish/inputs.sha256
-	FINAL_DIR=$(BUILD)/final $(call layout_stage,finish,droute)
+	FINAL_DIR=$(BUILD)/final $(call layout_stage,finish,leaf_eco)
 
 # The final DEF streamed with the cells' own layouts
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/finish/$(BLOCK).odb flow/lib/stream.py
@@ -106,6 +111,7 @@ place:     $(BUILD)/place/$(BLOCK).odb
 cts:       $(BUILD)/cts/$(BLOCK).odb
 groute:    $(BUILD)/groute/$(BLOCK).odb
 droute:    $(BUILD)/droute/$(BLOCK).odb
+leaf_eco:  $(BUILD)/leaf_eco/$(BLOCK).odb
 finish:    $(BUILD)/finish/$(BLOCK).odb
 gds:       $(BUILD)/final/$(BLOCK).gds
 flow:      gds
@@ -148,7 +154,7 @@ routed-checks: gds
 # The flow must reach GDS. The early and floorplan checks read the placed
 # layout, so they run beside the later stages.
 flow-ci: gds early check-floorplan check-floorplan-fails
-	@for stage in place cts groute droute finish; do paste -s -d' ' $(BUILD)/$$stage/figures.txt; done
+	@for stage in place cts groute droute leaf_eco finish; do paste -s -d' ' $(BUILD)/$$stage/figures.txt; done
 
 # The function checks of sign-off; coverage joined them at RTL freeze
 bench:

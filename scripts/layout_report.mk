@@ -160,7 +160,7 @@ port-paths-fails:
 REPORT_POWER_DB     ?= $(REPORT_BUILD)/checks/layout/$(BLOCK).odb
 REPORT_POWER_SPEF   ?= $(REPORT_BUILD)/checks/layout/$(BLOCK).spef
 REPORT_ACTIVITY     ?= $(REPORT_BUILD)/checks/power/run
-REPORT_LOGS         ?= floorplan place cts groute droute finish
+REPORT_LOGS         ?= floorplan place cts groute droute leaf_eco finish
 REPORT_WINDOWS      := idle workload
 REPORT_HOLD_CORNER  := fast
 REPORT_SCAN_ENABLE  := scan_en
