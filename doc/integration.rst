@@ -319,8 +319,8 @@ period does not.
 =================
 
 ``make handoff`` writes the views from the final layout. The views of R26 were built by the own checks of the recorded
-whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24 and R26*, section
-2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24, R26 and R27*,
+section 2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 | View              | File                            | Corners, modes    | Built from                                |

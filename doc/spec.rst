@@ -863,6 +863,20 @@ provided that setup at the macro's pins stays above the repair margin or at what
 judged with the new buffer at the clock pin, before it is legalized. On R19, with leaves alone, 641 hold buffers sat
 at macro inputs.
 
+9.5 Clock leaves after routing
+------------------------------
+
+Sign-off bounds the slew at every clock pin to 60 ps at the typical corner. The tree builder sizes a leaf's buffer by
+its load, but a leaf whose clock pins lie far apart, or that feeds a macro's clock pin beside clock gates, can reach its
+far pin with a slow edge once routed, and the flow's design repair leaves clock nets alone. A repair stage between
+detailed routing and finish therefore reads each clock net's clock pins (of registers, clock gates and macros) in the
+flow's extraction, and splits a net with a pin over 60 ps at the slow corner: its pins fall into two groups by place,
+and the group farther from the driver moves onto a new BUFx12f at its centre, so that the long wire ends at that
+buffer's input. The slow corner reads such pins 13 to 34% slower than the typical one, so the typical corner stays at
+about 53 ps or less. On R27 it split four leaves: three gave a macro's clock pin a buffer of its own, which had slowed
+a clock gate on the same leaf, and one moved two far registers. The moved pins are clocked up to 10 ps later, and the
+finish stage's hold repair at the macros' inputs followed (*R27, clock leaf repair*).
+
 10. Floorplan
 =============
 

@@ -2,9 +2,9 @@
 .. handoff_views.rst    Hand-off views of txg and their checks
 .. =============================================================================
 
-===============================================================
-Hand-off views, built and checked, R12, R18, R19, R24 and R26
-===============================================================
+====================================================================
+Hand-off views, built and checked, R12, R18, R19, R24, R26 and R27
+====================================================================
 
 1. Views
 ========
@@ -423,6 +423,30 @@ ps.
 The model writer was not changed, and it still leaves out the output-to-output arcs of FAx1 and HAxp5 (section 2.7).
 On R26 no sampled arc's binding path crosses one, so the row of ``signoff/pending`` was removed. A later layout whose
 binding path at a port crosses such an arc would make the models optimistic there again, and the check would show it.
+``make check-handoff-fails`` ended with every check failing on its bad input.
+
+2.9 Checks on R27
+-----------------
+
+Layout R27 (*R27, clock leaf repair*) was built by the recorded ``make signoff`` on a fresh clone of commit 33392f1, and
+its own checks ran ``make handoff`` and ``make check-handoff`` on it. Every check passed: the abstract, with 1,659 ports
+of the netlist as pins on their planned sides and layers, the macro map, with 16 payload and 4 window macros and window
+rows of 8 queues at depth 64, and the timing models, whose 372 sampled arcs agree with the block's own timing at all
+three corners. The largest differences were 0.63 ps at slow, 0.77 ps at typical and 0.38 ps at fast. The setup arcs at
+``m_axis_tready`` are listed below in ps.
+
++---------+------+--------+--------+------------+---------+
+| Corner  | Edge | Block  | Model  | Difference | Allowed |
++=========+======+========+========+============+=========+
+| slow    | rise | 22.94  | 22.86  | -0.08      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| slow    | fall | 23.36  | 23.27  | -0.09      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| typical | rise | 8.27   | 8.20   | -0.07      | 5.00    |
++---------+------+--------+--------+------------+---------+
+| typical | fall | 9.73   | 9.65   | -0.08      | 5.00    |
++---------+------+--------+--------+------------+---------+
+
 ``make check-handoff-fails`` ended with every check failing on its bad input.
 
 3. Bad inputs

@@ -64,7 +64,7 @@ whose clock pins cost more than the flops they spared (*txg Specification*, sect
 
 The sign-off command read R21 at +9.1 ps setup at SS where the flow read +3.0 ps. The layout tool timed the two tied
 inputs of a multiplexer (AO332x1, A2 and A3 on one net) as switching together, which OpenROAD and sign-off do not, and
-the hand-off models showed the same effect (*Hand-off views, built and checked, R12, R18, R19, R24 and R26*, section
+the hand-off models showed the same effect (*Hand-off views, built and checked, R12, R18, R19, R24, R26 and R27*, section
 2.6). From R23 on, every layout session reads the layout tool's timing settings, which time such inputs one at a time.
 
 2. Clock tree of R24
@@ -254,6 +254,6 @@ kinds are judged on the final layout, not where each buffer went in.
 * The repair buffers of the setup class were classed but not pruned, so R24 keeps 252 more repair buffers than R19.
 * The hand-off timing models of R24 are up to 15.85 ps optimistic at the setup arcs of ``m_axis_tready``, because the
   layout tool's model writer leaves out an output-to-output arc of the full adder (*Hand-off views, built and checked,
-  R12, R18, R19, R24 and R26*, section 2.7).
+  R12, R18, R19, R24, R26 and R27*, section 2.7).
 * R20, R21 and R22 had no idle power, scan or equivalence check, and R23's routed equivalence check was stopped
   unanswered. Only R24 went through them.

@@ -18,7 +18,7 @@ txg,bench_small_fragments_two_across_clocks_per_packet,5.906
 txg,bench_small_two_fragments_clocks_per_packet,5.287
 txg,bench_workload_end_ns,7724.72
 txg,bench_workload_start_ns,3233.82
-txg,cell_area_um2,21294.1
+txg,cell_area_um2,21315.2
 txg,core_area_um2,51463.5
 txg,die_area_um2,53450.4
 txg,excepted_endpoints,320
@@ -26,8 +26,8 @@ txg,exceptions,6
 txg,hold_slack_ns,0.014213
 txg,max_delays_ns,0.689
 txg,period_ns,0.689
-txg,power_mw,156.695
-txg,setup_slack_ns,0.009854
+txg,power_mw,156.762
+txg,setup_slack_ns,0.012066
 txg,synth_cells,102828
 txg,timed_endpoints,136740
-txg,wire_length_um,1.28594e+06
+txg,wire_length_um,1.28644e+06
