@@ -20,47 +20,46 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout and the analysis that gave it. This document describes layout R26, made
-for release 1.3: the flow of commit adcbb37 on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
+Every figure in this document names the layout and the analysis that gave it. This document describes layout R27, made
+for release 1.3: the flow of commit 582000e on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
 mends faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor
 read at a beat boundary while every packet record is in use. The crossing exceptions name only the registers that
-receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The window store keeps
-its full depth (*txg Specification*, section 1.1), the payload buffer's port is shared between a read and a write on
-different columns (*txg Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8
-and 9. The figures come from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a clone of commit
-69332e4, which built R26, ran the project's checks, built and checked the views of section 8, and ran every sign-off
-check in one whole run (*Sign-off runs*, section 9). Sign-off figures come from that run, the figures of the project's
-checks from its own checks, and flow figures from the layout flow's own analysis of the same database. That run passed
-every check but one item: the clock slew at TT reaches 61.268 ps against 60 ps at two register clock pins, so R26 is not
-signed off, and ``signoff/pending`` lists the miss. Release 1.3 follows once the tree is repaired and a whole run and a
-release run pass. Release 1.2 (layout R24) is described by this document at commit f9181ec, and release 1.1 (layout R19)
-at commit c5fc146.
+receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The flow splits slow
+clock leaves after routing (*R27, clock leaf repair*). The window store keeps its full depth (*txg Specification*,
+section 1.1), the payload buffer's port is shared between a read and a write on different columns (*txg
+Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8 and 9. The figures come
+from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 33392f1, which built
+R27, ran the project's checks, built and checked the views of section 8, and ran every sign-off check in one whole run,
+which ended in SIGNOFF PASS (*Sign-off runs*, section 10). Sign-off figures come from that run, the figures of the
+project's checks from its own checks, and flow figures from the layout flow's own analysis of the same database. The
+release run of R27 has not been made, so release 1.3 is not made yet. Release 1.2 (layout R24) is described by this
+document at commit f9181ec, and release 1.1 (layout R19) at commit c5fc146.
 
 The main figures of the block are listed below.
 
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Item                          | Value                       | Source                                    |
 +===============================+=============================+===========================================+
-| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R26 outline check   |
+| Die (outline of the abstract) | 252.828 um x 211.410 um,    | Frozen at RTL freeze, R27 outline check   |
 |                               | 53,450 um2                  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Core                          | 248.508 um x 207.090 um,    | R26 outline check                         |
+| Core                          | 248.508 um x 207.090 um,    | R27 outline check                         |
 |                               | 2.16 um from each die edge  |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Macros                        | 20 ``fakeram_256x64``       | R26                                       |
+| Macros                        | 20 ``fakeram_256x64``       | R27                                       |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Synthesized cells             | 102,828, macros excluded    | R26 synthesis                             |
+| Synthesized cells             | 102,828, macros excluded    | R27 synthesis                             |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Placed cells, cell area       | 121,444, 21,294 um2         | R26 flow                                  |
+| Placed cells, cell area       | 121,716, 21,315 um2         | R27 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| SLVT and LVT cells            | 8.64% and 15.97% of the     | R26 threshold check                       |
+| SLVT and LVT cells            | 8.60% and 15.94% of the     | R27 threshold check                       |
 |                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, func             | +9.9 ps                     | R26 recorded run                          |
+| Setup at SS, func             | +12.1 ps                    | R27 recorded run                          |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Hold, worst of both modes     | +14.2 ps, at FF             | R26 recorded run                          |
+| Hold, worst of both modes     | +14.2 ps, at FF             | R27 recorded run                          |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, hold at FF       | +9.5 ps, +14.5 ps           | R26 flow                                  |
+| Setup at SS, hold at FF       | +17.3 ps, +14.5 ps          | R27 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
 
 2. Clocks and resets
@@ -92,16 +91,16 @@ peers must do the same. After a core reset, STATUS.CORE_RESET falls within three
 reset, and accesses to core registers give ERROR until it falls (*txg Interface*, section 10).
 
 Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside the
-block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R26
+block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R27
 database with its extracted parasitics at SS by the layout report of the recorded whole run's own checks. The port
 budgets of section 4 count from the mean arrival at the registers.
 
 +---------------------+---------+----------------------+
-| Sinks               | Count   | R26, SS, mean        |
+| Sinks               | Count   | R27, SS, mean        |
 +=====================+=========+======================+
-| ``clk`` registers   | 31,979  | 355.5 ps             |
+| ``clk`` registers   | 31,979  | 355.2 ps             |
 +---------------------+---------+----------------------+
-| ``clk`` macros      | 20      | 319.1 ps             |
+| ``clk`` macros      | 20      | 321.4 ps             |
 +---------------------+---------+----------------------+
 | ``hclk`` registers  | 88      | 127.6 ps             |
 +---------------------+---------+----------------------+
@@ -187,16 +186,16 @@ budget. The budgets are listed below.
 | ``scan_in[15]``, ``scan_out[15]``         | hclk   | 1.25 ns          | 1.25 ns          | 2.5 ns    |
 +-------------------------------------------+--------+------------------+------------------+-----------+
 
-At the R26 latency, an AXI input must therefore be valid at the pin about 666 ps after the ``clk`` edge at the block's
-clock pin at SS, and held until about 356 ps after it. The tile should balance its own registers on these interfaces
+At the R27 latency, an AXI input must therefore be valid at the pin about 666 ps after the ``clk`` edge at the block's
+clock pin at SS, and held until about 355 ps after it. The tile should balance its own registers on these interfaces
 against the block's mean arrival rather than against its clock pin. The timing models of section 8 carry the latency in
 their arcs.
 
 5. Pins and layers
 ==================
 
-The pins stand on the sides listed below, as placed in layout R26. Each layout places the pins again within their sides
-and layers, so their order along a side is that of the abstract of R26, and the places of earlier layouts do not apply.
+The pins stand on the sides listed below, as placed in layout R27. Each layout places the pins again within their sides
+and layers, so their order along a side is that of the abstract of R27, and the places of earlier layouts do not apply.
 Every pin other than ``clk`` is a rectangle flush with the die edge, 0.084 um deep on M4 and M5 and 0.069 um deep on M6
 and M7, and neighbouring pins on one layer are at least two tracks apart.
 
@@ -229,8 +228,8 @@ straps. The ring lies in the 2.16 um margin, with its outer sides 0.4 um inside 
 ========
 
 The block has one supply, VDD and VSS, with no power domain or switch. Its pins are the M9 straps of its grid, listed
-below from layout R26, the same as in R13, R18, R19 and R24. A strap of each net stands every 4.32 um over the whole
-core, and the two nets alternate 2.16 um apart.
+below from layout R27, the same as in R13, R18, R19, R24 and R26. A strap of each net stands every 4.32 um over the
+whole core, and the two nets alternate 2.16 um apart.
 
 +-----+------------------------+---------------------------+---------------------+---------------------------+
 | Net | Straps                 | Strap centres, um         | Height, um          | Ring sides on M9, x in um |
@@ -248,18 +247,18 @@ from the layer above M9. The block's drop was taken with every strap fed along i
 the straps only at their ends adds the drop along 211 um of M9, which the figures below do not hold.
 
 The static drop budget is 2% on each rail. The block's own share of it is listed below, against the rest, which the
-tile keeps for its grid up to the straps. The tile's share is counted against the R26 flow estimate, the larger of
+tile keeps for its grid up to the straps. The tile's share is counted against the R27 flow estimate, the larger of
 the two figures.
 
 +-----------------------------------------------+---------------------------+---------------------------+
 | Figure                                        | VDD                       | VSS                       |
 +===============================================+===========================+===========================+
-| Block drop, R26 flow estimate at SS (2 mW a   | 0.95%                     | 0.67%                     |
+| Block drop, R27 flow estimate at SS (2 mW a   | 0.95%                     | 1.16%                     |
 | macro)                                        |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Left to the tile against R26                  | 1.05%                     | 1.33%                     |
+| Left to the tile against R27                  | 1.05%                     | 0.84%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R26 recorded run (0.7 V, 156.7    | 0.62% (4.3 mV)            | 0.49% (3.5 mV)            |
+| Block drop, R27 recorded run (0.7 V, 156.8    | 0.60% (4.2 mV)            | 0.79% (5.5 mV)            |
 | mW)                                           |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
 
@@ -269,16 +268,16 @@ the block are listed below.
 +------------------------------------------------+--------------------------+-------------------------------+
 | Figure                                         | Value                    | Source                        |
 +================================================+==========================+===============================+
-| Workload, whole block at TT                    | 156.7 mW, 2.8 mW leakage | R26 recorded run, estimate    |
+| Workload, whole block at TT                    | 156.8 mW, 2.8 mW leakage | R27 recorded run, estimate    |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Workload, standard cells at SS and TT          | 43.6 mW, 52.5 mW         | R26, estimate                 |
+| Workload, standard cells at SS and TT          | 43.6 mW, 52.6 mW         | R27, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle, standard cells at SS and TT              | 2.13 mW, 0.84 mW         | R26, estimate                 |
+| Idle, standard cells at SS and TT              | 2.13 mW, 0.84 mW         | R27, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
-| Idle over workload, standard cells, SS and TT  | 4.89%, 1.60%             | R26, estimate                 |
+| Idle over workload, standard cells, SS and TT  | 4.88%, 1.60%             | R27, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The standard-cell figures are those of R26, from the own checks of the recorded whole run, and their split by clock
+The standard-cell figures are those of R27, from the own checks of the recorded whole run, and their split by clock
 group is described in *txg Specification*, section 11.3. In idle, with all queues enabled and no doorbell, the ten root
 clock gates are closed and only the 164 flops that no gate drives stay clocked.
 
@@ -286,7 +285,7 @@ clock gates are closed and only the 164 flops that no gate drives stay clocked.
 =======
 
 Every flop is a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock. The
-scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R26 are listed
+scan flops have a QN output only, so a bit is inverted at each flop of a chain. The chains of layout R27 are listed
 below.
 
 +------------------------+---------+------------------+------------------------------+
@@ -301,14 +300,14 @@ below.
 
 The chains hold 32,067 flops. In shift, ``scan_en`` is 1, both clocks run at 200 MHz and both resets are held high.
 ``scan_en`` also opens every clock gate (the ten root gates, the context file's eight row gates and the 1,872 gates
-inferred by synthesis in R26), so the chains shift through gated clocks. The chains take the flops in the order of the
+inferred by synthesis in R27), so the chains shift through gated clocks. The chains take the flops in the order of the
 clock tree (*txg Specification*, section 9.3).
 
-In the scan shift simulation of the routed R26 netlist in the recorded whole run's own checks, every chain shifted its
+In the scan shift simulation of the routed R27 netlist in the recorded whole run's own checks, every chain shifted its
 pattern with no wrong bit, and the scan check's trace found all 32,067 flops on the 16 chains.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
-and capture. On R26 it reaches 33,957 pins (the 32,067 scan flops and 1,890 clock gates) through 1,959 buffers of a
+and capture. On R27 it reaches 33,957 pins (the 32,067 scan flops and 1,890 clock gates) through 1,959 buffers of a
 tree built for a constant, and the last of them, ``u_aligner.store[3][165]``'s scan enable, 2.557 ns after the port at
 SS (``make scan-enable-report`` in the recorded whole run's own checks: the shift constraints with the constant
 removed, the routed parasitics). The tester must change ``scan_en`` at least 3.8 ns before the next edge of either
@@ -318,7 +317,7 @@ period does not.
 8. Hand-off views
 =================
 
-``make handoff`` writes the views from the final layout. The views of R26 were built by the own checks of the recorded
+``make handoff`` writes the views from the final layout. The views of R27 were built by the own checks of the recorded
 whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24, R26 and R27*,
 section 2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
@@ -349,7 +348,7 @@ section 2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
 |                   |                                 |                   | rows, place and orientation               |
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 
-The results of the hand-off checks on R26 are listed below.
+The results of the hand-off checks on R27 are listed below.
 
 +-------------------+--------+---------------------------------------------------------------------------------------+
 | Check             | Result | Figures                                                                               |
@@ -361,7 +360,7 @@ The results of the hand-off checks on R26 are listed below.
 |                   |        | of each window bank for queue q                                                       |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 | Timing models     | Passed | 372 arcs of 31 sample ports at three corners, each within the larger of 5 ps and 3%   |
-|                   |        | of the block's figure; largest differences 0.63 ps at SS, 0.77 ps at TT and 0.37 ps   |
+|                   |        | of the block's figure; largest differences 0.63 ps at SS, 0.77 ps at TT and 0.38 ps   |
 |                   |        | at FF                                                                                 |
 +-------------------+--------+---------------------------------------------------------------------------------------+
 
@@ -377,7 +376,7 @@ The views leave out the following:
   macros, and the 2 mW a macro that the grid was sized for, are estimates.
 * The layout tool's model writer leaves out timing arcs between two outputs of one cell, such as CON to SN of the full
   adder FAx1, which the block's timing follows. A port whose binding path crosses such an arc gets a setup arc that
-  asks for less setup than the block needs. On R26 every arc sampled agrees with the block within 0.77 ps,
+  asks for less setup than the block needs. On R27 every arc sampled agrees with the block within 0.77 ps,
   ``m_axis_tready`` included, and the ports outside the sample were not surveyed.
 * The timing models are of mode func only. Shift timing needs the netlist, the SPEF and ``txg_shift.sdc``.
 * Delay arcs of the models carry no OCV, and the tile applies its own derate to them. Check arcs carry the block's
@@ -391,9 +390,9 @@ The views leave out the following:
 =====================
 
 The throughput targets are 0.4 beats a clock for packets of 1,024 bytes and more and one 64-byte packet every 6 clocks.
-The figures of the RTL of R26 are listed below. The met cases come from the bench of the recorded whole run, and the
-two misses from its own checks (``make check-three-across`` and ``make check-indirect``), all at the default seed
-unless noted.
+The figures of the RTL of R27, which is that of R26, are listed below. The met cases come from the bench of the recorded
+whole run, and the two misses from its own checks (``make check-three-across`` and ``make check-indirect``), all at the
+default seed unless noted.
 
 +-----------------------------------------------------+----------------------------+-------------------+--------+
 | Traffic                                             | Figure                     | Target            | Result |

@@ -10,7 +10,8 @@ Tests at the ports of txg on the RTL of release 1.2 (commit f9181ec) found five 
 fragment scheduler, a three-fragment rate below the specification's figures, and crossing exceptions wider than the
 crossings. Each fault broke a rule of *txg Specification* or *txg Interface*. This record gives the cause and mend of
 each, the test that now holds it, the rate attempts, and the layouts that followed. R25 was laid out with every mend but
-the scheduler's, to judge the timing of the rest, and R26 with all of them. R26 is the layout of release 1.3.
+the scheduler's, to judge the timing of the rest, and R26 with all of them. Layout R27, made for release 1.3, is R26
+with the clock leaf repair of *R27, clock leaf repair*.
 
 Every test below was added to the project's testbench and fails on the RTL of f9181ec with the line given. The lines
 come from the simulator at seed 1 with QUEUES = 8. Runs at QUEUES = 64 were made in scratch copies of the tree.
@@ -192,6 +193,5 @@ The following stand after these changes.
   clock pins (*Sign-off runs*, section 9). In the flow's own extraction at TT, the worst pin,
   ``u_frag_sched.u_tags.piece[34][11]``, hangs on the leaf net of ``clkbuf_0__033722_``, a BUFx12f behind the inner
   gate ``clockgate$_357`` that drives 15 sinks and 31 fF. Its slew is 28 ps at the driver and 61 ps at the far pin, so
-  the wire sets it, and a larger driver would not mend it. Splitting that leaf with a buffer near its far sinks, by a
-  scripted ECO on the routed database, or giving the tree stage a clock-path transition target with margin, is the
-  next step. Either changes the layout, which then needs a whole run and a release run.
+  the wire sets it, and a larger driver would not mend it. The flow's clock leaf repair stage, which splits such
+  leaves on the routed database, mended it in layout R27, whose recorded whole run passed (*R27, clock leaf repair*).

@@ -58,6 +58,8 @@ after it; they are not sign-off figures. Area is standard-cell area without the 
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 | R26 | faults, c2cd44e        | GDS       | +9.5    | 0          | 14.5    | not read | 0         | 121,444 | 21,294  |
 +-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
+| R27 | leaf repair, 582000e   | GDS       | +17.3   | 0          | 14.5    | not read | 0         | 121,716 | 21,315  |
++-----+------------------------+-----------+---------+------------+---------+----------+-----------+---------+---------+
 
 Figures marked * were read with no wire load on routed nets (section 1 of *R06 to R08, SLVT repair and routed timing*);
 sign-off read R05 at -46.0 ps and R06 at -63.9 ps. Overflow is over the real track capacity; every run had about 2,800
@@ -68,6 +70,6 @@ Records: *R01 and R02, trial synthesis and the queue count*, *R03, first layout 
 folder. R09 to R12 are described in *Sign-off runs*, R13 in *R13, cells added by the layout and hold*, and R14 to R18 in
 *R14 to R18, window store at full depth and small packets*, R19 in *R19, payload buffer port and read-out*, R20 to R24
 in *R20 to R24, clock tree recovery*, and R25 and R26 in *R25 and R26, guest-error, drain, back-off and ring-read
-faults*, whose overflow against the real track capacity was not read; R15's hold is the slow corner's. R11 repeated R10
-with the kit's V1 spacing and showed that the 23 nm spacing did not cause the lower slack of R09 and R10; results move
-by about 10 ps from one netlist to the next.
+faults*, and R27 in *R27, clock leaf repair*, whose overflow against the real track capacity was not read; R15's hold is
+the slow corner's. R11 repeated R10 with the kit's V1 spacing and showed that the 23 nm spacing did not cause the lower
+slack of R09 and R10; results move by about 10 ps from one netlist to the next.
