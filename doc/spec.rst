@@ -1377,9 +1377,10 @@ entries wait in the window for the scheduler and that wait counts in T.
 Sign-off's mutants check judged the bench on the RTL of layout R26 (commit c2cd44e) in the CI run of commit 69332e4 (*CI
 runs*): it caught 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic (``make mutants``). Two
 of the survivors closed a queue's intake for too short a time after a packet end, and run ``chains`` now catches both
-with a packet shorter than 12 bytes on every queue in turn, which gives 28 of 30 with that run. Of the others, proof
-``txg_cfg_regs_guest_first`` (``make check-proofs``) catches one and the clock gate check (``make check-gates``)
-another. Each of these checks is shown to fail on its fault by ``make check-proofs-fails`` and ``make
+with a packet shorter than 12 bytes on every queue in turn, which gives 28 of 30 with that run. The recorded whole run
+of layout R27, whose RTL is that of R26, caught the same 28 of 30 and 18 of 20 (*Sign-off runs*, section 10). Of the
+others, proof ``txg_cfg_regs_guest_first`` (``make check-proofs``) catches one and the clock gate check (``make
+check-gates``) another. Each of these checks is shown to fail on its fault by ``make check-proofs-fails`` and ``make
 check-gates-fails``. The window's hold register and the payload buffer's grant survive with the reasons below. Earlier
 draws, on the RTL of commits 0e9d893 and 908a9ab, left the other survivors in the table.
 

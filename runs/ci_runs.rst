@@ -70,3 +70,9 @@ an empty home folder and a clean environment, passed in 2,235 s (37:15), alone o
 reports; its peak memory was not recorded. The bench passed 16 of 16 items and coverage 5 of 5, mutants 2 of 2 (28 of
 30, 18 of 20), and the flow rebuilt R26, on which the routed macro, grid, routing and slack checks, both equivalence
 checks and the scan checks passed.
+
+With the clock leaf repair stage of layout R27 (*R27, clock leaf repair*) and its recorded whole run written, ``make
+ci`` on a fresh clone of commit 6b2c14d, with an empty home folder and a clean environment, passed in 2,146 s (35:46),
+alone on the machine; its peak memory was not recorded. The bench passed 16 of 16 items and coverage 5 of 5, mutants 2
+of 2, and the flow built R27 through the new stage, on which the routed macro, grid, routing and slack checks, both
+equivalence checks and the scan checks passed.
