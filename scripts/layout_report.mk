@@ -126,7 +126,8 @@ scan-enable-report-fails:
 # ------------------------------------------------------------------------------
 
 # Worst setup slack at SS of the access paths from each column's macros and of
-# the issue paths into its pin registers, on the final layout
+# the issue paths into its pin registers, and the longest routed wire and the
+# farthest load of the macros' output pins, by column, on the final layout
 PORT_PATHS_OUT := $(REPORT_BUILD)/port_paths
 
 port-paths:
