@@ -436,6 +436,9 @@ has negotiated indirect descriptors uses a table for every buffer of more than o
 the device should not offer indirect descriptors where the targets matter. Both misses are listed in the sign-off's
 open items (``signoff/pending``).
 
-Every throughput figure holds at a host read latency of 256 to 319 core clocks (*txg Specification*, section 13.1). A
-longer latency lowers the rate of small packets, because the 192 payload tags cover 384 clocks of round trip at three
-fragments every 6 clocks (*txg Specification*, section 12.4). Back-pressure on ``m_axis_tready`` lowers every rate.
+Every throughput figure holds at a host read latency of 256 to 319 core clocks (*txg Specification*, section 13.1). With
+fragments across a 64-byte boundary, the figures hold with the host answering the oldest ready burst first. The rows are
+measured at QUEUES = 8, and the met targets hold at every queue count from 8 to 64 with the busy queues of *txg
+Specification*, section 12.3. A longer latency lowers the rate of small packets, because the 192 payload tags cover 384
+clocks of round trip at three fragments every 6 clocks (*txg Specification*, section 12.4). Back-pressure on
+``m_axis_tready`` lowers every rate.

@@ -71,9 +71,9 @@ The read master ports are listed below.
 +----------------------+-----------+-------+-------------------------------------------------------+
 | ``m_axi_rd_arlen``   | out       | 8     | Beats less one, at most 63                            |
 +----------------------+-----------+-------+-------------------------------------------------------+
-| ``m_axi_rd_arcache`` | out       | 4     | AXI_ATTR.ARCACHE when the read was issued             |
+| ``m_axi_rd_arcache`` | out       | 4     | AXI_ATTR.ARCACHE, taken as in section 2.8             |
 +----------------------+-----------+-------+-------------------------------------------------------+
-| ``m_axi_rd_arprot``  | out       | 3     | AXI_ATTR.ARPROT when the read was issued              |
+| ``m_axi_rd_arprot``  | out       | 3     | AXI_ATTR.ARPROT, taken as in section 2.8              |
 +----------------------+-----------+-------+-------------------------------------------------------+
 | ``m_axi_rd_rvalid``  | in        | 1     | Read data valid                                       |
 +----------------------+-----------+-------+-------------------------------------------------------+
@@ -102,9 +102,9 @@ The write master ports are listed below.
 +----------------------+-----------+-------+-----------------------------------------------------+
 | ``m_axi_wr_awaddr``  | out       | 64    | Address of the used element                         |
 +----------------------+-----------+-------+-----------------------------------------------------+
-| ``m_axi_wr_awcache`` | out       | 4     | AXI_ATTR.AWCACHE when the write was issued          |
+| ``m_axi_wr_awcache`` | out       | 4     | AXI_ATTR.AWCACHE, taken as in section 2.8           |
 +----------------------+-----------+-------+-----------------------------------------------------+
-| ``m_axi_wr_awprot``  | out       | 3     | AXI_ATTR.AWPROT when the write was issued           |
+| ``m_axi_wr_awprot``  | out       | 3     | AXI_ATTR.AWPROT, taken as in section 2.8            |
 +----------------------+-----------+-------+-----------------------------------------------------+
 | ``m_axi_wr_wvalid``  | out       | 1     | Write data valid                                    |
 +----------------------+-----------+-------+-----------------------------------------------------+
@@ -189,7 +189,8 @@ The scan ports are listed below. They serve the test of the manufactured die and
 ------------------------
 
 The fixed AXI attributes are left off the ports, and integration ties them as listed below. Cache and protection
-attributes are ports, driven from AXI_ATTR.
+attributes are ports, driven from AXI_ATTR. A read takes AXI_ATTR when the read master accepts its request, and a used
+element when it is launched; a request that then waits for ARREADY or AWREADY keeps that value.
 
 +------------------------------+--------------+-----------------------------------------------------------+
 | Signal                       | Value        | Reason                                                    |
@@ -330,9 +331,9 @@ A response other than OKAY on an R beat is an error, with the effects listed bel
 +-------------+--------------------------------------------------------------------------------------------------------+
 
 Descriptors taken from the earlier beats of a failed read stay in the window, but the guest error starts the queue's
-drain at once, so those of their packets that the scheduler has not started are discarded with the window (section
-9.1). A packet already started is sent, and ends with the error flag if the scheduler reaches the ERROR entry in it.
-Packets that completed are returned by the drain. No packet after the failed beat is sent.
+drain at once. Of the packets ahead of the ERROR entry, a prefix in ring order, of any length, is sent whole and
+returned, and the rest are discarded (section 9.1). A packet that the scheduler has open when it reaches the ERROR entry
+is sent and ends with the error flag. No packet after the failed beat is sent.
 
 6. Used elements
 ================
@@ -607,7 +608,9 @@ The AHB port behaves as listed below.
 +-----------+--------------------------------------------------------------------------------------------+
 | Edge      | AHB port                                                                                   |
 +===========+============================================================================================+
-| 0         | A transfer whose address phase is sampled here completes with OKAY and has no effect.      |
+| 0         | A transfer whose address phase is sampled here completes with OKAY and has no effect. A    |
+|           | core register write whose address phase is sampled at edge -1 has no effect; one sampled   |
+|           | earlier is in flight.                                                                      |
 +-----------+--------------------------------------------------------------------------------------------+
 | 1 to L    | HREADYOUT is high and HRESP is OKAY. Address phases are ignored.                           |
 +-----------+--------------------------------------------------------------------------------------------+

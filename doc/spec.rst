@@ -328,10 +328,10 @@ is derived below.
 | Left for wire and column select                                        | 373  |
 +------------------------------------------------------------------------+------+
 
-The 373 ps are shared as follows. The wire from the farthest macro pin to its column-select cell must stay under 80 um
-(about 40 ps). Column select is an 8:1 choice per bit and must fit in 250 ps. That leaves 83 ps for the wire from the
-select cell to its capture flop in the same channel. Section 10.2 gives the macro arrangement that keeps the wire
-under 80 um.
+The 373 ps hold the wire from the macro pins to the column-select cells, the 8:1 column select of each bit and the wire
+from the select cell to its capture flop. Section 10.2 gives the macro arrangement as built and its wires. On layout R27
+the access paths keep 193.7 to 250.0 ps of setup slack at SS on the flow's extraction, by column (*R27, payload cluster
+wires*).
 
 The stream ready does not reach the read path. A macro's output is valid for one cycle only, so a read is issued only
 against a credit in the output FIFO. Each emitting command takes one credit, and the credit returns when its beat
@@ -377,15 +377,15 @@ n is the least of:
 * the entries up to the next 4 KB boundary
 
 A ring read is issued only when the window has room for the least of the last four terms, so each read of a busy queue
-brings as many descriptors as it can. A window that holds no whole packet takes what fits, since the scheduler waits for
-the rest of the chain. While every packet record of the scheduler is in use, such a read is cut back to the last beat
-boundary inside it, keeping at least one entry, because descriptors then do not limit the stream and a read that ends
-inside a beat makes the queue's next read fetch that beat again. A packet end written to the window counts from the
-clock in which its entries do. For one clock after the pop of a queue's last whole packet the window still counts that
-packet, so a read decided in that clock waits for room for the least of the last four terms and is decided again a few
-clocks later. This delays the read and never makes it shorter. The read reserves its n entries when it is issued, and
-the issue position advances by n. A read never crosses the ring end, and the issue position wraps between reads. The
-read has ARID = queue, ARADDR = a and the length below.
+brings as many descriptors as it can. A window that holds no whole packet, an empty one included, takes what fits, since
+the scheduler waits for the rest of the chain. While every packet record of the scheduler is in use, such a read is cut
+back to the last beat boundary inside it, keeping at least one entry, because descriptors then do not limit the stream
+and a read that ends inside a beat makes the queue's next read fetch that beat again. A packet end written to the window
+counts from the clock in which its entries do. For one clock after the pop of a queue's last whole packet the window
+still counts that packet, so a read decided in that clock waits for room for the least of the last four terms and is
+decided again a few clocks later. This delays the read and never makes it shorter. The read reserves its n entries when
+it is issued, and the issue position advances by n. A read never crosses the ring end, and the issue position wraps
+between reads. The read has ARID = queue, ARADDR = a and the length below.
 
    ARLEN = ceil((((a / 16) mod 4) + n) / 4) - 1
 
@@ -428,11 +428,11 @@ being discarded, after an early end in an earlier beat or an earlier read, is dr
 error is not reported. Its entries are read again unless the fetch has ended, and an error response on that read is
 then a guest error.
 
-An unavailable descriptor that would start a chain holds the queue in back-off. The back-off starts once the
-discarded reads have returned and lasts 64 clocks, after which the entry is read again. This is the normal case of a
-driver whose flag write has not yet reached memory. A read of the queue picked in the clock in which its back-off
-starts is voided at the issue path, so the 64 clocks are always kept. An unavailable descriptor inside a chain is a
-guest error (section 5.6).
+An unavailable descriptor that would start a chain holds the queue in back-off. The back-off starts once the reads
+issued before the early end have returned and lasts 64 clocks. A read decided before the early end can still be issued
+after it. Its beats are dropped, and the entry is read again once it has returned. This is the normal case of a driver
+whose flag write has not yet reached memory. A read of the queue picked in the clock in which its back-off starts is
+voided at the issue path. An unavailable descriptor inside a chain is a guest error (section 5.6).
 
 A queue that drains stops only after every read in flight has returned (*txg Interface*, section 9.1). It reads on
 for its open packet only while its window holds no packet end. The window holds entries in ring order from the open
@@ -488,11 +488,11 @@ The guest errors are listed below with the unit that finds them.
 
 A guest error found by the prefetcher writes an ERROR entry into the queue's window, and nothing further of the queue is
 fetched. The error is raised at once, so the queue starts to drain while the entries ahead of the ERROR entry may still
-wait in the window. Packets of the queue that the scheduler has not started are then discarded with the window, as
-for any drain (*txg Interface*, section 9.1). When the scheduler reaches the ERROR entry with a packet of the queue
-open, it ends that packet with the error flag and releases the queue. With none open, it sends an empty packet with
-the error flag only if it had picked the queue before the drain began. Otherwise the ERROR entry is discarded with the
-window and nothing is sent.
+wait in the window. Of the packets ahead of the ERROR entry, a prefix in ring order, of any length, is sent whole and
+returned, and the rest are discarded with the window, as for any drain (*txg Interface*, section 9.1). When the
+scheduler reaches the ERROR entry with a packet of the queue open, it ends that packet with the error flag and releases
+the queue. With none open, it sends an empty packet with the error flag only if it had picked the queue before the drain
+began. Otherwise the ERROR entry is discarded with the window and nothing is sent.
 
 The ERROR entry takes the slot of the descriptor that raised the error, in place of that descriptor. For an error
 response it takes the slot of the failed beat's first descriptor inside the read. Either slot was reserved by the read,
@@ -560,7 +560,7 @@ The completed packets of a queue form a batch. A batch ends when any of the foll
 * it holds BATCH.COUNT packets
 * the queue has nothing more available (window empty, no descriptor read in flight, not inside a table, and fetch
   position equal to the published position) and the scheduler has no open packet of the queue
-* BATCH.TIMEOUT clocks have passed since its first packet completed
+* BATCH.TIMEOUT clocks have passed since the completion walker passed its first packet to the used writer
 * a packet whose payload read returned an error completes, so that the error reaches the driver without delay
 * the queue drains
 
@@ -690,7 +690,9 @@ A fabric reset alone has the following effects. The AHB master shares it.
 
 * The AHB slave and the fabric half of the crossing return to idle, with HREADYOUT high.
 * Core registers, queues and traffic are not affected.
-* A core register access in flight completes in the core (a write takes effect), and its response is dropped.
+* A core register access in flight completes in the core (a write takes effect), and its response is dropped. A core
+  register write whose address phase is sampled at the edge before edge 0 (edges as numbered in section 7.4) has its
+  data phase at edge 0 and has no effect.
 
 7.4 Minimum reset lengths
 -------------------------
@@ -935,12 +937,15 @@ below.
 | Stream band     | East edge              | Rotate and merge, output FIFO, stream registers                           |
 +-----------------+------------------------+---------------------------------------------------------------------------+
 
-The payload cluster is four stacks of four macros in two face-to-face pairs, with the pins of each pair facing a
-channel of 15 to 20 um. A stack is 168 um tall, and the cluster is 97 to 107 um wide, which leaves about 17 to 27 um
-of the east half and 19 um above and below the cluster for the stream band (estimate). The eight ``u_sram_low`` macros
-form one pair and the eight ``u_sram_high`` macros the other, so every bit of the column select takes its eight inputs
-from one channel. With each select cell at the middle height of its bit's pins, the farthest pin lies 63 um away along
-the channel and about 10 um across it, inside the 80 um limit of section 4.
+The payload cluster is four stacks of four macros in two face-to-face pairs, with the pins of each pair facing a channel
+of 18 um. A stack is 169.4 um tall, and the cluster is 102.9 um wide, which leaves about 17 to 27 um of the east half
+and 19 um above and below the cluster for the stream band (estimate). The low and high halves of columns 0 to 3 face
+each other across the west channel, and those of columns 4 to 7 across the east one, each low half west of its channel.
+The two channels stand 51.4 um apart, so each bit of the column select takes four of its eight inputs from the channel
+in which its select cell does not stand. On layout R27 the longest routed wire on a macro output net is 53.4 to 266.2 um
+by column, and the farthest load of a macro output pin lies up to 56.7 um across the channels and 115.3 um along them
+(``make port-paths``; *R27, payload cluster wires*). The access paths keep 193.7 to 250.0 ps of setup slack at SS
+(section 4).
 
 The window store is two face-to-face stacks of two macros, 84 um tall and about 50 um wide, in the south-west. Macros
 are placed by script, found by query on the master name, oriented so that their pins face a channel and placed flush
