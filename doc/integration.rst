@@ -20,20 +20,20 @@ The queue count ``QUEUES`` in ``txg_pkg`` is the sizing parameter. The RTL accep
 built and hardened at 8 (register QUEUES reads 8). Another count needs a new synthesis and layout, and none of the
 views below applies to it.
 
-Every figure in this document names the layout and the analysis that gave it. This document describes layout R27, made
-for release 1.3: the flow of commit 582000e on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL
-mends faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor
-read at a beat boundary while every packet record is in use. The crossing exceptions name only the registers that
-receive from the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The flow splits slow
-clock leaves after routing (*R27, clock leaf repair*). The window store keeps its full depth (*txg Specification*,
-section 1.1), the payload buffer's port is shared between a read and a write on different columns (*txg
-Specification*, section 4), and the clock structure is that of *txg Specification*, sections 8 and 9. The figures come
-from the recorded whole run, ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 33392f1, which built
-R27, ran the project's checks, built and checked the views of section 8, and ran every sign-off check in one whole run,
-which ended in SIGNOFF PASS (*Sign-off runs*, section 10). Sign-off figures come from that run, the figures of the
-project's checks from its own checks, and flow figures from the layout flow's own analysis of the same database. The
-release run of R27 has not been made, so release 1.3 is not made yet. Release 1.2 (layout R24) is described by this
-document at commit f9181ec, and release 1.1 (layout R19) at commit c5fc146.
+Every figure in this document names the layout and the analysis that gave it. This document describes release 1.3,
+layout R27: the flow of commit 582000e on the RTL of commit c2cd44e and the constraints of commit e7daf69. The RTL mends
+faults of the descriptor path and the scheduler, gives the payload buffer four beat holds, and cuts a descriptor read at
+a beat boundary while every packet record is in use. The crossing exceptions name only the registers that receive from
+the other clock (*R25 and R26, guest-error, drain, back-off and ring-read faults*). The flow splits slow clock leaves
+after routing (*R27, clock leaf repair*). The window store keeps its full depth (*txg Specification*, section 1.1), the
+payload buffer's port is shared between a read and a write on different columns (*txg Specification*, section 4), and
+the clock structure is that of *txg Specification*, sections 8 and 9. The figures come from the release run, ``make
+signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit 543829e, which built R27, ran the project's checks, built
+and checked the views of section 8, and ran every sign-off check in one whole run with the release bars, which ended in
+SIGNOFF PASS with each recorded figure equal to that of the recorded whole run on a fresh clone of commit 33392f1
+(*Sign-off runs*, sections 10 and 11). Sign-off figures come from that run, the figures of the project's checks from its
+own checks, and flow figures from the layout flow's own analysis of the same database. Release 1.2 (layout R24) is
+described by this document at commit f9181ec, and release 1.1 (layout R19) at commit c5fc146.
 
 The main figures of the block are listed below.
 
@@ -55,9 +55,9 @@ The main figures of the block are listed below.
 | SLVT and LVT cells            | 8.60% and 15.94% of the     | R27 threshold check                       |
 |                               | placed cells                |                                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Setup at SS, func             | +12.1 ps                    | R27 recorded run                          |
+| Setup at SS, func             | +12.1 ps                    | R27 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
-| Hold, worst of both modes     | +14.2 ps, at FF             | R27 recorded run                          |
+| Hold, worst of both modes     | +14.2 ps, at FF             | R27 release run                           |
 +-------------------------------+-----------------------------+-------------------------------------------+
 | Setup at SS, hold at FF       | +17.3 ps, +14.5 ps          | R27 flow                                  |
 +-------------------------------+-----------------------------+-------------------------------------------+
@@ -92,7 +92,7 @@ reset, and accesses to core registers give ERROR until it falls (*txg Interface*
 
 Setup uncertainty is 21 ps on ``clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps on both. The tree inside the
 block brings the clock to its sinks, on average, at the latencies listed below. They were taken on the routed R27
-database with its extracted parasitics at SS by the layout report of the recorded whole run's own checks. The port
+database with its extracted parasitics at SS by the layout report of the release run's own checks. The port
 budgets of section 4 count from the mean arrival at the registers.
 
 +---------------------+---------+----------------------+
@@ -258,7 +258,7 @@ the two figures.
 +-----------------------------------------------+---------------------------+---------------------------+
 | Left to the tile against R27                  | 1.05%                     | 0.84%                     |
 +-----------------------------------------------+---------------------------+---------------------------+
-| Block drop, R27 recorded run (0.7 V, 156.8    | 0.60% (4.2 mV)            | 0.79% (5.5 mV)            |
+| Block drop, R27 release run (0.7 V, 156.8     | 0.60% (4.2 mV)            | 0.79% (5.5 mV)            |
 | mW)                                           |                           |                           |
 +-----------------------------------------------+---------------------------+---------------------------+
 
@@ -268,7 +268,7 @@ the block are listed below.
 +------------------------------------------------+--------------------------+-------------------------------+
 | Figure                                         | Value                    | Source                        |
 +================================================+==========================+===============================+
-| Workload, whole block at TT                    | 156.8 mW, 2.8 mW leakage | R27 recorded run, estimate    |
+| Workload, whole block at TT                    | 156.8 mW, 2.8 mW leakage | R27 release run, estimate     |
 +------------------------------------------------+--------------------------+-------------------------------+
 | Workload, standard cells at SS and TT          | 43.6 mW, 52.6 mW         | R27, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
@@ -277,7 +277,7 @@ the block are listed below.
 | Idle over workload, standard cells, SS and TT  | 4.88%, 1.60%             | R27, estimate                 |
 +------------------------------------------------+--------------------------+-------------------------------+
 
-The standard-cell figures are those of R27, from the own checks of the recorded whole run, and their split by clock
+The standard-cell figures are those of R27, from the own checks of the release run, and their split by clock
 group is described in *txg Specification*, section 11.3. In idle, with all queues enabled and no doorbell, the ten root
 clock gates are closed and only the 164 flops that no gate drives stay clocked.
 
@@ -303,13 +303,13 @@ The chains hold 32,067 flops. In shift, ``scan_en`` is 1, both clocks run at 200
 inferred by synthesis in R27), so the chains shift through gated clocks. The chains take the flops in the order of the
 clock tree (*txg Specification*, section 9.3).
 
-In the scan shift simulation of the routed R27 netlist in the recorded whole run's own checks, every chain shifted its
+In the scan shift simulation of the routed R27 netlist in the release run's own checks, every chain shifted its
 pattern with no wrong bit, and the scan check's trace found all 32,067 flops on the 16 chains.
 
 ``scan_en`` is a constant in each timed mode (0 in func and 1 in shift), so neither SDC times its change between shift
 and capture. On R27 it reaches 33,957 pins (the 32,067 scan flops and 1,890 clock gates) through 1,959 buffers of a
 tree built for a constant, and the last of them, ``u_aligner.store[3][165]``'s scan enable, 2.557 ns after the port at
-SS (``make scan-enable-report`` in the recorded whole run's own checks: the shift constraints with the constant
+SS (``make scan-enable-report`` in the release run's own checks: the shift constraints with the constant
 removed, the routed parasitics). The tester must change ``scan_en`` at least 3.8 ns before the next edge of either
 clock, as for the earlier releases, which the report checks and which a 5 ns shift period allows and a functional
 period does not.
@@ -317,9 +317,9 @@ period does not.
 8. Hand-off views
 =================
 
-``make handoff`` writes the views from the final layout. The views of R27 were built by the own checks of the recorded
-whole run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24, R26 and R27*,
-section 2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
+``make handoff`` writes the views from the final layout. The views of release 1.3 (R27) were built by the own checks of
+the release run and read back by the hand-off checks (*Hand-off views, built and checked, R12, R18, R19, R24, R26 and
+R27*, section 2). The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The views are listed below.
 
 +-------------------+---------------------------------+-------------------+-------------------------------------------+
 | View              | File                            | Corners, modes    | Built from                                |
@@ -390,8 +390,8 @@ The views leave out the following:
 =====================
 
 The throughput targets are 0.4 beats a clock for packets of 1,024 bytes and more and one 64-byte packet every 6 clocks.
-The figures of the RTL of R27, which is that of R26, are listed below. The met cases come from the bench of the recorded
-whole run, and the two misses from its own checks (``make check-three-across`` and ``make check-indirect``), all at the
+The figures of the RTL of R27, which is that of R26, are listed below. The met cases come from the bench of the release
+run, and the two misses from its own checks (``make check-three-across`` and ``make check-indirect``), all at the
 default seed unless noted.
 
 +-----------------------------------------------------+----------------------------+-------------------+--------+

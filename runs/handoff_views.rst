@@ -449,6 +449,10 @@ three corners. The largest differences were 0.63 ps at slow, 0.77 ps at typical 
 
 ``make check-handoff-fails`` ended with every check failing on its bad input.
 
+The release run of R27 on a fresh clone of commit 543829e (*Sign-off runs*, section 11) rebuilt the same layout and
+ran the same checks: every check passed with the same figures (124 arcs compared at each corner, largest differences
+0.63, 0.77 and 0.38 ps), and every check failed on its bad input. The views of release 1.3 are those of that run.
+
 3. Bad inputs
 =============
 

@@ -105,7 +105,9 @@ Detailed routing of each round and of finish ended with no violation. The final 
 ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 33392f1 rebuilt R27 to the same DEF and ended in
 **SIGNOFF PASS** (*Sign-off runs*, section 10). The clock slew at the typical corner is now 40.116 ps at its worst
 register pin, ``u_frag_sched.u_tags.piece[34][13]``, against 60 ps, with no pin over, in both modes (R26: 61.268 ps).
-Setup is +12.1 ps at SS in func (R26: +9.9 ps) and hold +14.2 ps at FF in both modes, as on R26.
+Setup is +12.1 ps at SS in func (R26: +9.9 ps) and hold +14.2 ps at FF in both modes, as on R26. The release run on a
+fresh clone of commit 543829e rebuilt the same DEF and ended in **SIGNOFF PASS** with the release bars, each of its 32
+recorded figures equal to that of the recorded run (*Sign-off runs*, section 11); R27 is release 1.3.
 
 The static drop on VSS rose from 0.49% on R26 to 0.79% (5.5 mV), still under 2%. Its worst point is
 ``clkbuf_leaf_68__033363_`` at (187.866, 126.9) um, the first cell of a row beside a macro, and the split buffer of the
@@ -124,4 +126,3 @@ drop estimate at the slow corner reads the same place as its worst (1.16% on VSS
 - The stage judges the slow corner with a target of 60 ps, as a stand-in for sign-off's typical-corner limit, by the
   ratios read on R26 (section 1). A layout whose pins read closer at the two corners would need the typical corner
   loaded in the stage.
-- The release run of R27 is not yet made.
