@@ -76,3 +76,7 @@ ci`` on a fresh clone of commit 6b2c14d, with an empty home folder and a clean e
 alone on the machine; its peak memory was not recorded. The bench passed 16 of 16 items and coverage 5 of 5, mutants 2
 of 2, and the flow built R27 through the new stage, on which the routed macro, grid, routing and slack checks, both
 equivalence checks and the scan checks passed.
+
+With release 1.3 (R27) recorded and the document corrections made, ``make ci`` on a fresh clone of commit e6dacb9,
+with an empty home folder and a clean environment, passed in 1,384 s (23:04), alone on the machine; its peak memory was
+not recorded. Only documents and the port paths layout report, which CI does not run, changed since commit 6b2c14d.
